@@ -1,0 +1,275 @@
+Registers and output
+====================
+
+The register unit holds the configuration, carries out commands, keeps the
+epoch and the event counters, and answers register reads. Config writes and
+register reads arrive from ingest as commands after the barrier has drained
+every earlier point, so each one acts on an idle pipeline. A read answer
+leaves through the output unit with the residual records.
+
+Register map
+------------
+
+Every register is 32 bits wide. Bits not listed read 0 and ignore writes.
+Addresses not listed read 0, and writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 12 8 46
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Access
+     - Meaning
+   * - 0x00
+     - VOXEL_SHIFT
+     - [4:0]
+     - 10
+     - RW
+     - Voxel shift ``k``. A written value of bits [4:0] below 8 is stored
+       as 8 and one above 16 as 16. A write starts a map clear.
+   * - 0x01
+     - SLICE_ID
+     - [2:0]
+     - 0
+     - RW
+     - Slice kept by the hash unit. A write starts a map clear.
+   * - 0x02
+     - MIN_POINTS
+     - [9:0]
+     - 5
+     - RW
+     - Smallest entry count that may give a record.
+   * - 0x03
+     - PLANE_GATE
+     - [15:0]
+     - 0x0100
+     - RW
+     - Planarity gate g_plane, unsigned Q4.12 (0x0100 is 0.0625).
+   * - 0x04
+     - DIST_GATE
+     - [23:0]
+     - 0x000400
+     - RW
+     - Distance gate g_dist in offset units with 8 fraction bits
+       (0x000400 is 4.0).
+   * - 0x05
+     - AGE_LIMIT
+     - [14:0]
+     - 16
+     - RW
+     - Age in epochs above which an entry may be replaced or swept.
+   * - 0x06
+     - REPLACE_THRESHOLD
+     - none
+     - 0
+     - RO
+     - Reserved for a later revision. Reads 0.
+   * - 0x08
+     - COMMAND
+     - [1:0]
+     - 0
+     - WO
+     - Bit 0 map clear, bit 1 epoch advance. Reads 0.
+   * - 0x09
+     - EPOCH
+     - [14:0]
+     - 0
+     - RO
+     - Current epoch, wrapping modulo 2^15.
+   * - 0x0A
+     - IDENT
+     - [31:0]
+     - 0x50AE_0100 + LANES
+     - RO
+     - Design code 0x50AE in [31:16], revision 1 in [15:8] and the number
+       of lanes in [3:0].
+   * - 0x10
+     - POINTS_IN
+     - [31:0]
+     - 0
+     - RO
+     - Point packets passed from ingest to hash.
+   * - 0x11
+     - SLICE_DROPS
+     - [31:0]
+     - 0
+     - RO
+     - Points dropped by hash because their slice differs from SLICE_ID.
+   * - 0x12
+     - RESERVED_DROPS
+     - [31:0]
+     - 0
+     - RO
+     - Packets of the reserved kind (3) dropped by ingest.
+   * - 0x13
+     - ISSUE_WAIT
+     - [31:0]
+     - 0
+     - RO
+     - Cycles in which a hashed point is present at fold issue, counting the
+       cycle in which it issues.
+   * - 0x14
+     - ISSUED
+     - [31:0]
+     - 0
+     - RO
+     - Points issued by fold.
+   * - 0x15
+     - REPLACED
+     - [31:0]
+     - 0
+     - RO
+     - Folding points that missed and took over their entry, because it was
+       invalid or older than AGE_LIMIT.
+   * - 0x16
+     - MISS_DROPS
+     - none
+     - 0
+     - RO
+     - Reserved for a later revision. Reads 0.
+   * - 0x17
+     - COUNT_FAILS
+     - [31:0]
+     - 0
+     - RO
+     - Lane jobs whose entry count is below MIN_POINTS, summed over lanes.
+   * - 0x18
+     - PLANE_FAILS
+     - [31:0]
+     - 0
+     - RO
+     - Lane jobs that pass the count gate and fail planarity.
+   * - 0x19
+     - DIST_FAILS
+     - [31:0]
+     - 0
+     - RO
+     - Lane jobs that pass count and planarity and fail the distance gate.
+   * - 0x1A
+     - RECORDS
+     - [31:0]
+     - 0
+     - RO
+     - Residual records accepted at ``res_valid`` and ``res_ready``. Read
+       answers are not counted.
+
+With LANES = 2 the IDENT register reads 0x50AE_0102.
+
+The counters are 32 bits wide and wrap. Every counter adds the number of its
+events in a cycle, so two lanes that fail a gate in the same cycle add 2.
+A core reset clears the counters, the epoch and the configuration. A read
+returns the value before any event of the same cycle is added.
+
+Commands
+--------
+
+A write to COMMAND acts on its two low bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit 1
+     - Bit 0
+     - Effect
+   * - 0
+     - 0
+     - None.
+   * - 0
+     - 1
+     - Map clear.
+   * - 1
+     - 0
+     - The epoch advances by 1, then a sweep invalidates every valid entry
+       whose age (epoch minus stamp, modulo 2^15) exceeds AGE_LIMIT.
+   * - 1
+     - 1
+     - The epoch advances by 1 and the map is cleared. No sweep runs.
+
+A map clear writes every entry invalid in 256 cycles and a sweep takes about
+512 cycles. A map clear starts on:
+
+* a write to COMMAND with bit 0 set
+* a write to VOXEL_SHIFT or SLICE_ID, because entries made with the old
+  values would hit for other places
+* the end of a core reset, with ``clear_start`` high in the second cycle
+  after ``rst`` falls
+
+The new epoch is in force in the cycle in which the sweep starts, so the
+sweep ages entries against it.
+
+Command handshake
+-----------------
+
+A command is taken when ``cmd_valid`` and ``cmd_ready`` are both high.
+``cmd_ready`` is low:
+
+* while a map clear or sweep runs (``maint_busy``)
+* in the cycle in which ``clear_start`` or ``sweep_start`` is high
+* while a read answer waits for the output unit (``rsp_valid``)
+* while ``rst`` is high
+
+A command or read that arrives during a clear or sweep therefore waits until
+it has finished. ``clear_start`` and ``sweep_start`` are one-cycle pulses from
+flops, in the cycle after the write is taken. Fold must raise ``maint_busy``
+in the next cycle and hold it until the map is written, so no command slips
+in between.
+
+Read answers
+------------
+
+A read is answered by one output record of kind 1. A read of a write-only,
+reserved or unused address answers 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - [95:94]
+     - 1 (read response)
+   * - [93:88]
+     - 0
+   * - [87:80]
+     - Address of the read
+   * - [79:32]
+     - 0
+   * - [31:0]
+     - Register value
+
+The answer is loaded into ``rsp_data`` in the cycle after the read is taken
+and held until ``rsp_ready``.
+
+Output
+------
+
+The output unit merges the record streams of the lanes and the read answers
+onto ``res_valid``, ``res_ready`` and ``res_data``. ``res_valid`` and
+``res_data`` come straight from the pin register.
+
+We place a two-entry skid buffer at the pins. The pin register holds the
+record on the pins and a skid register catches one more record. The ready
+returned to the lanes and to the register unit is the inverted valid bit of
+the skid register, so ``res_ready`` never reaches the lanes in the same cycle.
+``res_ready`` only drives the load of the pin and skid registers. A
+handshake source cannot do with less, because its next pin value depends on
+whether the record on the pins was taken at that edge.
+
+The rules for order are:
+
+* a read answer leaves after every record of the points before the read,
+  because the read is a barrier and waits until the output unit is empty
+* records of different lanes leave in completion order, and the order
+  between points is free
+* when several sources are ready in one cycle, a read answer goes first, and
+  the lanes then take turns in round-robin order starting after the lane
+  that was served last
+
+A record is never lost or sent twice, under any pattern of ``res_ready``. At
+one record per cycle with ``res_ready`` held high, the pins carry a new record
+in every cycle. ``evt_record`` is high for one cycle for every residual record
+accepted at the pins, in the cycle after the handshake. ``busy`` is high while the pin or skid register holds a
+record and in the cycle of ``evt_record``, so a read behind the barrier sees
+every record in RECORDS.
