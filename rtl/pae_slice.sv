@@ -2,7 +2,7 @@
 module pae_slice
   import pae_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic                core_clk,
   input  logic                fab_clk,
