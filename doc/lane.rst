@@ -7,7 +7,7 @@ with the offsets and tag of one point. It fits a plane to the voxel, gates
 the fit and sends one residual record when every gate passes. The lane is a
 chain of seven stages. Every stage takes a new point every eight cycles and
 time-shares its own multipliers over those eight cycles, so a lane holds up
-to eleven points in flight and delivers one record every eight cycles.
+to thirteen points in flight and delivers one record every eight cycles.
 
 All arithmetic is on integers. This document fixes every width, shift,
 rounding and tie-break, and the reference model follows it bit for bit. The
@@ -358,88 +358,229 @@ Stages
 A point enters at cycle 0, the cycle after ``start``. The lane runs on a
 phase counter of eight steps, and every register is written at a fixed
 cycle of the point's schedule, so a register is never rewritten before the
-point that owns it has used it. Each multiplier is a signed product whose
-second operand is split into a low and a high part. The two partial products
-are registered and then added by the consumer in the next cycle, together
-with its own accumulate, so no path holds more than a partial product or one
-wide add.
+point that owns it has used it. Each stage decodes its slot one cycle ahead
+into a registered one-hot word, so an operand select is a multiplexer
+between registers. A product takes three cycles from its select to its
+consumer:
+
+#. the selected operands are registered at the multiplier,
+#. the Booth radix-4 rows are compressed to a sum word and a carry word,
+   which are registered,
+#. the consumer compresses the two words with its own operands and resolves
+   the result in one Han-Carlson adder (``pae_lane_add``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 10 14 12
+   :widths: 16 22 10 14 10 12
 
    * - Stage
      - Multipliers
      - Products
      - Cycles
+     - First phase
      - Cells
    * - covariance
-     - 11 x 27, 19 x 19, 11 x 9
+     - 27 x 11, 19 x 19, 11 x 9
      - 15
-     - 0 to 7
-     - 7,388
+     - 0 to 8
+     - 0
+     - 7,678
    * - adjugate
      - 2 of 17 x 17
      - 12
-     - 8 to 16
-     - 5,976
+     - 9 to 18
+     - 1
+     - 6,000
    * - squaring (three)
      - 2 of 17 x 17 each
      - 12 each
-     - 17 to 43
-     - 3 x 6,502
+     - 19 to 28, 29 to 38, 39 to 48
+     - 3, 5, 7
+     - 3 x 7,681
    * - normal
      - 2 of 17 x 17
      - 9
-     - 44 to 63
-     - 5,639
+     - 49 to 73
+     - 1
+     - 6,909
    * - gates
      - 3 of 17 x 19
      - 18
-     - 64 to 80
-     - 8,005
-   * - carried data, control
+     - 74 to 98
+     - 2
+     - 9,303
+   * - carried data, control, record
      - none
      - none
-     - 7 to 80
-     - about 1,700
+     - 0 to 98
+     -
+     - about 2,950
 
-The record register is loaded at the end of cycle 80 and the events pulse in
-cycle 81. The carried data are the tag, the count, ``c``, ``A``, ``tr``,
-``sigma2`` and the normal. They move through chains of registers that load
-once per eight cycles until the gate stage and the record use them. Every
-register that loads once per eight cycles sits behind a ``pae_clock_gate``.
+A stage loads its output register in the last cycle of its row, and the
+next stage selects its first operands in the cycle after. A point finishes
+in cycle 98 (phase 2 of beat 12). A passing point is written into the record
+buffer at the end of that cycle and the events pulse in cycle 99, so the
+latency from ``start`` to ``rec_valid`` is 100 cycles.
 
-The cell counts come from a trial synthesis of each stage alone with Yosys
-and ABC on the ASAP7 RVT SS library, with no placement. The whole lane
-synthesises to 48,184 cells, of which 5,705 are flip-flops. This is about
-three times the budget of 15,000 to 18,000 cells per lane, and it must come
-down before ``LANES`` is chosen. The largest items are the fifteen
-multipliers (about 1,350 cells each as built here), the three squaring stages
-and the six barrel shifters of each normalisation. The ways we see to cut it
-are to share multipliers between stages on free slots, to narrow the
-squaring words and to fold the normalising shift into the operand select.
+The normal and gate stages keep a point for 25 cycles, so each of their
+multipliers serves up to four points. The slots are chosen so that no two
+points use one multiplier in the same slot:
 
-The same trial gives a longest register-to-register path of 45 simple gates
-(Yosys ``ltp`` after mapping to two-input gates and multiplexers). It runs
-from the phase counter through the operand select of a squaring multiplier
-into its high partial product. This is above the 18 to 22 ASAP7 gate levels
-that fit the clock, so the operands must be registered after the select and
-the partial products cut into narrower slices. That moves every consumer one
-cycle later and changes the schedule above. No placed timing has been run.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 40
+
+   * - Stage
+     - Multiplier
+     - Operand select, in cycles from the first cycle of the stage
+   * - normal
+     - m1
+     - column squares in 1, 2, 3, scaling of z in 20
+   * - normal
+     - m2
+     - Newton step in 9, 12, 15, scaling of x and y in 18, 19
+   * - gates
+     - m0, m1, m2
+     - ``A u`` in 0, 1, 2, ``u . c`` in 3, ``u . (A u)`` in 5
+   * - gates
+     - m0
+     - ``L (tr - L)`` in 12
+   * - gates
+     - m1, m2
+     - ``g_plane R`` in 20
+
+The carried data travel in chains of registers that all load in phase 7,
+once per eight cycles. Each chain sits behind one ``pae_clock_gate``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 30
+
+   * - Data
+     - Bits
+     - Depth
+     - Used in cycle
+   * - tag, count
+     - 30
+     - 10, then 2
+     - 80 (count), 98 (record)
+   * - ``c``
+     - 57
+     - 9
+     - 77
+   * - ``A``
+     - 96
+     - 8
+     - 74 to 76, and ``tr`` is formed from it in 74
+   * - ``sigma2``
+     - 35
+     - 10
+     - 89
+   * - normal
+     - 48
+     - 3
+     - 98
+
+The cell counts come from a synthesis of each stage alone with the same
+script as the whole lane (below). The whole lane synthesises to 55,885
+cells, of which 6,897 are flip-flops. Before the stages were retimed it was
+48,184 cells with 5,705 flip-flops. The growth comes from the operand
+registers, the carry-save registers and the prefix adders, so a lane stays
+more than three times the budget of 15,000 to 18,000 cells and the slice
+is built with one lane.
+
+Timing
+======
+
+We measure the lane alone. Yosys reads it with ``read_slang`` and runs
+``synth -flatten`` with the Han-Carlson adder mapping of the project flow,
+then ``dfflibmap`` and ``abc -D 750`` on the ASAP7 SS LVT and RVT
+libraries. OpenROAD reads the netlist with the SS libraries, sets a
+937.5 ps clock with 28 ps of uncertainty, limits fan-out to 16 with
+``repair_design`` and reports the worst paths. There is no placement and no
+wire load. Every register-to-register path must arrive within 700 ps so
+that placement keeps a margin.
+
+Technology mapping for area turns any wide adder into a ripple carry of
+about 20 ps a bit, whatever the delay target given to ABC. A 34-bit sum
+between two registers then arrives at about 750 ps. The prefix levels of ``pae_lane_add`` are
+therefore kept as nets, which holds a 34-bit add near 300 ps.
+
+The worst arrival is 675 ps, with 210 ps of slack at 937.5 ps. The ten worst
+endpoints all take the three-product sum of the gate stage. Names are those
+of the netlist, where the three ``image`` words form one 54-bit register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 10 10
+
+   * - Start
+     - End
+     - Arrival (ps)
+     - Slack (ps)
+   * - ``u_gate.u_m0.carry[23]``
+     - ``u_gate.image[0][52]``
+     - 675
+     - 210
+   * - ``u_gate.u_m0.carry[23]``
+     - ``u_gate.image[0][34]``
+     - 675
+     - 210
+   * - ``u_gate.u_m0.carry[23]``
+     - ``u_gate.lambda_raw[16]``
+     - 675
+     - 210
+   * - ``u_gate.u_m0.carry[23]``
+     - ``u_gate.numerator[31]``
+     - 675
+     - 210
+   * - ``u_gate.u_m0.carry[23]``
+     - ``u_gate.image[0][16]``
+     - 673
+     - 212
+   * - ``u_gate.u_m0.carry[16]``
+     - ``u_gate.image[0][50]``
+     - 662
+     - 223
+   * - ``u_gate.u_m0.carry[16]``
+     - ``u_gate.image[0][32]``
+     - 662
+     - 223
+   * - ``u_gate.u_m0.carry[16]``
+     - ``u_gate.lambda_raw[14]``
+     - 662
+     - 223
+   * - ``u_gate.u_m0.carry[16]``
+     - ``u_gate.numerator[29]``
+     - 662
+     - 223
+   * - ``u_gate.u_m0.carry[16]``
+     - ``u_gate.image[0][14]``
+     - 660
+     - 225
+
+The next cones are the first diagonal of a squaring stage (239 ps of slack)
+and the Booth stage of the 19 x 19 covariance multiplier (242 ps). With the
+default Yosys adder mapping instead of Han-Carlson the lane has 54,957 cells
+and the worst arrival is 660 ps.
 
 Flow control
 ============
 
 ``free`` is asserted in phase 7 of the lane's counter, and a job taken then
 starts its schedule in the next cycle. An idle lane parks its counter at
-phase 7, so it takes a job in the first cycle that one is offered. The record
-register is loaded when the last stage passes a point. When the record
-register still holds an untaken record in that cycle, the lane's clock is
-gated off (every stage holds its state) until ``rec_ready`` rises, and
-``free`` stays low meanwhile. With ``rec_ready`` high the lane sends one
-record every eight cycles, so ``LANES`` lanes give a record every
-``8 / LANES`` cycles on average.
+phase 7, so it takes a job in the first cycle that one is offered.
+
+A passing point is written into a record buffer of two slots, which are
+written and read in turn. ``rec_valid`` is asserted while a slot is full and
+``rec_data`` shows the older record. When a point would finish while both
+slots are full, the lane pauses: its clock gate stays closed and every stage
+holds its state until a slot is taken, and ``free`` stays low meanwhile. The
+pause is a register set one cycle ahead from ``rec_ready``, so ``rec_ready``
+reaches only the buffer pointers and that register, never a clock gate
+enable. With ``rec_ready`` high the lane sends one record every eight cycles
+and never pauses, so ``LANES`` lanes give a record every ``8 / LANES``
+cycles on average.
 
 Lane queue
 ==========

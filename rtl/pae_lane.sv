@@ -20,14 +20,15 @@ module pae_lane
   output logic                evt_dist_fail
 );
 
-  // The record leaves 80 cycles after start, in beat 10 of the point.
-  localparam int LAST = 10;
+  // A point finishes in cycle 98, which is phase 2 of beat 12.
+  localparam int LAST = 12;
+  localparam logic [2:0] FINISH = 3'd2;
 
   // FLOW CONTROL
   logic [2:0]      phase;
   logic [LAST:0]   valid;                    // one bit per beat of the schedule
   logic            active;
-  logic            stall;
+  logic            pause;
   logic            lane_clk;
   logic            beat;
   logic            count_ok;
@@ -35,27 +36,43 @@ module pae_lane
   logic            dist_ok;
   logic            pass;
   logic            finish;
+  logic            finish_ahead;
+  logic [1:0]      held;                     // records waiting in the record buffer
+  logic [1:0]      held_next;
+  logic            record_load;
+  logic            record_pop;
 
   assign active = (|valid) || start;
-  assign finish = (phase == 3'd0) && valid[LAST];
-  assign stall = finish && pass && rec_valid && !rec_ready;
+  assign finish = (phase == FINISH) && valid[LAST] && !pause;
   assign free = (phase == 3'd7) && !rst;
-  assign busy = (|valid) || rec_valid;
+  assign busy = (|valid) || (held != 2'd0);
   assign beat = (phase == 3'd7) && active;
 
   always_ff @(posedge clk) begin
     if (rst || !active) begin
       phase <= 3'd7;
-    end else if (!stall) begin
+    end else if (!pause) begin
       phase <= phase + 3'd1;
     end
   end
 
-  // A stalled record freezes the whole lane through one clock gate, so no
-  // stage register needs a hold mux.
+  // The lane pauses for a whole cycle when a point would finish while both
+  // record slots are full. The pause is a register, so rec_ready never
+  // reaches a clock gate enable.
+  assign finish_ahead = valid[LAST] && (pause ? (phase == FINISH) : (phase == FINISH - 3'd1));
+  assign held_next = held + 2'(record_load) - 2'(record_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pause <= 1'b0;
+    end else begin
+      pause <= finish_ahead && (held_next == 2'd2);
+    end
+  end
+
   pae_clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      ((active && !stall) || rst),
+    .enable      ((active && !pause) || rst),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );
@@ -71,7 +88,6 @@ module pae_lane
   // COVARIANCE
   lane_job_t        job_held;
   logic [5:0][15:0] a_first;
-  logic [14:0]      trace_first;
   logic [2:0][18:0] centre_first;
 
   pae_lane_cov u_cov (
@@ -82,7 +98,6 @@ module pae_lane
     .job_in    (job),
     .job       (job_held),
     .a_out     (a_first),
-    .trace_out (trace_first),
     .centre    (centre_first)
   );
 
@@ -90,7 +105,9 @@ module pae_lane
   logic [34:0]           sigma2_first;
   logic [3:0][5:0][15:0] power;
 
-  pae_lane_adj u_adj (
+  pae_lane_adj #(
+    .START (3'd1)
+  ) u_adj (
     .clk     (lane_clk),
     .scan_en (scan_en),
     .phase   (phase),
@@ -101,7 +118,7 @@ module pae_lane
 
   for (genvar k = 0; k < 3; k++) begin : g_square
     pae_lane_square #(
-      .START (3'(k + 1))
+      .START (3'(2 * k + 3))
     ) u_square (
       .clk     (lane_clk),
       .scan_en (scan_en),
@@ -116,7 +133,7 @@ module pae_lane
   logic             zero;
 
   pae_lane_normal #(
-    .START (3'd4)
+    .START (3'd1)
   ) u_normal (
     .clk        (lane_clk),
     .scan_en    (scan_en),
@@ -131,11 +148,10 @@ module pae_lane
   logic [PTAG_W+COUNT_W-1:0] info_last;
   logic [2:0][18:0]          centre_gate;
   logic [5:0][15:0]          a_gate;
-  logic [14:0]               trace_gate;
   logic [34:0]               sigma2_gate;
   logic [2:0][15:0]          normal_last;
 
-  pae_lane_delay #(.W(PTAG_W + COUNT_W), .DEPTH(8)) u_info_early (
+  pae_lane_delay #(.W(PTAG_W + COUNT_W), .DEPTH(10)) u_info_early (
     .clk     (lane_clk),
     .scan_en (scan_en),
     .load    (beat),
@@ -151,7 +167,7 @@ module pae_lane
     .q       (info_last)
   );
 
-  pae_lane_delay #(.W(57), .DEPTH(8)) u_centre (
+  pae_lane_delay #(.W(57), .DEPTH(9)) u_centre (
     .clk     (lane_clk),
     .scan_en (scan_en),
     .load    (beat),
@@ -159,15 +175,15 @@ module pae_lane
     .q       (centre_gate)
   );
 
-  pae_lane_delay #(.W(111), .DEPTH(7)) u_matrix (
+  pae_lane_delay #(.W(96), .DEPTH(8)) u_matrix (
     .clk     (lane_clk),
     .scan_en (scan_en),
     .load    (beat),
-    .d       ({trace_first, a_first}),
-    .q       ({trace_gate, a_gate})
+    .d       (a_first),
+    .q       (a_gate)
   );
 
-  pae_lane_delay #(.W(35), .DEPTH(8)) u_sigma2 (
+  pae_lane_delay #(.W(35), .DEPTH(10)) u_sigma2 (
     .clk     (lane_clk),
     .scan_en (scan_en),
     .load    (beat),
@@ -175,7 +191,7 @@ module pae_lane
     .q       (sigma2_gate)
   );
 
-  pae_lane_delay #(.W(48), .DEPTH(2)) u_normal_late (
+  pae_lane_delay #(.W(48), .DEPTH(3)) u_normal_late (
     .clk     (lane_clk),
     .scan_en (scan_en),
     .load    (beat),
@@ -186,50 +202,67 @@ module pae_lane
   // GATES
   logic [23:0] distance;
 
-  pae_lane_gate u_gate (
+  pae_lane_gate #(
+    .START (3'd2)
+  ) u_gate (
     .clk        (lane_clk),
     .phase      (phase),
     .plane_gate (plane_gate),
     .dist_gate  (dist_gate),
     .a_in       (a_gate),
-    .trace      (trace_gate),
     .centre     (centre_gate),
     .count      (info_gate[COUNT_W-1:0]),
     .sigma2     (sigma2_gate),
     .normal     (normal),
     .zero       (zero),
     .plane_ok   (plane_ok),
-    .distance       (distance),
+    .distance   (distance),
     .dist_ok    (dist_ok)
   );
 
   assign count_ok = info_last[COUNT_W-1:0] >= min_points;
   assign pass = count_ok && plane_ok && dist_ok;
 
-  // RECORD
-  logic record_load;
-  logic record_clk;
+  // RECORD BUFFER
+  // Two record slots written and read in turn. Only the pointers see
+  // rec_ready, and each slot's clock gate opens on record_load alone.
+  logic [1:0][PACKET_W-1:0] record;
+  logic                     write_slot;
+  logic                     read_slot;
 
-  assign record_load = finish && pass && !stall;
+  assign record_load = finish && pass;
+  assign record_pop = rec_valid && rec_ready;
+  assign rec_valid = (held != 2'd0);
+  assign rec_data = record[read_slot];
 
-  pae_clock_gate u_record_gate (
-    .clk         (clk),
-    .enable      (record_load),
-    .test_enable (scan_en),
-    .gated_clk   (record_clk)
-  );
+  for (genvar s = 0; s < 2; s++) begin : g_record
+    logic slot_clk;
 
-  always_ff @(posedge record_clk) begin
-    rec_data <= {KIND_RESIDUAL, 2'b00, info_last[PTAG_W+COUNT_W-1:COUNT_W], distance, normal_last[0], normal_last[1], normal_last[2]};
+    pae_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (record_load && (write_slot == 1'(s))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      record[s] <= {KIND_RESIDUAL, 2'b00, info_last[PTAG_W+COUNT_W-1:COUNT_W], distance, normal_last[0], normal_last[1], normal_last[2]};
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rec_valid <= 1'b0;
-    end else if (record_load) begin
-      rec_valid <= 1'b1;
-    end else if (rec_ready) begin
-      rec_valid <= 1'b0;
+      held <= 2'd0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+    end else begin
+      held <= held_next;
+      if (record_load) begin
+        write_slot <= !write_slot;
+      end
+      if (record_pop) begin
+        read_slot <= !read_slot;
+      end
     end
   end
 

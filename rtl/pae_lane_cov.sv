@@ -9,7 +9,6 @@ module pae_lane_cov
   input  lane_job_t        job_in,
   output lane_job_t        job,
   output logic [5:0][15:0] a_out,            // xx, yy, zz, xy, xz, yz
-  output logic [14:0]      trace_out,
   output logic [2:0][18:0] centre            // n * o - s1, x y z
 );
 
@@ -27,104 +26,173 @@ module pae_lane_cov
     job <= job_in;
   end
 
+  // SLOT DECODE
+  logic [7:0] hot;
+
+  always_ff @(posedge clk) begin
+    hot <= 8'd1 << (phase + 3'd1);
+  end
+
   // OPERAND SELECT
   logic signed [10:0] count_s;
-  logic signed [26:0] ma_b;
+  logic signed [26:0] ma_a;
   logic signed [18:0] mb_a;
   logic signed [18:0] mb_b;
   logic signed [8:0]  mc_b;
-  logic [S1_W-1:0]    s1_now;
 
   assign count_s = $signed({1'b0, job.count});
 
   always_comb begin
-    ma_b = $signed({1'b0, job.syz});
-    mb_a = $signed({1'b0, job.s1y});
-    mb_b = $signed({1'b0, job.s1z});
-    mc_b = $signed({1'b0, job.oz});
-    case (phase)
-      3'd0: begin
-        ma_b = $signed({1'b0, job.sxx});
-        mb_a = $signed({1'b0, job.s1x});
-        mb_b = $signed({1'b0, job.s1x});
-        mc_b = $signed({1'b0, job.ox});
-      end
-      3'd1: begin
-        ma_b = $signed({1'b0, job.syy});
-        mb_a = $signed({1'b0, job.s1y});
-        mb_b = $signed({1'b0, job.s1y});
-        mc_b = $signed({1'b0, job.oy});
-      end
-      3'd2: begin
-        ma_b = $signed({1'b0, job.szz});
-        mb_a = $signed({1'b0, job.s1z});
-        mb_b = $signed({1'b0, job.s1z});
-      end
-      3'd3: begin
-        ma_b = $signed({1'b0, job.sxy});
-        mb_a = $signed({1'b0, job.s1x});
-        mb_b = $signed({1'b0, job.s1y});
-      end
-      3'd4: begin
-        ma_b = $signed({1'b0, job.sxz});
-        mb_a = $signed({1'b0, job.s1x});
-        mb_b = $signed({1'b0, job.s1z});
-      end
-      default: begin
-      end
-    endcase
-  end
-
-  always_comb begin
-    case (phase)
-      3'd1: s1_now = job.s1x;
-      3'd2: s1_now = job.s1y;
-      default: s1_now = job.s1z;
-    endcase
+    ma_a = '0;
+    mb_a = '0;
+    mb_b = '0;
+    mc_b = '0;
+    if (hot[0]) begin
+      ma_a = $signed({1'b0, job.sxx});
+      mb_a = $signed({1'b0, job.s1x});
+      mb_b = $signed({1'b0, job.s1x});
+      mc_b = $signed({1'b0, job.ox});
+    end
+    if (hot[1]) begin
+      ma_a = $signed({1'b0, job.syy});
+      mb_a = $signed({1'b0, job.s1y});
+      mb_b = $signed({1'b0, job.s1y});
+      mc_b = $signed({1'b0, job.oy});
+    end
+    if (hot[2]) begin
+      ma_a = $signed({1'b0, job.szz});
+      mb_a = $signed({1'b0, job.s1z});
+      mb_b = $signed({1'b0, job.s1z});
+      mc_b = $signed({1'b0, job.oz});
+    end
+    if (hot[3]) begin
+      ma_a = $signed({1'b0, job.sxy});
+      mb_a = $signed({1'b0, job.s1x});
+      mb_b = $signed({1'b0, job.s1y});
+    end
+    if (hot[4]) begin
+      ma_a = $signed({1'b0, job.sxz});
+      mb_a = $signed({1'b0, job.s1x});
+      mb_b = $signed({1'b0, job.s1z});
+    end
+    if (hot[5]) begin
+      ma_a = $signed({1'b0, job.syz});
+      mb_a = $signed({1'b0, job.s1y});
+      mb_b = $signed({1'b0, job.s1z});
+    end
   end
 
   // MULTIPLIERS
-  logic signed [37:0] ma_p;
-  logic signed [37:0] mb_p;
-  logic signed [19:0] mc_p;
+  logic [37:0] ma_s;
+  logic [37:0] ma_c;
+  logic [37:0] mb_s;
+  logic [37:0] mb_c;
+  logic [19:0] mc_s;
+  logic [19:0] mc_c;
 
-  pae_lane_mul #(.AW(11), .BW(27), .LW(13)) u_ma (
+  pae_lane_mul #(.AW(27), .BW(11)) u_ma (
     .clk     (clk),
-    .a       (count_s),
-    .b       (ma_b),
-    .product (ma_p)
+    .a       (ma_a),
+    .b       (count_s),
+    .sum     (ma_s),
+    .carry   (ma_c)
   );
 
-  pae_lane_mul #(.AW(19), .BW(19), .LW(9)) u_mb (
+  pae_lane_mul #(.AW(19), .BW(19)) u_mb (
     .clk     (clk),
     .a       (mb_a),
     .b       (mb_b),
-    .product (mb_p)
+    .sum     (mb_s),
+    .carry   (mb_c)
   );
 
-  pae_lane_mul #(.AW(11), .BW(9), .LW(4)) u_mc (
+  pae_lane_mul #(.AW(11), .BW(9)) u_mc (
     .clk     (clk),
     .a       (count_s),
     .b       (mc_b),
-    .product (mc_p)
+    .sum     (mc_s),
+    .carry   (mc_c)
   );
 
   // COVARIANCE AND CENTRED POINT
+  // Products arrive two slots after their operands are selected.
   logic signed [37:0] cov [6];
   logic [35:0]        trace_full;
   logic [4:0]         shift;
 
+  // ma - mb is taken as ma_s + ma_c + ~mb_s + ~mb_c + 2, with each 1 in a
+  // free low bit of a carry row, so one adder resolves it.
+  logic [37:0] first_s;
+  logic [37:0] first_c;
+  logic [37:0] second_s;
+  logic [37:0] second_c;
+  logic [37:0] trace_s;
+  logic [37:0] trace_c;
+  logic [37:0] difference;
+  logic [37:0] trace_sum;
+  logic [18:0] s1_now;
+  logic [18:0] centre_s;
+  logic [18:0] centre_c;
+  logic [18:0] centre_now;
+
+  assign {first_s, first_c} = compress(ma_s, ma_c, ~mb_s);
+  assign {second_s, second_c} = compress(first_s, first_c | 38'd1, ~mb_c);
+  assign {trace_s, trace_c} = compress(cov[0], cov[1], cov[2]);
+
+  pae_lane_add #(.W(38)) u_difference (
+    .x        (second_s),
+    .y        (second_c),
+    .carry_in (1'b1),
+    .sum      (difference)
+  );
+
+  pae_lane_add #(.W(38)) u_trace (
+    .x        (trace_s),
+    .y        (trace_c),
+    .carry_in (1'b0),
+    .sum      (trace_sum)
+  );
+
+  // n o - s1 is taken as mc_s + mc_c + ~s1 + 1.
+  always_comb begin
+    s1_now = {1'b0, job.s1z};
+    if (hot[2]) begin
+      s1_now = {1'b0, job.s1x};
+    end
+    if (hot[3]) begin
+      s1_now = {1'b0, job.s1y};
+    end
+  end
+
+  assign centre_s = mc_s[18:0] ^ mc_c[18:0] ^ ~s1_now;
+  assign centre_c = {(mc_s[17:0] & mc_c[17:0]) | (mc_s[17:0] & ~s1_now[17:0]) | (mc_c[17:0] & ~s1_now[17:0]), 1'b0};
+
+  pae_lane_add #(.W(19)) u_centre (
+    .x        (centre_s),
+    .y        (centre_c),
+    .carry_in (1'b1),
+    .sum      (centre_now)
+  );
+
   always_ff @(posedge clk) begin
-    if (phase != 3'd0 && phase != 3'd7) begin
-      cov[phase - 3'd1] <= ma_p - mb_p;
+    for (int k = 0; k < 6; k++) begin
+      if (hot[(k + 2) % 8]) begin
+        cov[k] <= $signed(difference);
+      end
     end
-    if (phase >= 3'd1 && phase <= 3'd3) begin
-      centre[phase - 3'd1] <= 19'(mc_p - $signed({2'b0, s1_now}));
+    if (hot[2]) begin
+      centre[0] <= centre_now;
     end
-    if (phase == 3'd4) begin
-      trace_full <= 36'(cov[0] + cov[1] + cov[2]);
+    if (hot[3]) begin
+      centre[1] <= centre_now;
     end
-    if (phase == 3'd5) begin
+    if (hot[4]) begin
+      centre[2] <= centre_now;
+    end
+    if (hot[5]) begin
+      trace_full <= trace_sum[35:0];
+    end
+    if (hot[6]) begin
       shift <= 5'(trace_shift(trace_full));
     end
   end
@@ -139,14 +207,13 @@ module pae_lane_cov
 
   pae_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (phase == 3'd7),
+    .enable      (hot[0]),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
     a_out <= shifted;
-    trace_out <= 15'(shifted[0] + shifted[1] + shifted[2]);
   end
 
   function automatic int trace_shift(input logic [35:0] value);
@@ -158,6 +225,11 @@ module pae_lane_cov
       end
     end
     return (length > 15) ? length - 15 : 0;
+  endfunction
+
+  // Three rows in, two out: the sum bits and the carries moved up one place.
+  function automatic logic [2*38-1:0] compress(input logic [37:0] x, input logic [37:0] y, input logic [37:0] z);
+    return {x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1};
   endfunction
 
 endmodule

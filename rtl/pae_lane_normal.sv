@@ -10,11 +10,14 @@ module pae_lane_normal #(
   output logic             zero_out           // the column was zero
 );
 
-  // Slots run over 19 cycles, so each slot is the step number modulo 8 and
-  // the late steps are told apart by their own slot value.
-  logic [2:0] slot;
+  // A point stays 25 cycles in this stage, so a slot serves up to four points
+  // at once. Every register is read before the point eight cycles behind
+  // overwrites it.
+  logic [7:0] hot;
 
-  assign slot = phase - START;
+  always_ff @(posedge clk) begin
+    hot <= 8'd1 << (phase + 3'd1 - START);
+  end
 
   logic signed [15:0] mxx;
   logic signed [15:0] myy;
@@ -33,6 +36,7 @@ module pae_lane_normal #(
   // COLUMN SELECT
   logic [2:0][15:0] column;
   logic [2:0][15:0] vector;
+  logic [2:0][15:0] vector_mid;
   logic [2:0][15:0] vector_late;
 
   always_comb begin
@@ -46,106 +50,141 @@ module pae_lane_normal #(
   end
 
   always_ff @(posedge clk) begin
-    if (slot == 3'd0) begin
+    if (hot[0]) begin
       vector <= column;
-      vector_late <= vector;
+      vector_mid <= vector;
+      vector_late <= vector_mid;
     end
   end
 
-  // MULTIPLIERS
+  // OPERAND SELECT
   logic signed [16:0] m1_a;
   logic signed [16:0] m1_b;
   logic signed [16:0] m2_a;
   logic signed [16:0] m2_b;
-  logic signed [33:0] m1_p;
-  logic signed [33:0] m2_p;
   logic [31:0]        xn;
   logic [15:0]        seed;
   logic [15:0]        t1_high;
   logic [31:0]        t3;
   logic [15:0]        y1;
 
-  // Slots 1 to 3 square the column, slots 6, 7 and 0 (steps 14 to 16) scale it.
+  // m1 squares the column in slots 1 to 3 and scales its z in slot 4.
   always_comb begin
-    m1_a = $signed(vector[0]);
-    m1_b = $signed(vector[0]);
-    case (slot)
-      3'd2: begin
-        m1_a = $signed(vector[1]);
-        m1_b = $signed(vector[1]);
-      end
-      3'd3: begin
-        m1_a = $signed(vector[2]);
-        m1_b = $signed(vector[2]);
-      end
-      3'd6: begin
-        m1_a = $signed(vector_late[0]);
-        m1_b = $signed({1'b0, y1});
-      end
-      3'd7: begin
-        m1_a = $signed(vector_late[1]);
-        m1_b = $signed({1'b0, y1});
-      end
-      3'd0: begin
-        m1_a = $signed(vector_late[2]);
-        m1_b = $signed({1'b0, y1});
-      end
-      default: begin
-      end
-    endcase
+    m1_a = '0;
+    m1_b = '0;
+    if (hot[1]) begin
+      m1_a = $signed(vector[0]);
+      m1_b = $signed(vector[0]);
+    end
+    if (hot[2]) begin
+      m1_a = $signed(vector[1]);
+      m1_b = $signed(vector[1]);
+    end
+    if (hot[3]) begin
+      m1_a = $signed(vector[2]);
+      m1_b = $signed(vector[2]);
+    end
+    if (hot[4]) begin
+      m1_a = $signed(vector_late[2]);
+      m1_b = $signed({1'b0, y1});
+    end
   end
 
-  // Steps 8, 10 and 12 are the Newton step, on slots 0, 2 and 4.
+  // m2 runs the Newton step in slots 1, 4 and 7 and scales x and y in slots 2 and 3.
   always_comb begin
-    m2_a = $signed({1'b0, seed});
-    m2_b = $signed({1'b0, t3[31:16]});
-    case (slot)
-      3'd0: begin
-        m2_b = $signed({1'b0, seed});
-      end
-      3'd2: begin
-        m2_a = $signed({1'b0, xn[31:16]});
-        m2_b = $signed({1'b0, t1_high});
-      end
-      default: begin
-      end
-    endcase
+    m2_a = '0;
+    m2_b = '0;
+    if (hot[1]) begin
+      m2_a = $signed({1'b0, seed});
+      m2_b = $signed({1'b0, seed});
+    end
+    if (hot[2]) begin
+      m2_a = $signed(vector_late[0]);
+      m2_b = $signed({1'b0, y1});
+    end
+    if (hot[3]) begin
+      m2_a = $signed(vector_late[1]);
+      m2_b = $signed({1'b0, y1});
+    end
+    if (hot[4]) begin
+      m2_a = $signed({1'b0, xn[31:16]});
+      m2_b = $signed({1'b0, t1_high});
+    end
+    if (hot[7]) begin
+      m2_a = $signed({1'b0, seed});
+      m2_b = $signed({1'b0, t3[31:16]});
+    end
   end
 
-  pae_lane_mul #(.AW(17), .BW(17), .LW(9)) u_m1 (
+  // MULTIPLIERS
+  logic [33:0]        m1_s;
+  logic [33:0]        m1_c;
+  logic [33:0]        m2_s;
+  logic [33:0]        m2_c;
+  logic [30:0]        m2_p;
+
+  pae_lane_mul #(.AW(17), .BW(17)) u_m1 (
     .clk     (clk),
     .a       (m1_a),
     .b       (m1_b),
-    .product (m1_p)
+    .sum     (m1_s),
+    .carry   (m1_c)
   );
 
-  pae_lane_mul #(.AW(17), .BW(17), .LW(9)) u_m2 (
+  pae_lane_mul #(.AW(17), .BW(17)) u_m2 (
     .clk     (clk),
     .a       (m2_a),
     .b       (m2_b),
-    .product (m2_p)
+    .sum     (m2_s),
+    .carry   (m2_c)
+  );
+
+  // Only bits 30 to 14 of the m2 product are used on their own.
+  pae_lane_add #(.W(31)) u_m2_product (
+    .x        (m2_s[30:0]),
+    .y        (m2_c[30:0]),
+    .carry_in (1'b0),
+    .sum      (m2_p)
   );
 
   // LENGTH SQUARED
   logic [31:0] length2;
   logic [3:0]  half_shift;
-  logic [3:0]  half_shift_late;
+  logic [3:0]  half_mid;
+  logic [3:0]  half_late;
   logic        zero_early;
+  logic        zero_mid;
   logic        zero_late;
 
+  logic [31:0] length_s;
+  logic [31:0] length_c;
+
+  logic [31:0] length_base;
+  logic [31:0] length_next;
+
+  assign length_base = hot[3] ? '0 : length2;
+  assign {length_s, length_c} = compress(length_base, m1_s[31:0], m1_c[31:0]);
+
+  pae_lane_add #(.W(32)) u_length (
+    .x        (length_s),
+    .y        (length_c),
+    .carry_in (1'b0),
+    .sum      (length_next)
+  );
+
   always_ff @(posedge clk) begin
-    case (slot)
-      3'd2: length2 <= 32'(m1_p);
-      3'd3: length2 <= length2 + 32'(m1_p);
-      3'd4: length2 <= length2 + 32'(m1_p);
-      default: begin
-      end
-    endcase
-    if (slot == 3'd5) begin
+    if (hot[3] || hot[4] || hot[5]) begin
+      length2 <= length_next;
+    end
+    if (hot[6]) begin
       half_shift <= 4'((32 - bit_length(length2)) >> 1);
       zero_early <= (length2 == '0);
-      half_shift_late <= half_shift;
-      zero_late <= zero_early;
+      half_mid <= half_shift;
+      zero_mid <= zero_early;
+    end
+    if (hot[3]) begin
+      half_late <= half_mid;
+      zero_late <= zero_mid;
     end
   end
 
@@ -156,20 +195,35 @@ module pae_lane_normal #(
 
   assign seed_index = xn[31:25];
 
+  // 3 * 2^30 - m2 is taken as 3 * 2^30 + 2 + ~m2_s + ~m2_c.
+  logic [31:0] newton_s;
+  logic [31:0] newton_c;
+
+  logic [31:0] newton;
+
+  assign {newton_s, newton_c} = compress(32'hC000_0002, ~m2_s[31:0], ~m2_c[31:0]);
+
+  pae_lane_add #(.W(32)) u_newton (
+    .x        (newton_s),
+    .y        (newton_c),
+    .carry_in (1'b0),
+    .sum      (newton)
+  );
+
   always_ff @(posedge clk) begin
-    if (slot == 3'd6) begin
+    if (hot[7]) begin
       xn <= length2 << {half_shift, 1'b0};
     end
-    if (slot == 3'd7) begin
+    if (hot[0]) begin
       seed <= (seed_index >= 7'd32) ? SEED_TABLE[(seed_index - 7'd32) * 16 +: 16] : 16'd0;
     end
-    if (slot == 3'd1) begin
+    if (hot[3]) begin
       t1_high <= m2_p[29:14];
     end
-    if (slot == 3'd3) begin
-      t3 <= 32'(34'sd3221225472 - m2_p);
+    if (hot[6]) begin
+      t3 <= newton;
     end
-    if (slot == 3'd5) begin
+    if (hot[1]) begin
       y1 <= m2_p[30:15];
     end
   end
@@ -180,24 +234,49 @@ module pae_lane_normal #(
   logic [3:0]         down;
   logic [2:0][15:0]   normal;
 
-  assign rounding = (half_shift_late == 4'd15) ? 32'sd0 : (32'sd1 <<< (4'd14 - half_shift_late));
-  assign down = 4'd15 - half_shift_late;
+  assign rounding = (half_late == 4'd15) ? 32'sd0 : (32'sd1 <<< (4'd14 - half_late));
+  assign down = 4'd15 - half_late;
+
+  logic [31:0] round_x_s;
+  logic [31:0] round_x_c;
+  logic [31:0] round_z_s;
+  logic [31:0] round_z_c;
+
+  assign {round_x_s, round_x_c} = compress(m2_s[31:0], m2_c[31:0], rounding);
+  logic [31:0] round_x;
+  logic [31:0] round_z;
+
+  assign {round_z_s, round_z_c} = compress(m1_s[31:0], m1_c[31:0], rounding);
+
+  pae_lane_add #(.W(32)) u_round_x (
+    .x        (round_x_s),
+    .y        (round_x_c),
+    .carry_in (1'b0),
+    .sum      (round_x)
+  );
+
+  pae_lane_add #(.W(32)) u_round_z (
+    .x        (round_z_s),
+    .y        (round_z_c),
+    .carry_in (1'b0),
+    .sum      (round_z)
+  );
 
   always_ff @(posedge clk) begin
-    case (slot)
-      3'd7: scaled[0] <= 32'(m1_p) + rounding;
-      3'd0: scaled[1] <= 32'(m1_p) + rounding;
-      3'd1: scaled[2] <= 32'(m1_p) + rounding;
-      default: begin
-      end
-    endcase
-    case (slot)
-      3'd0: normal[0] <= saturate(scaled[0] >>> down);
-      3'd1: normal[1] <= saturate(scaled[1] >>> down);
-      3'd2: normal[2] <= saturate(scaled[2] >>> down);
-      default: begin
-      end
-    endcase
+    if (hot[4]) begin
+      scaled[0] <= $signed(round_x);
+    end
+    if (hot[5]) begin
+      scaled[1] <= $signed(round_x);
+      normal[0] <= saturate(scaled[0] >>> down);
+    end
+    if (hot[6]) begin
+      scaled[2] <= $signed(round_z);
+      normal[1] <= saturate(scaled[1] >>> down);
+    end
+    if (hot[7]) begin
+      normal[2] <= saturate(scaled[2] >>> down);
+    end
   end
 
   // OUTPUT
@@ -205,7 +284,7 @@ module pae_lane_normal #(
 
   pae_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (slot == 3'd3),
+    .enable      (hot[0]),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -254,6 +333,11 @@ module pae_lane_normal #(
       table_bits[(idx - 32) * 16 +: 16] = 16'(root);
     end
     return table_bits;
+  endfunction
+
+  // Three rows in, two out: the sum bits and the carries moved up one place.
+  function automatic logic [2*32-1:0] compress(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
+    return {x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1};
   endfunction
 
 endmodule

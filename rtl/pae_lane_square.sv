@@ -9,9 +9,12 @@ module pae_lane_square #(
   output logic [5:0][15:0] m_out
 );
 
-  logic [2:0] slot;
+  // SLOT DECODE
+  logic [7:0] hot;
 
-  assign slot = phase - START;
+  always_ff @(posedge clk) begin
+    hot <= 8'd1 << (phase + 3'd1 - START);
+  end
 
   logic signed [15:0] mxx;
   logic signed [15:0] myy;
@@ -33,7 +36,7 @@ module pae_lane_square #(
   logic signed [16:0] sum_yz;
 
   always_ff @(posedge clk) begin
-    if (slot == 3'd0) begin
+    if (hot[0]) begin
       sum_xy <= 17'(mxx) + 17'(myy);
       sum_xz <= 17'(mxx) + 17'(mzz);
       sum_yz <= 17'(myy) + 17'(mzz);
@@ -47,66 +50,73 @@ module pae_lane_square #(
   logic signed [16:0] m2_b;
 
   always_comb begin
-    m1_a = myz;
-    m1_b = sum_yz;
-    m2_a = mxy;
-    m2_b = mxz;
-    case (slot)
-      3'd0: begin
-        m1_a = mxy;
-        m1_b = mxy;
-        m2_a = mxz;
-        m2_b = mxz;
-      end
-      3'd1: begin
-        m1_a = mxx;
-        m1_b = mxx;
-        m2_a = myz;
-        m2_b = myz;
-      end
-      3'd2: begin
-        m1_a = myy;
-        m1_b = myy;
-        m2_a = mzz;
-        m2_b = mzz;
-      end
-      3'd3: begin
-        m1_a = mxy;
-        m1_b = sum_xy;
-        m2_a = mxz;
-        m2_b = myz;
-      end
-      3'd4: begin
-        m1_a = mxz;
-        m1_b = sum_xz;
-        m2_a = mxy;
-        m2_b = myz;
-      end
-      default: begin
-      end
-    endcase
+    m1_a = '0;
+    m1_b = '0;
+    m2_a = '0;
+    m2_b = '0;
+    if (hot[0]) begin
+      m1_a = mxy;
+      m1_b = mxy;
+      m2_a = mxz;
+      m2_b = mxz;
+    end
+    if (hot[1]) begin
+      m1_a = mxx;
+      m1_b = mxx;
+      m2_a = myz;
+      m2_b = myz;
+    end
+    if (hot[2]) begin
+      m1_a = myy;
+      m1_b = myy;
+      m2_a = mzz;
+      m2_b = mzz;
+    end
+    if (hot[3]) begin
+      m1_a = mxy;
+      m1_b = sum_xy;
+      m2_a = mxz;
+      m2_b = myz;
+    end
+    if (hot[4]) begin
+      m1_a = mxz;
+      m1_b = sum_xz;
+      m2_a = mxy;
+      m2_b = myz;
+    end
+    if (hot[5]) begin
+      m1_a = myz;
+      m1_b = sum_yz;
+      m2_a = mxy;
+      m2_b = mxz;
+    end
   end
 
   // MULTIPLIERS
-  logic signed [33:0] m1_p;
-  logic signed [33:0] m2_p;
+  logic [33:0] m1_s;
+  logic [33:0] m1_c;
+  logic [33:0] m2_s;
+  logic [33:0] m2_c;
 
-  pae_lane_mul #(.AW(17), .BW(17), .LW(9)) u_m1 (
+  pae_lane_mul #(.AW(17), .BW(17)) u_m1 (
     .clk     (clk),
     .a       (m1_a),
     .b       (m1_b),
-    .product (m1_p)
+    .sum     (m1_s),
+    .carry   (m1_c)
   );
 
-  pae_lane_mul #(.AW(17), .BW(17), .LW(9)) u_m2 (
+  pae_lane_mul #(.AW(17), .BW(17)) u_m2 (
     .clk     (clk),
     .a       (m2_a),
     .b       (m2_b),
-    .product (m2_p)
+    .sum     (m2_s),
+    .carry   (m2_c)
   );
 
   // ACCUMULATE
-  // Squares of the off-diagonal entries are formed once and added into both diagonals that use them.
+  // Squares of the off-diagonal entries are formed once and added into both
+  // diagonals that use them. Products arrive two slots after their operands.
   logic signed [33:0] pxx;
   logic signed [33:0] pyy;
   logic signed [33:0] pzz;
@@ -114,34 +124,92 @@ module pae_lane_square #(
   logic signed [33:0] pxz;
   logic signed [33:0] pyz;
 
+  // Each register has one adder. The first slot of a diagonal selects zero
+  // or the second product in place of the running sum.
+  logic [33:0] pair_s;
+  logic [33:0] pair_c;
+  logic [33:0] both_s;
+  logic [33:0] both_c;
+  logic [33:0] both;
+  logic [33:0] xx_first;
+  logic [33:0] xx_second;
+  logic [33:0] xx_s;
+  logic [33:0] xx_c;
+  logic [33:0] xx_sum_s;
+  logic [33:0] xx_sum_c;
+  logic [33:0] xx_next;
+  logic [33:0] yy_base;
+  logic [33:0] yy_add_s;
+  logic [33:0] yy_add_c;
+  logic [33:0] yy_s;
+  logic [33:0] yy_c;
+  logic [33:0] yy_next;
+  logic [33:0] zz_base;
+  logic [33:0] zz_s;
+  logic [33:0] zz_c;
+  logic [33:0] zz_next;
+
+  assign {pair_s, pair_c} = compress(m1_s, m1_c, m2_s);
+  assign {both_s, both_c} = compress(pair_s, pair_c, m2_c);
+
+  assign xx_first = hot[2] ? m2_s : pxx;
+  assign xx_second = hot[2] ? m2_c : '0;
+  assign {xx_s, xx_c} = compress(m1_s, m1_c, xx_first);
+  assign {xx_sum_s, xx_sum_c} = compress(xx_s, xx_c, xx_second);
+
+  assign yy_base = hot[2] ? '0 : pyy;
+  assign yy_add_s = hot[3] ? m2_s : m1_s;
+  assign yy_add_c = hot[3] ? m2_c : m1_c;
+  assign {yy_s, yy_c} = compress(yy_base, yy_add_s, yy_add_c);
+
+  assign zz_base = hot[2] ? '0 : pzz;
+  assign {zz_s, zz_c} = compress(zz_base, m2_s, m2_c);
+
+  pae_lane_add #(.W(34)) u_both (
+    .x        (both_s),
+    .y        (both_c),
+    .carry_in (1'b0),
+    .sum      (both)
+  );
+
+  pae_lane_add #(.W(34)) u_xx (
+    .x        (xx_sum_s),
+    .y        (xx_sum_c),
+    .carry_in (1'b0),
+    .sum      (xx_next)
+  );
+
+  pae_lane_add #(.W(34)) u_yy (
+    .x        (yy_s),
+    .y        (yy_c),
+    .carry_in (1'b0),
+    .sum      (yy_next)
+  );
+
+  pae_lane_add #(.W(34)) u_zz (
+    .x        (zz_s),
+    .y        (zz_c),
+    .carry_in (1'b0),
+    .sum      (zz_next)
+  );
+
   always_ff @(posedge clk) begin
-    case (slot)
-      3'd1: begin
-        pxx <= m1_p + m2_p;
-        pyy <= m1_p;
-        pzz <= m2_p;
-      end
-      3'd2: begin
-        pxx <= pxx + m1_p;
-        pyy <= pyy + m2_p;
-        pzz <= pzz + m2_p;
-      end
-      3'd3: begin
-        pyy <= pyy + m1_p;
-        pzz <= pzz + m2_p;
-      end
-      3'd4: begin
-        pxy <= m1_p + m2_p;
-      end
-      3'd5: begin
-        pxz <= m1_p + m2_p;
-      end
-      3'd6: begin
-        pyz <= m1_p + m2_p;
-      end
-      default: begin
-      end
-    endcase
+    if (hot[2] || hot[3]) begin
+      pxx <= $signed(xx_next);
+    end
+    if (hot[2] || hot[3] || hot[4]) begin
+      pyy <= $signed(yy_next);
+      pzz <= $signed(zz_next);
+    end
+    if (hot[5]) begin
+      pxy <= $signed(both);
+    end
+    if (hot[6]) begin
+      pxz <= $signed(both);
+    end
+    if (hot[7]) begin
+      pyz <= $signed(both);
+    end
   end
 
   // NORMALISE
@@ -157,7 +225,7 @@ module pae_lane_square #(
   );
 
   always_ff @(posedge clk) begin
-    if (slot == 3'd7) begin
+    if (hot[0]) begin
       shift <= norm_shift;
     end
   end
@@ -166,7 +234,7 @@ module pae_lane_square #(
 
   pae_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (slot == 3'd0),
+    .enable      (hot[1]),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -176,5 +244,10 @@ module pae_lane_square #(
       m_out[e] <= 16'($signed(product[e]) >>> shift);
     end
   end
+
+  // Three rows in, two out: the sum bits and the carries moved up one place.
+  function automatic logic [2*34-1:0] compress(input logic [33:0] x, input logic [33:0] y, input logic [33:0] z);
+    return {x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1};
+  endfunction
 
 endmodule
