@@ -1,0 +1,99 @@
+{
+  "top": "pae_slice",
+  "files": [
+    "rtl/pae_pkg.sv",
+    "rtl/pae_bank_port.sv",
+    "rtl/pae_clock_gate.sv",
+    "rtl/pae_fold.sv",
+    "rtl/pae_hash.sv",
+    "rtl/pae_ingest.sv",
+    "rtl/pae_lane.sv",
+    "rtl/pae_lane_add.sv",
+    "rtl/pae_lane_adj.sv",
+    "rtl/pae_lane_cov.sv",
+    "rtl/pae_lane_delay.sv",
+    "rtl/pae_lane_gate.sv",
+    "rtl/pae_lane_mul.sv",
+    "rtl/pae_lane_norm.sv",
+    "rtl/pae_lane_normal.sv",
+    "rtl/pae_lane_queue.sv",
+    "rtl/pae_lane_square.sv",
+    "rtl/pae_output.sv",
+    "rtl/pae_regs.sv",
+    "rtl/pae_reset_sync.sv",
+    "rtl/pae_resets.sv",
+    "rtl/pae_slice.sv",
+    "rtl/pae_sram.sv",
+    "rtl/pae_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pae_slice_tb",
+    "files": [
+      "tb/pae_ref_model.sv",
+      "tb/pae_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=banks",
+      "+test=geometry",
+      "+test=config",
+      "+test=maint",
+      "+test=stalls",
+      "+test=resets +seed=3",
+      "+test=transfer",
+      "+test=cases"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/pae_ref_model.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_cycles_per_point",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

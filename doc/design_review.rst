@@ -1,0 +1,154 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each finding below came with a
+failing case, and the plan now carries its fix. Findings from later reviews
+of architecture changes are added as rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Ten offsets (10i, 100, 100) on one line give A = diag(82,500, 0, 0),
+       so lambda_min = 0 passes any planarity gate with an arbitrary normal.
+       Five equal offsets give A = 0. A ramp x + z = 256 crossed by two rings
+       converges so slowly that the normal ends 23 degrees off.
+     - high
+     - Iterate on the adjugate of A with three squarings. Gate on
+       lambda_min (tr(A) - lambda_min) <= g_plane (sigma2 -
+       lambda_min (tr(A) - lambda_min)) with the right side above zero.
+     - Bench run ``geometry`` (a line, a repeated offset, the ramp, a tilted
+       plane) against the reference model.
+   * - R2
+     - A write of the voxel shift from 10 to 12 followed by two points. The
+       points pass hash with k = 10 while the write waits at fold issue.
+     - medium
+     - Hold every barrier at packet decode, ahead of hash, until fold and the
+       lanes are empty.
+     - Bench run ``config``, which changes the voxel shift, the slice ID and
+       each gate in mid-stream.
+   * - R3
+     - Point P in voxel V (count 50), a map clear, then Q in V. Q matches P in
+       the issue history, skips the read and writes back a valid entry with
+       count 51.
+     - high
+     - A clear or sweep empties the issue history and the valid bits of the
+       fold register and shadows when it starts.
+     - Fold model with a clear and a sweep in mid-stream. Bench run
+       ``maint`` (point, clear, point in the same voxel).
+   * - R4
+     - Two busy lanes, seven jobs queued, and associating points on distinct
+       banks every cycle. Four more points are already past issue, so the
+       queue needs ten places and loses points.
+     - high
+     - Issue keeps a credit count of free queue entries less the associating
+       points in flight.
+     - Fold model with credits. Bench run ``stalls`` (associating bursts
+       with ``res_ready`` held low, losing no record).
+   * - R5
+     - A ground plane has the normal (0, 0, 1.0), which wraps to -1.0 in
+       Q1.15 while the distance keeps its sign.
+     - low
+     - Saturate each component to 0x7FFF and take the distance from the
+       saturated normal.
+     - Bench run ``geometry`` (planes on the x, y and z axes).
+   * - R6
+     - The fabric brings at most 0.75 packet a core cycle, so a port-fed
+       stream reads 1.33 cycles a point at fold. With a quarter of points
+       failing a gate the lane figure reads 10.7.
+     - medium
+     - Take fold's figure from the ``ISSUE_WAIT`` and ``ISSUED`` counters,
+       and the lane figure between records in the middle of a burst that
+       passes every gate.
+     - Bench run ``workload``, its two figures and their goals.
+   * - R7
+     - ``core_rst_n`` falls with ``in_valid`` high and ``in_ready`` stays high
+       for two or three fab edges, losing packets. A fab reset moves the
+       write pointer from Gray 0111 to 0000 at once, and the core reads stale
+       slots before it sees the reset.
+     - high
+     - Each domain has its own copy of both port resets. ``in_ready`` is
+       ANDed with both fab-side copies, and the read side is held empty while
+       the core-side copy of the fab reset is asserted.
+     - Bench runs ``resets`` (each reset alone and both, at the minimum
+       length in mixed traffic, with a read in the first cycle after) and
+       ``transfer`` (each reset in each cycle of a FIFO transfer). Packets
+       model with both resets.
+   * - R8
+     - An entry stamped at epoch 0 and untouched for 32,768 advances reads
+       age 0 and blocks its set for another age-limit span.
+     - high
+     - Every epoch advance sweeps the map and invalidates entries older than
+       the limit. Every read is still aged against the limit, so a lowered
+       limit acts on the next point.
+     - Fold model with a narrow stamp. Bench run ``maint`` (sweep, miss,
+       replace).
+   * - R9
+     - ``scan_en`` held by case analysis in both modes is timed in neither.
+     - medium
+     - Shift mode holds only ``test_mode`` and leaves ``scan_en`` free.
+     - Sign-off timing in both modes (sdc, constrained, slack).
+   * - R10
+     - One squaring of the 3 x 3 matrix takes about 1,300 ps at SS against
+       909 ps available, so five squarings need ten or more cycles and miss
+       the eight-cycle lane rate.
+     - high
+     - The adjugate needs three squarings. A stage may hold two points, and
+       each stage's multipliers and latency are budgeted before ``LANES`` is
+       set.
+     - Placed timing at SS of the first netlist, and the lane figure of
+       the ``workload`` run.
+   * - R11
+     - The SRAM needs 50 ps of hold against about 38 ps of clock to output at
+       FF, and two 25 fF clock pins on one leaf give about 65 ps of slew at
+       TT. Delay cells would cost 4,400 to 11,000 cells.
+     - medium
+     - Each bank's SRAM clocks get their own buffer one level above the bank
+       port's leaves, so the SRAMs are clocked about 40 ps early.
+     - Hold at FF and clock slew at TT in sign-off after the tree. The hold
+       buffer count is recorded in runs/.
+   * - R12
+     - ASAP7 has no flop with a synchronous reset. Resetting capture,
+       write-data, shadow, queue and FIFO words takes 8,352 AND gates and
+       forces ``LANES`` to 1.
+     - medium
+     - Reset only control state. Data storage is qualified by valid bits.
+     - Cell count by unit after the first synthesis. Four-state simulation
+       in which no control output is unknown after reset.
+   * - S1
+     - A port reset asserted asynchronously reaches logic that still runs in
+       the other domain. A config write at the FIFO output meets
+       ``fab_rst_n`` falling just before a ``core_clk`` edge, and
+       ``core_rst_n`` drops ``in_ready`` in the middle of a fab cycle.
+     - high
+     - Cross-domain reset copies assert synchronously. Internal resets and
+       pointer clears wait until the ports and the other side of the FIFO
+       have stopped, and the minimum reset lengths grow to cover that, as
+       the ingest document gives.
+     - Bench runs ``resets`` and ``transfer``, and the packets model.
+   * - S2
+     - 100 points folded at k = 10 into key (3, 0, 0), then k = 11. A point at
+       (6500, 100, 100) hits the same entry.
+     - high
+     - A write to ``VOXEL_SHIFT`` or ``SLICE_ID`` runs the map clear before
+       later packets enter hash.
+     - Bench run ``config``, which folds, changes k from 10 to 11 and checks
+       that the point at (6500, 100, 100) starts a fresh entry.
+   * - S3
+     - 500 points at (0, 0, 0) and 500 at (254, 252, 0) lie on a line but pass
+       the planarity gate after the block floating-point shift.
+     - high
+     - Planarity also requires sigma2 - lambda_min (tr(A) - lambda_min)
+       above 2 tr(A) + 8, a bound on what the truncation in the shift can add
+       to sigma2. Every voxel whose exact sigma2 is zero then fails, and a
+       zero eigenvector fails directly.
+     - Bench run ``geometry`` (the case above and exact lines of 1,023
+       points).

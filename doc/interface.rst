@@ -1,0 +1,334 @@
+=====================
+pae_slice interface
+=====================
+
+The slice takes 96-bit packets from the fabric on ``fab_clk`` and returns
+96-bit records to the ICP accumulator on ``core_clk``. A packet is a point, a
+configuration write or a register read. A point is hashed to a voxel of the
+map, folded into that voxel's moment sums when its fold bit is set, and handed
+to a solver lane when its associate bit is set. A lane that passes its gates
+sends one residual record. A register read is answered by a read response on
+the same output.
+
+This document gives what a testbench can see at the ports and in the
+registers. The bit-exact arithmetic is that of the reference model, which
+follows the lane and fold documents.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 7 22 30
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Pin edge
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south, gap in the middle of the bank row
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - south, west end (nearest the ingest)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous, active low
+     - south
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - asynchronous, active low
+     - south
+   * - ``in_valid``
+     - in
+     - 1
+     - ``fab_clk``
+     - west, between the bank rows
+   * - ``in_ready``
+     - out
+     - 1
+     - ``fab_clk``
+     - west, between the bank rows
+   * - ``in_data``
+     - in
+     - 96
+     - ``fab_clk``
+     - west, between the bank rows
+   * - ``res_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - inner edges of the notch, near the inner corner
+   * - ``res_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - inner edges of the notch, near the inner corner
+   * - ``res_data``
+     - out
+     - 96
+     - ``core_clk``
+     - inner edges of the notch, near the inner corner
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south, under the lanes
+   * - ``scan_en``
+     - in
+     - 1
+     - ``core_clk``
+     - south, under the lanes
+   * - ``scan_in``
+     - in
+     - 16
+     - chains 0 to 14 ``core_clk``, chain 15 ``fab_clk``
+     - south, under the lanes
+   * - ``scan_out``
+     - out
+     - 16
+     - as ``scan_in``
+     - south, under the lanes
+
+``fab_clk`` (1.25 ns) is asynchronous to ``core_clk`` (0.9375 ns). In
+functional operation ``test_mode`` and ``scan_en`` are held at 0. Port timing,
+scan and the modes are given in the integration notes.
+
+Every input is sampled by a register at its pins, and ``in_ready``,
+``res_valid`` and ``res_data`` come from registers, so there is no
+combinational path through the slice from any input to any output.
+
+Handshakes
+==========
+
+Both streams use valid and ready. A transfer happens at a rising edge of the
+port's clock at which valid and ready are both high. Nothing else moves data.
+
+* The fabric can raise or drop ``in_valid`` and change ``in_data`` in any cycle
+  without a transfer. The slice keeps no packet that was offered and not
+  taken.
+* ``res_valid``, once high, stays high and ``res_data`` holds its value until
+  the transfer. The accumulator can change ``res_ready`` in any cycle.
+* ``in_ready`` falls a few ``fab_clk`` cycles after either reset is
+  asserted, and the logic behind the fabric port is reset only once it has
+  fallen. The core domain is reset only after the fabric port and the FIFO
+  have stopped, and ``res_valid`` is low from then until the release. No
+  port therefore transfers into logic that is in reset. ``in_ready`` rises
+  only after both resets are released and the map clear that follows a core
+  reset has finished. The ingest document gives the cycle counts.
+* ``res_ready`` can be held low for any time. Records back up into the lanes,
+  the lane queue, fold and the FIFO, and ``in_ready`` falls. No packet or
+  record is lost. A configuration write or register read waits behind
+  earlier records, so it completes only once the accumulator takes them.
+
+Packets
+=======
+
+The kind field sits in bits [95:94] of every packet. Bits not listed are
+ignored.
+
+.. list-table:: Input packet (``in_data``)
+   :header-rows: 1
+   :widths: 18 12 50
+
+   * - Kind [95:94]
+     - Bits
+     - Field
+   * - 0 point
+     - [93]
+     - fold: add the point to its voxel's entry
+   * -
+     - [92]
+     - associate: send the voxel's entry with the point's offsets to a lane
+   * -
+     - [91:72]
+     - point tag, returned in the residual record
+   * -
+     - [71:48]
+     - z, signed
+   * -
+     - [47:24]
+     - y, signed
+   * -
+     - [23:0]
+     - x, signed
+   * - 1 configuration write
+     - [87:80]
+     - register address
+   * -
+     - [31:0]
+     - data
+   * - 2 register read
+     - [87:80]
+     - register address
+   * - 3 reserved
+     -
+     - dropped and counted in ``RESERVED_DROPS``
+
+The fold and associate bits are independent. A point with fold set is added
+to its entry on a tag hit. On a miss it replaces the entry when the entry is
+invalid or older than ``AGE_LIMIT`` (counted in ``REPLACED``), and is dropped
+otherwise. A point with associate set sends the entry with its own offsets to
+a lane when the entry belongs to its voxel, which is on a hit or after its
+own fold replaced the entry. When the point also folds, the lane sees the
+entry with this point already added. An associating point that misses without
+replacing sends nothing. A point with both bits clear leaves the map
+unchanged and gives no record. The fold document gives these rules as a
+table.
+
+Records
+=======
+
+.. list-table:: Output record (``res_data``)
+   :header-rows: 1
+   :widths: 18 12 50
+
+   * - Kind [95:94]
+     - Bits
+     - Field
+   * - 0 residual
+     - [93:92]
+     - 0
+   * -
+     - [91:72]
+     - point tag of the associated point
+   * -
+     - [71:48]
+     - signed distance in offset units, 8 fraction bits (LSB = 1/256 offset)
+   * -
+     - [47:32]
+     - normal x, signed Q1.15
+   * -
+     - [31:16]
+     - normal y, signed Q1.15
+   * -
+     - [15:0]
+     - normal z, signed Q1.15
+
+A read response has kind 1 and is given under Read answers below. Kinds 2
+and 3 are never sent.
+
+An offset unit is one step of the 8-bit in-voxel offset, 2\ :sup:`k-8`
+coordinate units for voxel shift k. Each normal component is saturated to the
+Q1.15 range, and the distance is computed from the saturated normal. The lane
+document gives the sign convention, the rounding and the gates. A point that
+fails a gate gives no record and is counted in ``COUNT_FAILS``,
+``PLANE_FAILS`` or ``DIST_FAILS``.
+
+.. include:: registers.rst
+
+.. include:: hash.rst
+
+Resets
+======
+
+Each clock domain can be reset alone. A fab reset clears the FIFO and the
+fabric side and leaves the map, configuration and counters as they were. A
+core reset returns configuration and counters to their reset values, loses
+every point and record in flight, clears the FIFO and then clears the map
+before the first packet is taken. The ingest document gives the sequence, the
+minimum length of each reset in cycles of both clocks, and the first cycle in
+which each port can transfer again.
+
+Where requests meet
+===================
+
+These are the cases in which two requests reach one address or one resource.
+For each we give the outcome, or state that the order is free. The bench
+checks each against the reference model.
+
+Points on one set in flight
+---------------------------
+
+Points that reach one bank and index within seven issues of each other do not
+wait for the SRAM. The later point takes the youngest in-flight copy of the
+entry. The result is exactly that of processing the points one at a time in
+arrival order. This holds for runs of one voxel (sums, count saturation at
+1,023, stamp), for different voxels on one set (a miss sees the entry as the
+earlier point left it), and for a point that associates, whose lane sees the
+entry after every earlier point of the run.
+
+Read against a held write
+-------------------------
+
+A bank has a one-entry write buffer, and reads have priority over it. A read
+of the set whose write is held never returns the old word, because a point
+within seven issues of the write takes the in-flight copy instead. The effect
+at the ports is only on timing (fold stalls at issue when the held write is
+due on the point's bank).
+
+Barrier against points
+----------------------
+
+A configuration write, a command or a register read waits at packet decode,
+ahead of hash, until every earlier point has left fold, the lanes and the
+output stage. It then acts, and later packets are hashed after it. So:
+
+* every earlier point is hashed, folded and gated with the old configuration,
+  and every later point with the new one
+* every record of an earlier point leaves before the barrier acts, so a read
+  response follows those records
+* a counter read includes exactly the events of the packets ahead of it.
+
+Barriers act one at a time in arrival order, so read responses leave in the
+order of their reads. Records of points behind a read can leave before or
+after its response. That order is free.
+
+Clear or sweep against points
+-----------------------------
+
+A map clear and an epoch sweep start only at a barrier, so no point is in
+flight when they start. At the start they also empty the issue history and
+the valid bits of every in-flight copy. Points behind the command wait at
+issue until the clear or sweep has written its last entry, and the first of
+them reads the SRAM. Every point ahead of the command is folded
+into the old map, and every point behind it sees the cleared or swept map.
+
+Write to the voxel shift or the slice ID
+----------------------------------------
+
+A write to ``VOXEL_SHIFT`` or ``SLICE_ID`` runs the map clear, even when the
+value is unchanged, before later packets enter hash. Without it an old entry
+would hit for another place. For example, 100 points folded at k = 10 into
+key (3, 0, 0) would leave an entry that a point at (6500, 100, 100) hits once
+k = 11. With the clear, that point starts a fresh entry with a count of 1.
+
+Reset against a FIFO transfer
+-----------------------------
+
+A packet is either processed whole or lost whole. Either reset loses a
+suffix of the packets taken before it, namely those still in the FIFO when
+its two sides are cleared, including any taken in the cycles before
+``in_ready`` falls. Every earlier packet is processed as if no reset had
+come, up to the point at which a core reset stops the core domain. The
+ingest document gives the cases cycle by cycle, including a transfer in the
+same edge as the reset.
+
+Order of records and read responses
+-----------------------------------
+
+Records leave in completion order, which need not be the order of the points.
+The order between records is free, and each carries its point tag so that the
+accumulator can match it. Tags are not checked for uniqueness. The order of
+read responses and their place among records is given above under barriers.
+
+Two voxels on one entry
+-----------------------
+
+Two voxels with the same slice, bank, index and tag share one entry. Their
+points are folded together and associated as if they were one voxel, and the
+slice does not detect it. The aliasing section of the hash description above
+gives such a pair, and the reference model reproduces the result.
+
+Two configuration writes
+------------------------
+
+Writes act in arrival order, and the last one written holds. A command with
+both bits set advances the epoch and clears the map, with no sweep.

@@ -1,0 +1,480 @@
+==============
+pae_slice plan
+==============
+
+The slice is one of eight plane-association units of the lidar odometry SoC.
+Each slice owns an eighth of a hashed voxel map. Points come from the fabric
+on ``fab_clk`` and cross into ``core_clk`` through an asynchronous FIFO. Each
+point is hashed to a voxel and folded into that voxel's first and second
+moment sums by read-modify-write. When asked, the slice hands the voxel's sums
+with the point to a solver lane, which fits a plane, gates it and sends a
+96-bit residual record (normal, distance, point tag) to the ICP accumulator.
+
+The map holds 2,048 direct-mapped entries in eight banks of 256. A bank is two
+``fakeram_256x128`` macros addressed together, so one 256-bit word is one
+entry. The design is implemented flat as the single level ``pae_slice`` in
+ASAP7, with OpenROAD-flow-scripts and our own Tcl hooks, at 1,066.7 MHz
+(``core_clk`` period 0.9375 ns).
+
+This document and the interface document, with the files they include, form
+the specification. The interface document gives the ports, packets, records,
+registers and ordering rules in full.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 60
+
+   * - Unit
+     - Clock
+     - Contents
+   * - ingest
+     - ``fab_clk``, ``core_clk``
+     - pin registers, asynchronous FIFO of 8 x 96 bits with Gray pointers,
+       packet decode, barrier hold
+   * - resets
+     - ``fab_clk``, ``core_clk``
+     - reset synchronizers and the copies of each port reset in the other
+       domain
+   * - hash
+     - ``core_clk``
+     - voxel key, slice, bank, index and tag, 8-bit offsets, the six offset
+       products
+   * - fold
+     - ``core_clk``
+     - set lookup, bank issue, in-flight select, tag and age test,
+       accumulate, write-back, shadows, lane credits, map clear and sweep
+   * - bank port (8)
+     - ``core_clk``
+     - address, write-data and read-capture registers in the bank's channel,
+       read merge
+   * - lane queue
+     - ``core_clk``
+     - 8 jobs, dispatch to the next free lane
+   * - lane (``LANES``)
+     - ``core_clk``
+     - covariance, eigen solve, gates, residual
+   * - regs
+     - ``core_clk``
+     - configuration, commands, epoch, counters, read responses
+   * - output
+     - ``core_clk``
+     - merge of lane records and read responses, skid buffer at the pins
+
+``LANES`` is the sizing parameter. We plan 2, and the range is 1 to 3. It is
+set after the first synthesis to the value whose cell count comes nearest
+50,000.
+
+* Chosen value: to be set from the first synthesis.
+* Cell count at that value: to be set from the first synthesis.
+
+Voxel entry
+===========
+
+An entry is one 256-bit word (``pae_pkg::entry_t``), packed MSB first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 10
+
+   * - Field
+     - Bits
+     - Width
+   * - valid
+     - [255]
+     - 1
+   * - tag
+     - [254:235]
+     - 20
+   * - stamp (epoch of last update)
+     - [234:220]
+     - 15
+   * - count, saturating at 1,023
+     - [219:210]
+     - 10
+   * - s1x, s1y, s1z
+     - [209:156]
+     - 3 x 18
+   * - sxx, syy, szz, sxy, sxz, syz
+     - [155:0]
+     - 6 x 26
+
+The sums hold unsigned 8-bit in-voxel offsets and their products, so every
+field is unsigned. Count stops at 1,023 and the sums stop growing with it. The
+widths follow from that limit:
+
+* S1 is at most 1,023 x 255 = 260,865, below 2\ :sup:`18` = 262,144.
+* S2 is at most 1,023 x 255\ :sup:`2` = 66,520,575, below
+  2\ :sup:`26` = 67,108,864.
+
+Coordinates are signed 24-bit. The voxel shift k (8 to 16) gives the offset
+``coord[k-1:k-8]`` and the key ``coord >> k`` on each axis. The hash document
+gives the function that maps the three keys to slice, bank, index and tag.
+
+The age of an entry is the epoch less its stamp, modulo 2\ :sup:`15`. On a tag
+hit the point is added and the stamp refreshed. On a miss the point replaces
+the entry when the entry is invalid or older than the age limit, and is
+dropped otherwise. Every epoch advance sweeps the map and invalidates entries
+older than the limit, so no valid entry lives long enough for its age to wrap.
+
+Fold loop
+=========
+
+Fold takes one point a cycle with no stall, while points wait and successive
+points hit distinct banks or one voxel. By clock edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 70
+
+   * - Edge
+     - Event
+   * - e0
+     - Issue loads bank and index into the bank port's address register.
+       The set is compared with the seven previous issues, and a one-hot
+       source select travels with the point.
+   * - e1
+     - The bank's two SRAMs sample the address.
+   * - e2
+     - The bank port captures the 256-bit word.
+   * - e3
+     - The row merge register beside fold holds the word.
+   * - e4
+     - The fold register holds the updated entry.
+   * - e5
+     - The row write-bus register holds it.
+   * - e6
+     - The bank port's write register holds it.
+   * - e7
+     - The SRAMs sample the write (e8 when it was held once).
+
+The loop is the cycle from e3 to e4. It contains the one-hot select among
+nine sources (the two row merge registers, the fold register and six
+shadows), the tag compare, the replace decision and the 26-bit accumulates.
+The age test is made a cycle earlier on each captured word, and every copy
+carries its own age flag, which keeps the loop short. A point whose set matched one of
+the seven previous issues skips the read and takes the youngest matching copy,
+so runs on one voxel never stall. A write is at most seven cycles after its
+read. The fold document gives the issue rules, the write buffers, the stalls
+and the credit count that protects the lane queue.
+
+Solver lane
+===========
+
+A lane is a chain of stages, each accepting a point every eight cycles and
+sharing its own multipliers over those cycles. There is no multicycle path. A
+stage whose dependent products take longer than eight cycles holds two points.
+The lane forms A = n S2 - S1 S1\ :sup:`T` with a block floating-point shift,
+iterates on the adjugate of A with three squarings, takes the normal and
+distance, and applies the count, planarity and distance gates. The lane
+document gives the arithmetic, the widths, the rounding and the gate
+inequalities, and each stage's multipliers and latency.
+
+Packets and records
+===================
+
+A packet is a point, a configuration write, a register read or a reserved
+kind that is dropped and counted. Records are residuals and read responses.
+The interface document gives their formats bit by bit.
+
+Configuration writes, commands and register reads are barriers. A barrier
+waits at packet decode, ahead of hash, until every earlier point has left
+fold, the lanes and the output stage. It then acts, and later packets enter
+hash after it, so no point is hashed or gated with stale configuration. A map
+clear writes every entry invalid in 256 cycles. An epoch sweep reads and
+rewrites every entry in about 512 cycles. A write to the voxel shift or the
+slice ID also runs the map clear, and the clear runs after every core reset
+before the first packet is taken.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 12
+
+   * - Clock
+     - func
+     - shift
+   * - ``core_clk``
+     - 0.9375 ns (1,066.7 MHz, the LPDDR5-8533 command clock)
+     - 10 ns
+   * - ``fab_clk``
+     - 1.25 ns, asynchronous to ``core_clk``
+     - 10 ns
+
+Setup uncertainty is 28 ps on ``core_clk`` and 25 ps on ``fab_clk``, and hold
+uncertainty is 8 ps on both.
+
+``core_rst_n`` and ``fab_rst_n`` are active low. ``rtl/pae_reset_sync.sv``
+holds the only flops with an asynchronous reset, because ASAP7 has no scan flop
+with one. Control state (valid bits, pointers, counters, state machines,
+configuration, handshakes) is reset synchronously from the synchronizer
+outputs. Data storage has no reset and is qualified by its valid bits, because
+ASAP7 has no flop with a synchronous reset and every reset costs a gate.
+
+Either domain can be reset alone. The copies of each port reset that the other
+domain sees are asserted synchronously, and internal resets and pointer
+clears wait until the ports and the other side of the FIFO have stopped. The
+ingest document gives the sequence and each reset's minimum length in cycles
+of both clocks.
+
+There are two modes:
+
+* ``func``, with ``test_mode`` and ``scan_en`` at 0 by case analysis.
+* ``shift``, with ``test_mode`` at 1 by case analysis and ``scan_en`` left
+  free, so that its paths are timed.
+
+Every clock gate is ``pae_clock_gate``, an ICG whose SE pin is driven by
+``scan_en``. In test mode the reset synchronizers pass the port reset straight
+through, so scan controls every reset. There are 16 scan chains. Chain 15
+holds the ``fab_clk`` flops and chains 0 to 14 the ``core_clk`` flops,
+balanced within 10%. No chain crosses a clock or ends on a synchronizer's
+first stage.
+
+The only timing exceptions are the FIFO's Gray pointers and the reset inputs
+(``set_max_delay`` of 0.9375 ns with ``-ignore_clock_latency``, and a hold
+false path) and the case analysis of the modes.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is an L. The ICP accumulator fills the north-east notch, which is 40%
+of the width and 45% of the height, so the L covers 1 - 0.40 x 0.45 = 0.82 of
+its bounding box. The L's area is the cell area plus the macro area over the
+starting utilization of 0.46.
+
+* Macros: 16 x (16.72 x 84.0 um) = 16 x 1,404.5 = 22,472 um\ :sup:`2`.
+* Cells: about 7,500 um\ :sup:`2` for 50,000 cells (planning figure).
+* L: (7,500 + 22,472) / 0.46 = 65,200 um\ :sup:`2`.
+* Bounding box: 65,200 / 0.82 = 79,500 um\ :sup:`2`, taken as 320 x 250 um.
+* Notch: 128 x 112.5 um, from x = 192 and y = 137.5 to the corner.
+
+These sizes are provisional. The outline is fixed at RTL freeze from the cell
+area of the frozen netlist, by the same arithmetic.
+
+::
+
+   250 +-------------------------+
+       | B4    B5    B6    B7    |        notch
+   166 |                         |
+       | ingest hash fold regs   |
+   137 |                         +--------------+
+       |     central band          out  lanes   |
+    84 |                                        |
+       | B0    B1  clk  B2    B3      scan      |
+     0 +----------------------------------------+
+       0                        192            320
+
+Placement
+---------
+
+* A bank is a facing pair: the left macro in MY and the right in R0, so that
+  both pin edges face the channel between them. The bank port sits in that
+  channel. A bank is 2 x 16.72 = 33.4 um of macro plus a 14 um channel, so
+  the four banks of the north row take 4 x 47.5 = 190 um of the west arm's
+  192 um. The south row adds a 16 um gap for the clock pin and ends near
+  x = 206, under the lanes.
+* Banks 0 to 3 stand on the south edge, flush with it, and banks 4 to 7 on the
+  north edge of the west arm. Both rows are 84 um high, which leaves the
+  central band from y = 84 to y = 166 on the west arm.
+* Fold and regs sit at the centroid of the L, near (139, 110), between the two
+  rows.
+* Ingest sits at the west end of the central band, with the input pins on the
+  west edge between the rows.
+* The lanes fill the block under the notch, east of x = 192. The output stage
+  sits at the inner corner (192, 137.5), and the residual pins lie on both
+  inner edges of the notch near that corner.
+* ``core_clk`` enters in a gap in the middle of the south row, ``fab_clk``
+  on the south edge near the west end, closest to the ingest, and the scan
+  pins on the south edge under the lanes.
+
+Each row carries one 256-bit read merge bus and one 256-bit write bus with
+the address, over the macros on M5 to M7. The macros block M1 to M4, and the
+row runs east to west, so the buses use the horizontal M6 over the macros.
+An 84 um row has 84 / 0.064 = 1,312 M6 tracks, and the buses with address and
+control need about 530 of them, which leaves more than half for the mesh and
+other nets.
+
+Power grid
+----------
+
+* M1 and M2 rails on the standard-cell rows.
+* An M5 and M6 mesh. The M5 straps cross every SRAM's M4 supply pins, which
+  run horizontally across the macro every 0.768 um.
+* M7 and M8 straps, with the supply pins on M8.
+* No signal runs above M7.
+
+Clock tree
+==========
+
+The ``core_clk`` trunk is balanced from the south pin to the centre of the
+central band and routed with a non-default rule. CTS builds the leaves below
+it. Each bank's two SRAM clock pins hang on their own buffer, taken one level
+above the bank port's leaves, so the SRAMs are clocked about 40 ps before the
+registers that drive and capture them. The ``fab_clk`` tree is small and
+local to the ingest.
+
+The early SRAM clock meets the macro's 50 ps hold without delay cells. The
+address and write-data paths pay for it from their setup slack (see below).
+Put on the bank port's leaves with the registers, the SRAMs would need about
+58 ps of data delay at FF for hold, and two 25 fF clock pins on one leaf would
+exceed the 60 ps clock slew limit at TT.
+
+Timing budgets
+==============
+
+The figures below are planning budgets at SS (0.63 V, 100 C). The ones that
+rest on the SRAM's typical-only Liberty view are estimates. Measured slacks
+go into runs/ as each stage of the flow is run.
+
+Fold loop
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12
+
+   * - Item
+     - ps
+   * - ``core_clk`` period
+     - 937.5
+   * - setup uncertainty
+     - -28
+   * - flop clock to output and setup (allowance)
+     - -80
+   * - 5% OCV on the remaining 829.5 ps
+     - -41.5
+   * - kept for the replace-threshold term
+     - -60
+   * - left for the loop logic
+     - 728
+
+The loop logic is the one-hot select, the tag compare, the replace decision
+and the 26-bit add. The age flag arrives registered, so the age subtract and
+compare are outside this budget. The 60 ps kept for the replace-threshold
+term is slack that we must see at SS in the base design, not only at RTL
+freeze.
+
+SRAM paths
+----------
+
+* Read (e1 to e2). The SRAM's clock to output is 218 ps in its typical view,
+  240 ps with the 10% derate for a typical-only macro. The SRAM clock is
+  40 ps early, so the word reaches the channel about 200 ps after the capture
+  register's own edge, and a short wire leads to that register. The path
+  keeps about 600 ps of slack (estimate).
+* Address and write data (e0 to e1, e6 to e7). The register launches on its
+  own leaf and the SRAM captures 40 ps early with 50 ps of setup:
+  937.5 - 28 - 40 - 50 = 819.5 ps for clock to output and a short wire. These
+  paths keep several hundred picoseconds of slack, which pays for the early
+  clock.
+* Hold at the SRAM. The data must stay 50 - 40 = 10 ps after the register's
+  edge, 18 ps with the hold uncertainty, against about 38 ps of clock to
+  output at FF (estimate). The early clock must therefore stay above about
+  20 ps at FF.
+
+Ports
+-----
+
+Port delays count from the mean clock arrival at the port registers, so the
+tree's insertion delay cancels.
+
+* Input. 690 ps of input delay on the 1.25 ns ``fab_clk`` leaves 560 ps. Less
+  25 ps of uncertainty and 5% derate, about 510 ps remain for the input
+  buffer, the wire from the west pins and the pin register's setup.
+* ``res_ready`` is an input on ``core_clk``. 937.5 - 690 = 247.5 ps, less
+  28 ps and derate, leaves about 210 ps, so its skid-buffer register must sit
+  at the pin.
+* Output. 330 ps of output delay on ``core_clk`` leaves about 600 ps from a
+  flop to the pin, 550 ps after uncertainty and derate, for the skid-buffer
+  register, the wire and the output buffer.
+
+Throughput
+==========
+
+* Fold takes one point a cycle (1,066.7 M points/s) while points wait in the
+  FIFO and successive points hit distinct banks or one voxel.
+* A lane takes one point every eight cycles, so the slice associates
+  ``LANES`` / 8 points a cycle (0.25 with two lanes).
+* The fabric brings at most one packet every 1.25 ns, which is 0.75 packet a
+  core cycle. A stream fed from the port therefore cannot show fold's rate.
+
+The workload run of the testbench measures both rates. The goals are at
+most 1.0 for ``bench_fold_cycles_per_point`` and at most 8.0 for
+``bench_lane_cycles_per_point``, and the verification document gives how each
+figure is taken.
+
+Budgets by unit
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40
+
+   * - Unit
+     - Cells
+   * - ingest and hash
+     - 3k
+   * - fold
+     - 6k
+   * - bank ports
+     - 8k (4,200 flops and the merge gates)
+   * - regs and output
+     - 2k
+   * - each lane
+     - 15k to 18k
+   * - total with two lanes
+     - near 50k
+
+The lane's trial synthesis, recorded in the lane document, comes to more
+than three times its budget. The outline above assumes the budget, so it must
+be derived again from the first full synthesis.
+
+At TT the SRAMs take 16 x 1.5 mW = 24 mW, and we estimate the logic at 40 to
+60 mW. The static IR drop must stay within 3% of each rail. The cell count by
+unit after the first synthesis and the measured drop go into runs/.
+
+Late changes
+============
+
+Two functional ECOs go onto the routed database after netlist freeze. The base
+design tapes out without them, and both revisions are delivered. Floorplan,
+macros, pins, power grid and clock tree stay frozen, and each ECO adds or
+moves at most 300 cells.
+
+* ECO1 adds a 4-bit replace threshold. A miss then also replaces an entry
+  whose count is below the threshold. The compare and the extra term of the
+  decision sit in the fold loop, which is why the loop keeps 60 ps at SS.
+* ECO2 is applied on ECO1's database. It adds a sticky flag and a 16-bit
+  saturating counter of points dropped on an unreplaced miss, readable
+  in-band.
+
+The base design provisions for both:
+
+* ``REPLACE_THRESHOLD`` (0x06) and ``MISS_DROPS`` (0x16) are reserved and read
+  0.
+* Spare gates are scattered around fold and regs after global placement.
+* New flops join existing ``core_clk`` leaves and the nearest scan chain.
+
+Each ECO is proved equivalent to its patched RTL and signed off again.
+
+Verification
+============
+
+The specification and a bit-accurate reference model come before the RTL.
+The testbench and its runs are described in the verification document.
+
+Two Murphi models in ``model/`` are checked before the RTL of the parts they
+cover. ``packets.m`` follows points, writes, reads and commands across the
+FIFO with both resets, and flags any message that a state does not expect.
+``fold.m`` follows the fold loop cycle by cycle with its history, shadows,
+write buffers, credits and stalls, with a clear and a sweep in mid-stream, at
+two banks, two sets and two tags. ``make model`` runs them outside CI. The
+fold and ingest documents record what the models found and what they leave
+out.
