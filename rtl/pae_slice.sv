@@ -28,9 +28,9 @@ module pae_slice
 
   // RESETS
   logic core_rst;                 // core_clk domain control reset
-  logic fab_rst;                  // fab_clk domain control reset
-  logic core_fab_rst;             // fab_rst_n as seen in core_clk
-  logic fab_core_rst;             // core_rst_n as seen in fab_clk
+  logic fab_rst;                  // FIFO write side cleared, either reset
+  logic core_fab_rst;             // FIFO read side stopped, either reset
+  logic fab_core_rst;             // in_ready held low, either reset
 
   pae_resets u_resets (
     .core_clk     (core_clk),
