@@ -3,6 +3,7 @@ module pae_bank_port
   import pae_pkg::*;
 (
   input  logic               clk,
+  input  logic               rst,
   input  logic               scan_en,
   input  logic               rd_valid,
   input  logic [INDEX_W-1:0] rd_index,
@@ -85,18 +86,20 @@ module pae_bank_port
     captured <= read_done;
   end
 
+  // The capture register is zero unless it holds the word just read, so the
+  // row merge in fold is a plain OR. Gating the word at the channel keeps a
+  // 256-load select off the long wire to fold.
   pae_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (read_done),
+    .enable      (read_done | captured | rst),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 
   always_ff @(posedge capture_clk) begin
-    capture <= sram_rdata;
+    capture <= sram_rdata & {ENTRY_W{read_done}};
   end
 
-  // READ MERGE
-  assign rd_data = capture & {ENTRY_W{captured}};
+  assign rd_data = capture;
 
 endmodule

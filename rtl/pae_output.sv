@@ -6,6 +6,7 @@ module pae_output
 ) (
   input  logic                            clk,
   input  logic                            rst,
+  input  logic                            scan_en,
 
   input  logic [LANES-1:0]                rec_valid,
   output logic [LANES-1:0]                rec_ready,
@@ -72,8 +73,7 @@ module pae_output
   end
 
   // PIN AND SKID REGISTERS
-  // res_ready only selects the next pin value; the lanes and the register
-  // unit see the skid register's valid bit instead.
+  // The lanes and the register unit see only the skid register's valid bit.
   assign pin_load = !pin_valid || res_ready;
 
   always_ff @(posedge clk) begin
@@ -96,10 +96,19 @@ module pae_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pin_load) begin
-      res_data <= skid_valid ? skid_data : incoming_data;
-    end
+  // res_ready arrives late in the cycle, so it reaches the pin data only
+  // through the enable of a clock gate and never through a data mux.
+  logic pin_clk;
+
+  pae_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (pin_load),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    res_data <= skid_valid ? skid_data : incoming_data;
   end
 
   assign res_valid = pin_valid;

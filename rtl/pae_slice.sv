@@ -178,6 +178,7 @@ module pae_slice
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     pae_bank_port u_port (
       .clk      (core_clk),
+      .rst      (core_rst),
       .scan_en  (scan_en),
       .rd_valid (bank_rd_valid[b]),
       .rd_index (bank_rd_index[b]),
@@ -286,6 +287,7 @@ module pae_slice
   ) u_output (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .rec_valid  (rec_valid),
     .rec_ready  (rec_ready),
     .rec_data   (rec_data),
