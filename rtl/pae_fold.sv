@@ -236,22 +236,65 @@ module pae_fold
   assign replace = point.fold && !hit && (!found.valid || found_aged);
   assign grow = update && !saturated;
 
+  // ACCUMULATES
+  // Parallel-prefix adders, because a mapped ripple carry does not fit the
+  // loop together with the nine-way select.
+  logic [COUNT_W-1:0]     count_sum;
+  logic [2:0][S1_W-1:0]   s1_sum;
+  logic [5:0][S2_W-1:0]   s2_sum;
+  logic [2:0][OFFSET_W-1:0] offsets;
+  logic [2:0][S1_W-1:0]   s1_found;
+  logic [5:0][PROD_W-1:0] products;
+  logic [5:0][S2_W-1:0]   s2_found;
+
+  assign offsets = {point.ox, point.oy, point.oz};
+  assign s1_found = {found.s1x, found.s1y, found.s1z};
+  assign products = {point.pxx, point.pyy, point.pzz, point.pxy, point.pxz, point.pyz};
+  assign s2_found = {found.sxx, found.syy, found.szz, found.sxy, found.sxz, found.syz};
+
+  pae_lane_add #(
+    .W       (COUNT_W),
+    .COMPACT (1'b0)
+  ) u_count_add (
+    .x        (found.count),
+    .y        ('0),
+    .carry_in (1'b1),
+    .sum      (count_sum)
+  );
+
+  for (genvar a = 0; a < 3; a++) begin : g_s1_add
+    pae_lane_add #(
+      .W       (S1_W),
+      .COMPACT (1'b0)
+    ) u_add (
+      .x        (s1_found[a]),
+      .y        (S1_W'(offsets[a])),
+      .carry_in (1'b0),
+      .sum      (s1_sum[a])
+    );
+  end
+
+  for (genvar a = 0; a < 6; a++) begin : g_s2_add
+    pae_lane_add #(
+      .W       (S2_W),
+      .COMPACT (1'b0)
+    ) u_add (
+      .x        (s2_found[a]),
+      .y        (S2_W'(products[a])),
+      .carry_in (1'b0),
+      .sum      (s2_sum[a])
+    );
+  end
+
   always_comb begin
     folded = found;
     if (update) begin
       folded.stamp = epoch;
     end
     if (grow) begin
-      folded.count = found.count + 1'b1;
-      folded.s1x = found.s1x + S1_W'(point.ox);
-      folded.s1y = found.s1y + S1_W'(point.oy);
-      folded.s1z = found.s1z + S1_W'(point.oz);
-      folded.sxx = found.sxx + S2_W'(point.pxx);
-      folded.syy = found.syy + S2_W'(point.pyy);
-      folded.szz = found.szz + S2_W'(point.pzz);
-      folded.sxy = found.sxy + S2_W'(point.pxy);
-      folded.sxz = found.sxz + S2_W'(point.pxz);
-      folded.syz = found.syz + S2_W'(point.pyz);
+      folded.count = count_sum;
+      {folded.s1x, folded.s1y, folded.s1z} = s1_sum;
+      {folded.sxx, folded.syy, folded.szz, folded.sxy, folded.sxz, folded.syz} = s2_sum;
     end
     if (replace) begin
       folded.valid = 1'b1;
