@@ -1,0 +1,61 @@
+include = "signoff/pae_slice.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/pae_slice/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/pae_slice/base/6_final.odb"
+gds = "build/flow/results/asap7/pae_slice/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.*"]
+to = ["u_ingest.u_wptr_sync.*", "u_ingest.u_rptr_sync.*"]
+reason = "FIFO pointers in Gray code, each bit through its own pae_sync; named by the synchronizers, since synthesis may take the top Gray bit from the binary count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.open_core", "u_resets.*"]
+to = ["u_ingest.u_open_sync.*", "u_resets.u_request.*", "u_resets.u_ack.*"]
+reason = "levels held for many cycles: the map-ready open, and the reset request and acknowledge of the FIFO handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest.g_slot[*].data"]
+reason = "FIFO words, read only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "port resets, asserted asynchronously and released by a pae_reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "test mode takes the port resets past the synchronizers, so scan controls every reset"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow after synthesis"
+
+# POWER
+[power]
+workload = "test=workload"
