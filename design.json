@@ -24,7 +24,8 @@
     "rtl/pae_resets.sv",
     "rtl/pae_slice.sv",
     "rtl/pae_sram.sv",
-    "rtl/pae_sync.sv"
+    "rtl/pae_sync.sv",
+    "rtl/pae_sync_bus.sv"
   ],
   "inc": [],
   "clocks": [

@@ -367,7 +367,19 @@ consumer:
 #. the Booth radix-4 rows are compressed to a sum word and a carry word,
    which are registered,
 #. the consumer compresses the two words with its own operands and resolves
-   the result in one Han-Carlson adder (``pae_lane_add``).
+   the result in one prefix adder (``pae_lane_add``).
+
+The adder is a Brent-Kung tree, which needs about 15% fewer cells than a
+Han-Carlson tree but four more levels at 34 bits. The three-product sum of
+the gate stage and the two rounding adders of the normal stage keep the
+Han-Carlson tree because they are the longest cones of the lane.
+
+Each group of registers that loads in one slot sits behind its own
+``pae_clock_gate``, enabled by the registered slot bit, so no flip-flop
+needs a load multiplexer. Groups of fewer than eight flip-flops (the shift
+of the adjugate stage) keep a load enable instead, because a gate costs
+more than their multiplexers. A multiplier is as wide as its operands can
+be, and the narrower operand is the Booth-coded one.
 
 .. list-table::
    :header-rows: 1
@@ -384,37 +396,40 @@ consumer:
      - 15
      - 0 to 8
      - 0
-     - 7,678
+     - 6,872
    * - adjugate
-     - 2 of 17 x 17
+     - 2 of 16 x 16
      - 12
      - 9 to 18
      - 1
-     - 6,000
+     - 5,263
    * - squaring (three)
-     - 2 of 17 x 17 each
+     - 17 x 16 and 16 x 16 each
      - 12 each
      - 19 to 28, 29 to 38, 39 to 48
      - 3, 5, 7
-     - 3 x 7,681
+     - 3 x 6,803
    * - normal
-     - 2 of 17 x 17
+     - 17 x 16, 17 x 17
      - 9
      - 49 to 73
      - 1
-     - 6,909
+     - 5,885
    * - gates
-     - 3 of 17 x 19
+     - 3 of 19 x 17
      - 18
      - 74 to 98
      - 2
-     - 9,303
+     - 8,123
    * - carried data, control, record
      - none
      - none
      - 0 to 98
      -
-     - about 2,950
+     - about 2,820
+
+A multiplier is written as the width of its row operand by the width of its
+Booth-coded operand.
 
 A stage loads its output register in the last cycle of its row, and the
 next stage selects its first operands in the cycle after. A point finishes
@@ -482,12 +497,41 @@ once per eight cycles. Each chain sits behind one ``pae_clock_gate``.
      - 98
 
 The cell counts come from a synthesis of each stage alone with the same
-script as the whole lane (below). The whole lane synthesises to 55,885
-cells, of which 6,897 are flip-flops. Before the stages were retimed it was
-48,184 cells with 5,705 flip-flops. The growth comes from the operand
-registers, the carry-save registers and the prefix adders, so a lane stays
-more than three times the budget of 15,000 to 18,000 cells and the slice
-is built with one lane.
+script as the whole lane (below). The whole lane synthesises to 49,373
+cells, of which 6,890 are flip-flops and 61 are clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12
+
+   * - Version
+     - Cells
+     - Flip-flops
+     - Worst arrival (ps)
+   * - retimed stages, load multiplexers
+     - 55,885
+     - 6,897
+     - 675
+   * - clock gate per slot group
+     - 51,435
+     - 6,897
+     - 626
+   * - multipliers narrowed to their operands
+     - 50,390
+     - 6,890
+     - 648
+   * - Brent-Kung adders off the longest cones
+     - 49,373
+     - 6,890
+     - 663
+
+Sixteen multipliers remain. Every multiplier is busy in six of its eight
+slots, except the 11 x 9 one of the covariance stage and the two of the
+normal stage (four and five slots), whose nine products cannot share one.
+The multipliers with their operand and carry-save registers, the prefix
+adders and the carried data set the size. A lane therefore stays about
+three times the budget of 15,000 to 18,000 cells and the slice is built
+with one lane.
 
 Timing
 ======

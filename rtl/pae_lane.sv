@@ -206,6 +206,7 @@ module pae_lane
     .START (3'd2)
   ) u_gate (
     .clk        (lane_clk),
+    .scan_en    (scan_en),
     .phase      (phase),
     .plane_gate (plane_gate),
     .dist_gate  (dist_gate),

@@ -32,10 +32,10 @@ module pae_lane_adj #(
   end
 
   // OPERAND SELECT
-  logic signed [16:0] m1_a;
-  logic signed [16:0] m1_b;
-  logic signed [16:0] m2_a;
-  logic signed [16:0] m2_b;
+  logic signed [15:0] m1_a;
+  logic signed [15:0] m1_b;
+  logic signed [15:0] m2_a;
+  logic signed [15:0] m2_b;
 
   always_comb begin
     m1_a = '0;
@@ -86,7 +86,7 @@ module pae_lane_adj #(
   logic [33:0] m2_s;
   logic [33:0] m2_c;
 
-  pae_lane_mul #(.AW(17), .BW(17)) u_m1 (
+  pae_lane_mul #(.AW(16), .BW(16), .PW(34)) u_m1 (
     .clk     (clk),
     .a       (m1_a),
     .b       (m1_b),
@@ -94,7 +94,7 @@ module pae_lane_adj #(
     .carry   (m1_c)
   );
 
-  pae_lane_mul #(.AW(17), .BW(17)) u_m2 (
+  pae_lane_mul #(.AW(16), .BW(16), .PW(34)) u_m2 (
     .clk     (clk),
     .a       (m2_a),
     .b       (m2_b),
@@ -134,15 +134,29 @@ module pae_lane_adj #(
     .sum      (trace_sum)
   );
 
+  logic [7:2] slot_clk;
+
+  for (genvar s = 2; s < 8; s++) begin : g_slot_gate
+    pae_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (hot[s]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[s])
+    );
+  end
+
+  for (genvar k = 0; k < 6; k++) begin : g_minor
+    always_ff @(posedge slot_clk[k+2]) begin
+      minor[k] <= difference[33:0];
+    end
+  end
+
+  always_ff @(posedge slot_clk[5]) begin
+    sigma2 <= trace_sum;
+  end
+
+  // Five flops are too few to pay for a gate.
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 6; k++) begin
-      if (hot[(k + 2) % 8]) begin
-        minor[k] <= difference[33:0];
-      end
-    end
-    if (hot[5]) begin
-      sigma2 <= trace_sum;
-    end
     if (hot[0]) begin
       shift <= norm_shift;
     end

@@ -116,7 +116,7 @@ module pae_lane_cov
 
   // COVARIANCE AND CENTRED POINT
   // Products arrive two slots after their operands are selected.
-  logic signed [37:0] cov [6];
+  logic [5:0][37:0]   cov;
   logic [35:0]        trace_full;
   logic [4:0]         shift;
 
@@ -174,27 +174,36 @@ module pae_lane_cov
     .sum      (centre_now)
   );
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 6; k++) begin
-      if (hot[(k + 2) % 8]) begin
-        cov[k] <= $signed(difference);
-      end
+  // SLOT REGISTERS
+  logic [7:2] slot_clk;
+
+  for (genvar s = 2; s < 8; s++) begin : g_slot_gate
+    pae_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (hot[s]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[s])
+    );
+  end
+
+  for (genvar k = 0; k < 6; k++) begin : g_cov
+    always_ff @(posedge slot_clk[k+2]) begin
+      cov[k] <= difference;
     end
-    if (hot[2]) begin
-      centre[0] <= centre_now;
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_centre
+    always_ff @(posedge slot_clk[k+2]) begin
+      centre[k] <= centre_now;
     end
-    if (hot[3]) begin
-      centre[1] <= centre_now;
-    end
-    if (hot[4]) begin
-      centre[2] <= centre_now;
-    end
-    if (hot[5]) begin
-      trace_full <= trace_sum[35:0];
-    end
-    if (hot[6]) begin
-      shift <= 5'(trace_shift(trace_full));
-    end
+  end
+
+  always_ff @(posedge slot_clk[5]) begin
+    trace_full <= trace_sum[35:0];
+  end
+
+  always_ff @(posedge slot_clk[6]) begin
+    shift <= 5'(trace_shift(trace_full));
   end
 
   // BLOCK SHIFT
@@ -202,7 +211,7 @@ module pae_lane_cov
   logic [5:0][15:0]        shifted;
 
   for (genvar e = 0; e < 6; e++) begin : g_shift
-    assign shifted[e] = 16'(cov[e] >>> shift);
+    assign shifted[e] = 16'($signed(cov[e]) >>> shift);
   end
 
   pae_clock_gate u_out_gate (

@@ -3,6 +3,7 @@ module pae_lane_gate #(
   parameter logic [2:0] START = 3'd2       // phase of the first slot
 ) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic [2:0]       phase,
   input  logic [15:0]      plane_gate,
   input  logic [23:0]      dist_gate,
@@ -40,10 +41,33 @@ module pae_lane_gate #(
     hot <= 8'd1 << (phase + 3'd1 - START);
   end
 
+  // SLOT CLOCK GATES
+  // Nothing loads in slot 1. The divider steps in every slot but 5 and 6.
+  logic [7:0] slot_clk;
+  logic       step_clk;
+
+  for (genvar s = 0; s < 8; s++) begin : g_slot_gate
+    if (s != 1) begin : g_used
+      pae_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (hot[s]),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk[s])
+      );
+    end
+  end
+
+  pae_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (!hot[5] && !hot[6]),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
   // OPERAND SELECT
   logic signed [16:0] g_a [3];
   logic signed [18:0] g_b [3];
-  logic signed [17:0] image [3];             // (A u) >>> 15
+  logic [2:0][17:0]   image;                 // (A u) >>> 15
   logic [14:0]        lambda;
   logic [14:0]        lambda_rest;
   logic signed [35:0] residual;
@@ -87,7 +111,7 @@ module pae_lane_gate #(
     if (hot[5]) begin
       for (int i = 0; i < 3; i++) begin
         g_a[i] = $signed(normal[i]);
-        g_b[i] = image[i];
+        g_b[i] = $signed(image[i]);
       end
     end
     if (hot[4]) begin
@@ -110,26 +134,26 @@ module pae_lane_gate #(
   logic [37:0] g2_s;
   logic [37:0] g2_c;
 
-  pae_lane_mul #(.AW(17), .BW(19), .PW(38)) u_m0 (
+  pae_lane_mul #(.AW(19), .BW(17), .PW(38)) u_m0 (
     .clk     (clk),
-    .a       (g_a[0]),
-    .b       (g_b[0]),
+    .a       (g_b[0]),
+    .b       (g_a[0]),
     .sum     (g0_s),
     .carry   (g0_c)
   );
 
-  pae_lane_mul #(.AW(17), .BW(19), .PW(53)) u_m1 (
+  pae_lane_mul #(.AW(19), .BW(17), .PW(53)) u_m1 (
     .clk     (clk),
-    .a       (g_a[1]),
-    .b       (g_b[1]),
+    .a       (g_b[1]),
+    .b       (g_a[1]),
     .sum     (g1_s),
     .carry   (g1_c)
   );
 
-  pae_lane_mul #(.AW(17), .BW(19), .PW(38)) u_m2 (
+  pae_lane_mul #(.AW(19), .BW(17), .PW(38)) u_m2 (
     .clk     (clk),
-    .a       (g_a[2]),
-    .b       (g_b[2]),
+    .a       (g_b[2]),
+    .b       (g_a[2]),
     .sum     (g2_s),
     .carry   (g2_c)
   );
@@ -161,7 +185,7 @@ module pae_lane_gate #(
   assign {second_s, second_c} = compress38(g1_c[37:0], g2_s, g2_c);
   assign {third_s, third_c} = compress38(first_s, first_c, second_s);
   assign {fourth_s, fourth_c} = compress38(third_s, third_c, second_c);
-  pae_lane_add #(.W(38)) u_product_sum (
+  pae_lane_add #(.W(38), .COMPACT(1'b0)) u_product_sum (
     .x        (fourth_s),
     .y        (fourth_c),
     .carry_in (1'b0),
@@ -205,46 +229,36 @@ module pae_lane_gate #(
     .sum      (residual_next)
   );
 
-  always_ff @(posedge clk) begin
-    if (hot[2]) begin
-      image[0] <= 18'(product_sum >>> 15);
+  for (genvar i = 0; i < 3; i++) begin : g_image
+    always_ff @(posedge slot_clk[i+2]) begin
+      image[i] <= 18'(product_sum >>> 15);
     end
-    if (hot[3]) begin
-      image[1] <= 18'(product_sum >>> 15);
-    end
-    if (hot[4]) begin
-      image[2] <= 18'(product_sum >>> 15);
-    end
-    if (hot[5]) begin
-      numerator <= product_sum;
-    end
-    if (hot[7]) begin
-      lambda_raw <= 23'(product_sum >>> 15);
-      zero_held <= zero;
-    end
-    if (hot[0]) begin
-      trace_held <= 15'(axx + ayy + azz);
-      lambda <= clamp(lambda_raw, trace_held);
-      lambda_rest <= rest;
-      bound <= {1'b0, trace_held, 1'b0} + 17'd8;
-      zero_late <= zero_held;
-    end
-    if (hot[6]) begin
-      q <= g0_p;
-    end
-    if (hot[7]) begin
-      residual <= $signed(residual_next);
-      q_late <= q;
-    end
-    if (hot[0]) begin
-      above_bound <= (residual > $signed({19'b0, bound})) && !zero_late;
-    end
-    if (hot[6]) begin
-      gated_residual <= $signed(gated_next);
-    end
-    if (hot[7]) begin
-      plane_ok <= above_bound && (gated_residual >= $signed({11'b0, q_late, 12'b0}));
-    end
+  end
+
+  always_ff @(posedge slot_clk[5]) begin
+    numerator <= product_sum;
+  end
+
+  always_ff @(posedge slot_clk[6]) begin
+    q <= g0_p;
+    gated_residual <= $signed(gated_next);
+  end
+
+  always_ff @(posedge slot_clk[7]) begin
+    lambda_raw <= 23'(product_sum >>> 15);
+    zero_held <= zero;
+    residual <= $signed(residual_next);
+    q_late <= q;
+    plane_ok <= above_bound && (gated_residual >= $signed({11'b0, q_late, 12'b0}));
+  end
+
+  always_ff @(posedge slot_clk[0]) begin
+    trace_held <= 15'(axx + ayy + azz);
+    lambda <= clamp(lambda_raw, trace_held);
+    lambda_rest <= rest;
+    bound <= {1'b0, trace_held, 1'b0} + 17'd8;
+    zero_late <= zero_held;
+    above_bound <= (residual > $signed({19'b0, bound})) && !zero_late;
   end
 
   // DISTANCE DIVIDER
@@ -308,30 +322,30 @@ module pae_lane_gate #(
   logic [23:0] distance_early;
   logic        dist_ok_early;
 
-  always_ff @(posedge clk) begin
-    if (hot[6]) begin
-      dividend <= rounded[35:7];
-      negative <= numerator[37];
-      for (int k = 1; k < 8; k++) begin
-        multiple[k-1] <= 13'(count * k);
-      end
+  always_ff @(posedge slot_clk[6]) begin
+    dividend <= rounded[35:7];
+    negative <= numerator[37];
+    for (int k = 1; k < 8; k++) begin
+      multiple[k-1] <= 13'(count * k);
     end
+  end
+
+  always_ff @(posedge step_clk) begin
     if (hot[7]) begin
       pending <= dividend[14:0];
       quotient <= {15'b0, digit};
-    end else if (!hot[5] && !hot[6]) begin
+    end else begin
       pending <= {pending[11:0], 3'b0};
       quotient <= {quotient[14:0], digit};
     end
-    if (!hot[5] && !hot[6]) begin
-      remainder <= remainder_next;
-    end
-    if (hot[5]) begin
-      distance_early <= negative ? 24'(-$signed({6'b0, quotient})) : {6'b0, quotient};
-      dist_ok_early <= {6'b0, quotient} <= dist_gate;
-      distance <= distance_early;
-      dist_ok <= dist_ok_early;
-    end
+    remainder <= remainder_next;
+  end
+
+  always_ff @(posedge slot_clk[5]) begin
+    distance_early <= negative ? 24'(-$signed({6'b0, quotient})) : {6'b0, quotient};
+    dist_ok_early <= {6'b0, quotient} <= dist_gate;
+    distance <= distance_early;
+    dist_ok <= dist_ok_early;
   end
 
   function automatic logic [14:0] clamp(input logic signed [22:0] value, input logic [14:0] limit);

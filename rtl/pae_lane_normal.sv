@@ -19,6 +19,29 @@ module pae_lane_normal #(
     hot <= 8'd1 << (phase + 3'd1 - START);
   end
 
+  // SLOT CLOCK GATES
+  // Nothing loads in slot 2 alone. The length sum loads in slots 3 to 5.
+  logic [7:0] slot_clk;
+  logic       length_clk;
+
+  for (genvar s = 0; s < 8; s++) begin : g_slot_gate
+    if (s != 2) begin : g_used
+      pae_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (hot[s]),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk[s])
+      );
+    end
+  end
+
+  pae_clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (hot[3] || hot[4] || hot[5]),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
   logic signed [15:0] mxx;
   logic signed [15:0] myy;
   logic signed [15:0] mzz;
@@ -49,16 +72,14 @@ module pae_lane_normal #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hot[0]) begin
-      vector <= column;
-      vector_mid <= vector;
-      vector_late <= vector_mid;
-    end
+  always_ff @(posedge slot_clk[0]) begin
+    vector <= column;
+    vector_mid <= vector;
+    vector_late <= vector_mid;
   end
 
   // OPERAND SELECT
-  logic signed [16:0] m1_a;
+  logic signed [15:0] m1_a;
   logic signed [16:0] m1_b;
   logic signed [16:0] m2_a;
   logic signed [16:0] m2_b;
@@ -123,10 +144,10 @@ module pae_lane_normal #(
   logic [33:0]        m2_c;
   logic [30:0]        m2_p;
 
-  pae_lane_mul #(.AW(17), .BW(17)) u_m1 (
+  pae_lane_mul #(.AW(17), .BW(16), .PW(34)) u_m1 (
     .clk     (clk),
-    .a       (m1_a),
-    .b       (m1_b),
+    .a       (m1_b),
+    .b       (m1_a),
     .sum     (m1_s),
     .carry   (m1_c)
   );
@@ -172,20 +193,20 @@ module pae_lane_normal #(
     .sum      (length_next)
   );
 
-  always_ff @(posedge clk) begin
-    if (hot[3] || hot[4] || hot[5]) begin
-      length2 <= length_next;
-    end
-    if (hot[6]) begin
-      half_shift <= 4'((32 - bit_length(length2)) >> 1);
-      zero_early <= (length2 == '0);
-      half_mid <= half_shift;
-      zero_mid <= zero_early;
-    end
-    if (hot[3]) begin
-      half_late <= half_mid;
-      zero_late <= zero_mid;
-    end
+  always_ff @(posedge length_clk) begin
+    length2 <= length_next;
+  end
+
+  always_ff @(posedge slot_clk[6]) begin
+    half_shift <= 4'((32 - bit_length(length2)) >> 1);
+    zero_early <= (length2 == '0);
+    half_mid <= half_shift;
+    zero_mid <= zero_early;
+  end
+
+  always_ff @(posedge slot_clk[3]) begin
+    half_late <= half_mid;
+    zero_late <= zero_mid;
   end
 
   // RECIPROCAL SQUARE ROOT
@@ -210,27 +231,29 @@ module pae_lane_normal #(
     .sum      (newton)
   );
 
-  always_ff @(posedge clk) begin
-    if (hot[7]) begin
-      xn <= length2 << {half_shift, 1'b0};
-    end
-    if (hot[0]) begin
-      seed <= (seed_index >= 7'd32) ? SEED_TABLE[(seed_index - 7'd32) * 16 +: 16] : 16'd0;
-    end
-    if (hot[3]) begin
-      t1_high <= m2_p[29:14];
-    end
-    if (hot[6]) begin
-      t3 <= newton;
-    end
-    if (hot[1]) begin
-      y1 <= m2_p[30:15];
-    end
+  always_ff @(posedge slot_clk[7]) begin
+    xn <= length2 << {half_shift, 1'b0};
+  end
+
+  always_ff @(posedge slot_clk[0]) begin
+    seed <= (seed_index >= 7'd32) ? SEED_TABLE[(seed_index - 7'd32) * 16 +: 16] : 16'd0;
+  end
+
+  always_ff @(posedge slot_clk[3]) begin
+    t1_high <= m2_p[29:14];
+  end
+
+  always_ff @(posedge slot_clk[6]) begin
+    t3 <= newton;
+  end
+
+  always_ff @(posedge slot_clk[1]) begin
+    y1 <= m2_p[30:15];
   end
 
   // ROUND AND SATURATE
   logic signed [31:0] rounding;
-  logic signed [31:0] scaled [3];
+  logic [2:0][31:0]   scaled;
   logic [3:0]         down;
   logic [2:0][15:0]   normal;
 
@@ -248,48 +271,40 @@ module pae_lane_normal #(
 
   assign {round_z_s, round_z_c} = compress(m1_s[31:0], m1_c[31:0], rounding);
 
-  pae_lane_add #(.W(32)) u_round_x (
+  pae_lane_add #(.W(32), .COMPACT(1'b0)) u_round_x (
     .x        (round_x_s),
     .y        (round_x_c),
     .carry_in (1'b0),
     .sum      (round_x)
   );
 
-  pae_lane_add #(.W(32)) u_round_z (
+  pae_lane_add #(.W(32), .COMPACT(1'b0)) u_round_z (
     .x        (round_z_s),
     .y        (round_z_c),
     .carry_in (1'b0),
     .sum      (round_z)
   );
 
-  always_ff @(posedge clk) begin
-    if (hot[4]) begin
-      scaled[0] <= $signed(round_x);
-    end
-    if (hot[5]) begin
-      scaled[1] <= $signed(round_x);
-      normal[0] <= saturate(scaled[0] >>> down);
-    end
-    if (hot[6]) begin
-      scaled[2] <= $signed(round_z);
-      normal[1] <= saturate(scaled[1] >>> down);
-    end
-    if (hot[7]) begin
-      normal[2] <= saturate(scaled[2] >>> down);
-    end
+  always_ff @(posedge slot_clk[4]) begin
+    scaled[0] <= round_x;
+  end
+
+  always_ff @(posedge slot_clk[5]) begin
+    scaled[1] <= round_x;
+    normal[0] <= saturate($signed(scaled[0]) >>> down);
+  end
+
+  always_ff @(posedge slot_clk[6]) begin
+    scaled[2] <= round_z;
+    normal[1] <= saturate($signed(scaled[1]) >>> down);
+  end
+
+  always_ff @(posedge slot_clk[7]) begin
+    normal[2] <= saturate($signed(scaled[2]) >>> down);
   end
 
   // OUTPUT
-  logic out_clk;
-
-  pae_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (hot[0]),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
+  always_ff @(posedge slot_clk[0]) begin
     normal_out <= normal;
     zero_out <= zero_late;
   end

@@ -35,19 +35,26 @@ module pae_lane_square #(
   logic signed [16:0] sum_xz;
   logic signed [16:0] sum_yz;
 
-  always_ff @(posedge clk) begin
-    if (hot[0]) begin
-      sum_xy <= 17'(mxx) + 17'(myy);
-      sum_xz <= 17'(mxx) + 17'(mzz);
-      sum_yz <= 17'(myy) + 17'(mzz);
-    end
+  logic first_clk;
+
+  pae_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (hot[0]),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    sum_xy <= 17'(mxx) + 17'(myy);
+    sum_xz <= 17'(mxx) + 17'(mzz);
+    sum_yz <= 17'(myy) + 17'(mzz);
   end
 
   // OPERAND SELECT
-  logic signed [16:0] m1_a;
-  logic signed [16:0] m1_b;
-  logic signed [16:0] m2_a;
-  logic signed [16:0] m2_b;
+  logic signed [15:0] m1_a;
+  logic signed [16:0] m1_b;                 // carries the diagonal sums
+  logic signed [15:0] m2_a;
+  logic signed [15:0] m2_b;
 
   always_comb begin
     m1_a = '0;
@@ -98,15 +105,15 @@ module pae_lane_square #(
   logic [33:0] m2_s;
   logic [33:0] m2_c;
 
-  pae_lane_mul #(.AW(17), .BW(17)) u_m1 (
+  pae_lane_mul #(.AW(17), .BW(16), .PW(34)) u_m1 (
     .clk     (clk),
-    .a       (m1_a),
-    .b       (m1_b),
+    .a       (m1_b),
+    .b       (m1_a),
     .sum     (m1_s),
     .carry   (m1_c)
   );
 
-  pae_lane_mul #(.AW(17), .BW(17)) u_m2 (
+  pae_lane_mul #(.AW(16), .BW(16), .PW(34)) u_m2 (
     .clk     (clk),
     .a       (m2_a),
     .b       (m2_b),
@@ -193,23 +200,39 @@ module pae_lane_square #(
     .sum      (zz_next)
   );
 
-  always_ff @(posedge clk) begin
-    if (hot[2] || hot[3]) begin
-      pxx <= $signed(xx_next);
-    end
-    if (hot[2] || hot[3] || hot[4]) begin
-      pyy <= $signed(yy_next);
-      pzz <= $signed(zz_next);
-    end
-    if (hot[5]) begin
-      pxy <= $signed(both);
-    end
-    if (hot[6]) begin
-      pxz <= $signed(both);
-    end
-    if (hot[7]) begin
-      pyz <= $signed(both);
-    end
+  logic [4:0] sum_enable;
+  logic [4:0] sum_clk;                      // pxx, pyy and pzz, pxy, pxz, pyz
+
+  assign sum_enable = {hot[7], hot[6], hot[5], hot[2] || hot[3] || hot[4], hot[2] || hot[3]};
+
+  for (genvar g = 0; g < 5; g++) begin : g_sum_gate
+    pae_clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (sum_enable[g]),
+      .test_enable (scan_en),
+      .gated_clk   (sum_clk[g])
+    );
+  end
+
+  always_ff @(posedge sum_clk[0]) begin
+    pxx <= $signed(xx_next);
+  end
+
+  always_ff @(posedge sum_clk[1]) begin
+    pyy <= $signed(yy_next);
+    pzz <= $signed(zz_next);
+  end
+
+  always_ff @(posedge sum_clk[2]) begin
+    pxy <= $signed(both);
+  end
+
+  always_ff @(posedge sum_clk[3]) begin
+    pxz <= $signed(both);
+  end
+
+  always_ff @(posedge sum_clk[4]) begin
+    pyz <= $signed(both);
   end
 
   // NORMALISE
@@ -224,10 +247,8 @@ module pae_lane_square #(
     .shift (norm_shift)
   );
 
-  always_ff @(posedge clk) begin
-    if (hot[0]) begin
-      shift <= norm_shift;
-    end
+  always_ff @(posedge first_clk) begin
+    shift <= norm_shift;
   end
 
   logic out_clk;
