@@ -550,63 +550,31 @@ about 20 ps a bit, whatever the delay target given to ABC. A 34-bit sum
 between two registers then arrives at about 750 ps. The prefix levels of ``pae_lane_add`` are
 therefore kept as nets, which holds a 34-bit add near 300 ps.
 
-The worst arrival is 675 ps, with 210 ps of slack at 937.5 ps. The ten worst
-endpoints all take the three-product sum of the gate stage. Names are those
-of the netlist, where the three ``image`` words form one 54-bit register.
+The worst arrival is 663 ps, with 208 ps of slack at 937.5 ps. The worst
+paths, by end register:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 30 10 10
+   :widths: 34 30 10
 
    * - Start
      - End
-     - Arrival (ps)
      - Slack (ps)
-   * - ``u_gate.u_m0.carry[23]``
-     - ``u_gate.image[0][52]``
-     - 675
-     - 210
-   * - ``u_gate.u_m0.carry[23]``
-     - ``u_gate.image[0][34]``
-     - 675
-     - 210
-   * - ``u_gate.u_m0.carry[23]``
-     - ``u_gate.lambda_raw[16]``
-     - 675
-     - 210
-   * - ``u_gate.u_m0.carry[23]``
-     - ``u_gate.numerator[31]``
-     - 675
-     - 210
-   * - ``u_gate.u_m0.carry[23]``
-     - ``u_gate.image[0][16]``
-     - 673
-     - 212
-   * - ``u_gate.u_m0.carry[16]``
-     - ``u_gate.image[0][50]``
-     - 662
-     - 223
-   * - ``u_gate.u_m0.carry[16]``
-     - ``u_gate.image[0][32]``
-     - 662
-     - 223
-   * - ``u_gate.u_m0.carry[16]``
-     - ``u_gate.lambda_raw[14]``
-     - 662
-     - 223
-   * - ``u_gate.u_m0.carry[16]``
-     - ``u_gate.numerator[29]``
-     - 662
-     - 223
-   * - ``u_gate.u_m0.carry[16]``
-     - ``u_gate.image[0][14]``
-     - 660
-     - 225
-
-The next cones are the first diagonal of a squaring stage (239 ps of slack)
-and the Booth stage of the 19 x 19 covariance multiplier (242 ps). With the
-default Yosys adder mapping instead of Han-Carlson the lane has 54,957 cells
-and the worst arrival is 660 ps.
+   * - ``u_cov.u_ma.sum``
+     - ``u_cov.cov``
+     - 208
+   * - ``u_adj.u_m1.sum``
+     - ``u_adj.minor``
+     - 220
+   * - normal stage
+     - ``length2``
+     - 227
+   * - ``u_gate.u_m0.carry``
+     - ``u_gate.numerator``, ``u_gate.lambda_raw``
+     - 231
+   * - ``u_gate.u_m2.sum``
+     - ``u_gate.image``
+     - 233
 
 Flow control
 ============
