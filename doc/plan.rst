@@ -67,8 +67,14 @@ Units
 set after the first synthesis to the value whose cell count comes nearest
 50,000.
 
-* Chosen value: to be set from the first synthesis.
-* Cell count at that value: to be set from the first synthesis.
+The first synthesis (run r01 in runs/) gave 115,286 logic cells with one
+lane, of which one lane took about 56,000. A lane built to the arithmetic of
+the lane document needs sixteen multipliers with their pipeline registers
+and about 2,100 flops of carried data, so it is three times its budget of
+15,000 to 18,000 cells. Two lanes would pass the 100,000-cell ceiling of the
+limits, so ``LANES`` is 1. One lane still meets the lane figure, because it
+associates a point every eight cycles. The whole slice stays above the
+50,000 cells planned, and this is an open item (see the README).
 
 Voxel entry
 ===========
