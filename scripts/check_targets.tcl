@@ -424,6 +424,81 @@ target chains {
   }
 }
 
+# MACRO LEGALITY
+# Each SRAM lies inside the core on the manufacturing grid, and no two overlap.
+target legality {
+  set grid [$tech getManufacturingGrid]
+  set core [$block getCoreArea]
+  set srams {}
+  set wrong {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams $inst
+    }
+  }
+  foreach inst $srams {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend wrong "[$inst getName] outside the core"
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+      lappend wrong "[$inst getName] off the grid"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend wrong "[$inst getName] not fixed"
+    }
+  }
+  foreach first $srams {
+    set one [$first getBBox]
+    foreach second $srams {
+      if {[$first getName] >= [$second getName]} {
+        continue
+      }
+      set two [$second getBBox]
+      if {[$one xMin] < [$two xMax] && [$two xMin] < [$one xMax] && [$one yMin] < [$two yMax] && [$two yMin] < [$one yMax]} {
+        lappend wrong "[$first getName] overlaps [$second getName]"
+      }
+    }
+  }
+  if {[llength $srams] != 16} {
+    lappend wrong "[llength $srams] SRAMs, 16 expected"
+  }
+  if {[llength $wrong] == 0} {
+    result legality 1 "16 SRAMs inside the core, on the grid, fixed and apart"
+  } else {
+    result legality 0 "[llength $wrong] faults: [some $wrong]"
+  }
+}
+
+# SUPPLIES
+# Every supply pin of every instance is on VDD or VSS, by its kind.
+target supplies {
+  set wrong {}
+  set pins 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} {
+        continue
+      }
+      incr pins
+      set net [$iterm getNet]
+      set wanted [expr {$kind eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $wanted} {
+        lappend wrong "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {$pins == 0} {
+    error "no supply pins found"
+  }
+  if {[llength $wrong] == 0} {
+    result supplies 1 "$pins supply pins, each on VDD or VSS"
+  } else {
+    result supplies 0 "[llength $wrong] unconnected or misconnected: [some $wrong]"
+  }
+}
+
 # ROUTING LAYERS
 target layers {
   set top [dict get $settings MAX_ROUTING_LAYER]

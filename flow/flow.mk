@@ -1,0 +1,88 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 8
+FLOW_VARIANT ?= base
+FLOW_SDC ?= constraints/func.sdc
+FLOW_WORK = build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pae_slice/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/pae_slice/$(FLOW_VARIANT)
+FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+
+# The cell bars go on the command line, because the platform config
+# overwrites DONT_USE_CELLS. DFFHQx4 has Q and no scan twin. The scan flops
+# stay barred after the swap as well: with SDFH free to resize, repair_design
+# in timing-driven placement ran 27 minutes without finishing a pass.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# Each stage is keyed on a hash of the files it reads. A file that is only
+# touched reruns nothing, and a changed one reruns its stage and the later
+# ones, each from the database that the stage before it saved.
+FLOW_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard constraints/*.sdc)) flow/flow.sdc flow/config.mk \
+  flow/flow.mk flow/scan_replace.tcl
+FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
+FLOW_PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/resize_pre.tcl flow/detail_place_pre.tcl
+
+define flow_hash
+$(FLOW_STAMPS)/$(1).sha1: FORCE
+	@mkdir -p $(FLOW_STAMPS)
+	@cat $(2) | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call flow_hash,synth,$(FLOW_SYNTH_INPUTS)))
+$(eval $(call flow_hash,floorplan,$(FLOW_FLOORPLAN_INPUTS)))
+$(eval $(call flow_hash,place,$(FLOW_PLACE_INPUTS)))
+
+.PHONY: synth floorplan place cts route final units place-report FORCE
+FORCE:
+
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+# Yosys maps to LVT and RVT only. The database is then built with SLVT
+# masters as well, so that repair can swap critical cells to SLVT, whose
+# share is measured at placement against the 32% limit.
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha1
+	$(ORFS) ASAP7_USE_VT="LVT RVT" do-yosys-canonicalize do-yosys
+	$(ORFS) do-1_synth
+	PAE_ODB=$@ openroad -exit -no_init flow/scan_replace.tcl > $(FLOW_WORK)/logs/asap7/pae_slice/$(FLOW_VARIANT)/1_3_scan_replace.log 2>&1
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sha1
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha1
+	$(ORFS) do-place
+
+# Clock tree, routing and the final views are not written yet.
+cts route final:
+	@echo "The $@ stage is not part of the flow yet." >&2
+	@false
+
+# CELLS BY UNIT
+# A second synthesis keeps every module, since flat synthesis names only the
+# flops after their unit.
+units: $(FLOW_STAMPS)/synth.sha1
+	$(ORFS) FLOW_VARIANT=units ASAP7_USE_VT="LVT RVT" \
+	  SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
+	  do-yosys-canonicalize do-yosys
+	PAE_NETLIST=$(FLOW_WORK)/results/asap7/pae_slice/units/1_2_yosys.v PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -exit -no_init flow/unit_cells.tcl > $(FLOW_WORK)/units.txt
+	cat $(FLOW_WORK)/units.txt
+
+# TIMING AT PLACEMENT
+place-report: $(FLOW_RESULTS)/3_place.odb
+	PAE_ODB=$(FLOW_RESULTS)/3_place.odb PAE_SDC=$(FLOW_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	PAE_REPORT=$(FLOW_REPORTS)/place_timing.txt PAE_PATHS=$(FLOW_REPORTS)/place_paths.txt \
+	PAE_CONGESTION=$(FLOW_REPORTS)/place_congestion.rpt \
+	  openroad -exit -no_init -threads $(FLOW_CORES) flow/place_report.tcl > $(FLOW_REPORTS)/place_report.log 2>&1
+	PAE_ODB=$(FLOW_RESULTS)/3_place.odb PAE_IMAGE=$(FLOW_REPORTS)/place.png \
+	PAE_CONGESTION_IMAGE=$(FLOW_REPORTS)/place_rudy.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init flow/place_image.tcl > $(FLOW_REPORTS)/place_image.log 2>&1
+	grep -A 12 "Final congestion report" $(FLOW_REPORTS)/place_report.log
+	cat $(FLOW_REPORTS)/place_timing.txt

@@ -1,0 +1,1 @@
+source $::env(PAE_ROOT)/constraints/func.sdc

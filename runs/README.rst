@@ -1,0 +1,49 @@
+Layout runs
+===========
+
+Every run below was made from this checkout with the installed ORFS and
+OpenROAD, through ``flow/flow.mk``:
+
+.. code-block:: sh
+
+   make place place-report
+
+The flow keeps its work in ``build/flow``. ``place-report`` times the placed
+database at the slow corner with ideal clocks, the SDC's uncertainty, 5% OCV
+and 10% on the SRAM, and global-routes it for congestion. Figures that rest
+on the SRAM's typical-only view are estimates. Times are in ps, areas in
+um2, and the area is that of the placed cells, taps and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - r01
+     - detailed placement
+     - -56.7
+     - -6,733
+     - not run
+     - 0
+     - not run
+     - 38,198
+     - ``r01_first_place.rst``
+   * - r02
+     - detailed placement
+     - -107.3
+     - -9,335
+     - not run
+     - 0
+     - not run
+     - 37,753
+     - ``r02_scan_sizing.rst``
+
+WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
+setup slack in every run.
