@@ -72,6 +72,7 @@
       "+test=maint",
       "+test=stalls",
       "+test=resets +seed=3",
+      "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=transfer",
       "+test=cases"
     ]
