@@ -21,7 +21,6 @@ module pae_slice_tb;
   logic   core_clk;
   logic   fab_clk;
   longint core_cycle;
-  longint fab_cycle;
 
   initial begin
     core_clk = 1'b0;
@@ -40,14 +39,12 @@ module pae_slice_tb;
 
   initial begin
     fab_clk = 1'b0;
-    fab_cycle = 0;
     #0.0001;
     #(fab_phase);
     forever begin
       #(fab_period / 2.0);
       fab_sample();
       fab_clk = 1'b1;
-      fab_cycle++;
       #(fab_period / 2.0);
       fab_clk = 1'b0;
       fab_drive();
@@ -115,8 +112,8 @@ module pae_slice_tb;
   event_t              accepted[$];
   logic [PACKET_W-1:0] seen[$];                 // records since the last answer
   int                  lanes;
-  int                  fab_keep_expected;     // packets a fab reset must keep, or -1 when free
-  bit                  ident_seen;            // lanes is taken from IDENT
+  int                  fab_keep_expected;       // packets a fab reset must keep, or -1 when free
+  bit                  ident_seen;              // lanes is taken from IDENT
   longint              records_seen;
   longint              answers_seen;
   longint              packets_sent;
@@ -161,7 +158,7 @@ module pae_slice_tb;
     end
   endfunction
 
-  // Multiset compare of records; with subset set, missing records are allowed
+  // Multiset compare of records, which with subset set allows missing ones
   function automatic int compare_records(logic [PACKET_W-1:0] expected[$], logic [PACKET_W-1:0] observed[$],
                                          bit subset, bit report);
     int mismatches;
@@ -552,6 +549,10 @@ module pae_slice_tb;
   // in_ready must rise within its bound after a release
   task automatic check_rise(bit core);
     longint start;
+    string name;
+    name = "fab";
+    if (core)
+      name = "core";
     start = core_cycle;
     if (core) begin
       while (!in_ready && core_cycle - start < CORE_RISE_CORE_CYCLES)
@@ -561,9 +562,9 @@ module pae_slice_tb;
         @(posedge fab_clk);
     end
     if (!in_ready)
-      fail($sformatf("in_ready did not rise after the %s reset", core ? "core" : "fab"));
+      fail($sformatf("in_ready did not rise after the %s reset", name));
     else
-      $display("NOTE in_ready rose %0d core cycles after the %s reset", core_cycle - start, core ? "core" : "fab ");
+      $display("NOTE in_ready rose %0d core cycles after the %s reset", core_cycle - start, name);
   endtask
 
   // STIMULUS
@@ -652,7 +653,9 @@ module pae_slice_tb;
     return 16'($signed($urandom_range(2 * span - 1)) - span);
   endfunction
 
-  // Random voxel of this slice, optionally on a given bank and index
+  bit used_sets [logic [10:0]];                // sets already given to a voxel
+
+  // Random voxel of this slice on a set of its own, or on a given bank and index
   function automatic key_t find_key(int bank = -1, int index = -1);
     key_t key;
     logic [33:0] h;
@@ -667,6 +670,9 @@ module pae_slice_tb;
         continue;
       if (index >= 0 && h[27:20] != 8'(index))
         continue;
+      if (index < 0 && used_sets.exists(h[30:20]) && tries < 200000)
+        continue;
+      used_sets[h[30:20]] = 1;
       return key;
     end
     fail("bench: no key found for the requested set");
@@ -853,6 +859,13 @@ module pae_slice_tb;
       @(posedge core_clk);
   endtask
 
+  // POINTS_IN is left to the first read after a reset, which then tells which packets the reset kept
+  function automatic logic [7:0] random_address();
+    logic [7:0] address;
+    address = 8'($urandom_range(31));
+    return address == REG_POINTS_IN ? REG_RECORDS : address;
+  endfunction
+
   // Mixed traffic on the pool: points of every kind, reads, writes, commands
   function automatic void mixed_traffic(int packets, bit reads, bit setup);
     int roll;
@@ -873,7 +886,7 @@ module pae_slice_tb;
       else if (roll < 770)
         send(reserved_packet());
       else if (roll < 840 && reads)
-        read_reg(8'($urandom_range(31)));
+        read_reg(random_address());
       else if (roll < 880 && setup)
         write_reg(REG_MIN_POINTS, $urandom_range(12, 1));
       else if (roll < 910 && setup)
@@ -973,7 +986,12 @@ module pae_slice_tb;
         0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11: pool_point(which, 1, 1);
         12, 13, 14, 15, 16: pool_point(which, 1, 0);
         17, 18: pool_point(which, 0, 1);
-        default: if ($urandom_range(9) == 0) read_reg(REG_RECORDS); else pool_point(which, 1, 1);
+        default: begin
+          if ($urandom_range(9) == 0)
+            read_reg(REG_RECORDS);
+          else
+            pool_point(which, 1, 1);
+        end
       endcase
     end
     drain();
