@@ -54,7 +54,9 @@ module pae_regs
   logic start_clear;
   logic start_sweep;
 
-  assign cmd_ready = !after_reset && !maint_busy && !clear_start && !sweep_start && !rsp_valid;
+  logic events_pending;
+
+  assign cmd_ready = !after_reset && !maint_busy && !clear_start && !sweep_start && !rsp_valid && !events_pending;
   assign take = cmd_valid && cmd_ready;
   assign take_write = take && cmd_write;
   assign take_read = take && !cmd_write;
@@ -140,12 +142,27 @@ module pae_regs
   assign events[8] = dist_fails;
   assign events[9] = 2'(evt_record);
 
+  // Events arrive late from fold and the lanes, so they are registered before
+  // the 32-bit increments. A command waits while one is still pending, so a
+  // read behind a barrier sees every count.
+  logic [COUNTERS-1:0][1:0] events_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      events_held <= '0;
+    end else begin
+      events_held <= events;
+    end
+  end
+
+  assign events_pending = |events_held;
+
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
     always_ff @(posedge clk) begin
       if (rst) begin
         counters[c] <= '0;
       end else begin
-        counters[c] <= counters[c] + 32'(events[c]);
+        counters[c] <= counters[c] + 32'(events_held[c]);
       end
     end
   end
