@@ -152,3 +152,38 @@ of architecture changes are added as rows.
        zero eigenvector fails directly.
      - Bench run ``geometry`` (the case above and exact lines of 1,023
        points).
+   * - D1
+     - The lane arithmetic at the widths of the lane document needs sixteen
+       multipliers with their pipeline registers and about 2,100 flops of
+       carried data. One lane synthesises to about 49,000 cells against the
+       15,000 to 18,000 budgeted, so two lanes pass the 100,000-cell ceiling.
+     - medium
+     - ``LANES`` is 1, which still meets eight cycles a point. The slice stays
+       above the 50,000 cells planned. This is open.
+     - First synthesis and the lane's own synthesis, recorded in runs/ and in
+       the lane document.
+   * - D2
+     - The FIFO words are written on ``fab_clk`` and read on ``core_clk``.
+       Without an exception they are timed as if the clocks were related.
+     - medium
+     - The FIFO words get the same one-period bound with no hold check as the
+       Gray pointers. They are read only after the pointer that covers them
+       has passed its synchronizer.
+     - Early sign-off (constrained and exceptions) in both modes, and the
+       crossings check on the synthesized netlist.
+   * - D3
+     - ``res_ready`` arrives 690 ps into a 937.5 ps cycle and drove an
+       enable mux on each of the 96 output data flops, 57 ps short at
+       placement.
+     - medium
+     - The output data flops load through a clock gate, and ``res_ready``
+       reaches only its enable.
+     - Placement timing at SS, recorded in runs/.
+   * - D4
+     - Repair buffers and spare gates added after the grid stage had no
+       supply connection (1,978 pins), since the connection rules do not
+       carry over between flow stages and dont_touch cells are skipped.
+     - high
+     - A global connect before detailed placement, and an explicit join for
+       the spare gates.
+     - The supplies target of ``scripts/check_targets.tcl``.

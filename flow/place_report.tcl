@@ -11,7 +11,8 @@ read_db $::env(PAE_ODB)
 read_sdc $::env(PAE_SDC)
 source $platform/setRC.tcl
 
-# The SRAM has only a typical view, so it takes 10% on top of the 5% OCV.
+# The SDC sets the same derates. They are repeated so that this judgement
+# does not move with the SDC. The SRAM has only a typical view and takes 10%.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]

@@ -1,4 +1,3 @@
-# Cells and area by unit, from a netlist synthesized with its hierarchy kept.
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {

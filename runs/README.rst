@@ -43,7 +43,34 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - 0
      - not run
      - 37,753
-     - ``r02_scan_sizing.rst``
+     - rerun on new lane RTL, no record
+   * - r03
+     - global placement, stopped
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - not run
+     - not reached
+     - ``r03_scan_sizing.rst``
+   * - r04
+     - detailed placement
+     - -83.6
+     - -1,826
+     - not run
+     - 0
+     - not run
+     - 37,656
+     - ``r03_scan_sizing.rst``
+   * - r05
+     - setup repair on r04
+     - -5.7
+     - -5.7
+     - -13.1 (ideal clocks)
+     - not run
+     - not run
+     - not measured
+     - ``r05_place_repair.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run.

@@ -1184,6 +1184,10 @@ module pae_slice_tb;
     if (plan.map[v.bank][v.index].count != 24)
       fail("model: aliased voxels did not share one entry");
     drain();
+
+    // FULL MAP
+    out_mode = 0;
+    map_fill();
   endtask
 
   int saturations;
@@ -1646,6 +1650,7 @@ module pae_slice_tb;
       reset_in_traffic(1, 1);
     end
     fab_reset_at_barrier();
+    test_mode_resets();
   endtask
 
   // A reset in each cycle of one packet's way across the FIFO
@@ -1810,7 +1815,150 @@ module pae_slice_tb;
 
   task automatic test_cases();
     fold_cases();
+    lane_stress();
     drain();
+  endtask
+
+  // LANE STRESS
+  task automatic open_gates();
+    write_reg(REG_MIN_POINTS, 1);
+    write_reg(REG_PLANE_GATE, 32'h0000_FFFF);
+    write_reg(REG_DIST_GATE, 32'h00FF_FFFF);
+  endtask
+
+  function automatic void stress_point(int which, bit fold, bit associate);
+    if ($urandom_range(1))
+      send_point(pool_key[which], $urandom_range(255), $urandom_range(255), $urandom_range(255), fold, associate);
+    else
+      pool_point(which, fold, associate);
+  endfunction
+
+  // Many voxels of every shape and count, then associating points with random offsets at full lane rate
+  task automatic lane_stress();
+    longint records_before;
+    int points;
+    int which;
+
+    write_reg(REG_COMMAND, 32'h1);
+    open_gates();
+    make_pool(48);
+    foreach (pool_shape[i]) begin
+      pool_shape[i].kind = $urandom_range(5) > 2 ? 0 : $urandom_range(3);
+      pool_shape[i].noise = $urandom_range(12);
+      if ($urandom_range(3) == 0)
+        pool_shape[i].c = $urandom_range(255);
+    end
+    foreach (pool_key[i]) begin
+      points = $urandom_range(40, 1);
+      if (i < 2)
+        points = $urandom_range(1023, 700);
+      for (int j = 0; j < points; j++)
+        stress_point(i, 1, 0);
+    end
+    sync();
+
+    // Wide gates
+    records_before = records_seen;
+    for (int i = 0; i < 900; i++) begin
+      which = $urandom_range(pool_key.size() - 1);
+      stress_point(which, $urandom_range(1), 1);
+    end
+    sync();
+    $display("NOTE lane stress gave %0d records for 900 points with open gates", records_seen - records_before);
+    if (records_seen - records_before < 450)
+      fail("lane stress: fewer than half of the points gave a record with open gates");
+
+    // Gates near the values seen
+    out_mode = 1;
+    out_percent = 85;
+    for (int i = 0; i < 600; i++) begin
+      which = $urandom_range(pool_key.size() - 1);
+      if (i % 50 == 0) begin
+        write_reg(REG_MIN_POINTS, $urandom_range(6, 1));
+        write_reg(REG_PLANE_GATE, $urandom_range(16'h0800, 16'h0004));
+        write_reg(REG_DIST_GATE, $urandom_range(24'h00_6000, 24'h00_0040));
+      end
+      stress_point(which, $urandom_range(1), 1);
+    end
+    out_mode = 0;
+    sync();
+  endtask
+
+  // Live entries on every set of every bank, each then read back by a hit
+  task automatic map_fill();
+    key_t set_key [logic [10:0]];
+    key_t key;
+    logic [33:0] h;
+    longint records_before;
+
+    for (int tries = 0; tries < 2000000 && set_key.num() < BANKS * 256; tries++) begin
+      key.kx = random_key(plan.voxel_shift);
+      key.ky = random_key(plan.voxel_shift);
+      key.kz = random_key(plan.voxel_shift);
+      h = hash_keys(key.kx, key.ky, key.kz);
+      if (h[33:31] == plan.slice_id && !set_key.exists(h[30:20]))
+        set_key[h[30:20]] = key;
+    end
+    if (set_key.num() < BANKS * 256) begin
+      fail("bench: no key found for some set of the map fill");
+      return;
+    end
+
+    write_reg(REG_COMMAND, 32'h1);
+    open_gates();
+    for (int point = 0; point < 4; point++)
+      for (int index = 0; index < 256; index++)
+        for (int bank = 0; bank < BANKS; bank++)
+          send_point(set_key[{3'(bank), 8'(index)}], $urandom_range(255), $urandom_range(255), $urandom_range(255),
+                     1, 0);
+    sync();
+
+    records_before = records_seen;
+    for (int index = 0; index < 256; index++)
+      for (int bank = 0; bank < BANKS; bank++)
+        send_point(set_key[{3'(bank), 8'(index)}], $urandom_range(255), $urandom_range(255), $urandom_range(255),
+                   0, 1);
+    sync();
+    $display("NOTE map fill gave %0d records for %0d sets", records_seen - records_before, BANKS * 256);
+  endtask
+
+  // Test mode takes the port resets past the synchronizers, so in_ready must rise sooner after a release
+  task automatic reset_release(bit core, output int edges);
+    sync();
+    fork
+      pulse_reset(core, !core);
+      first_access();
+    join
+    edges = 0;
+    while (!in_ready && edges < 1000) begin
+      if (core)
+        @(posedge core_clk);
+      else
+        @(posedge fab_clk);
+      edges++;
+    end
+    sync();
+    plan = model.copy();
+  endtask
+
+  task automatic test_mode_resets();
+    int normal_fab;
+    int normal_core;
+    int bypass_fab;
+    int bypass_core;
+
+    reset_release(0, normal_fab);
+    reset_release(1, normal_core);
+    test_mode = 1'b1;
+    reset_release(0, bypass_fab);
+    reset_release(1, bypass_core);
+    test_mode = 1'b0;
+    $display("NOTE in_ready rise after release: fab reset %0d fab cycles, %0d in test mode; core reset %0d core cycles, %0d in test mode",
+             normal_fab, bypass_fab, normal_core, bypass_core);
+    if (bypass_fab >= normal_fab)
+      fail("test mode did not shorten the fab reset release");
+    if (bypass_core >= normal_core)
+      fail("test mode did not shorten the core reset release");
   endtask
 
   // MAIN
