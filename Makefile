@@ -13,7 +13,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/mutants
 
 # FLOW STAGES
 include flow/flow.mk
@@ -26,14 +26,30 @@ check-targets: place
 	PAE_ODB=$(PLACED_ODB) PAE_FLOW_CONFIG=flow/config.mk openroad -exit -no_init -threads 4 scripts/check_targets.tcl
 
 # MURPHI MODELS, OUTSIDE CI
+# Each run must end with "No error found". The fold model has no deadlock
+# detection, because a stream that has ended leaves no rule enabled; its
+# deadlock check is an invariant on stall cycles instead.
 model: $(MODEL_BUILD)/packets $(MODEL_BUILD)/fold
-	$(MODEL_BUILD)/packets
-	$(MODEL_BUILD)/fold
+	$(MODEL_BUILD)/packets | tee $(MODEL_BUILD)/packets.log | tail -5
+	grep -q "No error found" $(MODEL_BUILD)/packets.log
+	$(MODEL_BUILD)/fold | tee $(MODEL_BUILD)/fold.log | tail -5
+	grep -q "No error found" $(MODEL_BUILD)/fold.log
 
-$(MODEL_BUILD)/%: model/%.m
+$(MODEL_BUILD)/packets: model/packets.m
 	mkdir -p $(MODEL_BUILD)
-	rumur --output $(MODEL_BUILD)/$*.c $<
-	cc -std=c11 -O2 -mcx16 -o $@ $(MODEL_BUILD)/$*.c -lpthread
+	rumur --threads 2 --output $@.c $<
+	cc -O2 -mcx16 -o $@ $@.c -lpthread
+
+$(MODEL_BUILD)/fold: model/fold.m
+	mkdir -p $(MODEL_BUILD)
+	rumur --deadlock-detection off --threads 2 --pack-state off --output $@.c $<
+	cc -O2 -mcx16 -o $@ $@.c -lpthread
+
+# WHOLE SIGN-OFF
+# The flow ends after placement, so there is nothing to sign off yet.
+signoff:
+	@echo "make signoff needs the clock tree, routing and GDS stages, which are not built yet" >&2
+	@false
 
 # CONTINUOUS INTEGRATION
 ci: mutants early check-targets
