@@ -101,8 +101,9 @@ Clocks and drive
 the two clocks never share an edge. The bench samples the handshakes just
 before each rising edge and drives new values just after each falling edge.
 Reset edges are placed a third of a picosecond away from any clock edge, so
-that a reset and an edge have a defined order. ``test_mode``, ``scan_en``
-and ``scan_in`` are held at 0.
+that a reset and an edge have a defined order. ``scan_en`` and ``scan_in``
+are held at 0. ``test_mode`` is held at 0 except in the test mode check of
+the resets runs.
 
 Every reset is held for its minimum length, 12 ``fab_clk`` and 16
 ``core_clk`` cycles, and the power-up reset of both ports for 24 and 32.
@@ -151,7 +152,8 @@ RTL: ``tb/pae_ref_model.sv``, ``tb/pae_slice_tb.sv``.
      - Same-voxel runs, 1,100 folds of one voxel, distinct banks, one bank
        with four sets, two voxels on one set at gaps of zero to eight
        issues, replacement back and forth on one set with an age limit of 0,
-       alternating patterns, and the aliased pair of the hash document.
+       alternating patterns, the aliased pair of the hash document, and the
+       full map below.
    * - ``+test=geometry``
      - The worked cases of the lane document, flat and tilted planes, a
        line, a repeated offset, scattered points, too few points, the
@@ -176,7 +178,7 @@ RTL: ``tb/pae_ref_model.sv``, ``tb/pae_slice_tb.sv``.
      - Three rounds of a core reset alone, a fab reset alone and both
        together at a random time in mixed traffic, each followed by a read
        offered in the first cycle that ``in_ready`` is high, then the fab
-       reset behind a read held at decode.
+       reset behind a read held at decode, then the test mode check below.
    * - ``+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4``
      - The same from random values in every flop and memory at power-up.
    * - ``+test=transfer``
@@ -185,8 +187,43 @@ RTL: ``tb/pae_ref_model.sv``, ``tb/pae_slice_tb.sv``.
        Then 16 fab resets at quarter-cycle steps over the four fab cycles
        after a transfer into a nearly full FIFO.
    * - ``+test=cases``
-     - The cases of the fold document below, and points with neither bit
-       between folds of one voxel.
+     - The cases of the fold document below, points with neither bit
+       between folds of one voxel, and the lane stress below.
+
+Lane stress, full map and test mode
+===================================
+
+Most lane arithmetic is seen only through records, so these checks open the
+gates and send many associating points with varied values. Every record is
+compared bit for bit with the model as usual.
+
+* Lane stress (cases run). After a map clear the gates are opened as far as
+  the registers allow (``MIN_POINTS`` 1, ``PLANE_GATE`` 0xFFFF,
+  ``DIST_GATE`` 0xFF_FFFF). 48 voxels get 1 to 40 folded points, two of them
+  700 to 1,023, with planes, lines, single offsets and scatter at random
+  noise. 900 associating points follow, half at random offsets, half on the
+  voxel's shape, at the full lane rate. At least half of them must give a
+  record (893 do). Then 600 more run with ``res_ready`` at 85% and the three
+  gates rewritten every 50 points to random values (``MIN_POINTS`` 1 to 6,
+  ``PLANE_GATE`` 0x0004 to 0x0800, ``DIST_GATE`` 0x40 to 0x6000). We did not
+  count how the points of this phase split between the gates.
+* Tight clusters (cases run). 24 voxels hold 3 to 12 points within one to
+  three offsets of a centre, and 8 more within 4 to 24. Their trace and
+  adjugate stay small, so step 1 and the squarings shift nothing away and the
+  low bits of every sum reach the normal. 600 associating points near the
+  centres all give records.
+* Full map (banks run). After a clear, a voxel is found for every one of the
+  2,048 sets (bank and index) of the slice and gets four folded points at
+  random offsets, interleaved so that successive points hit different banks.
+  One associating point per set then reads each entry back through a hit. An
+  entry that another set overwrote shows up as a missing or wrong record, so
+  every SRAM address bit is exercised.
+* Test mode (resets runs). The reset synchronizers pass the port resets
+  straight through when ``test_mode`` is 1, so ``in_ready`` must rise sooner
+  after a release. We measure a fab reset alone (in fab cycles) and a core
+  reset alone (in core cycles) with ``test_mode`` at 0 and then at 1, and
+  fail unless the test mode figure is the smaller one. The RTL gives 11 and 9
+  fab cycles, and 273 and 271 core cycles.
 
 Directed cases
 ==============
@@ -339,7 +376,9 @@ power-up.
      - pass
      -
 
-The twelve runs take about 5 s of Verilator time together. No mismatch
+The twelve runs take 27 s of Verilator time together in the sign-off
+check (``rtl_simulation_s``), of which the banks run takes 11 s, mostly in
+the random key search of the full map. No mismatch
 between the RTL and the specification is open. The bench was seen to fail on
 a stand-in design that corrupts one bit of a record and on one that loses a
 record.
@@ -361,10 +400,49 @@ Specification notes
   at least the lane latency, but the bench would need to change if that
   order ever occurs.
 
+Mutants
+=======
+
+The sign-off mutant check (``--only lock,design,bench,mutants``) was run
+before and after the lane stress, tight clusters, planarity boundary, full
+map and test mode checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - Before
+     - After
+   * - all (26 of 30 needed)
+     - 20 caught
+     - 24 caught
+   * - control (14 of 20 needed)
+     - pass
+     - pass
+
+The planarity boundary sets ``PLANE_GATE`` to the point's own ratio
+``ceil(4096 q / R)`` and then one below, so an error in ``q`` or ``R`` flips
+the outcome. These survivors are left:
+
+* ``u_gate.zero_held`` stuck at 0. We take it to change no output. A zero
+  column needs ``C = 0``, so ``sigma2 = 0``, ``L = 0`` and ``R = 0``, and
+  ``R > E`` fails the point without the flag.
+* ``u_normal.scaled`` bit 0 of z stuck at 0. The bit reaches the normal only
+  for ``w <= 3``, which needs an adjugate of exactly one unit diagonal entry.
+  No stimulus of the bench reaches it.
+* Low bits of the covariance trace and of the first squaring's yy sum, and a
+  prefix bit of the third squaring's xx adder. They change only values that
+  a later shift drops, unless the voxel is very small, and the tight
+  clusters did not reach them.
+* The clock of one sum register of the first squaring inverted. The register
+  then loads half a cycle early, and no run showed a difference.
+
 Not checked
 ===========
 
 * The exact value of ``ISSUE_WAIT``, which only has a lower bound.
 * An epoch that wraps past 2\ :sup:`15`, which needs 32,768 sweeps.
 * Which prefix a fab reset keeps, except in the directed case above.
-* Test mode and scan shift, which have their own simulation.
+* Scan shift, which has its own simulation. Test mode is used only for the
+  reset release above.

@@ -71,6 +71,24 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - not run
      - not measured
      - ``r05_place_repair.rst``
+   * - r06
+     - detailed placement
+     - -84.0
+     - -527
+     - not run
+     - 0
+     - not run
+     - 37,749
+     - ``r06_flow_place.rst``
+   * - r07
+     - detailed placement
+     - -16.9
+     - -31.8
+     - not run
+     - 0
+     - not run
+     - 37,725
+     - ``r07_head_place.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run.

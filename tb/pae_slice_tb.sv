@@ -1882,7 +1882,92 @@ module pae_slice_tb;
     end
     out_mode = 0;
     sync();
+
+    // Tight clusters keep the trace and the adjugate small, so no shift drops their low bits
+    write_reg(REG_COMMAND, 32'h1);
+    open_gates();
+    make_pool(32);
+    foreach (pool_key[i]) begin
+      cluster_center[i] = '{$urandom_range(250, 5), $urandom_range(250, 5), $urandom_range(250, 5)};
+      cluster_spread[i] = i < 24 ? $urandom_range(3, 1) : $urandom_range(24, 4);
+      points = $urandom_range(12, 3);
+      if (i < 8) begin
+        cluster_spread[i] = 1;
+        points = $urandom_range(4, 3);
+      end
+      for (int j = 0; j < points; j++)
+        cluster_point(i, 1, 0);
+    end
+    sync();
+    records_before = records_seen;
+    for (int i = 0; i < 600; i++) begin
+      which = $urandom_range(pool_key.size() - 1);
+      cluster_point(which, which >= 8 && $urandom_range(3) == 0, 1);
+    end
+    sync();
+    $display("NOTE tight clusters gave %0d records for 600 points", records_seen - records_before);
+
+    // Planarity gate set exactly at the point's own ratio, then one step below
+    points = 0;
+    for (int i = 0; i < 400 && points < 160; i++) begin
+      if (boundary_point($urandom_range(pool_key.size() - 1), points % 2))
+        points++;
+    end
+    sync();
+    $display("NOTE %0d points sent at the planarity boundary", points);
   endtask
+
+  function automatic bit boundary_point(int which, bit below);
+    int offset [3];
+    voxel_t v;
+    entry_t entry;
+    lane_job_t job;
+    lane_result_t result;
+    lane_trace_t info;
+    longint gate;
+
+    foreach (offset[i])
+      offset[i] = clamp_offset(cluster_center[which][i] + $urandom_range(2 * cluster_spread[which]) -
+                               cluster_spread[which]);
+    v = voxel_of(pool_key[which]);
+    entry = plan.map[v.bank][v.index];
+    if (!entry.valid || entry.tag != v.tag)
+      return 0;
+    job = '0;
+    job.ox = 8'(offset[0]);
+    job.oy = 8'(offset[1]);
+    job.oz = 8'(offset[2]);
+    job.count = entry.count;
+    job.s1x = entry.s1x;
+    job.s1y = entry.s1y;
+    job.s1z = entry.s1z;
+    job.sxx = entry.sxx;
+    job.syy = entry.syy;
+    job.szz = entry.szz;
+    job.sxy = entry.sxy;
+    job.sxz = entry.sxz;
+    job.syz = entry.syz;
+    result = lane_solve(job, plan.min_points, plan.plane_gate, plan.dist_gate, info);
+    if (info.w == 0 || info.r <= info.bound || info.q <= 0)
+      return 0;
+    gate = (4096 * info.q + info.r - 1) / info.r;
+    if (gate < 2 || gate > 16'hFFFF)
+      return 0;
+    write_reg(REG_PLANE_GATE, 32'(gate - longint'(below)));
+    send_point(pool_key[which], offset[0], offset[1], offset[2], 0, 1);
+    return 1;
+  endfunction
+
+  int cluster_center [32][3];
+  int cluster_spread [32];
+
+  function automatic void cluster_point(int which, bit fold, bit associate);
+    int offset [3];
+    foreach (offset[i])
+      offset[i] = clamp_offset(cluster_center[which][i] + $urandom_range(2 * cluster_spread[which]) -
+                               cluster_spread[which]);
+    send_point(pool_key[which], offset[0], offset[1], offset[2], fold, associate);
+  endfunction
 
   // Live entries on every set of every bank, each then read back by a hit
   task automatic map_fill();
