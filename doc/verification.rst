@@ -438,6 +438,14 @@ the outcome. These survivors are left:
 * The clock of one sum register of the first squaring inverted. The register
   then loads half a cycle early, and no run showed a difference.
 
+The control draw passes, with two survivors that still need a test or a
+reason:
+
+* ``write_pending`` of bank 5 stuck at 1. The bank then writes its last
+  write again in every idle cycle, which repeats the same word at the same
+  index. We have not shown that no sequence turns this into a wrong word.
+* ``finish_ahead`` of the lane inverted. It was not looked into.
+
 Not checked
 ===========
 

@@ -113,7 +113,7 @@ var
   queued: queue_t;
   reference: array [bank_t] of array [index_t] of entry_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function aged(e: entry_t; now: stamp_t; limit: stamp_t): boolean;
 begin

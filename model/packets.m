@@ -87,7 +87,7 @@ var
   unanswered_id: array [0..1] of id_t;
   last_response: count_t;         -- id of the latest response out, PACKETS for none
 
--- HELPERS
+-- FUNCTIONS
 function gray(value: pointer_t): pointer_t;
 begin
   return value ^ (value >> 1);
