@@ -23,7 +23,7 @@ detailed placement. No setup repair runs at placement.
      - -16.9 / -31.8 ps
    * - Failing endpoints
      - 26
-     - 4 (two in the lane, two from ports into fold)
+     - 4 (two in the lane, two from scan inputs)
    * - fab_clk WNS
      - +167.2 ps
      - +160.8 ps
@@ -42,6 +42,13 @@ carry chain of a 32-bit counter. With the events registered first, the
 counters leave the worst-path list. The hash's shifted coordinate path
 (-28 ps in r06) met in this placement without an RTL change, so it is close
 to the limit and may come back.
+
+The four failing endpoints are two in the lane's gate stage
+(``u_gate.hot[7]`` to ``remainder[8]``, -16.9 ps) and two from ``scan_in[1]``
+and ``scan_in[4]`` to the SI pin of the first flop of their chains (about
+-7 ps). Chain 1 starts near fold, about 200 um from its pin under the lanes,
+and the functional SDC gives the scan inputs 690 ps of input delay at the
+core period, so a path that functional mode never uses is timed.
 
 ``scripts/check_targets.tcl`` passed all nine targets (outline, utilization
 47.2%, keep-outs, pins, macros, 16 chains of 1,202 to 1,203 core flops,
