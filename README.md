@@ -37,7 +37,7 @@ Open (also in `signoff/pending`):
 - Mutants: 24 of 30 caught in the draw over all modules, against 26 needed (the control draw passes). The survivors sit in the lane arithmetic and are listed with reasons in the verification document. The bench takes about 27 s of Verilator time, over the 20 s aimed at.
 - Placement timing is taken before any setup repair, which the flow runs only after the clock tree. Run r05 showed that sizing and Vt swaps close such paths to within 6 ps.
 - Clock tree, routing, GDS, hand-off views, the four-state reset simulation, the scan shift simulation, the SLVT and IR scripts, the whole sign-off run, RTL freeze and both ECOs.
-- CI takes about 40 minutes against an aim of 20, most of it synthesis and placement of about 120,000 cells.
+- CI is expected to take 40 to 50 minutes against an aim of 20, most of it synthesis and placement of about 120,000 cells. A run of `.ci/run` from a fresh clone passed its sign-off part (design, bench and coverage pass, mutants open as listed) and was still in synthesis when this revision was written, so its flow part was not seen to finish from a clean clone; the same targets ran in the working tree for run r07.
 
 ## Tools
 
