@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 SIGNOFF := signoff run signoff/pae_slice.toml
 MODEL_BUILD := build/model
 
-.PHONY: all ci bench mutants early check-targets model signoff clean
+.PHONY: all ci bench mutants early check-targets check-final model signoff clean
 
 all: ci
 
@@ -45,11 +45,19 @@ $(MODEL_BUILD)/fold: model/fold.m
 	rumur --deadlock-detection off --threads 2 --pack-state off --output $@.c $<
 	cc -O2 -mcx16 -o $@ $@.c -lpthread
 
-# WHOLE SIGN-OFF
-# The flow ends after placement, so there is nothing to sign off yet.
-signoff:
-	@echo "make signoff needs the clock tree, routing and GDS stages, which are not built yet" >&2
-	@false
+# CHECKS ON THE FINAL DESIGN
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+
+check-final: $(FINAL_ODB)
+	PAE_ODB=$(FINAL_ODB) PAE_FLOW_CONFIG=flow/config.mk openroad -exit -no_init -threads 4 scripts/check_targets.tcl
+
+# WHOLE SIGN-OFF, OUTSIDE CI
+# Builds every stage to GDS, runs the sign-off command in both modes and then
+# the project's own checks. The command's verdict is OPEN while items stand
+# in signoff/pending, which still exits 0.
+signoff: gds
+	$(SIGNOFF) --out build/signoff/full
+	$(MAKE) check-final
 
 # CONTINUOUS INTEGRATION
 ci: mutants early check-targets

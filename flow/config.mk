@@ -56,9 +56,14 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PLACE_DENSITY ?= 0.62
 export POST_GLOBAL_PLACE_TCL = $(PAE_FLOW)/global_place_post.tcl
 export PRE_RESIZE_TCL = $(PAE_FLOW)/resize_pre.tcl
-export PRE_DETAIL_PLACE_TCL = $(PAE_FLOW)/detail_place_pre.tcl
+export PRE_DETAIL_PLACE_TCL = $(PAE_FLOW)/supplies.tcl
 export PAE_SCAN_CHAINS = 16
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree, routing and the final stage keep their settings in files of
+# their own, so that a change there reruns only those stages.
+include $(PAE_FLOW)/cts.mk
+include $(PAE_FLOW)/route.mk

@@ -17,26 +17,37 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-# Each stage is keyed on a hash of the files it reads. A file that is only
-# touched reruns nothing, and a changed one reruns its stage and the later
-# ones, each from the database that the stage before it saved.
+# Each stage is keyed on a hash of the files it reads and of the settings
+# that this file gives it. A file that is only touched reruns nothing, and a
+# changed one reruns its stage and the later ones, each from the database
+# that the stage before it saved.
 FLOW_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard constraints/*.sdc)) flow/flow.sdc flow/config.mk \
-  flow/flow.mk flow/scan_replace.tcl
+  flow/scan_replace.tcl
 FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
-FLOW_PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/resize_pre.tcl flow/detail_place_pre.tcl
+FLOW_PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/resize_pre.tcl flow/supplies.tcl
+FLOW_CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/supplies.tcl
+FLOW_ROUTE_INPUTS = flow/route.mk flow/supplies.tcl
+FLOW_FINAL_INPUTS = flow/route.mk flow/final_report_pre.tcl
+
+# The tree stage's metrics report takes minutes at this size and is skipped.
+# The clock report and the later stages' reports stand in.
+FLOW_CTS_SETTINGS = SKIP_REPORT_METRICS=1
 
 define flow_hash
 $(FLOW_STAMPS)/$(1).sha1: FORCE
 	@mkdir -p $(FLOW_STAMPS)
-	@cat $(2) | sha1sum > $$@.new
+	@(cat $(2); echo '$(3)') | sha1sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call flow_hash,synth,$(FLOW_SYNTH_INPUTS)))
+$(eval $(call flow_hash,synth,$(FLOW_SYNTH_INPUTS),$(FLOW_DONT_USE)))
 $(eval $(call flow_hash,floorplan,$(FLOW_FLOORPLAN_INPUTS)))
 $(eval $(call flow_hash,place,$(FLOW_PLACE_INPUTS)))
+$(eval $(call flow_hash,cts,$(FLOW_CTS_INPUTS),$(FLOW_CTS_SETTINGS)))
+$(eval $(call flow_hash,route,$(FLOW_ROUTE_INPUTS)))
+$(eval $(call flow_hash,final,$(FLOW_FINAL_INPUTS)))
 
-.PHONY: synth floorplan place cts route final units place-report FORCE
+.PHONY: synth floorplan place cts grt route final gds units place-report cts-report FORCE
 FORCE:
 
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
@@ -44,6 +55,11 @@ PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
 
 # Yosys maps to LVT and RVT only. The database is then built with SLVT
 # masters as well, so that repair can swap critical cells to SLVT, whose
@@ -59,10 +75,22 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floo
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha1
 	$(ORFS) do-place
 
-# Clock tree, routing and the final views are not written yet.
-cts route final:
-	@echo "The $@ stage is not part of the flow yet." >&2
-	@false
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha1
+	$(ORFS) $(FLOW_CTS_SETTINGS) do-cts
+
+# Global routing repairs timing once more on its own parasitics; detailed
+# routing, antenna repair and fill follow.
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha1
+	$(ORFS) do-grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha1
+	$(ORFS) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
 
 # CELLS BY UNIT
 # A second synthesis keeps every module, since flat synthesis names only the
@@ -86,3 +114,15 @@ place-report: $(FLOW_RESULTS)/3_place.odb
 	  openroad -gui -no_init flow/place_image.tcl > $(FLOW_REPORTS)/place_image.log 2>&1
 	grep -A 12 "Final congestion report" $(FLOW_REPORTS)/place_report.log
 	cat $(FLOW_REPORTS)/place_timing.txt
+
+# CLOCK TREE REPORT
+# Latency, skew, clock-pin slew and hold buffers of the built tree, at SS and
+# at FF, with placement parasitics.
+cts-report: $(FLOW_RESULTS)/4_cts.odb
+	for corner in SS FF; do \
+	  PAE_ODB=$(FLOW_RESULTS)/4_cts.odb PAE_SDC=$(FLOW_SDC) PAE_CORNER=$$corner \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PAE_REPORT=$(FLOW_REPORTS)/cts_clock_$$corner.txt \
+	    openroad -exit -no_init -threads $(FLOW_CORES) flow/clock_report.tcl \
+	    > $(FLOW_REPORTS)/cts_clock_$$corner.log 2>&1 || exit 1; \
+	  cat $(FLOW_REPORTS)/cts_clock_$$corner.txt; \
+	done

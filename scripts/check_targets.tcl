@@ -499,6 +499,30 @@ target supplies {
   }
 }
 
+# SLVT SHARE
+# At most 32% of the standard cells are SLVT. Taps, fillers and decaps are
+# physical cells and are left out of both counts.
+target slvt {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [$master isFiller] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} {
+      incr slvt
+    }
+  }
+  if {$cells == 0} {
+    error "no standard cells found"
+  }
+  set percent [expr {100.0 * $slvt / $cells}]
+  result slvt [expr {$percent <= 32.0}] [format "%.1f%% SLVT (%d of %d cells, at most 32%%)" $percent $slvt $cells]
+}
+
 # ROUTING LAYERS
 target layers {
   set top [dict get $settings MAX_ROUTING_LAYER]

@@ -1,0 +1,102 @@
+# SRAM CLOCK BUFFERS
+# Each bank's two SRAMs get one buffer, fed from the net one level above the
+# bank port's leaf buffers. The SRAMs are then clocked a leaf buffer's delay
+# ahead of the port's registers: their 50 ps hold on address and write data
+# is met by that skew, and the read data gains it as setup slack (R11).
+namespace eval pae {}
+set pae::block [ord::get_db_block]
+set pae::buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+
+# True when the net is clocked from the core_clk port through tree buffers
+# alone, with no clock gate on the way.
+proc pae::ungated {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [expr {[$net getName] eq "core_clk"}]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc pae::leaf_parent {bank} {
+  # Count the tree buffers that clock the bank port's ungated registers, and
+  # return the input net of the one that clocks most of them.
+  set drivers [dict create]
+  set prefix "g_bank\\\[$bank\\\].u_port."
+  foreach inst [$pae::block getInsts] {
+    if {[string first $prefix [$inst getName]] != 0} {
+      continue
+    }
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || ![pae::ungated $net]} {
+      continue
+    }
+    dict incr drivers [[$driver getInst] getName]
+  }
+  if {[dict size $drivers] == 0} {
+    utl::error FLW 953 "Bank $bank has no ungated port register on a tree buffer."
+  }
+  set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $drivers] 0]
+  set leaf [$pae::block findInst $best]
+  set parent [[$leaf findITerm A] getNet]
+  utl::info FLW 954 "Bank $bank: leaf $best of [dict size $drivers], parent net [$parent getName]."
+  return $parent
+}
+
+for {set bank 0} {$bank < 8} {incr bank} {
+  set parent [pae::leaf_parent $bank]
+  set macros {}
+  foreach half {low high} {
+    set name "g_bank\\\[$bank\\\].u_port.u_$half.u_macro"
+    set macro [$pae::block findInst $name]
+    if {$macro eq "NULL" || ![dict exists $::pae_sram_clocks $name]} {
+      utl::error FLW 955 "SRAM $name was not taken off the tree."
+    }
+    lappend macros $macro
+  }
+  # The buffer goes between the two clock pins, which face each other
+  # across the bank's channel; legalization moves it to the nearest site.
+  set xs {}
+  set ys {}
+  foreach macro $macros {
+    set box [[$macro findITerm clk] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set buffer [odb::dbInst_create $pae::block $pae::buffer_master "sram_clk_buf_$bank"]
+  $buffer setLocation [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}] [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $pae::block "sram_clk_$bank"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach macro $macros {
+    [$macro findITerm clk] connect $net
+  }
+}
+
+# SUPPLIES
+source $::env(PAE_FLOW)/supplies.tcl
+
+# TIMING REPAIR
+# Port delays count from the registers' mean clock arrival, which the SDC
+# measures once it is read again with the tree built. scan_en stays held low
+# here: left free against the functional clocks it makes false core_clk to
+# fab_clk paths of -3 ns. Scan-in pins are timed in either case.
+set ::clock_tree_built 1
+source $::env(PAE_ROOT)/flow/flow.sdc
+estimate_parasitics -placement
+report_clock_skew
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+source $::env(PAE_FLOW)/supplies.tcl
