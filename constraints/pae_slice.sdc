@@ -21,7 +21,7 @@ source /opt/signoff/sdc.tcl
 
 # FAB_CLK PORTS
 set fabric [at_mean_arrival fab_clk]
-set fab_inputs [get_ports {in_valid in_data[*] fab_rst_n scan_in[15]}]
+set fab_inputs [get_ports {in_valid in_data[*] scan_in[15]}]
 set fab_outputs [get_ports {in_ready scan_out[15]}]
 set_input_delay {*}$fabric -max 690 $fab_inputs
 set_input_delay {*}$fabric -min 0 $fab_inputs
@@ -30,7 +30,7 @@ set_output_delay {*}$fabric -min 0 $fab_outputs
 
 # CORE_CLK PORTS
 set core [at_mean_arrival core_clk]
-set core_inputs [get_ports {res_ready core_rst_n test_mode}]
+set core_inputs [get_ports {res_ready test_mode}]
 set core_inputs [concat $core_inputs [delete_from_list [get_ports scan_in[*]] [get_ports {scan_in[15]}]]]
 set core_outputs [get_ports {res_valid res_data[*]}]
 set core_outputs [concat $core_outputs [delete_from_list [get_ports scan_out[*]] [get_ports {scan_out[15]}]]]
@@ -71,7 +71,9 @@ set fab_sync_inputs [get_pins -of_objects [clocked_by $sync_stages fab_clk] -fil
 # RESET INPUTS
 # A port reset asserts every pae_reset_sync at once in both domains, and through their set arcs it reaches the
 # pae_sync stages that turn each reset into a request. Bound these paths at one core period and drop removal and hold,
-# since the synchronizers retime the release.
+# since the synchronizers retime the release. The resets are asynchronous inputs and take no input delay, so the
+# bound counts from the port. With an input delay at the mean clock arrival, the tree's insertion (about 600 ps)
+# and the 690 ps budget outside left nothing of the period inside.
 set reset_ends [concat [all_registers -async_pins] $core_sync_inputs $fab_sync_inputs]
 set_max_delay 937.5 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}] -to $reset_ends
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}] -to $reset_ends

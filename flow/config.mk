@@ -7,7 +7,7 @@ export DESIGN_NAME = pae_slice
 export DESIGN_NICKNAME = pae_slice
 export PLATFORM = asap7
 export WORK_HOME ?= $(PAE_ROOT)/build/flow
-export FLOW_VARIANT ?= base
+export FLOW_VARIANT ?= freeze
 
 export VERILOG_FILES ?= $(PAE_ROOT)/rtl/pae_pkg.sv \
   $(filter-out %/pae_pkg.sv,$(sort $(wildcard $(PAE_ROOT)/rtl/*.sv)))

@@ -1,59 +1,27 @@
 # SRAM CLOCK BUFFERS
-# Each bank's two SRAMs get one buffer, fed from the net one level above the
-# bank port's leaf buffers. The SRAMs are then clocked a leaf buffer's delay
-# ahead of the port's registers: their 50 ps hold on address and write data
-# is met by that skew, and the read data gains it as setup slack (R11).
+# Each bank's two SRAMs get one buffer, fed from the net that clocks the
+# bank's write gate. The SRAMs are then clocked a gate and a subtree ahead of
+# the write-data registers: their 50 ps hold on address and write data is met
+# by that skew, and the read data gains it as setup slack (R11). A buffer fed
+# from the tree level above the port's ungated leaves came 160 ps late at FF,
+# because that level's node lies far from the bank.
 namespace eval pae {}
 set pae::block [ord::get_db_block]
 set pae::buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 
-# True when the net is clocked from the core_clk port through tree buffers
-# alone, with no clock gate on the way.
-proc pae::ungated {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return [expr {[$net getName] eq "core_clk"}]
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return 0
-    }
-    set net [[$inst findITerm A] getNet]
+proc pae::gate_clock {bank} {
+  set name "g_bank\\\[$bank\\\].u_port.u_write_gate.u_icg"
+  set gate [$pae::block findInst $name]
+  if {$gate eq "NULL"} {
+    utl::error FLW 953 "Bank $bank has no write gate $name."
   }
-}
-
-proc pae::leaf_parent {bank} {
-  # Count the tree buffers that clock the bank port's ungated registers, and
-  # return the input net of the one that clocks most of them.
-  set drivers [dict create]
-  set prefix "g_bank\\\[$bank\\\].u_port."
-  foreach inst [$pae::block getInsts] {
-    if {[string first $prefix [$inst getName]] != 0} {
-      continue
-    }
-    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || ![pae::ungated $net]} {
-      continue
-    }
-    dict incr drivers [[$driver getInst] getName]
-  }
-  if {[dict size $drivers] == 0} {
-    utl::error FLW 953 "Bank $bank has no ungated port register on a tree buffer."
-  }
-  set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $drivers] 0]
-  set leaf [$pae::block findInst $best]
-  set parent [[$leaf findITerm A] getNet]
-  utl::info FLW 954 "Bank $bank: leaf $best of [dict size $drivers], parent net [$parent getName]."
-  return $parent
+  set net [[$gate findITerm CLK] getNet]
+  utl::info FLW 954 "Bank $bank: SRAM clock from [$net getName]."
+  return $net
 }
 
 for {set bank 0} {$bank < 8} {incr bank} {
-  set parent [pae::leaf_parent $bank]
+  set parent [pae::gate_clock $bank]
   set macros {}
   foreach half {low high} {
     set name "g_bank\\\[$bank\\\].u_port.u_$half.u_macro"

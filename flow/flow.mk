@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES ?= 8
-FLOW_VARIANT ?= base
+FLOW_VARIANT ?= freeze
 FLOW_SDC ?= constraints/func.sdc
 FLOW_WORK = build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pae_slice/$(FLOW_VARIANT)
@@ -21,9 +21,11 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # that this file gives it. A file that is only touched reruns nothing, and a
 # changed one reruns its stage and the later ones, each from the database
 # that the stage before it saved.
-FLOW_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard constraints/*.sdc)) flow/flow.sdc flow/config.mk \
-  flow/scan_replace.tcl
-FLOW_FLOORPLAN_INPUTS = flow/config.mk flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
+# Synthesis reads only the SDC wrapper, which the floorplan stage then runs,
+# so the constraints key the floorplan.
+FLOW_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/flow.sdc flow/config.mk flow/scan_replace.tcl
+FLOW_FLOORPLAN_INPUTS = flow/config.mk $(sort $(wildcard constraints/*.sdc)) flow/geometry.tcl flow/pins.tcl \
+  flow/macros.tcl flow/pdn.tcl
 FLOW_PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/resize_pre.tcl flow/supplies.tcl
 FLOW_CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/supplies.tcl
 FLOW_ROUTE_INPUTS = flow/route.mk flow/supplies.tcl

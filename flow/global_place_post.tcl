@@ -93,14 +93,45 @@ proc pae::split_by_x {units groups} {
   return $result
 }
 
+proc pae::unit_clock {unit} {
+  return [[[[lindex $unit 0] findITerm CLK] getNet] getName]
+}
+
+# Sort units along y, keeping the flops of one clock net together. A clock
+# net is one clock gate's branch, whose flops are close in latency once the
+# tree is built, so a chain changes branch only where a group ends. Mixed
+# branches gave 4,500 scan-in hold misses after the tree.
+proc pae::along_y {units direction} {
+  set sums [dict create]
+  set counts [dict create]
+  foreach unit $units {
+    set clock [pae::unit_clock $unit]
+    dict incr sums $clock [pae::unit_y $unit]
+    dict incr counts $clock
+  }
+  set keyed {}
+  foreach unit $units {
+    set clock [pae::unit_clock $unit]
+    set mean [expr {[dict get $sums $clock] / [dict get $counts $clock]}]
+    lappend keyed [list [expr {$direction * $mean}] $clock [expr {$direction * [pae::unit_y $unit]}] $unit]
+  }
+  # lsort is stable, so the last sort is the first key.
+  set sorted [lsort -integer -index 2 $keyed]
+  set sorted [lsort -index 1 $sorted]
+  set sorted [lsort -integer -index 0 $sorted]
+  set result {}
+  foreach entry $sorted {
+    lappend result [lindex $entry 3]
+  }
+  return $result
+}
+
 # Each chain runs up the west half of its strip and down the east half, so
 # both ends lie near the south edge where the scan pins are.
 proc pae::order_strip {units} {
   lassign [pae::split_by_x $units 2] west east
-  set up [lsort -command {apply {{a b} {expr {[pae::unit_y $a] - [pae::unit_y $b]}}}} $west]
-  set down [lsort -command {apply {{a b} {expr {[pae::unit_y $b] - [pae::unit_y $a]}}}} $east]
   set flops {}
-  foreach unit [concat $up $down] {
+  foreach unit [concat [pae::along_y $west 1] [pae::along_y $east -1]] {
     lappend flops {*}$unit
   }
   return $flops

@@ -111,35 +111,41 @@ module pae_resets (
 
   assign fab_any = fab_fab_req || fab_core_req;
 
-  always_ff @(posedge fab_clk) begin
-    case (fab_state)
-      F_RUN: begin
-        if (fab_any) begin
+  // The fab domain's own reset presets the sequence, so that it leaves reset
+  // in a known state. The other reset reaches it only through fab_any.
+  always_ff @(posedge fab_clk or posedge fab_fab_async) begin
+    if (fab_fab_async) begin
+      fab_state <= F_STOP;
+    end else begin
+      case (fab_state)
+        F_RUN: begin
+          if (fab_any) begin
+            fab_state <= F_STOP;
+          end
+        end
+        F_STOP: begin
+          if (ack_synced) begin
+            fab_state <= F_CLEAR;
+          end
+        end
+        F_CLEAR: begin
+          fab_state <= F_HOLD;
+        end
+        F_HOLD: begin
+          if (!fab_any) begin
+            fab_state <= F_RELEASE;
+          end
+        end
+        F_RELEASE: begin
+          if (!ack_synced) begin
+            fab_state <= fab_any ? F_STOP : F_RUN;
+          end
+        end
+        default: begin
           fab_state <= F_STOP;
         end
-      end
-      F_STOP: begin
-        if (ack_synced) begin
-          fab_state <= F_CLEAR;
-        end
-      end
-      F_CLEAR: begin
-        fab_state <= F_HOLD;
-      end
-      F_HOLD: begin
-        if (!fab_any) begin
-          fab_state <= F_RELEASE;
-        end
-      end
-      F_RELEASE: begin
-        if (!ack_synced) begin
-          fab_state <= fab_any ? F_STOP : F_RUN;
-        end
-      end
-      default: begin
-        fab_state <= F_STOP;
-      end
-    endcase
+      endcase
+    end
   end
 
   assign fab_request = fab_state[2];
@@ -155,10 +161,18 @@ module pae_resets (
   assign hold_next = request_synced || (hold && (core_core_req || core_fab_req));
   assign pending_next = core_core_req || (pending && !(hold && !hold_next));
 
-  always_ff @(posedge core_clk) begin
-    hold <= hold_next;
-    pending <= pending_next;
-    core_rst <= hold_next && pending_next;
+  // The core domain's own reset presets the sequence to a core reset in
+  // progress. A fab reset alone reaches it only through the handshake.
+  always_ff @(posedge core_clk or posedge core_core_async) begin
+    if (core_core_async) begin
+      hold <= 1'b1;
+      pending <= 1'b1;
+      core_rst <= 1'b1;
+    end else begin
+      hold <= hold_next;
+      pending <= pending_next;
+      core_rst <= hold_next && pending_next;
+    end
   end
 
   assign core_ack = hold;

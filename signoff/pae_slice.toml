@@ -1,10 +1,13 @@
 include = "signoff/pae_slice.limits.toml"
 design = "design.json"
 
+[vars]
+variant = "freeze"
+
 [files]
-synth = "build/flow/results/asap7/pae_slice/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pae_slice/base/6_final.odb"
-gds = "build/flow/results/asap7/pae_slice/base/6_final.gds"
+synth = "build/flow/results/asap7/pae_slice/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/pae_slice/$variant/6_final.odb"
+gds = "build/flow/results/asap7/pae_slice/$variant/6_final.gds"
 
 # MODES
 [[mode]]
