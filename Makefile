@@ -47,6 +47,7 @@ $(MODEL_BUILD)/fold: model/fold.m
 
 # CHECKS ON THE FINAL DESIGN
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+include tests/netlist.mk
 
 check-final: $(FINAL_ODB)
 	PAE_ODB=$(FINAL_ODB) PAE_FLOW_CONFIG=flow/config.mk openroad -exit -no_init -threads 4 scripts/check_targets.tcl
@@ -57,7 +58,7 @@ check-final: $(FINAL_ODB)
 # in signoff/pending, which still exits 0.
 signoff: gds
 	$(SIGNOFF) --out build/signoff/full
-	$(MAKE) check-final
+	$(MAKE) check-final netlist-checks
 
 # CONTINUOUS INTEGRATION
 ci: mutants early check-targets

@@ -25,7 +25,8 @@
     "rtl/pae_slice.sv",
     "rtl/pae_sram.sv",
     "rtl/pae_sync.sv",
-    "rtl/pae_sync_bus.sv"
+    "rtl/pae_sync_bus.sv",
+    "rtl/pae_sync_set.sv"
   ],
   "inc": [],
   "clocks": [

@@ -51,6 +51,9 @@ set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 # first stages, which take no data and are left out by their cell.
 set sync_stages [get_cells -hierarchical -filter {ref_name !~ DFFASRH*} {*.first$*}]
 
+# The reset handshake's two synchronizers are preset by both port resets, so their first stages have a set pin too.
+set sync_stages [concat $sync_stages [get_cells {u_resets.u_request.first$* u_resets.u_ack.first$*}]]
+
 proc clocked_by {cells clock} {
   set own [dict create]
   foreach cell [all_registers -cells -clock $clock] {

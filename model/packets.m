@@ -33,6 +33,7 @@ var
   -- FAB DOMAIN
   fab_fab: chain_t;
   fab_core: chain_t;
+  fab_both: chain_t;              -- both port resets, which preset the handshake
   fab_state: fab_state_t;
   ack_sync1: boolean;
   ack_sync2: boolean;
@@ -50,6 +51,7 @@ var
   -- CORE DOMAIN
   core_core: chain_t;
   core_fab: chain_t;
+  core_both: chain_t;
   req_sync1: boolean;
   req_sync2: boolean;
   wptr_sync1: pointer_t;
@@ -197,6 +199,7 @@ rule "fab_clk edge"
 ==>
 var
   any: boolean;
+  preset: boolean;
   ack: boolean;
   ready: boolean;
   stopped: boolean;
@@ -211,6 +214,7 @@ var
 begin
   -- values of this cycle
   any := fab_fab.sync2 | fab_core.sync2;
+  preset := fab_both.sync2;
   ack := ack_sync2;
   ready := in_ready();
   stopped := fab_core_rst();
@@ -297,6 +301,10 @@ begin
   -- synchronizers into fab_clk
   ack_sync2 := ack_sync1;
   ack_sync1 := hold;
+  if preset then
+    ack_sync1 := true;
+    ack_sync2 := true;
+  end;
   open_sync2 := open_sync1;
   open_sync1 := open_q;
   rptr_sync2 := rptr_sync1;
@@ -304,6 +312,12 @@ begin
   fresh_rptr := 0;
   chain_edge(fab_fab, fab_port);
   chain_edge(fab_core, core_port);
+  chain_edge(fab_both, fab_port & core_port);
+
+  -- both resets preset the sequence while they are asserted
+  if preset then
+    next_state := F_STOP;
+  end;
 
   -- registers
   fresh_req := fab_request() != (next_state = F_STOP | next_state = F_CLEAR | next_state = F_HOLD);
@@ -361,6 +375,12 @@ begin
     next_hold := request | core_core.sync2 | core_fab.sync2;
   end;
   next_pending := core_core.sync2 | (pending & !(hold & !next_hold));
+
+  -- both resets preset a core reset in progress
+  if core_both.sync2 then
+    next_hold := true;
+    next_pending := true;
+  end;
 
   -- output port
   next_out := out;
@@ -503,12 +523,17 @@ begin
   if !late_req then
     req_sync1 := fab_request();
   end;
+  if core_both.sync2 then
+    req_sync1 := true;
+    req_sync2 := true;
+  end;
   wptr_sync2 := wptr_sync1;
   wptr_sync1 := sample(wptr_sync1, wgray, fresh_wptr, late);
   fresh_req := false;
   fresh_wptr := 0;
   chain_edge(core_core, core_port);
   chain_edge(core_fab, fab_port);
+  chain_edge(core_both, fab_port & core_port);
 
   -- registers
   hold := next_hold;
@@ -545,11 +570,29 @@ end;
 end;
 
 -- PORT RESETS
+-- Both resets together preset the handshake in both domains at once.
+procedure preset_both();
+begin
+  chain_set(fab_both);
+  chain_set(core_both);
+  ack_sync1 := true;
+  ack_sync2 := true;
+  req_sync1 := true;
+  req_sync2 := true;
+  fab_state := F_STOP;
+  hold := true;
+  pending := true;
+  core_rst := true;
+end;
+
 rule "core_rst_n falls" !core_port ==>
 begin
   core_port := true;
   chain_set(core_core);
   chain_set(fab_core);
+  if fab_port then
+    preset_both();
+  end;
 end;
 
 rule "core_rst_n rises" core_port & !power_up ==>
@@ -562,6 +605,9 @@ begin
   fab_port := true;
   chain_set(fab_fab);
   chain_set(core_fab);
+  if core_port then
+    preset_both();
+  end;
 end;
 
 rule "fab_rst_n rises" fab_port & !power_up ==>
@@ -571,17 +617,16 @@ end;
 
 -- POWER UP
 rule "power-up reset complete"
-  power_up & fab_rst() & core_rst & ack_sync1 = hold & ack_sync2 = hold
+  power_up & fab_state = F_STOP & core_rst & ack_sync1 = hold & ack_sync2 = hold
   & req_sync1 = fab_request() & req_sync2 = fab_request()
 ==>
 begin
   power_up := false;
 end;
 
--- Both port resets are asserted and the handshake flops hold any value. The
--- first reset is held until both domains are in reset, later ones for any time.
-ruleset start_state: fab_state_t; start_hold: boolean; start_pending: boolean;
-        start_ack: boolean; start_req: boolean do
+-- Both port resets are asserted, which presets the handshake on both sides
+-- and its synchronizers. The first reset is held until both domains are in
+-- reset, later ones for any time.
 startstate "power up"
 begin
   core_port := true;
@@ -590,10 +635,12 @@ begin
   chain_set(fab_core);
   chain_set(core_core);
   chain_set(core_fab);
+  chain_set(fab_both);
+  chain_set(core_both);
 
-  fab_state := start_state;
-  ack_sync1 := start_ack;
-  ack_sync2 := start_ack;
+  fab_state := F_STOP;
+  ack_sync1 := true;
+  ack_sync2 := true;
   open_sync1 := false;
   open_sync2 := false;
   rptr_sync1 := 0;
@@ -605,13 +652,13 @@ begin
   wgray := 0;
   clear_slots();
 
-  req_sync1 := start_req;
-  req_sync2 := start_req;
+  req_sync1 := true;
+  req_sync2 := true;
   wptr_sync1 := 0;
   wptr_sync2 := 0;
-  hold := start_hold;
-  pending := start_pending;
-  core_rst := start_hold & start_pending;
+  hold := true;
+  pending := true;
+  core_rst := true;
   open_q := false;
   map_ready := false;
   rbin := 0;
@@ -637,7 +684,6 @@ begin
   unanswered := 0;
   undefine unanswered_id;
   last_response := PACKETS;
-end;
 end;
 
 -- PROPERTIES

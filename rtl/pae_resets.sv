@@ -77,20 +77,49 @@ module pae_resets (
     .synced (core_fab_req)
   );
 
+  // BOTH PORT RESETS
+  // Both resets together preset the handshake in both domains at the same
+  // instant, so that a power-up reset leaves it in a known state. Each
+  // domain's copy is released through its own synchronizer. Either reset
+  // alone runs the handshake, which closes the port before the core reset.
+  logic both_rst_n;
+  logic fab_both_async;
+  logic core_both_async;
+
+  assign both_rst_n = core_rst_n || fab_rst_n;
+
+  pae_reset_sync u_fab_both (
+    .clk       (fab_clk),
+    .rst_n     (both_rst_n),
+    .test_mode (test_mode),
+    .rst       (fab_both_async)
+  );
+
+  pae_reset_sync u_core_both (
+    .clk       (core_clk),
+    .rst_n     (both_rst_n),
+    .test_mode (test_mode),
+    .rst       (core_both_async)
+  );
+
   // HANDSHAKE CROSSINGS
   logic fab_request;
   logic core_ack;
   logic request_synced;
   logic ack_synced;
 
-  pae_sync u_request (
+  // Both resets preset the request and the acknowledge as seen across the
+  // crossing, to match the preset sequence on each side.
+  pae_sync_set u_request (
     .clk    (core_clk),
+    .set    (core_both_async),
     .level  (fab_request),
     .synced (request_synced)
   );
 
-  pae_sync u_ack (
+  pae_sync_set u_ack (
     .clk    (fab_clk),
+    .set    (fab_both_async),
     .level  (core_ack),
     .synced (ack_synced)
   );
@@ -111,10 +140,8 @@ module pae_resets (
 
   assign fab_any = fab_fab_req || fab_core_req;
 
-  // The fab domain's own reset presets the sequence, so that it leaves reset
-  // in a known state. The other reset reaches it only through fab_any.
-  always_ff @(posedge fab_clk or posedge fab_fab_async) begin
-    if (fab_fab_async) begin
+  always_ff @(posedge fab_clk or posedge fab_both_async) begin
+    if (fab_both_async) begin
       fab_state <= F_STOP;
     end else begin
       case (fab_state)
@@ -161,10 +188,8 @@ module pae_resets (
   assign hold_next = request_synced || (hold && (core_core_req || core_fab_req));
   assign pending_next = core_core_req || (pending && !(hold && !hold_next));
 
-  // The core domain's own reset presets the sequence to a core reset in
-  // progress. A fab reset alone reaches it only through the handshake.
-  always_ff @(posedge core_clk or posedge core_core_async) begin
-    if (core_core_async) begin
+  always_ff @(posedge core_clk or posedge core_both_async) begin
+    if (core_both_async) begin
       hold <= 1'b1;
       pending <= 1'b1;
       core_rst <= 1'b1;
