@@ -172,8 +172,9 @@ RTL: ``tb/pae_ref_model.sv``, ``tb/pae_slice_tb.sv``.
        age limit that acts without a sweep. An epoch advance with a clear.
        Sweeps between points of a running stream.
    * - ``+test=stalls``
-     - Associating bursts with ``res_ready`` held low for 3,500 cycles, then
-       long random stalls with reads behind the records.
+     - The held output capacity below, then associating bursts with
+       ``res_ready`` held low for 3,500 cycles and long random stalls with
+       reads behind the records.
    * - ``+test=resets +seed=3``
      - Three rounds of a core reset alone, a fab reset alone and both
        together at a random time in mixed traffic, each followed by a read
@@ -188,10 +189,11 @@ RTL: ``tb/pae_ref_model.sv``, ``tb/pae_slice_tb.sv``.
        after a transfer into a nearly full FIFO.
    * - ``+test=cases``
      - The cases of the fold document below, points with neither bit
-       between folds of one voxel, and the lane stress below.
+       between folds of one voxel, the lane stress, the block shift
+       boundaries and the small voxels below.
 
-Lane stress, full map and test mode
-===================================
+Lane stress, boundaries, full map and test mode
+===============================================
 
 Most lane arithmetic is seen only through records, so these checks open the
 gates and send many associating points with varied values. Every record is
@@ -212,6 +214,29 @@ compared bit for bit with the model as usual.
   adjugate stay small, so step 1 and the squarings shift nothing away and the
   low bits of every sum reach the normal. 600 associating points near the
   centres all give records.
+* Block shift boundaries (cases run). Three points in a fresh voxel give a
+  trace ``T`` that is the sum of one term per axis, 2 (u\ :sup:`2` - u v +
+  v\ :sup:`2`) for the offsets b, b + u and b + v. We build triangles with
+  ``T`` at 2\ :sup:`m` - 2, 2\ :sup:`m` and 2\ :sup:`m` + 2 for m = 16 and
+  17, so the block shift of step 1 steps between them. One axis holds more
+  than half of ``T``, and for each ``T`` every pattern of bit 1 of the three
+  diagonal terms that the sum allows is sent, which exercises each carry
+  into the trace. That gives 24 triangles, each associated once with open
+  gates. The run fails if the model's ``T`` for a job differs from the
+  intended one, which would mean the voxel did not start empty.
+* Small voxels (cases run). We draw voxels of three to six points within one
+  to four offsets of a centre and keep the first 120 that pass the open
+  gates with no NORM shift before the second squaring, so every low bit of
+  the adjugate and of the first squaring reaches the normal.
+* Held output capacity (stalls run). A lane pauses only when a point would
+  finish with both record slots full, and an idle lane takes a job in the
+  first cycle that one is offered. With ``res_ready`` held low we count the
+  points that the port takes from a queue of 120 associate-only points that
+  the model passes, until it has taken nothing for 600 cycles. The first
+  count starts from an empty slice, so the lanes are busy when their slots
+  fill. The second starts after 2 + 2 ``LANES`` points have filled the pin
+  and skid registers and every record slot and the lanes have gone idle.
+  Both counts must be equal. With one lane both are 36.
 * Full map (banks run). After a clear, a voxel is found for every one of the
   2,048 sets (bank and index) of the slice and gets four folded points at
   random offsets, interleaved so that successive points hit different banks.
@@ -376,12 +401,20 @@ power-up.
      - pass
      -
 
-The twelve runs take 27 s of Verilator time together in the sign-off
-check (``rtl_simulation_s``), of which the banks run takes 11 s, mostly in
-the random key search of the full map. No mismatch
-between the RTL and the specification is open. The bench was seen to fail on
-a stand-in design that corrupts one bit of a record and on one that loses a
-record.
+The twelve runs take 6.4 s of Verilator time together in the sign-off
+check (``rtl_simulation_s`` of the mutant run below, on the frozen RTL),
+against 25.4 s before open reads were counted. Most of that time had gone
+into ``drain``, which scanned every accepted packet for an open read in each
+core cycle while thousands of points were queued. The bench now keeps a
+count of open reads. No mismatch between the RTL and the specification is
+open. The bench was
+seen to fail on a stand-in design that corrupts one bit of a record and on
+one that loses a record, and each of the three checks added last was seen to
+fail on a mutant of the sign-off check (below).
+
+The block shift boundaries and small voxels were also run with 15 other
+seeds of the cases run, and the held output capacity with 24 other seeds of
+the stalls run. All passed.
 
 Specification notes
 ===================
@@ -403,9 +436,11 @@ Specification notes
 Mutants
 =======
 
-The sign-off mutant check (``--only lock,design,bench,mutants``) was run
-before and after the lane stress, tight clusters, planarity boundary, full
-map and test mode checks.
+The sign-off mutant check (``--only lock,design,bench,coverage,mutants``)
+was last run on the frozen RTL (``make mutants``, here with ``-j 3``), with
+the default draw. Each draw also proved two mutants equivalent. The earlier
+counts are those of the same draw before the block shift boundaries, small
+voxels and held output capacity were added.
 
 .. list-table::
    :header-rows: 1
@@ -413,38 +448,86 @@ map and test mode checks.
 
    * - Draw
      - Before
-     - After
+     - Now
    * - all (26 of 30 needed)
-     - 20 caught
      - 24 caught
+     - 26 caught
    * - control (14 of 20 needed)
-     - pass
-     - pass
+     - 18 caught
+     - 19 caught
 
-The planarity boundary sets ``PLANE_GATE`` to the point's own ratio
-``ceil(4096 q / R)`` and then one below, so an error in ``q`` or ``R`` flips
-the outcome. These survivors are left:
+The new checks catch these mutants:
 
-* ``u_gate.zero_held`` stuck at 0. We take it to change no output. A zero
-  column needs ``C = 0``, so ``sigma2 = 0``, ``L = 0`` and ``R = 0``, and
-  ``R > E`` fails the point without the flag.
+* bit 1 of ``x & z`` in the carry row of the trace sum (``u_cov.u_trace``)
+  stuck at 0, by the block shift boundaries, whose trace then lands one
+  step lower
+* bit 0 of ``x & y`` in the carry row of the yy sum of the first squaring
+  stuck at 0, by the small voxels, where the lost carry reaches the normal
+* ``finish_ahead`` inverted in the pause of the lane, by the held output
+  capacity. The lane then stops as soon as both slots fill and takes no
+  job while idle, so the port took 35 points behind busy lanes and 23
+  behind idle ones, where the design takes 36 in both.
+
+Each survivor left changes no output that any stimulus can reach:
+
+* ``u_gate.zero_held`` stuck at 0. A zero column (``w = 0``) needs
+  ``C = 0``, because the square of a non-zero symmetric matrix is non-zero
+  and NORM keeps its largest diagonal entry non-zero. Then ``sigma2 = 0``,
+  ``L = 0`` and ``R = 0``, and ``R > E`` fails the point without the flag.
 * ``u_normal.scaled`` bit 0 of z stuck at 0. The bit reaches the normal only
-  for ``w <= 3``, which needs an adjugate of exactly one unit diagonal entry.
-  No stimulus of the bench reaches it.
-* Low bits of the covariance trace and of the first squaring's yy sum, and a
-  prefix bit of the third squaring's xx adder. They change only values that
-  a later shift drops, unless the voxel is very small, and the tight
-  clusters did not reach them.
-* The clock of one sum register of the first squaring inverted. The register
-  then loads half a cycle early, and no run showed a difference.
+  for ``w <= 3``. A NORM that shifts leaves a diagonal entry of at least
+  2\ :sup:`14`, so ``w <= 3`` needs every step unshifted and ``C`` with
+  entries of -1, 0 and 1 only. Then ``sigma2 <= 3 < E`` and the point fails
+  planarity whatever its normal.
+* The lane clock inverted at the clock gate of the divider steps in the
+  gate stage (``u_gate.u_step_gate``). The step registers then load at the
+  falling edge, half a cycle early, from inputs that change only at rising
+  edges, and the quotient is taken after its last step either way. Only
+  static timing can see this.
+* The propagate term of ``generate_bits[1][3]`` in the xx adder of the third
+  squaring stuck at 0. The term needs a generate at bit 2 of the compressed
+  xx sum, whose operands are all squares. The Booth carry word of a square
+  is 0 in bits 0 to 3, so that bit is never set. We checked every
+  combination of the low four bits of the three squares with a short script,
+  which is not kept.
+* ``write_pending`` of bank 5 stuck at 1 (control draw). The bank then
+  writes the word of its last write to the same index in every cycle
+  without a read. The write register loads only with a new write and a read
+  always takes the port first, so the SRAM contents stay those of the
+  design.
 
-The control draw passes, with two survivors that still need a test or a
-reason:
+Netlist simulations
+===================
 
-* ``write_pending`` of bank 5 stuck at 1. The bank then writes its last
-  write again in every idle cycle, which repeats the same word at the same
-  index. We have not shown that no sequence turns this into a wrong word.
-* ``finish_ahead`` of the lane inverted. It was not looked into.
+Two short simulations run on the final netlist in Icarus Verilog, with the
+kit's RVT behavioural cell models renamed for LVT and SLVT and our own model
+of ``fakeram_256x128``. Flop outputs are delayed by 10 ps, so that the
+zero-delay clock tree cannot race the data. ``make netlist-checks`` runs both
+and their bad cases, and ``NETLIST=`` names another netlist.
+
+* Scan shift (``make scan-shift``). With ``test_mode`` and ``scan_en`` at 1
+  and both clocks at the 10 ns shift period, each of the 16 chains shifts its
+  own 64-bit pseudo-random signature followed by zeros. ``scan_out`` must
+  return it after exactly the number of flops that the flow's chain list
+  gives that chain, inverted when that number is odd, because SDFH has only
+  QN. A swapped, broken, inverted or wrongly long chain fails, and the log
+  names the input, length and polarity that the output does carry. The bad
+  case (``tests/cases/scan_swap.py``) swaps chains 3 and 9,
+  adds an inverter to chain 6, bypasses a flop of chain 12 and opens the
+  scan input of chain 15, and exactly those five chains must fail.
+* Four-state reset (``make four-state``). From an all-X start both port
+  resets are held for 24 ``fab_clk`` and 32 ``core_clk`` cycles.
+  Configuration writes, register reads and points follow, then each port
+  reset alone at 12 and 16 cycles in mid-traffic. ``in_ready`` and
+  ``res_valid`` are sampled in every cycle of their own clock from the first
+  release on, and a single X or Z fails the run, which then names the
+  unknown flops behind the output. The SRAM model gives unknown read data in
+  every cycle except the one after a read. The bad case makes the flop
+  behind ``res_valid`` load its own output, and the run must fail on
+  ``res_valid`` alone and name that flop.
+
+The four-state run found the unreset reset handshake of row D5 of the review
+table.
 
 Not checked
 ===========
@@ -452,5 +535,5 @@ Not checked
 * The exact value of ``ISSUE_WAIT``, which only has a lower bound.
 * An epoch that wraps past 2\ :sup:`15`, which needs 32,768 sweeps.
 * Which prefix a fab reset keeps, except in the directed case above.
-* Scan shift, which has its own simulation. Test mode is used only for the
-  reset release above.
+* Scan shift in the RTL bench. Test mode is used there only for the reset
+  release above, and the shift is simulated on the netlist.

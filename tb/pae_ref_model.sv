@@ -100,7 +100,7 @@ package pae_ref_model;
   // Symmetric 3x3 as xx, yy, zz, xy, xz, yz
   typedef longint sym_t [6];
 
-  function automatic void normalize(ref sym_t m);
+  function automatic int normalize(ref sym_t m);
     longint any;
     int shift;
     any = 0;
@@ -111,6 +111,7 @@ package pae_ref_model;
       shift = 0;
     for (int i = 0; i < 6; i++)
       m[i] = m[i] >>> shift;
+    return shift;
   endfunction
 
   function automatic void square(ref sym_t m);
@@ -135,6 +136,9 @@ package pae_ref_model;
     longint distance;
     longint normal [3];
     bit     saturated;                  // a normal component was clamped
+    longint full_trace;                 // T, before the block shift
+    int     block_shift;
+    int     shifts [4];                 // NORM shift of the adjugate and of each squaring
   } lane_trace_t;
 
   // Plane fit, gates and record of one lane job
@@ -188,6 +192,8 @@ package pae_ref_model;
     shift = bit_length(big) - 15;
     if (shift < 0)
       shift = 0;
+    info.full_trace = big;
+    info.block_shift = shift;
     for (int i = 0; i < 6; i++)
       a[i] = a[i] >>> shift;
     tr = a[0] + a[1] + a[2];
@@ -210,12 +216,12 @@ package pae_ref_model;
     m[5] = a[3] * a[4] - a[0] * a[5];
     sigma2 = m[0] + m[1] + m[2];
     bound = 2 * tr + 8;
-    normalize(m);
+    info.shifts[0] = normalize(m);
 
     // Three squarings
     for (int i = 0; i < 3; i++) begin
       square(m);
-      normalize(m);
+      info.shifts[i + 1] = normalize(m);
     end
 
     // Eigenvector

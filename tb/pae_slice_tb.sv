@@ -110,6 +110,7 @@ module pae_slice_tb;
   slice_model          models[$];               // every checker state that the output allows
   slice_model          plan;                    // stimulus mirror, updated at send
   event_t              accepted[$];
+  int                  reads_waiting;           // reads in accepted
   logic [PACKET_W-1:0] seen[$];                 // records since the last answer
   int                  lanes;
   int                  fab_keep_expected;       // packets a fab reset must keep, or -1 when free
@@ -204,11 +205,21 @@ module pae_slice_tb;
     return mismatches == 0;
   endfunction
 
+  function automatic bit is_read(event_t item);
+    return item.kind == EVENT_PACKET && item.packet[95:94] == KIND_READ;
+  endfunction
+
+  // Kept as a count, because drain polls it in every cycle and accepted can hold thousands of packets
   function automatic bit reads_open();
-    foreach (accepted[i])
-      if (accepted[i].kind == EVENT_PACKET && accepted[i].packet[95:94] == KIND_READ)
-        return 1;
-    return 0;
+    return reads_waiting > 0;
+  endfunction
+
+  function automatic event_t pop_accepted();
+    event_t item;
+    item = accepted.pop_front();
+    if (is_read(item))
+      reads_waiting--;
+    return item;
   endfunction
 
   // Index of the first read in accepted at or after start, or -1
@@ -312,7 +323,7 @@ module pae_slice_tb;
 
   function automatic void drop_accepted(int count);
     repeat (count)
-      void'(accepted.pop_front());
+      void'(pop_accepted());
   endfunction
 
   function automatic void close_segment(logic [PACKET_W-1:0] answer);
@@ -333,7 +344,7 @@ module pae_slice_tb;
     logic [PACKET_W-1:0] records[$];
     logic [PACKET_W-1:0] answers[$];
     while (accepted.size() > 0) begin
-      events.push_back(accepted.pop_front());
+      events.push_back(pop_accepted());
       if (events[$].kind == EVENT_CORE_RESET)
         break;
     end
@@ -381,6 +392,8 @@ module pae_slice_tb;
       item.kind = EVENT_PACKET;
       item.packet = in_data;
       accepted.push_back(item);
+      if (is_read(item))
+        reads_waiting++;
       packets_sent++;
       in_offered = 0;
     end
@@ -1553,12 +1566,81 @@ module pae_slice_tb;
     drain();
   endtask
 
+  function automatic void passing_points(int count);
+    int sent;
+    int which;
+    int ox;
+    int oy;
+    int oz;
+    sent = 0;
+    for (int tries = 0; tries < 100 * count && sent < count; tries++) begin
+      which = $urandom_range(pool_key.size() - 1);
+      shape_offsets(pool_shape[which], ox, oy, oz);
+      if (predict(pool_key[which], ox, oy, oz) != LANE_PASS)
+        continue;
+      send_point(pool_key[which], ox, oy, oz, 0, 1);
+      sent++;
+    end
+    if (sent < count)
+      fail("bench: too few points of the pool pass the gates");
+  endfunction
+
+  // Wait until the fabric port has taken nothing for 600 core cycles
+  task automatic wait_settled();
+    longint last;
+    int quiet;
+    last = packets_sent;
+    quiet = 0;
+    while (quiet < 600) begin
+      @(posedge core_clk);
+      if (packets_sent != last) begin
+        last = packets_sent;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+    end
+  endtask
+
+  // A lane pauses only when a point would finish with both record slots full. Behind a held output the slice
+  // must therefore take as many points when the lanes filled their slots and went idle as when they were busy.
+  task automatic held_capacity();
+    longint start;
+    longint busy;
+    longint idle;
+
+    in_mode = 0;
+    out_mode = 3;
+    start = packets_sent;
+    passing_points(120);
+    wait_settled();
+    busy = packets_sent - start;
+    out_mode = 0;
+    sync();
+
+    out_mode = 3;
+    start = packets_sent;
+    passing_points(2 + 2 * lanes);
+    wait_settled();
+    passing_points(120);
+    wait_settled();
+    idle = packets_sent - start;
+    out_mode = 0;
+    sync();
+    $display("NOTE with res_ready low the slice took %0d points behind busy lanes and %0d behind idle lanes with full slots",
+             busy, idle);
+    if (idle != busy)
+      fail($sformatf("with res_ready low the slice took %0d points behind idle lanes with full record slots, %0d behind busy lanes",
+                     idle, busy));
+  endtask
+
   // Long res_ready stalls behind associate bursts
   task automatic test_stalls();
     longint taken;
     make_pool(16);
     fill_pool(10);
     sync();
+    held_capacity();
     out_mode = 3;
     for (int i = 0; i < 200; i++)
       pool_point(i % 16, 1, 1);
@@ -1816,6 +1898,8 @@ module pae_slice_tb;
   task automatic test_cases();
     fold_cases();
     lane_stress();
+    shift_boundaries();
+    small_voxels(120);
     drain();
   endtask
 
@@ -1958,6 +2042,175 @@ module pae_slice_tb;
     return 1;
   endfunction
 
+  // BLOCK SHIFT AND SMALL VOXELS
+  function automatic lane_job_t offsets_job(int points [$][3], int probe [3]);
+    lane_job_t job;
+    job = '0;
+    job.count = COUNT_W'(points.size());
+    foreach (points[i]) begin
+      job.s1x += S1_W'(points[i][0]);
+      job.s1y += S1_W'(points[i][1]);
+      job.s1z += S1_W'(points[i][2]);
+      job.sxx += S2_W'(points[i][0] * points[i][0]);
+      job.syy += S2_W'(points[i][1] * points[i][1]);
+      job.szz += S2_W'(points[i][2] * points[i][2]);
+      job.sxy += S2_W'(points[i][0] * points[i][1]);
+      job.sxz += S2_W'(points[i][0] * points[i][2]);
+      job.syz += S2_W'(points[i][1] * points[i][2]);
+    end
+    job.ox = 8'(probe[0]);
+    job.oy = 8'(probe[1]);
+    job.oz = 8'(probe[2]);
+    return job;
+  endfunction
+
+  // Fold the points into a fresh voxel and associate the probe, which the model must see as the given job
+  function automatic void send_job(int points [$][3], int probe [3]);
+    key_t key;
+    lane_job_t job;
+    lane_result_t result;
+    lane_trace_t info;
+    key = find_key();
+    foreach (points[i])
+      send_point(key, points[i][0], points[i][1], points[i][2], 1, 0);
+    send_point(key, probe[0], probe[1], probe[2], 0, 1);
+    job = offsets_job(points, probe);
+    result = lane_solve(job, plan.min_points, plan.plane_gate, plan.dist_gate, info);
+    if (!plan.last_job || plan.last_trace.full_trace != info.full_trace || plan.last_lane.record[71:0] != result.record[71:0])
+      fail("bench: a voxel of the shift cases did not start from an empty entry");
+  endfunction
+
+  // Three offsets b, b + u, b + v on one axis add 2 (u^2 - u v + v^2) to the trace, kept here with u and v
+  int axis_term [int];
+
+  function automatic void build_axis_terms();
+    int high;
+    int low;
+    int term;
+    for (int u = -255; u <= 255; u++)
+      for (int v = u; v <= 255; v++) begin
+        low = u < 0 ? u : 0;
+        high = v > 0 ? v : 0;
+        if (high - low > 255)
+          continue;
+        term = 2 * (u * u - u * v + v * v);
+        if (!axis_term.exists(term))
+          axis_term[term] = (u + 256) * 1024 + v + 256;
+      end
+  endfunction
+
+  function automatic void axis_offsets(int term, ref int points [$][3], input int axis);
+    int u;
+    int v;
+    int base;
+    u = axis_term[term] / 1024 - 256;
+    v = axis_term[term] % 1024 - 256;
+    base = $urandom_range(255 - (v > 0 ? v : 0), u < 0 ? -u : 0);
+    points[0][axis] = base;
+    points[1][axis] = base + u;
+    points[2][axis] = base + v;
+  endfunction
+
+  function automatic int random_term(int above, int below, int bit1);
+    int u;
+    int v;
+    int term;
+    for (int tries = 0; tries < 200000; tries++) begin
+      u = $urandom_range(510) - 255;
+      v = $urandom_range(510) - 255;
+      term = 2 * (u * u - u * v + v * v);
+      if (term > above && term < below && term[1] == bit1[0] && axis_term.exists(term))
+        return term;
+    end
+    return -1;
+  endfunction
+
+  // Triangles whose trace T sits just below, at and above a power of two, so the block shift steps there.
+  // Every pattern of bit 1 of the three diagonal terms is sent, so each carry into the trace sum is exercised.
+  task automatic shift_boundaries();
+    int points [$][3];
+    int probe [3];
+    int total;
+    int pattern;
+    int term [3];
+    int axis;
+    int cases;
+
+    write_reg(REG_COMMAND, 32'h1);
+    open_gates();
+    build_axis_terms();
+    cases = 0;
+    for (int power = 16; power <= 17; power++) begin
+      for (int step = -1; step <= 1; step++) begin
+        total = (1 << power) + 2 * step;
+        for (pattern = 0; pattern < 8; pattern++) begin
+          if (($countones(pattern) * 2 - total) % 4 != 0)
+            continue;
+          axis = pattern % 3;
+          term = '{-1, -1, -1};
+          for (int tries = 0; tries < 2000 && term[2] < 0; tries++) begin
+            term[0] = random_term(total / 2, total * 3 / 4, (pattern >> axis) & 1);
+            term[1] = random_term(-1, total - term[0] + 1, (pattern >> ((axis + 1) % 3)) & 1);
+            if (term[0] < 0 || term[1] < 0)
+              continue;
+            if (axis_term.exists(total - term[0] - term[1]))
+              term[2] = total - term[0] - term[1];
+          end
+          if (term[2] < 0) begin
+            fail($sformatf("bench: no triangle found for trace %0d", total));
+            continue;
+          end
+          points = {};
+          repeat (3)
+            points.push_back('{0, 0, 0});
+          for (int k = 0; k < 3; k++)
+            axis_offsets(term[k], points, (axis + k) % 3);
+          probe = points[1];
+          send_job(points, probe);
+          cases++;
+        end
+      end
+    end
+    $display("NOTE %0d triangles at block shift boundaries", cases);
+    sync();
+  endtask
+
+  // Voxels of a few close points, kept only when no shift drops a bit before the second squaring, so every low
+  // bit of the adjugate and of the first squaring reaches the normal
+  task automatic small_voxels(int count);
+    int points [$][3];
+    int centre [3];
+    int probe [3];
+    int spread;
+    int made;
+    lane_result_t result;
+    lane_trace_t info;
+
+    write_reg(REG_COMMAND, 32'h1);
+    open_gates();
+    made = 0;
+    for (int tries = 0; tries < 50 * count && made < count; tries++) begin
+      spread = $urandom_range(4, 1);
+      foreach (centre[i])
+        centre[i] = $urandom_range(250, 5);
+      points = {};
+      repeat ($urandom_range(6, 3))
+        points.push_back('{centre[0] + $urandom_range(2 * spread) - spread, centre[1] + $urandom_range(2 * spread) - spread,
+                           centre[2] + $urandom_range(2 * spread) - spread});
+      foreach (probe[i])
+        probe[i] = centre[i] + $urandom_range(2 * spread) - spread;
+      result = lane_solve(offsets_job(points, probe), plan.min_points, plan.plane_gate, plan.dist_gate, info);
+      if (result.outcome != LANE_PASS || info.shifts[0] != 0 || info.shifts[1] != 0)
+        continue;
+      send_job(points, probe);
+      made++;
+    end
+    $display("NOTE %0d small voxels keep every bit up to the second squaring", made);
+    if (made < count)
+      fail($sformatf("bench: only %0d small voxels found", made));
+    sync();
+  endtask
+
   int cluster_center [32][3];
   int cluster_spread [32];
 
@@ -2079,6 +2332,7 @@ module pae_slice_tb;
     lanes = 2;
     ident_seen = 0;
     fab_keep_expected = -1;
+    reads_waiting = 0;
     model = new(2);
     models = {model};
     plan = new(2);
