@@ -112,7 +112,8 @@ of architecture changes are added as rows.
        TT. Delay cells would cost 4,400 to 11,000 cells.
      - medium
      - Each bank's SRAM clocks get their own buffer one level above the bank
-       port's leaves, so the SRAMs are clocked about 40 ps early.
+       port's leaves, so the SRAMs are clocked about 40 ps early. Row D7
+       moves the buffer's source to the bank's write-gate clock.
      - Hold at FF and clock slew at TT in sign-off after the tree. The hold
        buffer count is recorded in runs/.
    * - R12
@@ -187,3 +188,42 @@ of architecture changes are added as rows.
      - A global connect before detailed placement, and an explicit join for
        the spare gates.
      - The supplies target of ``scripts/check_targets.tcl``.
+   * - D5
+     - The reset handshake in ``pae_resets`` had no reset, since any
+       two-state start converges. From an all-X start the four-state netlist
+       simulation kept ``res_valid`` and ``in_ready`` unknown after reset.
+       A preset from each domain's own reset then broke two invariants of
+       the packets model: a core reset behind an open port, and a stale
+       acknowledge clearing the write side while the core read.
+     - high
+     - Both port resets together preset the sequence on both sides and the
+       request and acknowledge synchronizers, through a reset synchronizer
+       of their own in each domain. Either reset alone runs the handshake
+       as before.
+     - The packets model, the four-state netlist simulation and the bench's
+       reset runs.
+   * - D6
+     - The port resets had an input delay at the mean clock arrival, and
+       their one-period bound counted from it. After the tree, 690 ps
+       outside and about 600 ps of insertion left the bound 566 ps short.
+     - high
+     - The resets are asynchronous inputs and take no input delay, so the
+       bound counts from the port.
+     - Sign-off timing in both modes.
+   * - D7
+     - The first SRAM clock buffer, fed from the tree level above the bank
+       port's ungated leaves, clocked the SRAMs 160 ps late at FF (hold
+       -161 ps at ``wd_in``), because that node of the tree lies far from
+       the bank.
+     - high
+     - The buffer is fed from the net that clocks the bank's write gate,
+       a gate and a subtree ahead of the write-data registers.
+     - Hold at FF after the tree, recorded in runs/.
+   * - D8
+     - Chains stitched by location alone mixed the branches of 111 gated
+       clock nets. Before repair 4,480 scan inputs missed hold, and repair
+       added 15,429 hold buffers.
+     - medium
+     - Each chain keeps the flops of one clock branch together along its
+       path, so it changes branch only where a group ends.
+     - Hold buffer count after the tree, recorded in runs/.

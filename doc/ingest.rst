@@ -293,9 +293,12 @@ specified.
      - 32
 
 Both counts must be met, and at the nominal periods they are the same time.
-At power-up the handshake flops and synchronizers hold any value, and one
-spurious handshake may run before the real one, so the power-up reset is
-twice as long. The power-up reset must assert both ports.
+The power-up reset must assert both ports. Both resets together preset the
+handshake on both sides (``F_STOP``, and a core reset in progress) and its
+request and acknowledge synchronizers, through a reset synchronizer of their
+own in each domain, so the handshake leaves a power-up reset from a known
+state. The other synchronizers and the Gray pointers still start at any
+value, and the power-up minimum stays at twice the length to flush them.
 
 Ports during a reset
 ~~~~~~~~~~~~~~~~~~~~
@@ -363,8 +366,9 @@ handshake above, decode with the barrier, the registers' response slot, one
 slot standing for hash, fold, the lane queue and the lanes, and the output
 slot. A Gray bit or the fab request that changed at the latest edge of its own
 clock may be sampled late by the next edge of the other clock. Two packets
-are sent over a whole run (points, reads and commands). The power-up state
-has any handshake state and synchronizer value.
+are sent over a whole run (points, reads and commands). At power-up both
+resets preset the handshake and its synchronizers as in the RTL, and a later
+overlap of the two resets presets them again.
 
 It checks these properties:
 
@@ -380,7 +384,7 @@ It checks these properties:
   is an error.
 - From every state the design can return to idle (rumur liveness).
 
-The run explores 1,665,914 states in 130 s on two threads with no error.
+The run explores 1,943,346 states in 154 s on two threads with no error.
 
 What it leaves out, to stay under five minutes:
 
@@ -405,6 +409,13 @@ Decisions and counterexamples
   This is the check that the handshake order matters.
 - Responses and later records may pass each other at the output, and we
   leave that order free.
+- A preset of the handshake from each domain's own reset, added so that a
+  four-state netlist leaves reset known, broke "core reset only behind a
+  closed port" (a core reset alone asserted before the fab side closed the
+  port) and then "write side cleared only while the core does not read" (a
+  short overlap of the two resets left a stale request in the core's
+  synchronizer). The preset therefore needs both resets and covers the
+  request and acknowledge synchronizers.
 
 Directed cases
 ~~~~~~~~~~~~~~

@@ -214,9 +214,11 @@ Clocks, resets and modes
 Setup uncertainty is 28 ps on ``core_clk`` and 25 ps on ``fab_clk``, and hold
 uncertainty is 8 ps on both.
 
-``core_rst_n`` and ``fab_rst_n`` are active low. ``rtl/pae_reset_sync.sv``
-holds the only flops with an asynchronous reset, because ASAP7 has no scan flop
-with one. Control state (valid bits, pointers, counters, state machines,
+``core_rst_n`` and ``fab_rst_n`` are active low. The reset synchronizers
+and the reset handshake hold the only flops with an asynchronous reset or
+preset, because ASAP7 has no scan flop with one. Both port resets together
+preset the handshake on both sides, so that a power-up reset leaves it in a
+known state. Control state (valid bits, pointers, counters, state machines,
 configuration, handshakes) is reset synchronously from the synchronizer
 outputs. Data storage has no reset and is qualified by its valid bits, because
 ASAP7 has no flop with a synchronous reset and every reset costs a gate.
@@ -240,9 +242,11 @@ holds the ``fab_clk`` flops and chains 0 to 14 the ``core_clk`` flops,
 balanced within 10%. No chain crosses a clock or ends on a synchronizer's
 first stage.
 
-The only timing exceptions are the FIFO's Gray pointers and the reset inputs
-(``set_max_delay`` of 0.9375 ns with ``-ignore_clock_latency``, and a hold
-false path) and the case analysis of the modes.
+The only timing exceptions are the FIFO's Gray pointers and words, the
+reset inputs (``set_max_delay`` of 0.9375 ns with ``-ignore_clock_latency``,
+and a hold false path) and the case analysis of the modes. The port resets
+are asynchronous inputs with no input delay, so their bound counts from the
+port.
 
 Floorplan
 =========
@@ -261,8 +265,19 @@ starting utilization of 0.46.
 * Bounding box: 65,200 / 0.82 = 79,500 um\ :sup:`2`, taken as 320 x 250 um.
 * Notch: 128 x 112.5 um, from x = 192 and y = 137.5 to the corner.
 
-These sizes are provisional. The outline is fixed at RTL freeze from the cell
-area of the frozen netlist, by the same arithmetic.
+These sizes were provisional. The first full synthesis (run r01 in runs/)
+set the outline that the flow uses, and it is fixed at RTL freeze:
+
+* Die: an L in a bounding box of 358.722 x 280.8 um, with the notch from
+  (215.244, 154.44) to the north-east corner, so the notch is 143.478 x
+  126.36 um.
+* Core: 2.16 um inside the die on every edge. The L core area is
+  97,985 - 18,130 = 79,855 um\ :sup:`2`.
+* The frozen netlist (commit ``e5a4a78``) has 100,269 instances with scan
+  flops and 37,247 um\ :sup:`2` of cell and macro area at the floorplan,
+  46.6% of the L core. The outline is kept, since 46% exactly would grow the
+  L by 1.4% and the placed design stays inside the 40% to 55% band that the
+  target check holds.
 
 ::
 
@@ -445,6 +460,24 @@ be derived again from the first full synthesis.
 At TT the SRAMs take 16 x 1.5 mW = 24 mW, and we estimate the logic at 40 to
 60 mW. The static IR drop must stay within 3% of each rail. The cell count by
 unit after the first synthesis and the measured drop go into runs/.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``e5a4a78``. The last changes before the freeze,
+each with its reason:
+
+* The reset handshake is preset when both port resets are asserted, with
+  its request and acknowledge synchronizers (``rtl/pae_resets.sv`` and the
+  new wrapper ``rtl/pae_sync_set.sv``). The four-state netlist simulation
+  showed ``in_ready`` and ``res_valid`` unknown after reset. Review table,
+  row D5.
+
+The constraints changed at the same time (the port resets take no input
+delay, row D6), and so did the flow's tree and scan stitching (rows D7 and
+D8), which leave the RTL as it is. From the freeze on, an RTL change needs a
+reason from a report, a review finding or a failing test, and is recorded
+here.
 
 Late changes
 ============
