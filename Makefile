@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 SIGNOFF := signoff run signoff/pae_slice.toml
 MODEL_BUILD := build/model
 
-.PHONY: all ci bench mutants early check-targets check-final model signoff clean
+.PHONY: all ci bench mutants early check-targets check-final placed-netlist-checks model signoff clean
 
 all: ci
 
@@ -61,7 +61,15 @@ signoff: gds
 	$(MAKE) check-final netlist-checks
 
 # CONTINUOUS INTEGRATION
-ci: mutants early check-targets
+# The sign-off checks and the flow run side by side (make -j2 ci). The
+# netlist simulations run on the placed netlist, which has the chains.
+PLACED_NETLIST = $(NETLIST_WORK)/3_place.v
+
+placed-netlist-checks: $(PLACED_ODB)
+	$(MAKE) netlist-placed
+	$(MAKE) scan-shift four-state NETLIST=$(PLACED_NETLIST)
+
+ci: mutants early check-targets placed-netlist-checks
 
 clean:
 	rm -rf build/*

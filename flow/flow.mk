@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES ?= 8
-FLOW_VARIANT ?= freeze
+FLOW_VARIANT ?= base
 FLOW_SDC ?= constraints/func.sdc
 FLOW_WORK = build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pae_slice/$(FLOW_VARIANT)
@@ -13,7 +13,8 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 # in timing-driven placement ran 27 minutes without finishing a pass.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS runs its steps one at a time, also under make -j.
+ORFS = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 

@@ -2,7 +2,7 @@ include = "signoff/pae_slice.limits.toml"
 design = "design.json"
 
 [vars]
-variant = "freeze"
+variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/pae_slice/$variant/1_2_yosys.v"
