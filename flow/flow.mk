@@ -50,7 +50,7 @@ $(eval $(call flow_hash,cts,$(FLOW_CTS_INPUTS),$(FLOW_CTS_SETTINGS)))
 $(eval $(call flow_hash,route,$(FLOW_ROUTE_INPUTS)))
 $(eval $(call flow_hash,final,$(FLOW_FINAL_INPUTS)))
 
-.PHONY: synth floorplan place cts grt route final gds units place-report cts-report FORCE
+.PHONY: synth floorplan place cts grt route final gds units place-report cts-report final-image FORCE
 FORCE:
 
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
@@ -129,3 +129,9 @@ cts-report: $(FLOW_RESULTS)/4_cts.odb
 	    > $(FLOW_REPORTS)/cts_clock_$$corner.log 2>&1 || exit 1; \
 	  cat $(FLOW_REPORTS)/cts_clock_$$corner.txt; \
 	done
+
+# PICTURE OF THE ROUTED DESIGN
+final-image: $(FLOW_RESULTS)/6_final.odb
+	PAE_ODB=$< PAE_IMAGE=$(FLOW_REPORTS)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init flow/final_image.tcl > $(FLOW_REPORTS)/final_image.log 2>&1
+	test -s $(FLOW_REPORTS)/final.png
