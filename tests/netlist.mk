@@ -58,7 +58,7 @@ netlist-placed:
 	test -f $(NETLIST_PLACED_ODB)
 	mkdir -p $(NETLIST_WORK)
 	echo "read_db $(NETLIST_PLACED_ODB); write_verilog $(NETLIST_WORK)/3_place.v" > $(NETLIST_WORK)/write_placed.tcl
-	openroad -exit -no_init -threads 4 $(NETLIST_WORK)/write_placed.tcl > $(NETLIST_WORK)/write_placed.log 2>&1
+	openroad -exit -no_init -threads 1 $(NETLIST_WORK)/write_placed.tcl > $(NETLIST_WORK)/write_placed.log 2>&1
 	test -s $(NETLIST_WORK)/3_place.v
 
 # FOUR-STATE RESET
@@ -67,13 +67,8 @@ netlist-placed:
 FOUR_STATE = python3 scripts/four_state.py --cells $(NETLIST_CELLS) --models $(NETLIST_MODELS) \
   --bench tb/netlist/four_state_tb.sv
 
-# FOUR_STATE_SETTLE may name flops (patterns of instance names) that get a
-# two-state start. It is empty for the check itself, which starts all at X.
-FOUR_STATE_SETTLE ?=
-
 four-state: $(NETLIST_CELLS)
-	$(FOUR_STATE) --netlist $(NETLIST) --work $(NETLIST_WORK)/four_state \
-	  --settle $(foreach pattern,$(FOUR_STATE_SETTLE),'$(pattern)')
+	$(FOUR_STATE) --netlist $(NETLIST) --work $(NETLIST_WORK)/four_state
 
 # The bad case must fail on res_valid alone and name the flop that was
 # broken.

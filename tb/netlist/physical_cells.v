@@ -1,0 +1,16 @@
+// Empty modules for the kit's physical-only cells.
+`define PHYSICAL_CELL(name) \
+  module name``_ASAP7_75t_R; endmodule \
+  module name``_ASAP7_75t_L; endmodule \
+  module name``_ASAP7_75t_SL; endmodule
+
+`PHYSICAL_CELL(TAPCELL)
+`PHYSICAL_CELL(TAPCELL_WITH_FILLER)
+`PHYSICAL_CELL(FILLER)
+`PHYSICAL_CELL(FILLERxp5)
+`PHYSICAL_CELL(DECAPx1)
+`PHYSICAL_CELL(DECAPx2)
+`PHYSICAL_CELL(DECAPx2b)
+`PHYSICAL_CELL(DECAPx4)
+`PHYSICAL_CELL(DECAPx6)
+`PHYSICAL_CELL(DECAPx10)
