@@ -1,4 +1,6 @@
 # GLOBAL AND DETAILED ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PAE_FLOW)/global_route_pre.tcl
+
 # Every stage that adds cells joins them to the supplies before it saves.
 export POST_GLOBAL_ROUTE_TCL = $(PAE_FLOW)/supplies.tcl
 export POST_DETAIL_ROUTE_TCL = $(PAE_FLOW)/supplies.tcl
