@@ -334,18 +334,28 @@ Power grid
 Clock tree
 ==========
 
-The ``core_clk`` trunk is balanced from the south pin to the centre of the
-central band and routed with a non-default rule. CTS builds the leaves below
-it. Each bank's two SRAM clock pins hang on their own buffer, taken one level
-above the bank port's leaves, so the SRAMs are clocked about 40 ps before the
-registers that drive and capture them. The ``fab_clk`` tree is small and
-local to the ingest.
+The tree builder of the flow makes an H-tree for each clock net from the
+south pin, and its root levels, which are the trunk to the centre of the
+core, carry the non-default rule (double spacing). ``core_clk`` has 111
+clock nets below it: the 40 first-level clock gates, the gates nested in the
+lane, and the ungated registers. The builder balances their latencies with
+delay buffers ahead of the shorter branches. Clock nets are routed on M4 to
+M7, so the tree stage estimates their wires at M5's resistance rather than
+the platform's signal average.
 
-The early SRAM clock meets the macro's 50 ps hold without delay cells. The
-address and write-data paths pay for it from their setup slack (see below).
-Put on the bank port's leaves with the registers, the SRAMs would need about
-58 ps of data delay at FF for hold, and two 25 fF clock pins on one leaf would
-exceed the 60 ps clock slew limit at TT.
+Each bank's two SRAM clock pins are taken off the tree before it is built
+and hang on one BUFx6f fed from the net that clocks the bank's write gate.
+The SRAMs are then clocked a gate and a subtree ahead of the write-data
+registers, which meets the macro's 50 ps hold without delay cells (review
+rows R11 and D7). The first version took the buffer's input from the tree
+level above the port's ungated leaves, and clocked the SRAMs 160 ps late.
+
+The scan chains keep the flops of one clock branch together along their
+path, so consecutive flops share a subtree and scan-in hold needs few
+buffers (row D8). The ``fab_clk`` tree is small and local to the ingest.
+
+The measured insertion delay, skew, clock-pin slew and hold buffers of each
+run are in runs/ (r09 and r10).
 
 Timing budgets
 ==============

@@ -50,7 +50,7 @@ $(eval $(call flow_hash,cts,$(FLOW_CTS_INPUTS),$(FLOW_CTS_SETTINGS)))
 $(eval $(call flow_hash,route,$(FLOW_ROUTE_INPUTS)))
 $(eval $(call flow_hash,final,$(FLOW_FINAL_INPUTS)))
 
-.PHONY: synth floorplan place cts grt route final gds units place-report cts-report final-image FORCE
+.PHONY: synth floorplan place cts grt route final gds views units place-report cts-report final-image FORCE
 FORCE:
 
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
@@ -135,3 +135,18 @@ final-image: $(FLOW_RESULTS)/6_final.odb
 	PAE_ODB=$< PAE_IMAGE=$(FLOW_REPORTS)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init flow/final_image.tcl > $(FLOW_REPORTS)/final_image.log 2>&1
 	test -s $(FLOW_REPORTS)/final.png
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, SDC, SPEF and one Liberty view a corner, in
+# build/views. Each Liberty view is written in a session of its own, since
+# with both corners loaded the fast view takes the slow clock to output.
+VIEWS = build/views
+
+views: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(FLOW_RESULTS)/pae_slice_$$corner.lib $(VIEWS)/ || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/pae_slice.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
+	  $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef $(VIEWS)/

@@ -142,3 +142,26 @@ two must change, and until then the check fails on that pin.
 Not checked yet: wires above M7, since no routed database exists. That part
 was tried only on a copy of the stub database with one hand-made wire from M7
 up to M8, which it reported.
+
+SLVT share
+----------
+
+The check also counts SLVT cells among the standard cells, taps, fillers and
+decaps left out, against the 32% limit. ``tests/cases/flood_slvt.tcl`` gives
+every other LVT or RVT cell its SLVT twin (dont_touch spares excepted) in a
+copy of the placed database of r10 (commit ``ed2a95d``):
+
+.. code-block:: sh
+
+   PAE_ODB=build/flow/results/asap7/pae_slice/base/3_place.odb \
+   PAE_BAD_ODB=build/cases/flood_slvt.odb \
+   openroad -exit -no_init tests/cases/flood_slvt.tcl
+   PAE_ODB=build/cases/flood_slvt.odb PAE_FLOW_CONFIG=flow/config.mk \
+   openroad -exit -no_init scripts/check_targets.tcl
+
+.. code-block:: text
+
+   FAIL slvt         50.0% SLVT (49189 of 98431 cells, at most 32%)
+
+Every other target passed and the exit code was 1. On the database itself
+the line reads ``PASS slvt 0.0% SLVT (0 of 98431 cells, at most 32%)``.

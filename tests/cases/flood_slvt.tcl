@@ -13,7 +13,7 @@ foreach inst [$block getInsts] {
   }
   incr count
   set twin [$db findMaster ${base}_ASAP7_75t_SL]
-  if {$count % 2 == 0 && $twin ne "NULL"} {
+  if {$count % 2 == 0 && $twin ne "NULL" && ![$inst isDoNotTouch]} {
     $inst swapMaster $twin
   }
 }
