@@ -6,7 +6,8 @@ OpenROAD, through ``flow/flow.mk``:
 
 .. code-block:: sh
 
-   make place place-report
+   make place place-report          # r01 to r07
+   make gds cts-report              # r08 on
 
 The flow keeps its work in ``build/flow``. ``place-report`` times the placed
 database at the slow corner with ideal clocks, the SDC's uncertainty, 5% OCV
@@ -89,6 +90,35 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - not run
      - 37,725
      - ``r07_head_place.rst``
+   * - r08
+     - global routing, stopped
+     - -523 after the tree
+     - not kept
+     - -161 after the tree (FF)
+     - 0
+     - not run
+     - not measured
+     - ``r08_first_tree.rst``
+   * - r09
+     - detailed routing, stopped (memory)
+     - -74.2 after the tree
+     - -435
+     - -20.7 after the tree
+     - 0
+     - 36,174 after the first pass
+     - not measured
+     - ``r09_freeze_tree.rst``
+   * - r10
+     - detailed routing
+     - -98.7 at global routing
+     - -134.5
+     - -9.9 at global routing
+     - 0
+     - see record
+     - see record
+     - ``r10_base_route.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
-setup slack in every run.
+setup slack in every run up to r07. From r08 on, the figures are the flow's
+own, with both corners loaded and estimated parasitics, and the TNS is that
+of the failing endpoints. Sign-off figures are in ``signoff.rst``.

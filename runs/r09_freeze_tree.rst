@@ -7,7 +7,11 @@ threads. Against r08 it has the preset reset handshake, the port resets
 without input delay, the SRAM clock buffers fed from each bank's write-gate
 clock, and chains that keep each clock branch's flops together. It was then
 routed as a fallback while r10 ran, and its figures below are those of the
-tree stage. The fifteen ``core_clk`` chains hold 1,201 to 1,202 flops and
+tree stage. Global routing had no overflow (15.4% of the resources used).
+Detailed routing was killed by the kernel for memory when r10's started
+beside it: its first pass had left 36,174 violations, and the router held
+37 GB on 8 threads. Only one detailed route of this block fits the
+machine's 47 GB at a time. The fifteen ``core_clk`` chains hold 1,201 to 1,202 flops and
 the ``fab_clk`` chain 887.
 
 .. list-table::
