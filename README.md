@@ -2,55 +2,66 @@
 
 `pae_slice` is the voxel-map plane-association slice of a lidar odometry SoC. Points arrive from the fabric over an asynchronous FIFO, are hashed into a 2,048-entry voxel map held in sixteen 256x128 SRAMs, and are folded into their voxel's moment sums by read-modify-write. A solver lane fits a plane to the voxel, gates it by planarity and distance, and sends a 96-bit residual record to the ICP accumulator. The block is implemented flat in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks, for a 1,066.7 MHz core clock.
 
-![placed layout](runs/r07_place.png)
+![layout](runs/r07_place.png)
 
-The design is **not signed off**. This revision holds the specification, both Murphi models, the whole RTL with one lane, a passing testbench, the constraints, and a flow through placement on the L outline. Clock tree, routing, GDS and the two functional ECOs are not built yet.
+The design is **not signed off**. The RTL is frozen at commit `e5a4a78` (see the plan, section RTL freeze). The flow now runs through the clock tree, global routing and detailed routing to GDS; this revision was written while the first detailed routing of the frozen netlist (run r10) was still running, so no routed database, GDS or whole sign-off run of it lands here yet. The two functional ECOs are not started.
 
 ## Targets and results
 
-Layout figures come from run r07 on commit `99ad1a3`; the bench figures from `make bench` on the commit that carries this README. Placement timing is at SS with ideal clocks, the uncertainty, 5% OCV and 10% on the SRAM.
+Figures name their run (records in `runs/`). The tree and routing figures are the flow's own, with both corners loaded and estimated parasitics, not sign-off figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS | 0.9375 ns, 28 ps uncertainty | -16.9 ps WNS, -31.8 ps TNS, 4 endpoints, at placement before repair | r07 |
-| fab_clk setup at SS | 1.25 ns, 25 ps uncertainty | +160.8 ps at placement | r07 |
-| Hold at SS and FF | 8 ps uncertainty | not measured (no clock tree yet) | |
+| core_clk setup at SS | 0.9375 ns, 28 ps uncertainty | -98.7 ps at global routing, 3 endpoints; all but `res_ready` into the output pin gate met | r10 (commit `ed2a95d`) |
+| Hold at FF | 8 ps uncertainty | -9.9 ps at global routing, one endpoint (`u_output.res_valid`) | r10 |
 | Fold throughput | 1.0 cycle a point | 1.0 (`bench_fold_cycles_per_point`) | `make bench` |
 | Lane throughput | 8.0 cycles a point | 8.0 (`bench_lane_cycles_per_point`) | `make bench` |
-| Cells | about 50,000 (ceiling 100,000) | 120,763 cells after synthesis, 98,369 logic cells placed, one lane | r07 |
-| Starting utilization | 46% over the L | 47.2% of the L core at placement | r07 |
-| SLVT share | at most 32% of cells | 0% at placement (no repair yet) | r07 |
-| Signal layers | M1 to M7 | M7 set as the top routing layer; not routed yet | |
-| Static IR drop | 3% per rail | not measured (no routed grid yet) | |
+| Cells | about 50,000 (ceiling 100,000) | 100,269 instances with scan flops at the floorplan, one lane | r10 |
+| Starting utilization | 46% over the L | 46.6% of the L core (37,247 of 79,855 um2) at the floorplan, 47.2% placed | r10 |
+| SLVT share | at most 32% of cells | 0.0% placed (own check, `make check-targets`) | r10 |
+| Scan | 16 chains, 15 on core_clk within 10% | 1,201 to 1,202 flops on core_clk, 887 on fab_clk; the shift simulation passes | r10, `make scan-shift` |
+| Control outputs after reset | never unknown | no X in 3,791 samples from an all-X start (`make four-state`) | placed netlist of the freeze |
+| Clock tree | balanced, SRAMs early | 475.6 to 717.3 ps insertion at SS (mean 615.3), SRAMs 24 to 140 ps ahead of the mean, worst clock-pin slew 216.6 ps, 5,250 hold buffers | r09, r10 |
+| Signal layers | M1 to M7 | M7 is the top routing layer; checked on the routed database once it exists | |
+| Static IR drop | 3% per rail | not measured yet | |
 | ECO size | at most 300 cells each | ECOs not started | |
 
 ## Closed and open
 
-Closed in this revision:
-- Specification (`doc/plan.rst`, `doc/interface.rst` and the documents they include) and the review table (`doc/design_review.rst`).
-- Murphi models of the packets with both resets (1.67 million states) and of the fold loop (7.6 million states), both with no error (`make model`, outside CI).
-- RTL of every unit with `LANES` = 1, and a testbench of eleven runs against a bit-accurate reference model. All runs pass.
-- Constraints for the `func` and `shift` modes, the sign-off configuration, and a target check of the placed design.
+Closed:
+- Specification (`doc/plan.rst`, `doc/interface.rst` and the documents they include) and the review table (`doc/design_review.rst`, rows R1 to R12, S1 to S3 and D1 to D8).
+- Murphi models of the packets with both resets (1,943,346 states) and of the fold loop (7,629,633 states), both with no error (`make model`, outside CI).
+- RTL of every unit with `LANES` = 1, frozen. The last change presets the reset handshake when both port resets are asserted, which the four-state simulation called for (row D5).
+- Testbench of twelve runs against a bit-accurate reference model, 6.4 s of Verilator time. Coverage passes, and the mutant check passes: 26 of 30 in the draw over all modules and 19 of 20 in the control draw. Both are in CI.
+- Own checks, each seen to fail once on a bad input: the floorplan and scan target check with the utilization over the L and the SLVT share (`scripts/check_targets.tcl`), the scan shift simulation and the four-state reset simulation of a netlist (`tests/netlist.mk`).
+- Flow stages for the clock tree (SRAM clocks on their own buffers, review rows R11 and D7), global and detailed routing, fill, the final report, GDS and hand-off views, each keyed on its inputs' content.
 
-Open (also in `signoff/pending`):
-- Cell count. One lane is about 49,000 cells against its budget of 15,000 to 18,000, so the slice has one lane (`LANES` = 1) and 120,763 cells after synthesis, over twice the 50,000 planned and above the 100,000 that the limits call a ceiling. The sign-off size check passes, because its bar is 1.5 times that figure for logic cells. See the lane document, section Stages, and the review table, row D1.
-- Mutants: 24 of 30 caught in the draw over all modules, against 26 needed (the control draw passes). The survivors sit in the lane arithmetic and are listed with reasons in the verification document. The bench takes about 27 s of Verilator time, over the 20 s aimed at.
-- Placement timing is taken before any setup repair, which the flow runs only after the clock tree. Run r05 showed that sizing and Vt swaps close such paths to within 6 ps.
-- Clock tree, routing, GDS, hand-off views, the four-state reset simulation, the scan shift simulation, the SLVT and IR scripts, the whole sign-off run, RTL freeze and both ECOs.
-- CI is expected to take 40 to 50 minutes against an aim of 20, most of it synthesis and placement of about 120,000 cells. A run of `.ci/run` from a fresh clone passed its sign-off part (design, bench and coverage pass, mutants open as listed) and was still in synthesis when this revision was written, so its flow part was not seen to finish from a clean clone; the same targets ran in the working tree for run r07.
+Open:
+- Routed database, GDS and the whole `signoff run` in both modes. Detailed routing of this block takes about 37 GB, so only one runs at a time on this machine; r09's was killed for memory, and r10's was still running when this revision was written. The post-layout rows of `signoff/pending` stand for this.
+- `res_ready` into the enable of the output pin gate misses setup (-64.7 ps after the tree, -98.7 ps at global routing). The gate's clock pin sits a gate and a subtree ahead of the registers, and the port leaves 247.5 ps. It needs an RTL change after the freeze (`res_ready` registered at the pin behind a skid buffer, or the pin gate split), recorded in run r09.
+- Cell count: one lane is about 49,000 cells against a budget of 15,000 to 18,000, so the slice has one lane and about 100,000 instances, twice the 50,000 planned. The sign-off size check passes at 1.5 times the ceiling. Review row D1.
+- The clock tree's skew is large: 242 ps over all core_clk registers at SS, from branches that the tree builder balances by whole delay buffers, and one ungated bank-port register sees 216.6 ps of clock slew.
+- The outline was not grown to exactly 46% at the freeze; it gives 46.6% (plan, section Outline).
+- Both ECOs.
+- CI now runs `make -j2 ci`, the sign-off checks beside the flow; its time on a fresh machine has not been seen since (the last landing took 1,946 s against an aim of about 20 minutes).
+
+The design is flat, so flat timing across levels does not apply. The SDC sets no clock-path transition limit, so there is no own clock-slew script; the sign-off electrical check judges clock pins against Liberty's limits.
 
 ## Tools
 
-The project needs the machine's `signoff` command (the sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilator, and, for `make model`, Debian's `rumur`.
+The project needs the machine's `signoff` command (the sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and, for `make model`, Debian's `rumur`.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by CI: `signoff run` on lock, design, bench and mutants, the flow through placement, `signoff run --early` on the placed database, and the target check |
+| `make -j2 ci` | The test command, run by CI: `signoff run` on lock, design, bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, the target check, and the scan shift and four-state simulations of the placed netlist |
 | `make bench` | Lock, design and bench checks only |
-| `make synth`, `make floorplan`, `make place` | Flow stages, each keyed on its inputs' content, in `build/flow` |
-| `make early`, `make check-targets` | Early sign-off and the floorplan and scan target check on the placed database |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | Flow stages in `build/flow`, each keyed on its inputs' content (variant `base` unless `FLOW_VARIANT` is given) |
+| `make cts-report`, `make final-image`, `make views` | Clock tree report at SS and FF, the routed-design picture, and the hand-off views (GDS, LEF, Liberty, netlist, SDC, SPEF) in `build/views` |
+| `make early`, `make check-targets`, `make check-final` | Early sign-off and the target check on the placed and on the final database |
+| `make netlist-checks` | Scan shift and four-state simulations of the final netlist, with their bad cases |
+| `make signoff` | Everything to GDS, then `signoff run` in both modes and the own checks (outside CI) |
 | `make model` | Both Murphi models (outside CI, a few minutes each) |
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`), and every result is rebuilt from the committed files.
