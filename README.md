@@ -16,7 +16,7 @@ Figures name their run (records in `runs/`). The tree and routing figures are th
 | Hold at FF | 8 ps uncertainty | -9.9 ps at global routing, one endpoint (`u_output.res_valid`) | r10 |
 | Fold throughput | 1.0 cycle a point | 1.0 (`bench_fold_cycles_per_point`) | `make bench` |
 | Lane throughput | 8.0 cycles a point | 8.0 (`bench_lane_cycles_per_point`) | `make bench` |
-| Cells | about 50,000 (ceiling 100,000) | 100,269 instances with scan flops at the floorplan, one lane | r10 |
+| Cells | about 50,000 (ceiling 100,000) | 120,430 cells synthesized (sign-off size check, which passes at its bar of 150,000), 100,269 instances at the floorplan once synthesis buffers are removed, one lane | r10 |
 | Starting utilization | 46% over the L | 46.6% of the L core (37,247 of 79,855 um2) at the floorplan, 47.2% placed | r10 |
 | SLVT share | at most 32% of cells | 0.0% placed (own check, `make check-targets`) | r10 |
 | Scan | 16 chains, 15 on core_clk within 10% | 1,201 to 1,202 flops on core_clk, 887 on fab_clk; the shift simulation passes | r10, `make scan-shift` |
@@ -39,7 +39,7 @@ Closed:
 Open:
 - Routed database, GDS and the whole `signoff run` in both modes. Detailed routing of this block takes about 37 GB, so only one runs at a time on this machine; r09's was killed for memory, and r10's was still running when this revision was written. The post-layout rows of `signoff/pending` stand for this.
 - `res_ready` into the enable of the output pin gate misses setup (-64.7 ps after the tree, -98.7 ps at global routing). The gate's clock pin sits a gate and a subtree ahead of the registers, and the port leaves 247.5 ps. It needs an RTL change after the freeze (`res_ready` registered at the pin behind a skid buffer, or the pin gate split), recorded in run r09.
-- Cell count: one lane is about 49,000 cells against a budget of 15,000 to 18,000, so the slice has one lane and about 100,000 instances, twice the 50,000 planned. The sign-off size check passes at 1.5 times the ceiling. Review row D1.
+- Cell count: one lane is about 49,000 cells against a budget of 15,000 to 18,000, so the slice has one lane and 120,430 synthesized cells, over twice the 50,000 planned. The sign-off size check passes, since its bar is 1.5 times the 100,000 cells that the limits give, but the slice is above that 100,000, which the limits call a ceiling. Review row D1.
 - The clock tree's skew is large: 242 ps over all core_clk registers at SS, from branches that the tree builder balances by whole delay buffers, and one ungated bank-port register sees 216.6 ps of clock slew.
 - The outline was not grown to exactly 46% at the freeze; it gives 46.6% (plan, section Outline).
 - Both ECOs.
