@@ -52,6 +52,12 @@ from = ["core_rst_n", "fab_rst_n"]
 modes = ["shift"]
 reason = "test mode takes the port resets past the synchronizers, so scan controls every reset"
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["res_data[95]", "res_data[93]", "res_data[92]"]
+reason = "the record kind is 0 or 1, so bit 95 is always 0, and bits 93:92 are 0 in both kinds (interface document, section Records, and register document, section Read answers)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
