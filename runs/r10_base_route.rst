@@ -24,3 +24,38 @@ and 1,059,800 um of wire. The repair at global routing found 493 setup endpoints
 left 3, the worst again the pin gate's enable at -98.7 ps (TNS -134.5 ps),
 and added 1,765 hold buffers for 1,563 endpoints, leaving -9.9 ps at
 ``u_output.res_valid``.
+
+Detailed routing
+----------------
+
+On 14 threads, alone on the machine, in 1 h 00 min and 39.7 GB at the peak.
+The violations after each pass were 36,664, 4,388, 3,021, 119, 5 and 0, with
+864,807 um of wire and 1,118,782 vias. The antenna check found no violation,
+so no diode was inserted. The final stage then stopped on the notch's system
+obstructions (ODB-1111, fixed in commit ``0232212``) and completed on the
+rerun, with the GDS.
+
+.. list-table:: Own checks on the final database (``make check-final``)
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - utilization of the L core
+     - 49.2% (39,320 of 79,855 um2), fill cells left out
+   * - SLVT share
+     - 0.8% (887 of 109,362 cells)
+   * - signal layers
+     - nothing above M7 on 110,280 routed nets
+   * - chains, supplies, macros, pins, keep-outs
+     - pass
+
+The flow's final report (one SPEF, both corners loaded) gave -92.0 ps of
+setup WNS and -227.5 ps TNS on ``core_clk``, and 181 pins over the 320 ps
+slew limit, because no stage repairs the design after detailed routing.
+
+.. image:: r10_final.png
+
+Sign-off
+--------
+
+The whole ``signoff run`` on this database is summarized in ``signoff.rst``.
