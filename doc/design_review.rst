@@ -227,3 +227,22 @@ of architecture changes are added as rows.
      - Each chain keeps the flops of one clock branch together along its
        path, so it changes branch only where a group ends.
      - Hold buffer count after the tree, recorded in runs/.
+   * - D9
+     - With the tree built, the output pin gate's clock pin sits a gate and a
+       subtree (about 160 ps) ahead of the registers. ``res_ready`` reaches
+       its enable with the 247.5 ps that the port budget leaves, and misses
+       setup by 59.9 ps at SS in sign-off (r10).
+     - high
+     - Open. ``res_ready`` must be registered at the pin behind a two-entry
+       skid buffer, or the pin gate split so that no subtree sits below it.
+       This is an RTL change after the freeze.
+     - Sign-off slack of r10.
+   * - D10
+     - The flow repairs timing against the functional SDC, which holds
+       ``scan_en`` at 0, so the hold of ``scan_en`` into the SE pins is
+       never repaired; shift mode misses it by up to 381 ps on about 1,100
+       endpoints.
+     - high
+     - Open. The flow needs a shift-mode view for hold repair after the
+       tree, as global routing now has for the scan inputs.
+     - Sign-off slack of r10 in shift mode.
