@@ -49,6 +49,10 @@ rerun, with the GDS.
    * - chains, supplies, macros, pins, keep-outs
      - pass
 
+On the final netlist (``6_final.v``) the scan shift simulation passes on
+all 16 chains over 1,298 shift cycles, and the four-state simulation sees no
+unknown control output in 3,791 samples (``make scan-shift four-state``).
+
 The flow's final report (one SPEF, both corners loaded) gave -92.0 ps of
 setup WNS and -227.5 ps TNS on ``core_clk``, and 181 pins over the 320 ps
 slew limit, because no stage repairs the design after detailed routing.

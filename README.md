@@ -23,8 +23,8 @@ Figures name their run (records in `runs/`). Sign-off figures come from the whol
 | Cells | about 50,000 (ceiling 100,000) | 120,430 cells synthesized (sign-off size check, which passes at its bar of 150,000), 100,269 instances at the floorplan once synthesis buffers are removed, one lane | r10 |
 | Starting utilization | 46% over the L | 46.6% of the L core (37,247 of 79,855 um2) at the floorplan, 49.2% routed | r10 |
 | SLVT share | at most 32% of cells | 0.8% routed (own check, `make check-final`) | r10 |
-| Scan | 16 chains, 15 on core_clk within 10% | 1,201 to 1,202 flops on core_clk, 887 on fab_clk; the shift simulation passes | r10, `make scan-shift` |
-| Control outputs after reset | never unknown | no X in 3,791 samples from an all-X start (`make four-state`) | placed netlist of the freeze |
+| Scan | 16 chains, 15 on core_clk within 10% | 1,201 to 1,202 flops on core_clk, 887 on fab_clk; the shift simulation of the final netlist passes over 1,298 cycles | r10, `make scan-shift` |
+| Control outputs after reset | never unknown | no X in 3,791 samples from an all-X start, on the final netlist (`make four-state`) | r10 |
 | Clock tree | balanced, SRAMs early, port registers near the mean | mean core_clk arrival 555 ps at SS, skew 174 ps; SRAMs 24 to 140 ps ahead of the mean; port skew 108 ps at 6 of 111 port registers against 46.9 ps; 133 ps clock slew at 3 registers against 60 ps at TT; 5,250 hold buffers at the tree | sign-off of r10, r09 |
 | ECO size | at most 300 cells each | ECOs not started | |
 
