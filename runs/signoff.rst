@@ -8,6 +8,11 @@ RTL frozen at ``e5a4a78``). The verdict was FAIL, because rows of
 passed; those rows are removed. The design is not signed off. Each miss
 below stands in ``signoff/pending``.
 
+The second whole run, with ``--record``, repeated every figure. Its verdict
+was FAIL on the record check alone, whose pending row stood when it started
+and is removed since; every other failure stands under a pending row, which
+makes the verdict OPEN.
+
 Setup slack in the functional mode is -59.9 ps at SS, +12.5 ps at TT and
 +51.2 ps at FF; in the shift mode it is above +531 ps. Hold slack is -29.3
 ps (func) and -380.9 ps (shift) at SS. The mean ``core_clk`` arrival at
@@ -24,7 +29,7 @@ the registers is 555 ps at SS, the skew 174 ps.
      - pass
      - 99.8% of lines and 99.1% of branches covered; mutants 26 of 30 and
        19 of 20; 120,430 synthesized cells
-   * - placement, macros, grid, routing, antenna, drc
+   * - placement, macros, grid, routing, drc
      - pass
      - no router or DRC violation, 864,808 um of wire
    * - equiv, crossings, lvs, parasitics, corners
@@ -70,13 +75,15 @@ the registers is 555 ps at SS, the skew 174 ps.
    * - goals
      - pass
      - fold 1.0 and lane 8.0 cycles a point
-   * - levels, faults, frozen, rebuilt
+   * - antenna, levels, faults, frozen, rebuilt
      - not applicable
-     - flat block, no own fault, nothing frozen, no committed view
+     - the kit has no antenna rules (the flow's own antenna check found no
+       violation), flat block, no own fault, nothing frozen, no committed
+       view
    * - record
-     - open
-     - ``runs/signoff.csv`` had no row yet; a second whole run with
-       ``--record`` writes it
+     - written
+     - a second whole run with ``--record`` (``build/signoff/record``) wrote
+       ``runs/signoff.csv``, which the sign-off command generates
 
 Causes and next steps
 ---------------------

@@ -15,7 +15,7 @@ Figures name their run (records in `runs/`). Sign-off figures come from the whol
 | Setup, func | 0.9375 ns, 28 ps uncertainty, 5% OCV | -59.9 ps at SS on `res_ready` into the output pin gate (15 endpoints), +12.5 ps at TT, +51.2 ps at FF | sign-off of r10 |
 | Hold | 8 ps uncertainty | func -29.3 ps (SS, `res_ready` into `res_valid`, 3 to 62 endpoints); shift -380.9 ps (`scan_en` into SE pins, about 1,100 to 1,300 endpoints) | sign-off of r10 |
 | Setup, shift | 10 ns | +531 ps or more at every corner | sign-off of r10 |
-| Routing and DRC | no violation, M1 to M7 | 0 router and 0 DRC violations, LVS and antenna pass, nothing above M7 | sign-off of r10, `make check-final` |
+| Routing and DRC | no violation, M1 to M7 | 0 router and 0 DRC violations, LVS passes, no antenna violation in the flow's check, nothing above M7 | sign-off of r10, `make check-final` |
 | Static IR drop | 3% per rail | 1.18% (8.3 mV) at 103.6 mW on the workload run | sign-off of r10 |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | sign-off of r10 |
 | Fold throughput | 1.0 cycle a point | 1.0 (`bench_fold_cycles_per_point`) | `make bench` |
@@ -37,7 +37,7 @@ Closed:
 - Testbench of twelve runs against a bit-accurate reference model, 6.4 s of Verilator time. Coverage passes, and the mutant check passes: 26 of 30 in the draw over all modules and 19 of 20 in the control draw. Both are in CI.
 - Own checks, each seen to fail once on a bad input: the floorplan and scan target check with the utilization over the L and the SLVT share (`scripts/check_targets.tcl`), the scan shift simulation and the four-state reset simulation of a netlist (`tests/netlist.mk`).
 - Flow stages for the clock tree (SRAM clocks on their own buffers, review rows R11 and D7), global and detailed routing, fill, the final report, GDS and hand-off views, each keyed on its inputs' content. Run r10 routes with no violation in one hour on 14 threads.
-- Sign-off checks that pass on r10: size, design, bench, coverage, mutants, equiv, structure, crossings, placement, macros, grid, routing, antenna, power, IR, DRC, LVS, corners, parasitics, SDC, constrained, exceptions and goals.
+- Sign-off checks that pass on r10: size, design, bench, coverage, mutants, equiv, structure, crossings, placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, SDC, constrained, exceptions and goals. The antenna check does not apply (the kit has no antenna rules; the flow's own check found no violation). `runs/signoff.csv` holds the recorded figures.
 
 Open:
 - Sign-off misses of r10, each in `signoff/pending` with its figure (details in `runs/signoff.rst`):
@@ -46,7 +46,6 @@ Open:
   - Slew over 320 ps on 179 pins at SS after routing, and `scan_en` and five `scan_in` ports without an input buffer: no ECO stage repairs the routed design yet.
   - Port skew at the scan-chain ends and clock slew at three ungated bank-port registers.
   - The bench's test-mode reset check fails on the synthesized netlist (the final netlist passes), and the RTL comparison leaves 1,336 registers unmatched by name and one register different. Neither is understood yet.
-  - `runs/signoff.csv` is written by a second whole run with `--record`.
 - Detailed routing of this block takes about 40 GB, so only one runs at a time on this machine.
 - Cell count: one lane is about 49,000 cells against a budget of 15,000 to 18,000, so the slice has one lane and 120,430 synthesized cells, over twice the 50,000 planned. The sign-off size check passes, since its bar is 1.5 times the 100,000 cells that the limits give, but the slice is above that 100,000, which the limits call a ceiling. Review row D1.
 - The clock tree's skew is large (174 ps at SS in sign-off), from branches that the tree builder balances by whole delay buffers.
