@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                 # a ceiling, twice the planned 50,000
+cells = 240000                 # a ceiling, twice the planned 120,000 (one lane)
 
 [limits]
 ir_drop_pct = 3.0
@@ -61,3 +61,10 @@ max = 1.0
 [[goal]]
 figure = "bench_lane_cycles_per_point"
 max = 8.0
+
+# L outline fixed at RTL freeze: the frozen netlist's 37,247 um2 at 46% starting
+# utilization gives a 102,114 um2 bounding box (notch 40% W x 45% H)
+[[goal]]
+figure = "die_area_um2"
+min = 101600
+max = 102600
