@@ -233,10 +233,15 @@ of architecture changes are added as rows.
        its enable with the 247.5 ps that the port budget leaves, and misses
        setup by 59.9 ps at SS in sign-off (r10).
      - high
-     - Open. ``res_ready`` must be registered at the pin behind a two-entry
-       skid buffer, or the pin gate split so that no subtree sits below it.
-       This is an RTL change after the freeze.
-     - Sign-off slack of r10.
+     - ``res_ready`` is registered at the pin and the residual port has a
+       ready latency of one cycle, so no port path reaches the pin gate or
+       ``res_valid``. A registered ready cannot serve a same-edge handshake
+       with any depth of skid buffer, so the handshake changed (interface
+       document, section Handshakes). RTL change after the freeze, recorded
+       in the plan.
+     - Bench stall runs with random, every-other-cycle and held
+       ``res_ready``, with a full-rate check; sign-off slack of the next
+       routed run.
    * - D10
      - The flow repairs timing against the functional SDC, which holds
        ``scan_en`` at 0, so the hold of ``scan_en`` into the SE pins is

@@ -184,6 +184,9 @@ The ICP accumulator
   fabric port stalls and configuration writes and reads wait behind the
   records ahead of them.
 * It can receive one record every ``core_clk`` cycle.
+* It takes a record at every rising edge at which ``res_valid`` is high.
+  ``res_ready`` is sampled one cycle ahead, so after the accumulator drops
+  it, one more record can still arrive.
 * It matches residual records to points by their tag, because records leave
   in completion order.
 * It tells read responses (kind 1) from residuals (kind 0) by bits [95:94].

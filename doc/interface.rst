@@ -101,21 +101,45 @@ Ports
 functional operation ``test_mode`` and ``scan_en`` are held at 0. Port timing,
 scan and the modes are given in the integration notes.
 
-Every input is sampled by a register at its pins, and ``in_ready``,
-``res_valid`` and ``res_data`` come from registers, so there is no
-combinational path through the slice from any input to any output.
+Every input is sampled by a register at its pins. ``res_data`` comes from
+registers, and ``in_ready`` and ``res_valid`` are each a pin register ANDed
+with other registers, so there is no combinational path through the slice
+from any input to any output.
 
 Handshakes
 ==========
 
-Both streams use valid and ready. A transfer happens at a rising edge of the
-port's clock at which valid and ready are both high. Nothing else moves data.
+The fabric stream uses valid and ready. A transfer happens at a rising edge
+of ``fab_clk`` at which ``in_valid`` and ``in_ready`` are both high.
+
+The residual stream uses valid and ready with a ready latency of one cycle,
+because ``res_ready`` only feeds a register at the pin. A record is
+transferred at every rising edge of ``core_clk`` at which ``res_valid`` is
+high. ``res_valid`` can be high only in the cycle after a rising edge at
+which ``res_ready`` was high. Nothing else moves data.
+
+.. list-table:: Residual handshake, by rising edge of ``core_clk``
+   :header-rows: 1
+   :widths: 30 50
+
+   * - At edge e
+     - Then
+   * - ``res_ready`` high
+     - the slice may present a record with ``res_valid`` high from e to
+       e+1, and the accumulator must take it at e+1
+   * - ``res_ready`` low
+     - ``res_valid`` is low from e to e+1
+   * - ``res_valid`` high
+     - the record on ``res_data`` is transferred at e
 
 * The fabric can raise or drop ``in_valid`` and change ``in_data`` in any cycle
   without a transfer. The slice keeps no packet that was offered and not
   taken.
-* ``res_valid``, once high, stays high and ``res_data`` holds its value until
-  the transfer. The accumulator can change ``res_ready`` in any cycle.
+* The accumulator can change ``res_ready`` in any cycle. With ``res_ready``
+  held high, the slice can send one record every cycle. After it drops
+  ``res_ready``, the accumulator must still take the one record that can
+  arrive in the next cycle. Records wait in the slice, in order, while
+  ``res_ready`` is low.
 * ``in_ready`` falls a few ``fab_clk`` cycles after either reset is
   asserted, and the logic behind the fabric port is reset only once it has
   fallen. The core domain is reset only after the fabric port and the FIFO

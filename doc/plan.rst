@@ -420,8 +420,9 @@ tree's insertion delay cancels.
   25 ps of uncertainty and 5% derate, about 510 ps remain for the input
   buffer, the wire from the west pins and the pin register's setup.
 * ``res_ready`` is an input on ``core_clk``. 937.5 - 690 = 247.5 ps, less
-  28 ps and derate, leaves about 210 ps, so its skid-buffer register must sit
-  at the pin.
+  28 ps and derate, leaves about 210 ps, which is enough for one register
+  at the pin and nothing else. The residual port therefore has a ready
+  latency of one cycle (interface document, section Handshakes).
 * Output. 330 ps of output delay on ``core_clk`` leaves about 600 ps from a
   flop to the pin, 550 ps after uncertainty and derate, for the skid-buffer
   register, the wire and the output buffer.
@@ -488,6 +489,22 @@ delay, row D6), and so did the flow's tree and scan stitching (rows D7 and
 D8), which leave the RTL as it is. From the freeze on, an RTL change needs a
 reason from a report, a review finding or a failing test, and is recorded
 here.
+
+Changes after the freeze:
+
+* ``res_ready`` is registered at the pin, and the residual port takes a
+  ready latency of one cycle (``rtl/pae_output.sv``). The reason is the
+  sign-off of run r10: ``res_ready`` reached the enable of the output pin
+  gate, whose clock pin sits a subtree ahead of the registers, and missed
+  setup by 59.9 ps at SS on 15 endpoints, and its path into ``res_valid``
+  missed hold by 29.3 ps. A registered ready cannot tell the pin register
+  whether the record on the pin is being taken at the same edge, so the
+  handshake itself had to change. ``res_valid`` is now the pin register's
+  valid bit ANDed with the registered ready, and every cycle with
+  ``res_valid`` high is a transfer. The skid register stays one entry deep,
+  because the pin register never holds a record that the accumulator can
+  refuse. With ``res_ready`` held high, one record leaves every cycle.
+  Review table, row D9.
 
 Late changes
 ============

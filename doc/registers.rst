@@ -153,8 +153,8 @@ Addresses not listed read 0, and writes to them are ignored.
      - [31:0]
      - 0
      - RO
-     - Residual records accepted at ``res_valid`` and ``res_ready``. Read
-       answers are not counted.
+     - Residual records sent, one for each rising edge with ``res_valid``
+       high. Read answers are not counted.
 
 With LANES = 2 the IDENT register reads 0x50AE_0102.
 

@@ -72,9 +72,19 @@ module pae_output
     end
   end
 
+  // READY AT THE PIN
+  // res_ready is only registered here. A record on the pin is offered in the
+  // cycle after res_ready was sampled high, so every cycle with res_valid
+  // high is a transfer (ready latency of one cycle).
+  logic ready_pin;
+
+  always_ff @(posedge clk) begin
+    ready_pin <= res_ready;
+  end
+
   // PIN AND SKID REGISTERS
   // The lanes and the register unit see only the skid register's valid bit.
-  assign pin_load = !pin_valid || res_ready;
+  assign pin_load = !pin_valid || ready_pin;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -86,7 +96,7 @@ module pae_output
         pin_valid <= skid_valid || incoming_valid;
       end
       skid_valid <= !pin_load && (skid_valid || incoming_valid);
-      record_sent <= pin_valid && res_ready && res_data[95:94] == KIND_RESIDUAL;
+      record_sent <= pin_valid && ready_pin && res_data[95:94] == KIND_RESIDUAL;
     end
   end
 
@@ -96,8 +106,7 @@ module pae_output
     end
   end
 
-  // res_ready arrives late in the cycle, so it reaches the pin data only
-  // through the enable of a clock gate and never through a data mux.
+  // The pin data loads through a clock gate rather than a 96-bit hold mux.
   logic pin_clk;
 
   pae_clock_gate u_pin_gate (
@@ -111,7 +120,7 @@ module pae_output
     res_data <= skid_valid ? skid_data : incoming_data;
   end
 
-  assign res_valid = pin_valid;
+  assign res_valid = pin_valid && ready_pin;
   assign evt_record = record_sent;
   assign busy = pin_valid || skid_valid || record_sent;
 
