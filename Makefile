@@ -19,11 +19,13 @@ mutants:
 include flow/flow.mk
 
 # CHECKS ON THE PLACED DESIGN
-early: place
-	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
+# CI takes the flow through global placement only, which is where the
+# chains, spares and port pins are in.
+early: $(GLOBAL_PLACED_ODB)
+	$(SIGNOFF) --early $(GLOBAL_PLACED_ODB) --out build/signoff/early
 
-check-targets: place
-	PAE_ODB=$(PLACED_ODB) PAE_FLOW_CONFIG=flow/config.mk openroad -exit -no_init -threads 4 scripts/check_targets.tcl
+check-targets: $(GLOBAL_PLACED_ODB)
+	PAE_ODB=$(GLOBAL_PLACED_ODB) PAE_FLOW_CONFIG=flow/config.mk openroad -exit -no_init -threads 4 scripts/check_targets.tcl
 
 # MURPHI MODELS, OUTSIDE CI
 # Each run must end with "No error found". The fold model has no deadlock
@@ -62,11 +64,12 @@ signoff: gds
 
 # CONTINUOUS INTEGRATION
 # The sign-off checks and the flow run side by side (make -j2 ci). The
-# netlist simulations run on the placed netlist, which has the chains.
+# netlist simulations run on the globally placed netlist, which has the
+# chains.
 PLACED_NETLIST = $(NETLIST_WORK)/3_place.v
 
-placed-netlist-checks: $(PLACED_ODB)
-	$(MAKE) netlist-placed
+placed-netlist-checks: $(GLOBAL_PLACED_ODB)
+	$(MAKE) netlist-placed NETLIST_PLACED_ODB=$(GLOBAL_PLACED_ODB)
 	$(MAKE) scan-shift four-state NETLIST=$(PLACED_NETLIST)
 
 ci: mutants early check-targets placed-netlist-checks

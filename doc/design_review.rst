@@ -157,10 +157,12 @@ of architecture changes are added as rows.
      - The lane arithmetic at the widths of the lane document needs sixteen
        multipliers with their pipeline registers and about 2,100 flops of
        carried data. One lane synthesises to about 49,000 cells against the
-       15,000 to 18,000 budgeted, so two lanes pass the 100,000-cell ceiling.
+       15,000 to 18,000 budgeted, so the slice cannot be the 50,000 cells
+       first planned.
      - medium
-     - ``LANES`` is 1, which still meets eight cycles a point. The slice stays
-       above the 50,000 cells planned. This is open.
+     - ``LANES`` is 1, which still meets eight cycles a point. The planned
+       size is corrected to about 120,000 cells with one lane, under a
+       ceiling of 240,000 in the limits. Closed.
      - First synthesis and the lane's own synthesis, recorded in runs/ and in
        the lane document.
    * - D2

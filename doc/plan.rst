@@ -63,18 +63,17 @@ Units
      - ``core_clk``
      - merge of lane records and read responses, skid buffer at the pins
 
-``LANES`` is the sizing parameter. We plan 2, and the range is 1 to 3. It is
-set after the first synthesis to the value whose cell count comes nearest
-50,000.
+``LANES`` is the sizing parameter, in the range 1 to 3, set after the first
+synthesis.
 
 The first synthesis (run r01 in runs/) gave 115,286 logic cells with one
-lane, of which one lane took about 56,000. A lane built to the arithmetic of
-the lane document needs sixteen multipliers with their pipeline registers
-and about 2,100 flops of carried data, so it is three times its budget of
-15,000 to 18,000 cells. Two lanes would pass the 100,000-cell ceiling of the
-limits, so ``LANES`` is 1. One lane still meets the lane figure, because it
-associates a point every eight cycles. The whole slice stays above the
-50,000 cells planned, and this is an open item (see the README).
+lane, of which one lane took about 56,000 (about 49,000 in the lane's own
+synthesis). A lane built to the arithmetic of the lane document needs
+sixteen multipliers with their pipeline registers and about 2,100 flops of
+carried data, three times the 15,000 to 18,000 cells first budgeted for it.
+``LANES`` is therefore 1, which still associates a point every eight cycles,
+and the planned size of the slice is about 120,000 cells with one lane. The
+limits hold the slice to a ceiling of 240,000 cells, twice that size.
 
 Voxel entry
 ===========

@@ -138,7 +138,7 @@ module four_state_tb;
 
   always @(posedge core_clk) begin
     core_cycle = core_cycle + 1;
-    if (res_valid === 1'b1 && res_ready === 1'b1) begin
+    if (res_valid === 1'b1) begin
       if (res_data[95:94] === 2'd1) begin
         responses = responses + 1;
         $display("%t: read response address 0x%h data 0x%h", $realtime, res_data[87:80], res_data[31:0]);
