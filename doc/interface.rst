@@ -332,3 +332,230 @@ Two configuration writes
 
 Writes act in arrival order, and the last one written holds. A command with
 both bits set advances the epoch and clears the map, with no sweep.
+
+Revision 2 (ECO1): replace threshold
+====================================
+
+The first ECO lets a folding point that misses take over a resident entry
+that holds few points, so that sparse voxels give way to new ones before they
+age out. The threshold is the register REPLACE_THRESHOLD (0x06), written
+and read in-band, with reset value 0. The register section gives its bits.
+
+Replace rule
+------------
+
+The rule is that of the base design with one more reason to replace. Let T be
+REPLACE_THRESHOLD. A point with the fold bit set looks at its entry as the
+points ahead of it left it, as in the base design, and:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Entry seen by the folding point
+     - Base design
+     - Revision 2
+   * - valid, same tag (hit), any count
+     - point added
+     - point added
+   * - invalid
+     - replaced
+     - replaced
+   * - valid, other tag, older than AGE_LIMIT
+     - replaced
+     - replaced
+   * - valid, other tag, not older, count below T
+     - dropped
+     - replaced
+   * - valid, other tag, not older, count T or more
+     - dropped
+     - dropped
+
+The compare is unsigned, between the 10-bit count and T extended with
+zeros. A replacing point writes a new entry as in the base design
+(count 1, stamp set to the epoch, sums of the point alone) and is counted in
+REPLACED. When it also associates, its lane job carries the new entry, whose
+count of 1 fails the count gate unless MIN_POINTS is 1 or less. Nothing else
+changes:
+
+* A hit is never replaced, however low its count.
+* A point with only the associate bit set never replaces, so on a miss it
+  still sends nothing.
+* The epoch sweep invalidates aged entries only. The threshold does not
+  enter it.
+* An entry at the saturated count of 1,023 is above every threshold.
+
+A valid entry always holds at least one point. T = 0 and T = 1 therefore
+both give the base design's results in every packet, record, map entry and
+counter. Only IDENT differs. For T = t from 2 to 15, a miss replaces an
+entry of count t - 1 or less and is dropped at count t or more.
+
+Points in flight and threshold writes
+-------------------------------------
+
+The rule for points on one set in flight holds unchanged, so the count that
+a miss compares with T is the count after every earlier point of the run.
+With T = 3 and voxels A and B on one set, the stream A, A, B folds A twice
+and then replaces it with B (count 2 is below 3). The stream A, A, A, B
+drops B. Both hold with any spacing between the points, including one point
+per cycle.
+
+Two voxels that alternate on one set replace each other while T is 2 or
+more. With T = 2 the stream A, B, A, B on an empty set gives four replaces
+and leaves B with count 1. With T = 0 it gives A with count 2, and B is
+dropped twice.
+
+A write to REPLACE_THRESHOLD is a barrier like every configuration write.
+Points ahead of it are folded with the old threshold and points behind it
+with the new one. The write does not clear or sweep the map. Resident
+entries are judged against the new threshold at their next miss, in the
+same way as a lowered AGE_LIMIT acts at once.
+
+Revision 3 (ECO2): dropped points
+=================================
+
+The second ECO is applied on the first, and every rule of revision 2 holds.
+It adds a sticky flag (DROPPED) and a 16-bit saturating count (DROP_COUNT) of
+the points dropped on an unreplaced miss. Both are read and cleared in-band
+through MISS_DROPS (0x16). The register section gives the bit layout, the
+saturation, the clears and the same-cycle rules of the register itself.
+
+What counts as a drop
+---------------------
+
+A drop is a point with the fold bit set whose entry, as the points ahead of
+it left it, is valid and holds another tag, and which does not replace it
+under the rule of revision 2. That is, the entry is not older than
+AGE_LIMIT and its count is REPLACE_THRESHOLD or more. It is the one outcome
+of the fold decision in which a folding point leaves the map unchanged.
+Each drop adds 1 to DROP_COUNT and sets DROPPED. Fold decides one point per
+cycle, so there is at most one drop per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Point
+     - Effect on MISS_DROPS
+   * - fold set, associate clear, miss without replace
+     - one drop
+   * - fold set, associate set, miss without replace
+     - one drop, and no lane job as in the base design
+   * - fold set, miss that replaces (invalid, aged or count below the
+       threshold)
+     - none, counted in REPLACED
+   * - fold set, hit, also at the saturated count of 1,023
+     - none
+   * - associate only, miss
+     - none
+   * - neither bit set
+     - none
+   * - dropped by hash for its slice
+     - none, counted in SLICE_DROPS
+   * - reserved packet kind
+     - none, counted in RESERVED_DROPS
+   * - job that fails a lane gate
+     - none, counted in its gate counter
+   * - packet lost in a reset
+     - none
+
+An associate-only point that misses is not a drop, because it asks for no
+write. No replace decision is made for it, and its outcome does not depend
+on the age limit or the threshold.
+
+Each folding point that passes the slice check is thus either a hit, a
+replace or a drop. Between two clears of DROP_COUNT, and while it is below
+65,535, the increase of DROP_COUNT plus the increase of REPLACED plus the
+number of hits equals the number of such points.
+
+Reads and clears against drops
+------------------------------
+
+A read or a write of MISS_DROPS is a barrier, like every read and
+configuration write. It acts only once every point ahead of it has left fold
+and its drop has been counted, and no point behind it reaches fold before it
+has acted. So:
+
+* a read answers with exactly the drops of the points ahead of it and none
+  of those behind it
+* a write that clears a field removes the drops of the points ahead of it,
+  and the points behind it count from the cleared value
+* a drop never meets a read or a write of MISS_DROPS in one cycle at the
+  ports
+* reads and writes act one at a time in arrival order, so a read right
+  after a clearing write sees the cleared value
+
+For example, with every packet sent back to back and P1 and P2 each a drop,
+the stream P1, write 0x0003_0000 to MISS_DROPS, read MISS_DROPS, P2, read
+MISS_DROPS answers 0x0000_0000 and then 0x0001_0001. The stream P1, read,
+write 0x0001_0000, read answers 0x0001_0001 and then 0x0000_0001.
+
+Drops around a clear or sweep
+-----------------------------
+
+No point is in fold while a map clear or an epoch sweep runs, so nothing is
+counted during either. The command that starts them is a barrier, so the
+drops of every point ahead of it are counted before it acts. Entries that a
+clear or sweep invalidates are not drops. After a clear every set is
+invalid, and the first folding point on each set replaces the invalid
+entry, so drops begin again only once sets hold entries. A clear, a sweep, an epoch advance
+and the clear after a write of VOXEL_SHIFT or SLICE_ID leave MISS_DROPS as
+it was. A core reset clears it, and a fab reset leaves it.
+
+Cases to test for the revisions
+===============================
+
+These cases cover the two revisions. Each is checked against the reference
+model with the rules above, and the sets are chosen with the hash document
+so that two voxels share a slice, bank and index with different tags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Case
+     - Stimulus
+     - Expected
+   * - threshold 0
+     - Every base regression run on revisions 2 and 3 with
+       REPLACE_THRESHOLD at 0, and again at 1.
+     - records, map and counters of the base design, IDENT of the revision
+   * - threshold edges
+     - For T from 2 to 15, fold T - 1 points of A, then one point of B on
+       the same set. Repeat with T points of A.
+     - B replaces A at count T - 1 (REPLACED + 1), B is dropped at count T
+       (DROP_COUNT + 1 in revision 3)
+   * - threshold in flight
+     - The edge case with the points of A and B in consecutive cycles, and
+       with gaps of 1 to 7 cycles between them.
+     - the same outcome as with long gaps
+   * - threshold write
+     - Write 0xFFFF_FFF7 to 0x06, read it back, then lower and raise it
+       between points of the edge case.
+     - reads 0x0000_0007, points on each side use their own threshold
+   * - associate only
+     - An associate-only point of B on an entry of A with count below T.
+     - no replace, no job, no drop
+   * - flag stays set
+     - One drop, then hits, a map clear, an epoch advance with sweep, a
+       threshold write and a fab reset, reading MISS_DROPS after each.
+     - 0x0001_0001 throughout, 0 after a core reset
+   * - saturation
+     - 65,540 drops, with reads at 65,534, 65,535 and 65,540 drops. Then
+       a write of 0x0002_0000, one drop and a read, and a write of
+       0x0001_0000 and a read.
+     - 0x0001_FFFE, 0x0001_FFFF, 0x0001_FFFF, then 0x0001_0001 and
+       0x0000_0001
+   * - drop, clear and read
+     - The two streams under reads and clears against drops, back to back.
+     - the answers given there
+   * - same cycle in regs
+     - On the register unit alone, a drop event in the cycle in which a
+       write of 0x0003_0000 to MISS_DROPS is taken, and another in the
+       cycle in which a read of it is taken.
+     - 0x0001_0001 after the write, and the read answers the value before
+       its drop
+   * - drops around a clear
+     - Drops in flight ahead of a map clear command, then folds of the
+       same sets.
+     - drops ahead counted, no drop after the clear until a set is filled

@@ -513,6 +513,76 @@ The base design provisions for both:
 
 Each ECO is proved equivalent to its patched RTL and signed off again.
 
+The interface document gives both revisions as the ports and registers see
+them, in its sections on revision 2 and revision 3, with the cases that the
+bench must add.
+
+Threshold term in the fold loop
+-------------------------------
+
+ECO1's term enters the replace decision in the loop cycle from e3 to e4. Once
+the nine-way select has given the entry that the point sees, its count is
+compared with the threshold, and the result joins the invalid and aged terms:
+
+.. code-block:: text
+
+   replace = fold and not hit and (not valid or aged or count < threshold)
+
+The threshold comes from a register that changes only at a barrier, while
+fold is empty, so the loop can use it directly, as it uses ``epoch`` and
+``age_limit``. The compare cannot be made ahead of the select like the age
+test, because the count of an in-flight copy is made by the loop one cycle
+before. It is ``count[9:4]`` all zero and ``count[3:0]`` below the threshold,
+about four gate levels beside the 20-bit tag compare, which has about the
+same depth. The decision drives the same endpoints as in the base design:
+the new-entry select of the fold register (valid, tag, stamp, count and
+sums), the write flag at e4, the job flag, the ``evt_replaced`` register and,
+in revision 3, the drop event.
+
+The term must not lengthen any path through ``hit``. It then costs the
+compare's lateness against ``hit``, if any, one more input on the gate that
+forms the last term of the decision, and the wire to a spare cell. We
+estimate this at 20 to 40 ps at SS and keep 60 ps for it, as in the fold loop
+budget above. No timing has been run on the ECO.
+
+The timing of the r10 sign-off at SS in the functional mode lists these
+setup slacks on the endpoints that the decision drives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Endpoint in r10
+     - Setup slack at SS
+   * - fold register stamp, through the tag compare
+     - +16.6 ps
+   * - fold register tag
+     - +34.1 ps
+   * - write flag at e4 (``slot_writes[4]``)
+     - +59.3 ps
+   * - ``evt_replaced``
+     - +116.6 ps
+   * - fold register sums, through the accumulate
+     - -19.8 ps
+
+Only the event keeps the 60 ps, and the write flag is 0.7 ps short of it. On
+the fold register the path through ``hit`` keeps 17 to 34 ps, and the
+accumulate already misses by 19.8 ps, which is a miss of the base design. If
+the compare settles before ``hit``, the stamp and tag endpoints lose only
+the extra gate input. If it does not, the ECO carries a registered low-count
+flag with every copy, made like the age flag (one flag per bank between e2
+and e3, and one per copy from the loop result), so that the decision selects
+a flag and keeps its base depth. The flags are exact for the same reason as
+the age flags, since the threshold changes only while fold is empty. The
+bank flag must be qualified by the valid bit, because a bank that did not
+read drives a word of zeros, whose count is below every threshold above 0.
+This form costs about 15 flops and 150 cells (estimate), within the 300
+cells allowed.
+
+ECO2 adds a drop event at e4 beside ``evt_replaced``, and in regs the flag,
+the 16-bit count with its increment and saturation, the clears and the read
+path, about 130 cells (estimate). None of it is in the loop.
+
 Verification
 ============
 

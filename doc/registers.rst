@@ -273,3 +273,141 @@ in every cycle. ``evt_record`` is high for one cycle for every residual record
 accepted at the pins, in the cycle after the handshake. ``busy`` is high while the pin or skid register holds a
 record and in the cycle of ``evt_record``, so a read behind the barrier sees
 every record in RECORDS.
+
+Revision 2 (ECO1): replace threshold
+------------------------------------
+
+The first ECO gives the reserved address 0x06 a register and changes two
+other rows. Every other row and every rule above hold as in the base design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 12 8 46
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Access
+     - Meaning
+   * - 0x06
+     - REPLACE_THRESHOLD
+     - [3:0]
+     - 0
+     - RW
+     - A folding point that misses also replaces a resident entry whose
+       count is below this value. A write stores data bits [3:0] and
+       ignores the rest. It does not start a map clear.
+   * - 0x0A
+     - IDENT
+     - [31:0]
+     - 0x50AE_0200 + LANES
+     - RO
+     - Revision 2 in [15:8], the other fields as in the base design.
+   * - 0x15
+     - REPLACED
+     - [31:0]
+     - 0
+     - RO
+     - Folding points that missed and took over their entry, because it was
+       invalid, older than AGE_LIMIT or held fewer points than
+       REPLACE_THRESHOLD.
+
+A read of 0x06 returns the threshold in bits [3:0] and 0 in bits [31:4]. A
+core reset returns it to 0, and a fab reset leaves it as it was. The replace
+rule that uses it is given in the interface document under the revision 2
+section.
+
+Revision 3 (ECO2): dropped points
+---------------------------------
+
+The second ECO is applied on the first. It gives the reserved read address
+0x16 a register of its own, holding a sticky flag and a 16-bit saturating
+count of the points dropped on an unreplaced miss. Which points count as
+dropped is given in the interface document under the revision 3 section.
+Every row of revision 2 holds, except IDENT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 12 8 46
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Access
+     - Meaning
+   * - 0x0A
+     - IDENT
+     - [31:0]
+     - 0x50AE_0300 + LANES
+     - RO
+     - Revision 3 in [15:8], the other fields as in the base design.
+   * - 0x16
+     - MISS_DROPS
+     - [17:0]
+     - 0
+     - RW
+     - Dropped-point flag and count, with the fields below.
+
+.. list-table:: MISS_DROPS fields
+   :header-rows: 1
+   :widths: 10 16 8 30 30
+
+   * - Bits
+     - Field
+     - Reset
+     - Read
+     - Write
+   * - [31:18]
+     -
+     - 0
+     - 0
+     - ignored
+   * - [17]
+     - CLEAR_COUNT
+     - 0
+     - 0
+     - 1 clears DROP_COUNT, 0 leaves it
+   * - [16]
+     - DROPPED
+     - 0
+     - 1 once a point has been dropped
+     - 1 clears DROPPED, 0 leaves it
+   * - [15:0]
+     - DROP_COUNT
+     - 0
+     - points dropped, saturating at 0xFFFF
+     - ignored
+
+Every dropped point adds 1 to DROP_COUNT and sets DROPPED. Unlike the other
+counters, DROP_COUNT does not wrap. It stops at 65,535 and stays there, so
+after 65,535 drops or more the register reads 0x0001_FFFF, or 0x0000_FFFF
+when DROPPED was cleared since the last drop. DROPPED stays at 1 until it is
+cleared, whatever the count does.
+
+The two fields are cleared only by:
+
+* a core reset, which clears both
+* a write to MISS_DROPS with bit 16 set, which clears DROPPED
+* a write to MISS_DROPS with bit 17 set, which clears DROP_COUNT
+
+A write of 0x0003_0000 therefore clears both, and writing back a value that
+was read clears only the flag, because bit 17 reads 0. A fab reset, a map
+clear, an epoch advance and writes to other addresses leave both fields as
+they were. Before revision 3 the address reads 0 and writes to it are
+ignored.
+
+The register acts on a drop and a write in the same cycle in this order.
+The write clears the fields it selects from their value before the cycle,
+and the drop is then added to the result. A drop is therefore never lost,
+and clearing both in the cycle of a drop leaves the register reading
+0x0001_0001. A read in the cycle of a drop returns the value before that
+drop, as for every counter. These same-cycle cases are a rule of the
+register unit alone. At the ports a read or write of MISS_DROPS is a
+barrier and never meets a drop in one cycle, as the interface document
+states.
+
+The drop event passes through the same event register as the other events,
+so a command waits while a drop is pending and a read behind a barrier sees
+every drop of the points ahead of it.
