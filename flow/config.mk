@@ -32,6 +32,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL ?= 0
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(PAE_FLOW)/synth_names.tcl
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
 

@@ -24,7 +24,7 @@ ORFS = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 # that the stage before it saved.
 # Synthesis reads only the SDC wrapper, which the floorplan stage then runs,
 # so the constraints key the floorplan.
-FLOW_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/flow.sdc flow/config.mk flow/scan_replace.tcl
+FLOW_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/flow.sdc flow/config.mk flow/scan_replace.tcl flow/synth_names.tcl
 FLOW_FLOORPLAN_INPUTS = flow/config.mk $(sort $(wildcard constraints/*.sdc)) flow/geometry.tcl flow/pins.tcl \
   flow/macros.tcl flow/pdn.tcl
 FLOW_PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/resize_pre.tcl flow/supplies.tcl
