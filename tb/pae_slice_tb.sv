@@ -2287,9 +2287,15 @@ module pae_slice_tb;
 
     reset_release(0, normal_fab);
     reset_release(1, normal_core);
+
+    // test_mode is static in silicon. Changed on a clock edge, it races the
+    // flops of a zero-delay netlist through the reset synchronizers' bypass
+    // muxes, so it changes off the edges as the resets do.
+    off_edge();
     test_mode = 1'b1;
     reset_release(0, bypass_fab);
     reset_release(1, bypass_core);
+    off_edge();
     test_mode = 1'b0;
     $display("NOTE in_ready rise after release: fab reset %0d fab cycles, %0d in test mode; core reset %0d core cycles, %0d in test mode",
              normal_fab, bypass_fab, normal_core, bypass_core);
