@@ -6,3 +6,17 @@
 # here, word by word, names every flop after its own element.
 memory_collect
 memory_map
+
+# Registers that the RTL holds twice on purpose are kept apart, because
+# opt_merge would join them into one flop under either name.
+# Every bank port has its own address register in its channel. Merged, one
+# register drove all 16 SRAM address inputs across the die.
+setattr -set keep 1 {pae_bank_port*/w:addr_index} {%ci:+[Q]} {t:$*dff*} %i
+
+# slot_reads[k] repeats slot_source[k][0]. Merged, the equivalence check
+# lost the partner of one of them and failed select_row.
+setattr -set keep 1 {pae_fold*/w:slot_reads} {pae_fold*/w:slot_source*} %u {%ci:+[Q]} {t:$*dff*} %i
+
+# The top bit of each Gray pointer equals the binary count's. Kept apart,
+# the pointer that crosses leaves its own flop.
+setattr -set keep 1 {pae_ingest*/w:wgray} {pae_ingest*/w:rgray} %u {%ci:+[Q]} {t:$*dff*} %i
