@@ -246,3 +246,25 @@ of architecture changes are added as rows.
      - Open. The flow needs a shift-mode view for hold repair after the
        tree, as global routing now has for the scan inputs.
      - Sign-off slack of r10 in shift mode.
+   * - D11
+     - Synthesis merged registers that the RTL holds once per bank or twice
+       on purpose. One ``addr_index`` register drove all 16 SRAM address
+       inputs across the die instead of one per bank channel, and the fold's
+       source select, read as a memory, came out as one register named after
+       its element 0. The comparison with the RTL failed on 1,225 registers
+       and 112 SRAM inputs, one register named as differing (r10).
+     - medium
+     - Map the constant-index arrays word by word and keep the per-bank
+       address registers, the ``slot_reads`` and ``slot_source`` copies and
+       the Gray pointers out of ``opt_merge`` (``flow/synth_names.tcl``).
+     - Sign-off ``rtl`` and ``equiv`` of r16.
+   * - D12
+     - The testbench set ``test_mode`` on a ``core_clk`` edge. In the
+       zero-delay synthesized netlist a reset synchronizer's bypass mux
+       glitched into a core reset request, so a later fab reset in test mode
+       also cleared the map and ``in_ready`` rose after 204 fab cycles
+       instead of 9 (r10).
+     - low
+     - The testbench changes ``test_mode`` off the clock edges. The design
+       is unchanged, since ``test_mode`` is static in silicon.
+     - Sign-off ``gatesim`` of r16, runs ``resets``.

@@ -117,6 +117,15 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - see record
      - see record
      - ``r10_base_route.rst``
+   * - r16
+     - floorplan, for the logic checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r16_names.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's

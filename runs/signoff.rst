@@ -101,5 +101,5 @@ Causes and next steps
   ports under case analysis get no buffer from the flow.
 * Port skew at the chain ends and the clock slew at three registers come
   from the tree: the builder balances branches by whole delay buffers.
-* The gate-level test-mode reset and the RTL comparison are not yet
-  understood; the equal check between the two netlists passes.
+* The gate-level test-mode reset and the RTL comparison are explained and
+  fixed in r16 (``r16_names.rst``).

@@ -45,7 +45,7 @@ Open:
   - Shift-mode hold on `scan_en` (-380.9 ps): the flow repairs against the functional SDC, which holds `scan_en` at 0.
   - Slew over 320 ps on 179 pins at SS after routing, and `scan_en` and five `scan_in` ports without an input buffer: no ECO stage repairs the routed design yet.
   - Port skew at the scan-chain ends and clock slew at three ungated bank-port registers.
-  - The bench's test-mode reset check fails on the synthesized netlist (the final netlist passes), and the RTL comparison leaves 1,336 registers unmatched by name and one register different. Neither is understood yet.
+  - The bench's test-mode reset check failed on the synthesized netlist, and the RTL comparison on 1,225 registers and 112 SRAM inputs. Both are fixed since r10 (a testbench race on `test_mode`, and registers merged or renamed by synthesis) and pass on the floorplan of r16 (`runs/r16_names.rst`); a full run has not yet confirmed them.
 - Detailed routing of this block takes about 40 GB, so only one runs at a time on this machine.
 - Cell count: one lane is about 49,000 cells against a budget of 15,000 to 18,000, so the slice has one lane and 120,430 synthesized cells, over twice the 50,000 planned. The sign-off size check passes, since its bar is 1.5 times the 100,000 cells that the limits give, but the slice is above that 100,000, which the limits call a ceiling. Review row D1.
 - The clock tree's skew is large (174 ps at SS in sign-off), from branches that the tree builder balances by whole delay buffers.
