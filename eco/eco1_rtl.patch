@@ -1,0 +1,276 @@
+--- a/model/fold.m
++++ b/model/fold.m
+@@ -21,7 +21,7 @@
+   source_t: 0..DEPTH;              -- 0 the SRAM word, d the copy of the issue d cycles back
+   stage_t: 0..STAGES-1;
+   copy_t: 0..DEPTH-1;              -- 0 the fold register, j shadow j
+-  command_t: 0..3;
++  command_t: 0..4;
+   maint_t: enum {IDLE, CLEARING, SWEEPING};
+   timer_t: 0..SWEEP_END;
+   flight_t: 0..5;
+@@ -104,10 +104,11 @@
+   map_ready: boolean;
+   points_left: budget_t;
+   clears_left: 0..1;
+-  barriers_left: 0..1;             -- one sweep or one lowering of the age limit
++  barriers_left: 0..1;             -- one sweep, lowering of the age limit or threshold change
+   bank_stalls: 0..2;               -- cycles in a row lost to bank stalls
+   epoch: stamp_t;
+   age_limit: stamp_t;
++  threshold: count_t;              -- replace threshold, never above the saturated count
+ 
+   -- LANE QUEUE AND REFERENCE
+   queued: queue_t;
+@@ -142,9 +143,18 @@
+   undefine e.count;
+ end;
+ 
++function replaceable(e: entry_t; now: stamp_t; limit: stamp_t; low: count_t): boolean;
++begin
++  if !e.valid then
++    return true;
++  endif;
++  return aged(e, now, limit) | e.count < low;
++end;
++
+ -- One point applied to an entry, used by the reference and by the loop
+ procedure apply(p_fold: boolean; p_associate: boolean; p_tag: tag_t; now: stamp_t;
+-                limit: stamp_t; var e: entry_t; var writes: boolean; var job: boolean);
++                limit: stamp_t; low: count_t; var e: entry_t; var writes: boolean;
++                var job: boolean);
+ var
+   hit: boolean;
+ begin
+@@ -162,7 +172,7 @@
+       endif;
+       writes := true;
+       job := p_associate;
+-    elsif !e.valid | aged(e, now, limit) then
++    elsif replaceable(e, now, limit, low) then
+       e.valid := true;
+       e.tag := p_tag;
+       e.stamp := now;
+@@ -285,7 +295,8 @@
+       assert live[slot[3].source - 1] "forwarded copy missing";
+       entry := result[slot[3].source - 1];
+     endif;
+-    apply(slot[3].fold, slot[3].associate, slot[3].tag, epoch, age_limit, entry, writes, job);
++    apply(slot[3].fold, slot[3].associate, slot[3].tag, epoch, age_limit, threshold, entry,
++          writes, job);
+     assert same(entry, slot[3].expect) "data: loop result differs from the reference";
+     next_result[0] := entry;
+     next_live[0] := slot[3].history;
+@@ -347,7 +358,7 @@
+   -- REFERENCE, IN ISSUE ORDER
+   if accessed then
+     entry := reference[waiting.bank][waiting.index];
+-    apply(waiting.fold, waiting.associate, waiting.tag, epoch, age_limit, entry,
++    apply(waiting.fold, waiting.associate, waiting.tag, epoch, age_limit, threshold, entry,
+           ref_writes, ref_job);
+     reference[waiting.bank][waiting.index] := entry;
+     next_slot[0].expect := entry;
+@@ -528,6 +539,8 @@
+     epoch := (epoch + 1) % STAMPS;
+   elsif command = 3 then
+     age_limit := age_limit - 1;
++  elsif command = 4 then
++    threshold := COUNT_MAX - threshold;
+   endif;
+ 
+   -- REGISTERS
+@@ -551,7 +564,8 @@
+   endif;
+ end;
+ 
+--- the epoch and the age limit change only behind a barrier, with fold empty
++-- the epoch, the age limit and the threshold change only behind a barrier,
++-- with fold empty
+ function allowed(command: command_t): boolean;
+ begin
+   switch command
+@@ -563,6 +577,9 @@
+   case 3:
+     return barriers_left > 0 & age_limit > 0 & !busy() & !waiting.valid & maint = IDLE
+            & map_ready & !clear_request & !sweep_request;
++  case 4:
++    return barriers_left > 0 & !busy() & !waiting.valid & maint = IDLE & map_ready
++           & !clear_request & !sweep_request;
+   else
+     return true;
+   endswitch;
+@@ -658,6 +675,7 @@
+   map_ready := false;
+   epoch := 0;
+   age_limit := 1;
++  threshold := 0;
+   points_left := POINTS;
+   clears_left := 1;
+   barriers_left := 1;
+--- a/rtl/pae_fold.sv
++++ b/rtl/pae_fold.sv
+@@ -8,6 +8,7 @@
+ 
+   input  logic [STAMP_W-1:0]            age_limit,
+   input  logic [STAMP_W-1:0]            epoch,
++  input  logic [THRESHOLD_W-1:0]        replace_threshold,
+   input  logic                          clear_start,
+   input  logic                          sweep_start,
+   output logic                          maint_busy,
+@@ -214,6 +215,7 @@
+   logic             found_aged;
+   logic             hit;
+   logic             saturated;
++  logic             sparse;
+   logic             update;
+   logic             replace;
+   logic             grow;
+@@ -233,7 +235,12 @@
+   assign hit = found.valid && found.tag == point.vtag;
+   assign saturated = found.count == COUNT_MAX;
+   assign update = point.fold && hit;
+-  assign replace = point.fold && !hit && (!found.valid || found_aged);
++
++  // The threshold is compared on the selected copy, beside the tag compare,
++  // because a forwarded count is only made in the cycle before. The compare
++  // must stay off the paths through hit.
++  assign sparse = found.count[COUNT_W-1:THRESHOLD_W] == '0 && found.count[THRESHOLD_W-1:0] < replace_threshold;
++  assign replace = point.fold && !hit && (!found.valid || found_aged || sparse);
+   assign grow = update && !saturated;
+ 
+   // ACCUMULATES
+--- a/rtl/pae_pkg.sv
++++ b/rtl/pae_pkg.sv
+@@ -30,6 +30,7 @@
+   localparam int S1_W = 18;
+   localparam int S2_W = 26;
+   localparam logic [COUNT_W-1:0] COUNT_MAX = 10'd1023;
++  localparam int THRESHOLD_W = 4;                 // replace threshold
+ 
+   typedef struct packed {
+     logic              valid;
+@@ -93,7 +94,7 @@
+   localparam logic [7:0] REG_PLANE_GATE = 8'h03;
+   localparam logic [7:0] REG_DIST_GATE = 8'h04;
+   localparam logic [7:0] REG_AGE_LIMIT = 8'h05;
+-  localparam logic [7:0] REG_REPLACE_THRESHOLD = 8'h06;   // reads 0 in the base design
++  localparam logic [7:0] REG_REPLACE_THRESHOLD = 8'h06;
+   localparam logic [7:0] REG_COMMAND = 8'h08;
+   localparam logic [7:0] REG_EPOCH = 8'h09;
+   localparam logic [7:0] REG_IDENT = 8'h0A;
+--- a/rtl/pae_regs.sv
++++ b/rtl/pae_regs.sv
+@@ -23,6 +23,7 @@
+   output logic [15:0]          plane_gate,
+   output logic [23:0]          dist_gate,
+   output logic [STAMP_W-1:0]   age_limit,
++  output logic [THRESHOLD_W-1:0] replace_threshold,
+   output logic [STAMP_W-1:0]   epoch,
+ 
+   output logic                 clear_start,
+@@ -41,7 +42,7 @@
+   input  logic                 evt_record
+ );
+ 
+-  localparam logic [31:0] IDENT = 32'h50AE_0100 | 32'(LANES);
++  localparam logic [31:0] IDENT = 32'h50AE_0200 | 32'(LANES);
+   localparam int COUNTERS = 10;
+ 
+   // COMMAND DECODE
+@@ -75,6 +76,7 @@
+       plane_gate <= 16'h0100;
+       dist_gate <= 24'h000400;
+       age_limit <= 15'd16;
++      replace_threshold <= '0;
+     end else if (take_write) begin
+       case (cmd_addr)
+         REG_VOXEL_SHIFT: begin
+@@ -91,6 +93,7 @@
+         REG_PLANE_GATE: plane_gate <= cmd_data[15:0];
+         REG_DIST_GATE: dist_gate <= cmd_data[23:0];
+         REG_AGE_LIMIT: age_limit <= cmd_data[STAMP_W-1:0];
++        REG_REPLACE_THRESHOLD: replace_threshold <= cmd_data[THRESHOLD_W-1:0];
+         default: ;
+       endcase
+     end
+@@ -178,6 +181,7 @@
+       REG_PLANE_GATE: read_value = 32'(plane_gate);
+       REG_DIST_GATE: read_value = 32'(dist_gate);
+       REG_AGE_LIMIT: read_value = 32'(age_limit);
++      REG_REPLACE_THRESHOLD: read_value = 32'(replace_threshold);
+       REG_EPOCH: read_value = 32'(epoch);
+       REG_IDENT: read_value = IDENT;
+       REG_POINTS_IN: read_value = counters[0];
+--- a/rtl/pae_slice.sv
++++ b/rtl/pae_slice.sv
+@@ -52,6 +52,7 @@
+   logic [23:0]        dist_gate;
+   logic [STAMP_W-1:0] age_limit;
+   logic [STAMP_W-1:0] epoch;
++  logic [THRESHOLD_W-1:0] replace_threshold;
+ 
+   // INGEST
+   logic               map_ready;
+@@ -153,6 +154,7 @@
+     .scan_en        (scan_en),
+     .age_limit      (age_limit),
+     .epoch          (epoch),
++    .replace_threshold (replace_threshold),
+     .clear_start    (clear_start),
+     .sweep_start    (sweep_start),
+     .maint_busy     (maint_busy),
+@@ -263,6 +265,7 @@
+     .plane_gate     (plane_gate),
+     .dist_gate      (dist_gate),
+     .age_limit      (age_limit),
++    .replace_threshold (replace_threshold),
+     .epoch          (epoch),
+     .clear_start    (clear_start),
+     .sweep_start    (sweep_start),
+--- a/tb/pae_ref_model.sv
++++ b/tb/pae_ref_model.sv
+@@ -348,6 +348,7 @@
+     logic [15:0]        plane_gate;
+     logic [23:0]        dist_gate;
+     logic [STAMP_W-1:0] age_limit;
++    logic [THRESHOLD_W-1:0] replace_threshold;
+     logic [STAMP_W-1:0] epoch;
+ 
+     logic [31:0] points_in;
+@@ -388,6 +389,7 @@
+       plane_gate = 16'h0100;
+       dist_gate = 24'h000400;
+       age_limit = 15'd16;
++      replace_threshold = '0;
+       epoch = '0;
+       points_in = '0;
+       slice_drops = '0;
+@@ -432,6 +434,7 @@
+         REG_PLANE_GATE: plane_gate = data[15:0];
+         REG_DIST_GATE: dist_gate = data[23:0];
+         REG_AGE_LIMIT: age_limit = data[14:0];
++        REG_REPLACE_THRESHOLD: replace_threshold = data[3:0];
+         REG_COMMAND: begin
+           if (data[1]) epoch = epoch + 1'b1;
+           if (data[0]) clear_map();
+@@ -449,8 +452,9 @@
+         REG_PLANE_GATE: return 32'(plane_gate);
+         REG_DIST_GATE: return 32'(dist_gate);
+         REG_AGE_LIMIT: return 32'(age_limit);
++        REG_REPLACE_THRESHOLD: return 32'(replace_threshold);
+         REG_EPOCH: return 32'(epoch);
+-        REG_IDENT: return 32'h50AE_0100 + 32'(lanes);
++        REG_IDENT: return 32'h50AE_0200 + 32'(lanes);
+         REG_POINTS_IN: return points_in;
+         REG_SLICE_DROPS: return slice_drops;
+         REG_RESERVED_DROPS: return reserved_drops;
+@@ -495,7 +499,8 @@
+           entry.sxz = entry.sxz + S2_W'(v.ox * v.oz);
+           entry.syz = entry.syz + S2_W'(v.oy * v.oz);
+         end
+-      end else if (fold && (!entry.valid || age_of(entry) > age_limit)) begin
++      end else if (fold && (!entry.valid || age_of(entry) > age_limit
++                            || entry.count < COUNT_W'(replace_threshold))) begin
+         entry.valid = 1'b1;
+         entry.tag = v.tag;
+         entry.stamp = epoch;
