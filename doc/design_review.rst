@@ -253,3 +253,79 @@ of architecture changes are added as rows.
      - Open. The flow needs a shift-mode view for hold repair after the
        tree, as global routing now has for the scan inputs.
      - Sign-off slack of r10 in shift mode.
+   * - E1
+     - The fold loop does not keep the 60 ps at SS that the plan keeps for
+       the replace-threshold term. In r10 the fold register stamp keeps
+       +16.6 ps, its tag +34.1 ps and the write flag at e4 +59.3 ps, and
+       the fold register sums miss by 19.8 ps in the base design.
+     - high
+     - ECO1 uses the direct compare (``count[9:4]`` zero and ``count[3:0]``
+       below the threshold, beside the tag compare), because it is the
+       smallest patch. The registered low-count flag stays the fallback if
+       the ECO's timing run misses. The base's miss on the sums is open in
+       the flow, at the clock tree. Plan, section Threshold term in the fold
+       loop.
+     - ECO1 sign-off timing at SS in the functional mode, on the endpoints
+       listed in the plan.
+   * - E2
+     - A write of the threshold or of ``AGE_LIMIT`` leaves copies in the
+       shadows, and a later point takes their age flag or count made under
+       the old value.
+     - high
+     - No fault. The issue history shifts every cycle, so it is a window of
+       seven cycles, and a copy is taken only through it. A barrier acts
+       only once no point has issued for eight cycles, so it finds the
+       history empty, and every later point reads the SRAM or a copy made
+       behind the barrier. The plan and the interface document now say so.
+     - ECO1's fold model, with a threshold change at a barrier between
+       points. Bench case threshold write.
+   * - E3
+     - The registered low-count flag has no rule for a copy whose count a
+       fold changes.
+     - medium
+     - Not applicable, because ECO1 uses the direct compare, which reads the
+       count itself. The plan requires the rule to be written and reviewed
+       if the flag form is taken as the fallback.
+     - None while the direct compare stands.
+   * - E4
+     - The case "threshold 0 gives the base results" cannot pass. IDENT, a
+       read of 0x06 and in revision 3 a read of 0x16 differ, a base check
+       that writes 0xFFFF_FFFF to the reserved 0x06 sets T to 15, and a
+       core reset returns T to 0 in the middle of the T = 1 run.
+     - medium
+     - The case expects the base results except those three reads, follows
+       the reference model after a write to 0x06, and writes T = 1 again
+       after every core reset. The register section says that writes to
+       0x06 now set T.
+     - Bench case threshold 0 on revisions 2 and 3.
+   * - E5
+     - The second example stream of reads and clears assumes MISS_DROPS at
+       0. Run back to back after the first, which leaves 0x0001_0001, its
+       first read answers 0x0001_0002.
+     - low
+     - Each stream starts with a write of 0x0003_0000.
+     - Bench case drop, clear and read.
+   * - E6
+     - The case "threshold in flight" asks for gaps of exact core cycles,
+       which packets from ``fab_clk`` through the asynchronous FIFO cannot
+       give, and the window was given both as seven issues and as seven
+       cycles.
+     - medium
+     - Only the distance at fold issue between the last point of A and B
+       matters. The points are queued behind a register read that waits
+       while ``res_ready`` is held low with an answer in the output stage,
+       and points with neither bit set on another bank set the distance.
+       The interface document defines the window once, as seven cycles at
+       fold issue.
+     - Bench case threshold in flight, at distances 1 to 7.
+   * - E7
+     - A new ECO flop on a leaf below a clock gate (a copy, merge or
+       write-bus gate) is clocked only when that gate opens, and misses
+       threshold writes and drops in the other cycles.
+     - medium
+     - The plan gives each new flop its clock: an ungated ``core_clk`` leaf
+       beside the configuration registers, the event register or the
+       counters in regs, or beside ``evt_replaced`` in fold. Each loads in
+       every cycle, with its writes and events as data.
+     - Equivalence of each ECO database to its patched RTL, and the
+       revision cases of the bench on the ECO netlists.

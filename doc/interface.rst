@@ -271,22 +271,26 @@ checks each against the reference model.
 Points on one set in flight
 ---------------------------
 
-Points that reach one bank and index within seven issues of each other do not
-wait for the SRAM. The later point takes the youngest in-flight copy of the
-entry. The result is exactly that of processing the points one at a time in
-arrival order. This holds for runs of one voxel (sums, count saturation at
-1,023, stamp), for different voxels on one set (a miss sees the entry as the
-earlier point left it), and for a point that associates, whose lane sees the
-entry after every earlier point of the run.
+A point that issues at fold at most seven cycles after an earlier point on the
+same bank and index does not wait for the SRAM. It takes the youngest
+in-flight copy of the entry. These seven cycles are the in-flight window. It
+counts cycles at fold issue, with or without an issue in them, and not points.
+A point that issues eight or more cycles after the last point on its set (one
+with its fold or associate bit set) reads the SRAM, which by then holds that
+point's write. The result is exactly that of processing the points one at a
+time in arrival order. This holds for runs of one voxel (sums, count
+saturation at 1,023, stamp), for different voxels on one set (a miss sees the
+entry as the earlier point left it), and for a point that associates, whose
+lane sees the entry after every earlier point of the run.
 
 Read against a held write
 -------------------------
 
 A bank has a one-entry write buffer, and reads have priority over it. A read
-of the set whose write is held never returns the old word, because a point
-within seven issues of the write takes the in-flight copy instead. The effect
-at the ports is only on timing (fold stalls at issue when the held write is
-due on the point's bank).
+of the set whose write is held never returns the old word, because a point on
+that set within the in-flight window takes the in-flight copy instead. The
+effect at the ports is only on timing (fold stalls at issue when the held
+write is due on the point's bank).
 
 Barrier against points
 ----------------------
@@ -297,6 +301,10 @@ output stage. It then acts, and later packets are hashed after it. So:
 
 * every earlier point is hashed, folded and gated with the old configuration,
   and every later point with the new one
+* no later point takes an in-flight copy of an earlier one, because the
+  barrier acts only once no point has issued at fold for eight cycles, longer
+  than the in-flight window, so every later point reads the map or a copy
+  made behind the barrier
 * every record of an earlier point leaves before the barrier acts, so a read
   response follows those records
 * a counter read includes exactly the events of the packets ahead of it.
@@ -409,10 +417,11 @@ changes:
   enter it.
 * An entry at the saturated count of 1,023 is above every threshold.
 
-A valid entry always holds at least one point. T = 0 and T = 1 therefore
-both give the base design's results in every packet, record, map entry and
-counter. Only IDENT differs. For T = t from 2 to 15, a miss replaces an
-entry of count t - 1 or less and is dropped at count t or more.
+A valid entry always holds at least one point. T = 0 and T = 1 therefore both
+give the base design's results in every record, map entry and counter. Only
+three reads differ from the base design: IDENT reads the revision, 0x06 reads
+T, and in revision 3 0x16 reads MISS_DROPS. For T = t from 2 to 15, a miss
+replaces an entry of count t - 1 or less and is dropped at count t or more.
 
 Points in flight and threshold writes
 -------------------------------------
@@ -453,7 +462,10 @@ under the rule of revision 2. That is, the entry is not older than
 AGE_LIMIT and its count is REPLACE_THRESHOLD or more. It is the one outcome
 of the fold decision in which a folding point leaves the map unchanged.
 Each drop adds 1 to DROP_COUNT and sets DROPPED. Fold decides one point per
-cycle, so there is at most one drop per cycle.
+cycle, so there is at most one drop per cycle. A drop is counted in the same
+cycle in which a replace of the same point would be counted in REPLACED, and
+always before any barrier behind its point acts. The register section gives
+that cycle for the register unit.
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +502,9 @@ on the age limit or the threshold.
 Each folding point that passes the slice check is thus either a hit, a
 replace or a drop. Between two clears of DROP_COUNT, and while it is below
 65,535, the increase of DROP_COUNT plus the increase of REPLACED plus the
-number of hits equals the number of such points.
+number of hits equals the number of such points. No register counts hits or
+folding points, so the bench checks this sum against the reference model's
+own counts of both.
 
 Reads and clears against drops
 ------------------------------
@@ -509,10 +523,15 @@ has acted. So:
 * reads and writes act one at a time in arrival order, so a read right
   after a clearing write sees the cleared value
 
-For example, with every packet sent back to back and P1 and P2 each a drop,
-the stream P1, write 0x0003_0000 to MISS_DROPS, read MISS_DROPS, P2, read
-MISS_DROPS answers 0x0000_0000 and then 0x0001_0001. The stream P1, read,
-write 0x0001_0000, read answers 0x0001_0001 and then 0x0000_0001.
+For example, take P1 and P2 as points that are each a drop, with every
+packet sent back to back. Each stream below starts with a write of
+0x0003_0000 to MISS_DROPS, so that its answers do not depend on drops before
+it.
+
+* Write 0x0003_0000, P1, write 0x0003_0000, read MISS_DROPS, P2, read
+  MISS_DROPS. The reads answer 0x0000_0000 and then 0x0001_0001.
+* Write 0x0003_0000, P1, read, write 0x0001_0000, read. The reads answer
+  0x0001_0001 and then 0x0000_0001.
 
 Drops around a clear or sweep
 -----------------------------
@@ -541,18 +560,36 @@ so that two voxels share a slice, bank and index with different tags.
      - Stimulus
      - Expected
    * - threshold 0
-     - Every base regression run on revisions 2 and 3 with
-       REPLACE_THRESHOLD at 0, and again at 1.
-     - records, map and counters of the base design, IDENT of the revision
+     - Every base regression run on revisions 2 and 3, once as it stands
+       (T = 0) and once with a write of 1 to REPLACE_THRESHOLD after every
+       core reset, because a core reset returns T to 0. A base run that
+       writes 0x06 (0xFFFF_FFFF in the reserved-address check) sets T to
+       15 from then on.
+     - The records, map and counters of the base design, except three
+       reads: IDENT reads 0x50AE_0201 in revision 2 and 0x50AE_0301 in
+       revision 3 (one lane), 0x06 reads T, and 0x16 reads MISS_DROPS in
+       revision 3. After a write to 0x06, the reference model's results
+       with that T.
    * - threshold edges
      - For T from 2 to 15, fold T - 1 points of A, then one point of B on
-       the same set. Repeat with T points of A.
-     - B replaces A at count T - 1 (REPLACED + 1), B is dropped at count T
-       (DROP_COUNT + 1 in revision 3)
+       the same set. Repeat with T points of A. Read REPLACED and, in
+       revision 3, MISS_DROPS before and after B.
+     - At count T - 1, B replaces A: REPLACED is one higher and the entry
+       holds B with count 1. At count T, B is dropped: REPLACED is
+       unchanged, A keeps count T, and DROP_COUNT is one higher in
+       revision 3.
    * - threshold in flight
-     - The edge case with the points of A and B in consecutive cycles, and
-       with gaps of 1 to 7 cycles between them.
-     - the same outcome as with long gaps
+     - The edge case with B issued at fold d cycles after the last point of
+       A, for d from 1 to 7 (the in-flight window). Only d matters, so the
+       earlier points of A can have any gaps. The fabric cannot place
+       packets on exact core cycles, so the last points are queued first.
+       With ``res_ready`` held low and a read answer waiting in the output
+       stage, a second register read waits at decode. The last point of A,
+       then d - 1 points of this slice with neither bit set on another
+       bank, then B are sent behind it, eight packets at most, which the
+       FIFO holds. When ``res_ready`` rises the read acts and the queued
+       points issue one per cycle.
+     - the outcome of the edge case
    * - threshold write
      - Write 0xFFFF_FFF7 to 0x06, read it back, then lower and raise it
        between points of the edge case.
@@ -571,7 +608,8 @@ so that two voxels share a slice, bank and index with different tags.
      - 0x0001_FFFE, 0x0001_FFFF, 0x0001_FFFF, then 0x0001_0001 and
        0x0000_0001
    * - drop, clear and read
-     - The two streams under reads and clears against drops, back to back.
+     - The two streams under reads and clears against drops, each starting
+       with its write of 0x0003_0000, back to back.
      - the answers given there
    * - same cycle in regs
      - On the register unit alone, a drop event in the cycle in which a

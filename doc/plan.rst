@@ -138,8 +138,8 @@ points hit distinct banks or one voxel. By clock edge:
      - Event
    * - e0
      - Issue loads bank and index into the bank port's address register.
-       The set is compared with the seven previous issues, and a one-hot
-       source select travels with the point.
+       The set is compared with the sets issued in the seven cycles before,
+       and a one-hot source select travels with the point.
    * - e1
      - The bank's two SRAMs sample the address.
    * - e2
@@ -159,11 +159,21 @@ The loop is the cycle from e3 to e4. It contains the one-hot select among
 nine sources (the two row merge registers, the fold register and six
 shadows), the tag compare, the replace decision and the 26-bit accumulates.
 The age test is made a cycle earlier on each captured word, and every copy
-carries its own age flag, which keeps the loop short. A point whose set matched one of
-the seven previous issues skips the read and takes the youngest matching copy,
-so runs on one voxel never stall. A write is at most seven cycles after its
-read. The fold document gives the issue rules, the write buffers, the stalls
-and the credit count that protects the lane queue.
+carries its own age flag, which keeps the loop short. A point whose set was
+issued in the seven cycles before it skips the read and takes the youngest
+matching copy, so runs on one voxel never stall. A write is at most seven
+cycles after its read. The fold document gives the issue rules, the write
+buffers, the stalls and the credit count that protects the lane queue.
+
+The issue history is a window of seven cycles, not of seven points, because
+its valid bits shift in every cycle, with or without an issue. A copy is
+taken only through a match in that window. A barrier acts only once no point
+has issued for eight cycles (fold is busy while any of its eight issue slots
+is valid), so it always finds the history empty. Every point behind the
+barrier therefore reads the SRAM or takes a copy made behind the barrier.
+The last copies made ahead of it may still be shifting through the shadows,
+but nothing selects them, so no point sees an age flag, count or replace
+decision made under an older age limit or threshold.
 
 Solver lane
 ===========
@@ -525,7 +535,8 @@ The base design provisions for both:
 * ``REPLACE_THRESHOLD`` (0x06) and ``MISS_DROPS`` (0x16) are reserved and read
   0.
 * Spare gates are scattered around fold and regs after global placement.
-* New flops join existing ``core_clk`` leaves and the nearest scan chain.
+* New flops join existing ungated ``core_clk`` leaves and the nearest scan
+  chain, as given below under Clocks of the new flops.
 
 Each ECO is proved equivalent to its patched RTL and signed off again.
 
@@ -558,7 +569,7 @@ in revision 3, the drop event.
 The term must not lengthen any path through ``hit``. It then costs the
 compare's lateness against ``hit``, if any, one more input on the gate that
 forms the last term of the decision, and the wire to a spare cell. We
-estimate this at 20 to 40 ps at SS and keep 60 ps for it, as in the fold loop
+estimate this at 20 to 40 ps at SS, against the 60 ps of the fold loop
 budget above. No timing has been run on the ECO.
 
 The timing of the r10 sign-off at SS in the functional mode lists these
@@ -581,23 +592,172 @@ setup slacks on the endpoints that the decision drives:
    * - fold register sums, through the accumulate
      - -19.8 ps
 
-Only the event keeps the 60 ps, and the write flag is 0.7 ps short of it. On
-the fold register the path through ``hit`` keeps 17 to 34 ps, and the
-accumulate already misses by 19.8 ps, which is a miss of the base design. If
-the compare settles before ``hit``, the stamp and tag endpoints lose only
-the extra gate input. If it does not, the ECO carries a registered low-count
-flag with every copy, made like the age flag (one flag per bank between e2
-and e3, and one per copy from the loop result), so that the decision selects
-a flag and keeps its base depth. The flags are exact for the same reason as
-the age flags, since the threshold changes only while fold is empty. The
-bank flag must be qualified by the valid bit, because a bank that did not
-read drives a word of zeros, whose count is below every threshold above 0.
-This form costs about 15 flops and 150 cells (estimate), within the 300
-cells allowed.
+Only the event keeps the 60 ps, and the write flag is 0.7 ps short of it.
+On the fold register the paths through ``hit`` keep 17 to 34 ps, and the
+accumulate misses by 19.8 ps. That miss belongs to the base design, and the
+flow is working on it at the clock tree, apart from the ECO. The loop
+therefore does not keep at SS the 60 ps that the fold loop budget keeps for
+the term.
+
+ECO1 still uses the direct compare, because it is the smallest patch: four
+flops in regs, the compare, and one more input on the decision. If the
+compare settles before ``hit``, the stamp and tag endpoints lose only that
+input. The ECO's own timing run at SS decides. If it misses on the endpoints
+above, the fallback is a registered low-count flag with every copy, made
+like the age flag (one flag per bank between e2 and e3, and one per copy from
+the loop result), so that the decision selects a flag and keeps its base
+depth. The flags would be exact for the same reason as the age flags, since
+the threshold changes only at a barrier, which never finds a copy in the
+history. The bank flag must be qualified by the valid bit, because a bank
+that did not read drives a word of zeros, whose count is below every
+threshold above 0. The flag of a loop result must also follow the fold that
+made it, so this form needs an update rule of its own, which is written and
+reviewed only if the fallback is taken. It costs about 15 flops and 150 cells
+(estimate), within the 300 cells allowed.
 
 ECO2 adds a drop event at e4 beside ``evt_replaced``, and in regs the flag,
 the 16-bit count with its increment and saturation, the clears and the read
-path, about 130 cells (estimate). None of it is in the loop.
+path. None of it is in the loop. The drop decision (fold, not hit and not
+replace) adds one load on the ``hit`` and ``replace`` nets, which ECO2's
+timing run checks.
+
+Clocks of the new flops
+-----------------------
+
+Every new flop is clocked by an ungated ``core_clk`` leaf and loads in every
+cycle, so its writes and events enter as data and no clock gate can hide one.
+None may join a leaf below a ``pae_clock_gate``, because those gates open
+only for their own loads (a copy, a row merge word, a write-bus word), and a
+flop there would miss the writes and drops of every other cycle. Each new
+flop joins the nearest ``core_clk`` scan chain (0 to 14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 8 28 28
+
+   * - Flop
+     - ECO
+     - Unit
+     - Bits
+     - Clock leaf
+     - Next value
+   * - ``replace_threshold``
+     - 1
+     - regs
+     - 4
+     - ungated, with the other configuration registers
+     - data bits [3:0] on a write of 0x06, else held, 0 in reset
+   * - ``evt_dropped``
+     - 2
+     - fold
+     - 1
+     - ungated, with ``evt_replaced``
+     - the drop decision of the point in the loop, 0 in reset
+   * - ``drop_held``
+     - 2
+     - regs
+     - 1
+     - ungated, with the event register
+     - ``evt_dropped``, 0 in reset
+   * - ``dropped``, ``drop_count``
+     - 2
+     - regs
+     - 17
+     - ungated, with the event counters
+     - the write's clears, then the held drop, 0 in reset
+
+RTL patches
+-----------
+
+The frozen RTL stays as it is. Each ECO's RTL is a patch, applied with
+``patch -p1`` at the root of a copy of the repository: ``eco/eco1_rtl.patch``
+to the base and ``eco/eco2_rtl.patch`` to the result of the first. Both change rtl/ and the reference model
+(``tb/pae_ref_model.sv``), and the first also extends the fold model. The
+bench cases of each revision are patches of their own, applied after these.
+
+* ECO1: the ``REPLACE_THRESHOLD`` register in regs (write, read, reset),
+  IDENT revision 2, the threshold input of fold and its term in the replace
+  decision. The reference model replaces on a count below the threshold.
+* ECO2: ``evt_dropped`` in fold, and in regs the held drop event, which also
+  holds commands back like the other events, ``DROPPED`` and ``DROP_COUNT``
+  with saturation and the write's clears, the read of 0x16 and IDENT
+  revision 3. The reference model keeps both fields, and also counts folding
+  points and their hits, which no register shows.
+
+Each patched copy was synthesized once with the base's settings (flow
+variants ``eco1rtl`` and ``eco2rtl``), against a synthesis of the unpatched
+RTL with the same settings (``ecobase``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 36
+
+   * - RTL
+     - Cells
+     - Flops
+     - Change
+   * - base
+     - 120,402
+     - 18,915
+     -
+   * - ECO1
+     - 120,818
+     - 18,919
+     - +416 cells and +4 flops against the base
+   * - ECO2
+     - 120,688
+     - 18,938
+     - -130 cells and +19 flops against ECO1
+
+A flat synthesis maps the whole netlist again, so its cell count moves by a
+few hundred for any change and does not measure the patch. The flop counts
+are exact. A hierarchical synthesis with the same settings (``unitsbase``,
+``unitseco1``, ``unitseco2``) keeps the units apart. In it every unit other
+than fold and regs is unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14
+
+   * - Unit
+     - base
+     - ECO1
+     - ECO2
+   * - fold
+     - 17,650
+     - 17,632
+     - 17,688
+   * - regs
+     - 2,755
+     - 2,782
+     - 2,821
+   * - slice
+     - 128,765
+     - 128,774
+     - 128,869
+
+So ECO1 adds about 10 to 30 cells and ECO2 about 100, within the 300 cells
+that each may add or move. The fold figure of ECO1 falls, because the
+remapping of the loop outweighs the compare. The count that the limit holds
+is that of each ECO's layout run.
+
+A Verilator lint (``-Wall``) of each patched copy gives the warnings of the
+base RTL and no new one. Only the unused-parameter warnings of the two
+reserved addresses go away.
+
+ECO1's patch also extends the fold model (``model/fold.m``), because the
+threshold changes which entries are replaced. The loop and the reference
+both replace a valid entry whose count is below the threshold. The threshold
+is 0 after reset, and one barrier command may set it to the model's
+saturated count of 2, so that an entry of count 1 is replaced and a
+saturated one is not, as 1,023 is above every threshold in the design. The
+command takes the place of the base model's lowering of the age limit,
+which ECO1 does not change and the base model still checks. A first run that
+kept the lowering as well explored 10.0 million states in 315 s, past the
+five-minute bound, so the lowering was taken out. ``make model`` on the
+patched copy then found no error in either model: the fold model explored
+7,685,802 states in 231 s on two threads, the packets model 1,943,346 states
+in 158 s, and the whole target took 400 s with its compiles.
 
 Verification
 ============

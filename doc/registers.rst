@@ -156,7 +156,7 @@ Addresses not listed read 0, and writes to them are ignored.
      - Residual records sent, one for each rising edge with ``res_valid``
        high. Read answers are not counted.
 
-With LANES = 2 the IDENT register reads 0x50AE_0102.
+The slice is built with LANES = 1, so IDENT reads 0x50AE_0101.
 
 The counters are 32 bits wide and wrap. Every counter adds the number of its
 events in a cycle, so two lanes that fail a gate in the same cycle add 2.
@@ -303,7 +303,8 @@ other rows. Every other row and every rule above hold as in the base design.
      - [31:0]
      - 0x50AE_0200 + LANES
      - RO
-     - Revision 2 in [15:8], the other fields as in the base design.
+     - Revision 2 in [15:8], the other fields as in the base design
+       (0x50AE_0201 with one lane).
    * - 0x15
      - REPLACED
      - [31:0]
@@ -314,9 +315,10 @@ other rows. Every other row and every rule above hold as in the base design.
        REPLACE_THRESHOLD.
 
 A read of 0x06 returns the threshold in bits [3:0] and 0 in bits [31:4]. A
-core reset returns it to 0, and a fab reset leaves it as it was. The replace
-rule that uses it is given in the interface document under the revision 2
-section.
+write to 0x06, which the base design ignores, now sets the threshold, so a
+write of 0xFFFF_FFFF stores 15. A core reset returns it to 0, and a fab reset
+leaves it as it was. The replace rule that uses it is given in the interface
+document under the revision 2 section.
 
 Revision 3 (ECO2): dropped points
 ---------------------------------
@@ -342,7 +344,8 @@ Every row of revision 2 holds, except IDENT.
      - [31:0]
      - 0x50AE_0300 + LANES
      - RO
-     - Revision 3 in [15:8], the other fields as in the base design.
+     - Revision 3 in [15:8], the other fields as in the base design
+       (0x50AE_0301 with one lane).
    * - 0x16
      - MISS_DROPS
      - [17:0]
@@ -398,6 +401,14 @@ clear, an epoch advance and writes to other addresses leave both fields as
 they were. Before revision 3 the address reads 0 and writes to it are
 ignored.
 
+A drop arrives from fold on ``evt_dropped``, high for one cycle. That is the
+cycle after the fold loop decides, in which ``evt_replaced`` would be high
+had the point replaced its entry. Like the other events, the drop is held
+for one cycle and then added, so a read sees it from the second cycle after
+``evt_dropped`` was high, and ``cmd_ready`` is low in the cycle between. A
+drop in the same cycle as a write or read below means ``evt_dropped`` high in
+the cycle in which the write or read is taken.
+
 The register acts on a drop and a write in the same cycle in this order.
 The write clears the fields it selects from their value before the cycle,
 and the drop is then added to the result. A drop is therefore never lost,
@@ -408,6 +419,5 @@ register unit alone. At the ports a read or write of MISS_DROPS is a
 barrier and never meets a drop in one cycle, as the interface document
 states.
 
-The drop event passes through the same event register as the other events,
-so a command waits while a drop is pending and a read behind a barrier sees
-every drop of the points ahead of it.
+Because the held drop keeps ``cmd_ready`` low like the other held events, a
+read behind a barrier sees every drop of the points ahead of it.

@@ -1,24 +1,15 @@
 --- a/model/fold.m
 +++ b/model/fold.m
-@@ -21,7 +21,7 @@
-   source_t: 0..DEPTH;              -- 0 the SRAM word, d the copy of the issue d cycles back
-   stage_t: 0..STAGES-1;
-   copy_t: 0..DEPTH-1;              -- 0 the fold register, j shadow j
--  command_t: 0..3;
-+  command_t: 0..4;
-   maint_t: enum {IDLE, CLEARING, SWEEPING};
-   timer_t: 0..SWEEP_END;
-   flight_t: 0..5;
 @@ -104,10 +104,11 @@
    map_ready: boolean;
    points_left: budget_t;
    clears_left: 0..1;
 -  barriers_left: 0..1;             -- one sweep or one lowering of the age limit
-+  barriers_left: 0..1;             -- one sweep, lowering of the age limit or threshold change
++  barriers_left: 0..1;             -- one sweep or one threshold change
    bank_stalls: 0..2;               -- cycles in a row lost to bank stalls
    epoch: stamp_t;
    age_limit: stamp_t;
-+  threshold: count_t;              -- replace threshold, never above the saturated count
++  threshold: count_t;              -- 0 from reset, the saturated count after its barrier
  
    -- LANE QUEUE AND REFERENCE
    queued: queue_t;
@@ -70,36 +61,36 @@
            ref_writes, ref_job);
      reference[waiting.bank][waiting.index] := entry;
      next_slot[0].expect := entry;
-@@ -528,6 +539,8 @@
+@@ -527,7 +538,7 @@
+     sweep_request := true;
      epoch := (epoch + 1) % STAMPS;
    elsif command = 3 then
-     age_limit := age_limit - 1;
-+  elsif command = 4 then
-+    threshold := COUNT_MAX - threshold;
+-    age_limit := age_limit - 1;
++    threshold := COUNT_MAX;
    endif;
  
    -- REGISTERS
-@@ -551,7 +564,8 @@
+@@ -551,7 +562,7 @@
    endif;
  end;
  
 --- the epoch and the age limit change only behind a barrier, with fold empty
-+-- the epoch, the age limit and the threshold change only behind a barrier,
-+-- with fold empty
++-- the epoch and the threshold change only behind a barrier, with fold empty
  function allowed(command: command_t): boolean;
  begin
    switch command
-@@ -563,6 +577,9 @@
+@@ -561,8 +572,8 @@
+     return barriers_left > 0 & !busy() & !waiting.valid & maint = IDLE & map_ready
+            & !clear_request & !sweep_request;
    case 3:
-     return barriers_left > 0 & age_limit > 0 & !busy() & !waiting.valid & maint = IDLE
-            & map_ready & !clear_request & !sweep_request;
-+  case 4:
+-    return barriers_left > 0 & age_limit > 0 & !busy() & !waiting.valid & maint = IDLE
+-           & map_ready & !clear_request & !sweep_request;
 +    return barriers_left > 0 & !busy() & !waiting.valid & maint = IDLE & map_ready
 +           & !clear_request & !sweep_request;
    else
      return true;
    endswitch;
-@@ -658,6 +675,7 @@
+@@ -658,6 +669,7 @@
    map_ready := false;
    epoch := 0;
    age_limit := 1;

@@ -79,7 +79,7 @@
 +  logic        write_drops;
 +  logic        dropped;
 +  logic [15:0] drop_count;
-+  logic [15:0] drop_kept;
++  logic [15:0] drop_kept;                   // count after the write's clear
 +
 +  assign write_drops = take_write && cmd_addr == REG_MISS_DROPS;
 +  assign drop_kept = write_drops && cmd_data[17] ? '0 : drop_count;
