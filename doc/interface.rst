@@ -272,12 +272,12 @@ Points on one set in flight
 ---------------------------
 
 A point that issues at fold at most seven cycles after an earlier point on the
-same bank and index does not wait for the SRAM. It takes the youngest
-in-flight copy of the entry. These seven cycles are the in-flight window. It
-counts cycles at fold issue, with or without an issue in them, and not points.
-A point that issues eight or more cycles after the last point on its set (one
-with its fold or associate bit set) reads the SRAM, which by then holds that
-point's write. The result is exactly that of processing the points one at a
+same bank and index, both with the fold or associate bit set, does not wait
+for the SRAM. It takes the youngest in-flight copy of the entry. These seven
+cycles are the in-flight window. It counts cycles at fold issue, with or
+without an issue in them, and not points. A point that issues eight or more
+cycles after the last such point on its set reads the SRAM, which by then
+holds that point's write. The result is exactly that of processing the points one at a
 time in arrival order. This holds for runs of one voxel (sums, count
 saturation at 1,023, stamp), for different voxels on one set (a miss sees the
 entry as the earlier point left it), and for a point that associates, whose
@@ -302,9 +302,9 @@ output stage. It then acts, and later packets are hashed after it. So:
 * every earlier point is hashed, folded and gated with the old configuration,
   and every later point with the new one
 * no later point takes an in-flight copy of an earlier one, because the
-  barrier acts only once no point has issued at fold for eight cycles, longer
-  than the in-flight window, so every later point reads the map or a copy
-  made behind the barrier
+  barrier acts only once no point that accesses the map has issued at fold
+  for eight cycles, longer than the in-flight window, so every later point
+  reads the map or a copy made behind the barrier
 * every record of an earlier point leaves before the barrier acts, so a read
   response follows those records
 * a counter read includes exactly the events of the packets ahead of it.

@@ -168,12 +168,13 @@ buffers, the stalls and the credit count that protects the lane queue.
 The issue history is a window of seven cycles, not of seven points, because
 its valid bits shift in every cycle, with or without an issue. A copy is
 taken only through a match in that window. A barrier acts only once no point
-has issued for eight cycles (fold is busy while any of its eight issue slots
-is valid), so it always finds the history empty. Every point behind the
-barrier therefore reads the SRAM or takes a copy made behind the barrier.
-The last copies made ahead of it may still be shifting through the shadows,
-but nothing selects them, so no point sees an age flag, count or replace
-decision made under an older age limit or threshold.
+that accesses the map (fold or associate bit set) has issued for eight
+cycles, because fold is busy while any of its eight issue slots is valid. It
+therefore always finds the history empty, and every point behind it reads
+the SRAM or takes a copy made behind the barrier. The last copies made ahead
+of it may still be shifting through the shadows, but nothing selects them,
+so no point sees an age flag, count or replace decision made under an older
+age limit or threshold.
 
 Solver lane
 ===========
