@@ -17,6 +17,7 @@ mutants:
 
 # FLOW STAGES
 include flow/flow.mk
+include eco.mk
 
 # CHECKS ON THE PLACED DESIGN
 # CI takes the flow through global placement only, which is where the

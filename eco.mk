@@ -1,0 +1,101 @@
+# ECO REVISIONS
+# Each revision patches a copy of the RTL and bench under build/eco/ecoN,
+# synthesizes the copy into FLOW_VARIANT=ecoN, compares it with the final
+# netlist of its start and edits the start's routed database. ECO1 starts
+# from the base and ECO2 from ECO1. The base stages and stamps are not used
+# here beyond the start database.
+ECO_WORK = build/eco
+ECO_CORES ?= 4
+ECO_ROUTE_CORES ?= 8
+ECO1_START ?= base
+ECO2_START ?= eco1
+ECO_RESULTS_ROOT = $(FLOW_WORK)/results/asap7/pae_slice
+ECO_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv)) flow/flow.sdc flow/config.mk
+
+.PHONY: eco1 eco2
+
+# PATCHED SOURCES
+# The copy is rebuilt whole from the committed sources, so it never holds a
+# stale patch.
+define eco_sources
+$(ECO_WORK)/$(1)/sources.sha1: FORCE
+	@mkdir -p $(ECO_WORK)/$(1)
+	@(cat $(ECO_SYNTH_INPUTS) $(2); echo '$(FLOW_DONT_USE)') | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(ECO_WORK)/$(1)/rtl/pae_slice.sv: $(ECO_WORK)/$(1)/sources.sha1
+	rm -rf $(ECO_WORK)/$(1)/rtl $(ECO_WORK)/$(1)/tb
+	cp -r rtl tb $(ECO_WORK)/$(1)/
+	$(foreach patch,$(2),patch -p1 --no-backup-if-mismatch -d $(ECO_WORK)/$(1) < $(patch) &&) true
+	touch $$@
+endef
+
+$(eval $(call eco_sources,eco1,eco/eco1.patch))
+$(eval $(call eco_sources,eco2,eco/eco1.patch eco/eco2.patch))
+
+# SYNTHESIS OF THE PATCHED RTL
+# The base's synthesis settings, on the copy's file list in the order that
+# flow/config.mk gives.
+define eco_synth
+$(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v: $(ECO_WORK)/$(1)/rtl/pae_slice.sv
+	$(ORFS) FLOW_VARIANT=$(1) ASAP7_USE_VT="LVT RVT" \
+	  VERILOG_FILES="$(CURDIR)/$(ECO_WORK)/$(1)/rtl/pae_pkg.sv $$$$(ls $(CURDIR)/$(ECO_WORK)/$(1)/rtl/*.sv | grep -v /pae_pkg.sv)" \
+	  do-yosys-canonicalize do-yosys
+endef
+
+$(eval $(call eco_synth,eco1))
+$(eval $(call eco_synth,eco2))
+
+# NETLIST PATCH
+# The final report of a start writes its netlist beside its database.
+$(ECO_RESULTS_ROOT)/$(ECO1_START)/6_final.v: $(ECO_RESULTS_ROOT)/$(ECO1_START)/6_final.odb
+	test -s $@
+
+ECO1_PATCH ?= $(ECO_WORK)/eco1/PATCH.json
+ECO2_PATCH ?= $(ECO_WORK)/eco2/PATCH.json
+
+define eco_patch
+$(ECO_WORK)/$(1)/PATCH.json: $(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v $(ECO_RESULTS_ROOT)/$(2)/6_final.v scripts/eco_patch.py
+	python3 scripts/eco_patch.py --base $(ECO_RESULTS_ROOT)/$(2)/6_final.v --new $(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v \
+	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*.lib* $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+	  --out $$@ --report $(ECO_WORK)/$(1)/patch_report.txt --prefix $(1)_
+endef
+
+$(eval $(call eco_patch,eco1,$(ECO1_START)))
+$(eval $(call eco_patch,eco2,$(ECO2_START)))
+
+# LAYOUT
+# The edit session runs on ECO_CORES threads. Detailed routing has a session
+# of its own on ECO_ROUTE_CORES threads. The final report and the GDS are the
+# flow's own stages on the revision's variant.
+define eco_layout
+$(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb: $(3) $(ECO_RESULTS_ROOT)/$(2)/6_final.odb flow/eco.tcl flow/supplies.tcl
+	mkdir -p $(ECO_RESULTS_ROOT)/$(1)
+	cp $(ECO_RESULTS_ROOT)/$(2)/6_final.sdc $(ECO_RESULTS_ROOT)/$(1)/6_1_fill.sdc
+	PAE_ECO_START=$(CURDIR)/$(ECO_RESULTS_ROOT)/$(2)/6_final.odb \
+	PAE_ECO_SDC=$(CURDIR)/$(ECO_RESULTS_ROOT)/$(2)/6_final.sdc \
+	PAE_ECO_START_CHAINS=$(CURDIR)/$(ECO_RESULTS_ROOT)/$(2)/scan_chains.txt \
+	PAE_ECO_PATCH=$(CURDIR)/$(3) PAE_ECO_PREFIX=$(1)_ \
+	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(ECO_RESULTS_ROOT)/$(1)/6_1_fill.odb: $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb flow/eco_route.tcl
+	/usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' \
+	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_route
+
+$(ECO_RESULTS_ROOT)/$(1)/6_final.odb: $(ECO_RESULTS_ROOT)/$(1)/6_1_fill.odb
+	cp $(ECO_RESULTS_ROOT)/$(1)/6_1_fill.sdc $(ECO_RESULTS_ROOT)/$(1)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(1) do-6_report
+
+$(ECO_RESULTS_ROOT)/$(1)/6_final.v: $(ECO_RESULTS_ROOT)/$(1)/6_final.odb
+	test -s $$@
+
+$(ECO_RESULTS_ROOT)/$(1)/6_final.gds: $(ECO_RESULTS_ROOT)/$(1)/6_final.odb
+	$(ORFS) FLOW_VARIANT=$(1) do-gds
+endef
+
+$(eval $(call eco_layout,eco1,$(ECO1_START),$(ECO1_PATCH)))
+$(eval $(call eco_layout,eco2,$(ECO2_START),$(ECO2_PATCH)))
+
+eco1: $(ECO_RESULTS_ROOT)/eco1/6_final.gds
+eco2: $(ECO_RESULTS_ROOT)/eco2/6_final.gds
