@@ -79,7 +79,7 @@ $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb: $(3) $(ECO_RESULTS_ROOT)/$(2)/6_final.odb 
 	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 $(ECO_RESULTS_ROOT)/$(1)/6_1_fill.odb: $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb flow/eco_route.tcl
-	/usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' \
+	/usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' env \
 	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_route
 

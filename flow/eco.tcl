@@ -138,7 +138,10 @@ set targets [dict create]
 foreach flop [dict get $patch flops] {
   set points {}
   foreach name [dict get $flop near] {
-    lappend points [pae::center [pae::need Inst $name]]
+    set inst [pae::find Inst $name]
+    if {$inst ne "NULL"} {
+      lappend points [pae::center $inst]
+    }
   }
   if {[llength $points] == 0} {
     lappend points $default_place
@@ -561,12 +564,14 @@ close $chain_file
 source $::env(PAE_FLOW)/supplies.tcl
 
 # LEGALIZATION
-# Only new cells may move, so every start cell is locked while the placer
-# runs and gets its own status back afterwards.
+# Only new and resized cells may move, so every other start cell is locked
+# while the placer runs and gets its own status back afterwards.
 proc pae::legalize {} {
   set locked {}
   foreach inst [$pae::block getInsts] {
-    if {[dict exists $::start_status [$inst getName]] && ![$inst isFixed]} {
+    set name [$inst getName]
+    if {[dict exists $::start_cells $name] && [lindex [dict get $::start_cells $name] 0] eq [[$inst getMaster] getName]
+        && ![$inst isFixed]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -580,12 +585,21 @@ proc pae::legalize {} {
 pae::legalize
 
 # REPAIR
-# Start cells and the nets that the patch leaves alone are held with
-# dont_touch, so repair sizes and buffers only the patch. Their own flags are
-# restored afterwards.
+# The nets that the patch leaves alone, and start cells on none of its nets,
+# are held with dont_touch, so repair buffers only the patch's nets and sizes
+# only the cells on them. Their own flags are restored afterwards.
+set free_insts [dict create]
+dict for {name net} $touched_nets {
+  if {![$net isSpecial]} {
+    foreach iterm [$net getITerms] {
+      dict set free_insts [[$iterm getInst] getName] 1
+    }
+  }
+}
 set held_insts {}
 foreach inst [$pae::block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && ![dict exists $free_insts $name] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held_insts $inst
   }
@@ -599,9 +613,15 @@ foreach net [$pae::block getNets] {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+report_worst_slack -max
+report_tns
 repair_design -verbose
-repair_timing -setup -max_passes 10 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 10 -verbose
+
+# Pin swaps, cloning and buffer removal change pins of held nets, which
+# stops the session (ODB-0372), so timing repair sizes and buffers only.
+set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+repair_timing -setup {*}$moves -max_passes 10 -verbose
+repair_timing -hold {*}$moves -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 10 -verbose
 foreach inst $held_insts {
   $inst setDoNotTouch 0
 }
