@@ -75,7 +75,7 @@ $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb: $(3) $(ECO_RESULTS_ROOT)/$(2)/6_final.odb 
 	PAE_ECO_START=$(CURDIR)/$(ECO_RESULTS_ROOT)/$(2)/6_final.odb \
 	PAE_ECO_SDC=$(CURDIR)/$(ECO_RESULTS_ROOT)/$(2)/6_final.sdc \
 	PAE_ECO_START_CHAINS=$(CURDIR)/$(ECO_RESULTS_ROOT)/$(2)/scan_chains.txt \
-	PAE_ECO_PATCH=$(CURDIR)/$(3) PAE_ECO_PREFIX=$(1)_ \
+	PAE_ECO_PATCH=$(CURDIR)/$(3) \
 	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 $(ECO_RESULTS_ROOT)/$(1)/6_1_fill.odb: $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb flow/eco_route.tcl

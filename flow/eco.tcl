@@ -13,7 +13,6 @@ set_propagated_clock [all_clocks]
 
 set pae::block [ord::get_db_block]
 set pae::db [ord::get_db]
-set prefix $::env(PAE_ECO_PREFIX)
 set patch_file [open $::env(PAE_ECO_PATCH)]
 set patch [json::json2dict [read $patch_file]]
 close $patch_file
@@ -280,7 +279,6 @@ foreach change [dict get $patch rewire] {
 }
 
 # SWEEP
-set removed {}
 foreach name [dict get $patch removed] {
   set inst [pae::need Inst $name]
   pae::release $inst
@@ -290,7 +288,6 @@ foreach name [dict get $patch removed] {
       lappend nets [$iterm getNet]
     }
   }
-  lappend removed [$inst getName]
   odb::dbInst_destroy $inst
   foreach net $nets {
     if {$net eq "NULL"} {
@@ -314,6 +311,7 @@ foreach inst [$pae::block getInsts] {
   if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
     pae::release $inst
     odb::dbInst_destroy $inst
+    dict unset touched_nets [$net getName]
     odb::dbNet_destroy $net
   }
 }

@@ -3,6 +3,7 @@ design = "designs/pae_slice_eco1.json"
 
 [vars]
 variant = "eco1"
+start = "base"
 
 [files]
 synth = "build/flow/results/asap7/pae_slice/$variant/1_2_yosys.v"
@@ -74,7 +75,7 @@ workload = "test=workload"
 # their order, the outline and the clock tree stay as they were. The flops
 # that the revision adds are the only new clock sinks.
 [frozen]
-start = "build/flow/results/asap7/pae_slice/base/6_final.odb"
+start = "build/flow/results/asap7/pae_slice/$start/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 except = ["u_regs.replace_threshold*"]
 reason = "the replace threshold register (REPLACE_THRESHOLD, 0x06) is new in revision 2, and its flops are new sinks on an existing clock leaf of the register unit"

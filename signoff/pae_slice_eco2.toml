@@ -3,6 +3,7 @@ design = "designs/pae_slice_eco2.json"
 
 [vars]
 variant = "eco2"
+start = "eco1"
 
 [files]
 synth = "build/flow/results/asap7/pae_slice/$variant/1_2_yosys.v"
@@ -74,7 +75,7 @@ workload = "test=workload"
 # their order, the outline and the clock tree stay as they were. The flops
 # that the revision adds are the only new clock sinks.
 [frozen]
-start = "build/flow/results/asap7/pae_slice/eco1/6_final.odb"
+start = "build/flow/results/asap7/pae_slice/$start/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 except = ["u_regs.dropped*", "u_regs.drop_count*", "u_fold.evt_drop*"]
 reason = "the dropped flag, the 16-bit dropped-point count (MISS_DROPS, 0x16) and the drop event are new in revision 3, and their flops are new sinks on existing clock leaves"
