@@ -117,6 +117,15 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - see record
      - see record
      - ``r10_base_route.rst``
+   * - r17
+     - ECO edit on r10, detailed routing stopped (memory)
+     - -68.3 after the edit
+     - -2,683.5
+     - -28.6 after the edit
+     - not read
+     - 1,588 at half of the first pass
+     - not measured
+     - ``r17_eco_trial.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's

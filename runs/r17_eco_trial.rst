@@ -1,0 +1,135 @@
+r17: ECO stage trial on the routed base database
+=================================================
+
+This run tries the ECO stage (``flow/eco.tcl``, ``flow/eco_route.tcl`` and
+``eco.mk``) on the final database of r10, before either revision's RTL patch
+exists. The start is r10's ``6_final.odb``, ``6_final.sdc`` and
+``scan_chains.txt``, copied into ``build/flow/results/asap7/pae_slice/r10``.
+The netlist patch is a trial output of the netlist patcher for the first
+revision, made outside this checkout: 97 gates, 4 flops
+(``u_regs.replace_threshold[3:0]``), 101 nets, 32 rewired pins and 79 cells
+to sweep. The patcher's own endpoint check failed on that patch (9 fold
+registers differ), so the trial proves the layout mechanics and nothing
+about the function. The edit ran as
+
+.. code-block:: sh
+
+   make build/flow/results/asap7/pae_slice/eco1/6_0_eco.odb \
+     ECO1_START=r10 ECO1_PATCH=build/trial/PATCH_patcher.json
+
+on 4 threads, and the routing stage as the same make target for
+``6_1_fill.odb`` on 8 threads under the machine's routing lock.
+
+Edit session
+------------
+
+The first attempts stopped in repair. With every start cell dont_touch,
+``repair_design`` could not buffer a patch net that drives start cells::
+
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net _001260_
+
+With the cells on the patch's nets freed, ``repair_timing`` tried a pin swap
+on a held net::
+
+   [ERROR ODB-0372] Attempt to disconnect iterm _119799_/B of dont_touch net _068016_
+
+and once timing repair had resized start cells, the locked legalization could
+not move them::
+
+   [WARNING DPL-0005] Overlap check failed (4).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The fence now holds only nets outside the patch and start cells on none of
+its nets, timing repair sizes and buffers only (no pin swap, cloning or
+buffer removal), and resized start cells are free to move. The edit then
+completed in 4 min 07 s with 3.7 GB at the peak. Six patch gates took
+spares of their function (for example ``spare_5_0`` as ``eco1_g11``). The
+four flops became ``SDFHx1_ASAP7_75t_L`` on ``clknet_leaf_107_core_clk_regs``
+and went into chain 8 ahead of ``u_regs.epoch[6]``::
+
+   [INFO FLW-0973] core_clk chains hold 1201 to 1206 flops.
+   [INFO FLW-0975] Cells added 139, removed 85, moved 4, resized 20; 6 spares reused; wires cleared on 247 nets.
+
+.. list-table:: Timing with placement parasitics at SS (ps)
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS
+     - Setup TNS
+     - Violating endpoints
+     - Hold WNS
+   * - start database
+     - -68.3
+     - not read
+     - not read
+     - -28.6
+   * - patch applied, before repair
+     - -386.2 (``u_fold.job[66]``)
+     - -68,233
+     - 281
+     - not read
+   * - after repair (38 buffers, 60 resized)
+     - -68.3
+     - -2,683.5
+     - 1
+     - -28.6
+
+The remaining setup miss is r10's ``res_ready`` path into the output pin gate
+and the hold miss is r10's ``u_output.res_valid``. Neither touches the patch,
+so repair left both alone. The new flops keep 5.9 to 10.5 ps of setup slack
+and 50 to 83 ps of hold slack at their D pins. The count figures are ours.
+The 139 added cells are the 97 gates (6 of them renamed spares), the 4 flops
+and 38 repair buffers. The 85 removed are the 79 swept cells and the 6 spare
+names.
+
+Sign-off of the edited database
+-------------------------------
+
+The edited database, before detailed routing, was copied as the final
+database of a scratch variant and run with
+``signoff run signoff/pae_slice_eco1.toml -D variant=ecoedit -D start=r10
+--only frozen,placement,goals``::
+
+   PASS  placement    4 of 4 items passed, 22 s
+   PASS  frozen       5 of 5 items passed, 138 s
+           note: clock_tree: frozen.except allows 4 changes
+           pass eco_cells: 143 (at most 300)
+   figures: cells_added=139 cells_removed=85 cells_resized=20 cells_moved=4 nets_rerouted=326
+
+The goals group failed on the bench figures, which this run does not make,
+and on the die area of r10 (100,730 um2 against at least 101,600), which
+predates the die-area goal.
+
+Detailed routing
+----------------
+
+The first routing attempt never started the router, since ``/usr/bin/time``
+cannot run the environment assignment that begins the flow's make command
+(exit 127). It now runs through ``env``.
+
+The second attempt routed on 8 threads. Pin access took 11 min 50 s, and
+track assignment took every net of the design (460,529 vertical wires, as
+in r10's full route), so the router reworks the whole die and not only the
+247 nets without wires::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 50% with 1588 violations.
+       elapsed time = 00:16:09, memory = 34486.22 (MB).
+   Out of memory: Killed process 924 (openroad.bin) total-vm:37917488kB
+
+The machine ran out of memory with other jobs running beside it, and the
+kernel killed the router after 32 min 38 s at 37.5 GB. A third attempt
+waits for the routing lock.
+
+What is not checked
+-------------------
+
+- Detailed routing, fill, the final report and the GDS of the edited
+  database, and with them the router's violation count, the routing check
+  and timing with extracted parasitics.
+- The patch's function. The trial patch is known to be wrong in 9 fold
+  registers, and neither revision's RTL patch exists yet, so equivalence,
+  the bench and the synthesis targets of ``eco.mk`` have not run.
+- The second revision, which starts from the first one's final database.
+- A way to route only the changed nets. The router's full pass costs about
+  as much as the base's detailed route (r10: 1 h on 14 threads, 39.7 GB).
