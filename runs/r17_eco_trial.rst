@@ -100,6 +100,13 @@ The goals group failed on the bench figures, which this run does not make,
 and on the die area of r10 (100,730 um2 against at least 101,600), which
 predates the die-area goal.
 
+The scan shift simulation on the edited netlist, with the chain list that
+the edit wrote, passes on every chain (``make netlist-placed scan-shift``
+with the edited database, its chain list and ``NETLIST_WORK=build/netlist_eco``)::
+
+   chain 8: 1206 flops on core_clk, not inverting, 96 cycles match
+   SCAN SHIFT PASS: 16 chains over 1302 shift cycles
+
 Detailed routing
 ----------------
 
