@@ -118,12 +118,12 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - see record
      - ``r10_base_route.rst``
    * - r17
-     - ECO edit on r10, detailed routing stopped (memory)
+     - ECO edit on r10, detailed routing stopped (DRT-1231)
      - -68.3 after the edit
      - -2,683.5
      - -28.6 after the edit
      - not read
-     - 1,588 at half of the first pass
+     - 880 after the second pass
      - not measured
      - ``r17_eco_trial.rst``
 

@@ -125,15 +125,60 @@ in r10's full route), so the router reworks the whole die and not only the
    Out of memory: Killed process 924 (openroad.bin) total-vm:37917488kB
 
 The machine ran out of memory with other jobs running beside it, and the
-kernel killed the router after 32 min 38 s at 37.5 GB. A third attempt
-waits for the routing lock.
+kernel killed the router after 32 min 38 s at 37.5 GB.
+
+The third attempt, on the same database, ran alone for its first passes.
+Pin access took 5 min 17 s. The router then stopped in its third pass on two
+pins whose nets the edit had not touched, 4.3 and 6.0 um from the nearest
+new cell::
+
+   [INFO DRT-0199]   Number of violations = 2642.
+   [INFO DRT-0199]   Number of violations = 880.
+       Completing 40% with 887 violations.
+   [ERROR DRT-1231] Pin u_queue.entry\[254\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_fold.copy\[1770\]$_DFF_P_/SI does not have access point
+   Elapsed time: 53:03.76. Peak memory: 38694860KB.
+
+.. list-table:: Routing attempts on the edited database (8 threads)
+   :header-rows: 1
+
+   * - Attempt
+     - Passes
+     - Violations after each pass
+     - Time
+     - Peak memory
+     - End
+   * - 1
+     - none
+     - none
+     - 0 s
+     - none
+     - the timing wrapper could not start the flow (fixed)
+   * - 2
+     - half of the first
+     - 1,588 at half of the first
+     - 32 min 38 s
+     - 37.5 GB
+     - killed, machine out of memory
+   * - 3
+     - two and part of the third
+     - 2,642, 880
+     - 53 min 04 s
+     - 38.7 GB
+     - DRT-1231 on two untouched pins
+
+The known cure for DRT-1231 in an ECO is to clear the wires of the nets that
+it names and route again. Clearing every net within 10 um of a changed cell
+was tried in the edit session and cleared 36,492 nets, a third of the
+design, so it was not kept. The next attempt clears the two nets of the
+pins above (``net17519`` and ``_015522_``) as well.
 
 What is not checked
 -------------------
 
-- Detailed routing, fill, the final report and the GDS of the edited
-  database, and with them the router's violation count, the routing check
-  and timing with extracted parasitics.
+- A complete detailed route, fill, the final report and the GDS of the
+  edited database, and with them a final violation count, the routing
+  check of the sign-off configuration and timing with extracted parasitics.
 - The patch's function. The trial patch is known to be wrong in 9 fold
   registers, and neither revision's RTL patch exists yet, so equivalence,
   the bench and the synthesis targets of ``eco.mk`` have not run.
