@@ -10,6 +10,20 @@ if {![grt::have_routes]} {
   utl::error FLW 980 "6_0_eco.odb holds no global routes."
 }
 
+# The router may find a pin of a net that kept its old wires without an
+# access point (DRT-1231). Nets named in PAE_ECO_CLEAR_NETS lose their wires
+# here and are routed again from their guides.
+foreach name [split [string trim $::env(PAE_ECO_CLEAR_NETS)]] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 983 "No net $name to clear."
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 984 "Cleared the wires of $name."
+}
+
 # DETAILED ROUTING
 # Only the nets that lost their wires are routed again, from the guides of
 # the incremental global route. The arguments are the flow's own.
