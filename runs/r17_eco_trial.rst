@@ -173,7 +173,7 @@ was tried in the edit session and cleared 36,492 nets, a third of the
 design, so it was not kept. The routing stage now takes the nets to clear
 by name, and the next attempt clears the two nets of the pins above::
 
-   flock /var/cache/drt.lock make build/flow/results/asap7/pae_slice/eco1/6_final.gds \
+   make build/flow/results/asap7/pae_slice/eco1/6_final.gds \
      ECO1_START=r10 ECO1_PATCH=build/trial/PATCH_patcher.json ECO_CLEAR_NETS="net17519 _015522_"
 
 What is not checked
