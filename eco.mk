@@ -1,5 +1,6 @@
 # ECO REVISIONS
-# Each revision patches a copy of the RTL and bench under build/eco/ecoN,
+# Each revision patches a copy of the RTL, bench and fold model under
+# build/eco/ecoN,
 # synthesizes the copy into FLOW_VARIANT=ecoN, compares it with the final
 # netlist of its start and edits the start's routed database. ECO1 starts
 # from the base and ECO2 from ECO1. The base stages and stamps are not used
@@ -11,7 +12,7 @@ ECO_CLEAR_NETS ?=
 ECO1_START ?= base
 ECO2_START ?= eco1
 ECO_RESULTS_ROOT = $(FLOW_WORK)/results/asap7/pae_slice
-ECO_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv)) flow/flow.sdc flow/config.mk
+ECO_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard model/*)) flow/flow.sdc flow/config.mk
 
 .PHONY: eco1 eco2
 
@@ -25,14 +26,14 @@ $(ECO_WORK)/$(1)/sources.sha1: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(ECO_WORK)/$(1)/rtl/pae_slice.sv: $(ECO_WORK)/$(1)/sources.sha1
-	rm -rf $(ECO_WORK)/$(1)/rtl $(ECO_WORK)/$(1)/tb
-	cp -r rtl tb $(ECO_WORK)/$(1)/
+	rm -rf $(ECO_WORK)/$(1)/rtl $(ECO_WORK)/$(1)/tb $(ECO_WORK)/$(1)/model
+	cp -r rtl tb model $(ECO_WORK)/$(1)/
 	$(foreach patch,$(2),patch -p1 --no-backup-if-mismatch -d $(ECO_WORK)/$(1) < $(patch) &&) true
 	touch $$@
 endef
 
-$(eval $(call eco_sources,eco1,eco/eco1.patch))
-$(eval $(call eco_sources,eco2,eco/eco1.patch eco/eco2.patch))
+$(eval $(call eco_sources,eco1,eco/eco1_rtl.patch))
+$(eval $(call eco_sources,eco2,eco/eco1_rtl.patch eco/eco2_rtl.patch))
 
 # SYNTHESIS OF THE PATCHED RTL
 # The base's synthesis settings, on the copy's file list in the order that
@@ -48,6 +49,10 @@ $(eval $(call eco_synth,eco1))
 $(eval $(call eco_synth,eco2))
 
 # NETLIST PATCH
+ECO_PATCH_LIBRARIES = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*)) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+ECO_PATCH_LIBERTY = $(foreach lib,$(ECO_PATCH_LIBRARIES),--liberty $(lib))
+
 # The final report of a start writes its netlist beside its database.
 $(ECO_RESULTS_ROOT)/$(ECO1_START)/6_final.v: $(ECO_RESULTS_ROOT)/$(ECO1_START)/6_final.odb
 	test -s $@
@@ -58,7 +63,7 @@ ECO2_PATCH ?= $(ECO_WORK)/eco2/PATCH.json
 define eco_patch
 $(ECO_WORK)/$(1)/PATCH.json: $(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v $(ECO_RESULTS_ROOT)/$(2)/6_final.v scripts/eco_patch.py
 	python3 scripts/eco_patch.py --base $(ECO_RESULTS_ROOT)/$(2)/6_final.v --new $(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v \
-	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*.lib* $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+	  $(ECO_PATCH_LIBERTY) $(foreach cell,$(FLOW_DONT_USE),--dont-use '$(cell)') \
 	  --out $$@ --report $(ECO_WORK)/$(1)/patch_report.txt --prefix $(1)_
 endef
 
