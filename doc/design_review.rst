@@ -313,8 +313,9 @@ of architecture changes are added as rows.
      - medium
      - Only the distance at fold issue between the last point of A and B
        matters. The points are queued behind a register read that waits
-       while ``res_ready`` is held low with an answer in the output stage,
-       and points with neither bit set on another bank set the distance.
+       at decode while ``res_ready`` is held low with answers in the output
+       stage, and points with neither bit set on another bank set the
+       distance.
        The interface document defines the window once, as seven cycles at
        fold issue.
      - Bench case threshold in flight, at distances 1 to 7.

@@ -583,12 +583,12 @@ so that two voxels share a slice, bank and index with different tags.
        A, for d from 1 to 7 (the in-flight window). Only d matters, so the
        earlier points of A can have any gaps. The fabric cannot place
        packets on exact core cycles, so the last points are queued first.
-       With ``res_ready`` held low and a read answer waiting in the output
-       stage, a second register read waits at decode. The last point of A,
-       then d - 1 points of this slice with neither bit set on another
-       bank, then B are sent behind it, eight packets at most, which the
-       FIFO holds. When ``res_ready`` rises the read acts and the queued
-       points issue one per cycle.
+       With ``res_ready`` held low, register reads are sent until one
+       waits at decode behind the answers held in the output stage. The
+       last point of A, then d - 1 points of this slice with neither bit
+       set on another bank, then B are sent behind it, eight packets at
+       most, which the FIFO holds. When ``res_ready`` rises the read acts
+       and the queued points issue one per cycle.
      - the outcome of the edge case
    * - threshold write
      - Write 0xFFFF_FFF7 to 0x06, read it back, then lower and raise it
