@@ -746,6 +746,15 @@ A Verilator lint (``-Wall``) of each patched copy gives the warnings of the
 base RTL and no new one. Only the unused-parameter warnings of the two
 reserved addresses go away.
 
+The revision cases of the bench are separate patches, and none has been run
+on these patches yet. As a check on the patched copies only, the base bench
+passed all twelve runs on each, with two local changes: its IDENT check set
+to the revision, and its result monitor taking every cycle with
+``res_valid`` high as a transfer, since the bench does not yet follow the
+ready latency of one cycle (row D9). It also passed on ECO2's copy with a
+random threshold written in each phase of the random runs, and those runs
+failed once the threshold term was taken out of the decision.
+
 ECO1's patch also extends the fold model (``model/fold.m``), because the
 threshold changes which entries are replaced. The loop and the reference
 both replace a valid entry whose count is below the threshold. The threshold
