@@ -334,11 +334,22 @@ proc pae::leaf_arrival {net} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# Worst input slew of the buffers between a leaf and its domain root. A slow
+# edge marks a long net, and such nets routed up to four times slower than
+# estimated where they cross an SRAM (r10, 58 ps against 14.5 ps at SS).
+proc pae::path_slew {leaf} {
+  set worst 0.0
+  set buffer [pae::driver $leaf]
+  while {$buffer ne "NULL" && [pae::is_tree_buffer $buffer]} {
+    set worst [expr {max($worst, [get_property [get_pins "[$buffer getName]/A"] slew_max])}]
+    set buffer [pae::driver [[$buffer findITerm A] getNet]]
+  }
+  return $worst
+}
+
 # Cost is the distance from the target in ps, plus one ps for every micron
-# between the register and the leaf's buffer, plus the input slew of that
-# buffer. A slow edge there marks a long net above the leaf, and such nets
-# routed up to four times slower than estimated where they cross an SRAM
-# (r10, 58 ps against 14.5 ps at SS).
+# between the register and the leaf's buffer, plus three ps for every ps of
+# slew above 25 ps on the way down to the leaf.
 proc pae::rehang {inst target} {
   set clock_pin [$inst findITerm CLK]
   set current [$clock_pin getNet]
@@ -349,8 +360,8 @@ proc pae::rehang {inst target} {
     set buffer [pae::driver $leaf]
     lassign [$buffer getLocation] leaf_x leaf_y
     set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / 1000.0}]
-    set slew [get_property [get_pins "[$buffer getName]/A"] slew_max]
-    set cost [expr {abs([pae::leaf_arrival $leaf] - $target) + $distance + $slew}]
+    set slew [expr {max(0.0, [pae::path_slew $leaf] - 25.0)}]
+    set cost [expr {abs([pae::leaf_arrival $leaf] - $target) + $distance + 3.0 * $slew}]
     if {$best_cost eq "" || $cost < $best_cost} {
       set best $leaf
       set best_cost $cost
