@@ -338,10 +338,36 @@ The tree builder of the flow makes an H-tree for each clock net from the
 south pin, and its root levels, which are the trunk to the centre of the
 core, carry the non-default rule (double spacing). ``core_clk`` has 111
 clock nets below it: the 40 first-level clock gates, the gates nested in the
-lane, and the ungated registers. The builder balances their latencies with
-delay buffers ahead of the shorter branches. Clock nets are routed on M4 to
-M7, so the tree stage estimates their wires at M5's resistance rather than
-the platform's signal average.
+lane, and the ungated registers. Clock nets are routed on M4 to M7, so the
+tree stage estimates their wires at M5's resistance rather than the
+platform's signal average. ASAP7's Liberty sets no fanout limit, only a
+320 ps transition, so the clusters are sized by the builder (up to 30 sinks
+within 50 um) and the clock-pin slew limit of 60 ps at TT binds instead.
+
+The builder balances the gated branches against each other and against the
+ungated register tree with delay buffers, in whole BUFx24 stages of about
+26 ps at SS and from its own latency estimate. That left the branch means
+563 to 673 ps apart at SS in r10. After the builder the flow balances every
+branch towards the mean arrival of all ``core_clk`` registers, in passes:
+
+* A branch point (a gate, or a buffer fed from a delay buffer) whose gates
+  and register trees are all more than 15 ps late is moved to the input of
+  that delay buffer, which goes once it has no load.
+* A gate or register tree more than 12 ps early gets a BUFx4f ahead of its
+  clock pin.
+
+The mean insertion delay does not move (615 ps at SS in the placement
+estimate), so a top that balances to it is not affected.
+
+A register that drives a ``scan_out`` port is a port register and must be
+clocked within 5% of the period (46.9 ps) of the mean arrival. After the
+balance, each chain end is moved to the leaf of its own gate's branch that
+lies near it, is clocked nearest the mean and has a fast edge at its buffer.
+A register that the builder left on a trunk net rather than on a leaf is
+moved to a leaf in the same way. Level nets that cross an SRAM are routed
+around or over it and were up to four times slower in r10 than the
+placement estimate, so the clock report can also time the tree on a global
+route of its own (``PAE_PARASITICS=global_route``).
 
 Each bank's two SRAM clock pins are taken off the tree before it is built
 and hang on one BUFx6f fed from the net that clocks the bank's write gate.
@@ -355,7 +381,7 @@ path, so consecutive flops share a subtree and scan-in hold needs few
 buffers (row D8). The ``fab_clk`` tree is small and local to the ingest.
 
 The measured insertion delay, skew, clock-pin slew and hold buffers of each
-run are in runs/ (r09 and r10).
+run are in runs/ (r09, r10 and r13).
 
 Timing budgets
 ==============

@@ -7,7 +7,8 @@ OpenROAD, through ``flow/flow.mk``:
 .. code-block:: sh
 
    make place place-report          # r01 to r07
-   make gds cts-report              # r08 on
+   make gds cts-report              # r08 to r10
+   make cts cts-report              # r13, from r10's placed database
 
 The flow keeps its work in ``build/flow``. ``place-report`` times the placed
 database at the slow corner with ideal clocks, the SDC's uncertainty, 5% OCV
@@ -117,6 +118,15 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - see record
      - see record
      - ``r10_base_route.rst``
+   * - r13
+     - clock tree, from r10's placement
+     - -65.7 after the tree
+     - -65.7
+     - -23.8 after the tree
+     - not run
+     - not run
+     - not measured
+     - ``r13_tree_fix.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's
