@@ -68,6 +68,7 @@ set worst 0.0
 set worst_pin ""
 set pins 0
 set over 0
+set over_pins {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -85,6 +86,7 @@ foreach inst [$block getInsts] {
     set slew [get_property $pin slew_max]
     if {$slew > 60.0} {
       incr over
+      lappend over_pins [list $slew [get_full_name $pin]]
     }
     if {$slew > $worst} {
       set worst $slew
@@ -93,6 +95,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report [format "\nclock pins %d, worst slew %.1f ps at %s, %d over 60 ps" $pins $worst $worst_pin $over]
+foreach entry [lrange [lsort -real -decreasing -index 0 $over_pins] 0 9] {
+  puts $report [format "%8.1f  %s" {*}$entry]
+}
 
 # CHAIN ENDS
 # The register behind each scan_out port, against the mean core_clk or

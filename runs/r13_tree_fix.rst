@@ -177,6 +177,23 @@ Not run or not checked
   their own branch is clean. The next step is at stitching: end each chain
   on a flop near its clock gate rather than at the foot of a bank channel,
   or give those level nets a buffer on each side of the SRAM.
+* The clock-slew miss at TT is not closed either. On the global route at
+  TT, 12 clock pins are over 60 ps (7 for r10), although the worst fell
+  from 327.8 to 101.8 ps::
+
+     101.8  g_bank[7].u_port.u_write_gate.u_icg/CLK
+      98.5  u_fold.g_merge[0].word[4]$_DFF_P_/CLK
+      90.1  g_bank[7].u_port.read_done$_DFF_P_/CLK
+      86.7  u_fold.g_bus[0].data[188]$_DFF_P_/CLK
+      79.4  g_bank[4].u_port.rd_data[47]$_DFF_P_/CLK
+
+  Two of them are chain ends that the new step moved, and the leaf that
+  took ``u_fold.g_bus[0].data[188]`` slowed its own registers too
+  (``data[235]``, ``data[229]``, ``data[248]`` at 77 to 78 ps). A moved
+  register may lie up to tens of microns from its new leaf, since the cost
+  counts only 1 ps a micron. The next run should bound that distance, or
+  give a moved register a BUFx4f of its own beside it, and the ICG clock
+  pins of banks 6 and 7 need their nets looked at.
 * Hold buffers fell by a quarter, not more. Most of the rest are on scan-in
   pins and on the queue and fold copy registers, and their count after
   global routing was not measured.
