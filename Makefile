@@ -50,6 +50,7 @@ $(MODEL_BUILD)/fold: model/fold.m
 # CHECKS ON THE FINAL DESIGN
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 include tests/netlist.mk
+include tests/eco.mk
 
 check-final: $(FINAL_ODB)
 	PAE_ODB=$(FINAL_ODB) PAE_FLOW_CONFIG=flow/config.mk openroad -exit -no_init -threads 4 scripts/check_targets.tcl
