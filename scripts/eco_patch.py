@@ -312,7 +312,9 @@ def tokenize(text):
     for match in TOKEN_RE.finditer(text):
         escaped, number, ident, integer, punct = match.groups()
         if escaped is not None:
-            yield ('id', escaped)
+            # OpenDB keeps the brackets of an escaped name escaped, so the
+            # names are kept in that form for the database edit.
+            yield ('id', escaped.replace('[', '\\[').replace(']', '\\]'))
         elif number is not None:
             yield ('const', number)
         elif ident is not None:

@@ -20,7 +20,8 @@ eco-same:
 	@echo "eco-same: empty patch"
 
 # The planted change adds a register that lowers the fire condition. Its
-# patch must move exactly the fire register's D pin and stay small.
+# patch must move exactly the fire register's D pin, stay small and name base
+# nets as OpenDB does (escaped brackets).
 eco-planted:
 	mkdir -p $(ECO_WORK)/planted
 	$(ECO_PATCH) --base tests/cases/eco_base.v --new $(ECO_PLANTED_NEW) --prefix eco_ \
@@ -32,6 +33,7 @@ eco-planted:
 	  assert [f['name'] for f in p['flops']] == ['low_mark\$$_SDFFE_PP0P_'], p['flops']; \
 	  assert p['flops'][0]['pins']['CLK'] == 'clk_leaf', p['flops']; \
 	  assert len(p['cells']) <= 8, len(p['cells']); \
+	  assert 'count_q\\\\[0\\\\]' in [v for c in p['cells'] for v in c['pins'].values()], p['cells']; \
 	  assert not [c for c in p['cells'] if 'xp' in c['master']], p['cells']" $(ECO_WORK)/planted/patch.json
 	@echo "eco-planted: one register, one rewired pin"
 
