@@ -5,6 +5,7 @@ import collections
 import fnmatch
 import gzip
 import json
+import os
 import random
 import re
 import subprocess
@@ -900,6 +901,9 @@ def main():
     parser.add_argument('--focus-bits', type=int, default=2048, help='most such words kept')
     parser.add_argument('--z3', default='z3', help='z3 program that proves moved nets; empty to skip')
     parser.add_argument('--prove-timeout', type=int, default=60, help='seconds per proof')
+    parser.add_argument('--abc', default='yosys-abc', help='ABC program for the equivalence check; empty to skip')
+    parser.add_argument('--cec-seconds', type=int, default=600)
+    parser.add_argument('--cec-rounds', type=int, default=40, help='most counterexamples built on')
     parser.add_argument('--check-probes', type=int, default=64, help='word sets through the affected cones in the check')
     parser.add_argument('--probe-clean', type=int, default=64, help='clean probes in a row that end the search')
     parser.add_argument('--limit', type=int, default=300, help='cells added and moved per ECO')
@@ -1097,7 +1101,12 @@ def run(args, masters, base_netlist, new_netlist):
     # FRESH VECTORS
     check = endpoint_check(args, base_netlist, new, masters, alias, new_keys, new_regs, args.seed + 1000)
     outcome['check'] = check
-    outcome['pass'] = check['pass'] and outcome['converged'] and not base_only and not unmatched_boundary
+    outcome['cec'] = None
+    if args.abc:
+        folder = os.path.dirname(os.path.abspath(args.out))
+        outcome['cec'] = cec(args, base_netlist, new, masters, alias, new_keys, folder)
+    outcome['pass'] = check['pass'] and outcome['converged'] and not base_only and not unmatched_boundary \
+        and (outcome['cec'] is None or outcome['cec']['equivalent'])
     return outcome
 
 
@@ -1210,6 +1219,195 @@ class Prover:
         if len(answers) != len(queries):
             return [False] * len(queries)
         return [answer == 'unsat' for answer in answers]
+
+
+def cover(function, inputs):
+    """On-set cubes of a compiled function of the given number of inputs."""
+    rows = []
+    for point in range(1 << inputs):
+        vector = [(point >> (inputs - 1 - k)) & 1 for k in range(inputs)]
+        if function(vector, 1):
+            rows.append(''.join(str(bit) for bit in vector) + ' 1')
+    return rows
+
+
+def write_blif(model, keys, endpoint_keys, alias, held_low):
+    """The netlist cut at its registers, clock gates, macros and ports, as BLIF.
+
+    Register, clock gate and macro outputs and input ports become inputs named
+    by their shared key, and endpoints become outputs, so that ABC can compare
+    two netlists by name.
+    """
+    netlist = model.netlist
+    names = {}
+
+    def symbol(net):
+        if net not in names:
+            names[net] = 'n%d' % len(names)
+        return names[net]
+
+    def key_symbol(key):
+        key = alias.get(key, key)
+        if key not in keys:
+            keys[key] = 'k%d' % len(keys)
+        return keys[key]
+
+    lines = []
+
+    def gate(inputs, output, rows):
+        lines.append('.names %s %s' % (' '.join(inputs), output))
+        lines.extend(rows)
+
+    used_keys = set()
+    gate([], symbol(CONST0), [])
+    gate([], symbol(CONST1), ['1'])
+    for port, direction in netlist.ports.items():
+        if direction != 'input':
+            continue
+        if any(fnmatch.fnmatchcase(port, p) for p in held_low):
+            gate([], symbol(port), [])
+        else:
+            used_keys.add(key_symbol('port:' + port))
+            gate([key_symbol('port:' + port)], symbol(port), ['1 1'])
+    for index, kind in enumerate(model.kind):
+        conns = netlist.inst_conns[index]
+        name = netlist.inst_names[index]
+        master = model.master(index)
+        if kind in ('ff', 'latch'):
+            data = key_symbol('reg:' + register_key(name))
+            used_keys.add(data)
+            for pin, (function, function_names) in master.evaluators.items():
+                if pin not in conns:
+                    continue
+                values = []
+                for bit in (0, 1):
+                    first = bit ^ master.invert
+                    vector = [first if n == master.state[0] else 1 - first if n == master.state[1] else 0
+                              for n in function_names]
+                    values.append(function(vector, 1))
+                gate([data], symbol(conns[pin]), [str(b) + ' 1' for b in (0, 1) if values[b]])
+        elif kind in ('icg', 'macro'):
+            for pin in master.outputs():
+                if pin in conns:
+                    key = key_symbol('icg:' + name if kind == 'icg' else 'macro:%s:%s' % (name, pin))
+                    used_keys.add(key)
+                    gate([key], symbol(conns[pin]), ['1 1'])
+    for index in model.sequence:
+        conns = netlist.inst_conns[index]
+        if netlist.inst_masters[index] == '$assign':
+            gate([symbol(conns['A'])], symbol(conns['Y']), ['1 1'])
+            continue
+        master = model.master(index)
+        for pin, (function, function_names) in master.evaluators.items():
+            if pin in conns:
+                inputs = [symbol(conns[n]) if n in conns else symbol(CONST0) for n in function_names]
+                gate(inputs, symbol(conns[pin]), cover(function, len(function_names)))
+    outputs = []
+    ends = model.endpoints({}, 1)
+    for key in sorted(endpoint_keys):
+        _, index, pin = ends[key] if key in ends else ends[next(k for k, v in alias.items() if v == key)]
+        output = 'e%d' % len(outputs)
+        if index == 'port':
+            gate([symbol(pin)], output, ['1 1'])
+        else:
+            master = model.master(index)
+            conns = netlist.inst_conns[index]
+            kind = model.kind[index]
+            if kind in ('ff', 'latch'):
+                label = key.rsplit(':', 1)[1] if key.count(':') > 1 else None
+                function = master.extra[label] if label else master.next_fn
+                pins = [n for n in master.fn_names if n in master.pins]
+                rows = cover(lambda vector, mask: function(vector + [0] * (len(master.fn_names) - len(vector)), mask)
+                             ^ (0 if label else master.invert), len(pins))
+                gate([symbol(conns.get(n, CONST0)) for n in pins], output, rows)
+            elif kind == 'icg':
+                enables = master.gate_enables
+                gate([symbol(conns.get(n, CONST0)) for n in enables], output,
+                     ['-' * k + '1' + '-' * (len(enables) - k - 1) + ' 1' for k in range(len(enables))])
+            else:
+                gate([symbol(conns.get(pin, CONST0))], output, ['1 1'])
+        outputs.append((key, output))
+    return lines, outputs
+
+
+def cec(args, base_netlist, new, masters, alias, new_keys, folder):
+    """Combinational equivalence of every endpoint by ABC."""
+    base = Model(base_netlist, masters, args.hold_low, args.skip_port)
+    base_keys = set(base.endpoints({}, 1))
+    new_keys_found = set(alias.get(k, k) for k in new.endpoints({}, 1))
+    common = sorted(base_keys & new_keys_found)
+    keys = {}
+    texts = {}
+    outputs = {}
+    for label, model, local_alias in (('base', base, {}), ('new', new, alias)):
+        endpoint_keys = common if label == 'base' else [next((k for k, v in alias.items() if v == c), c)
+                                                        for c in common]
+        lines, outputs[label] = write_blif(model, keys, endpoint_keys, local_alias, args.hold_low)
+        texts[label] = lines
+    paths = {}
+    for label in ('base', 'new'):
+        # Output names are the endpoint keys in base terms, the same in both files.
+        order = {}
+        for key, output in outputs[label]:
+            order[alias.get(key, key)] = output
+        rename = {order[c]: 'o%d' % i for i, c in enumerate(common)}
+        body = []
+        for line in texts[label]:
+            if line.startswith('.names'):
+                parts = line.split()
+                if parts[-1] in rename:
+                    parts[-1] = rename[parts[-1]]
+                line = ' '.join(parts)
+            body.append(line)
+        header = ['.model %s' % label, '.inputs ' + ' '.join(sorted(keys.values())),
+                  '.outputs ' + ' '.join('o%d' % i for i in range(len(common)))]
+        paths[label] = '%s/%s.blif' % (folder, label)
+        with open(paths[label], 'w') as handle:
+            handle.write('\n'.join(header + body + ['.end']) + '\n')
+    command = 'cec -T %d %s %s' % (args.cec_seconds, paths['base'], paths['new'])
+    try:
+        result = subprocess.run([args.abc, '-c', command], capture_output=True, text=True,
+                                timeout=args.cec_seconds + 600)
+        text = result.stdout + result.stderr
+    except (OSError, subprocess.TimeoutExpired) as error:
+        text = str(error)
+    with open('%s/cec.log' % folder, 'w') as handle:
+        handle.write(text)
+    equivalent = 'Networks are equivalent' in text and 'NOT' not in text.split('Networks are', 1)[-1][:20]
+    symbols = {v: k for k, v in keys.items()}
+    pattern = {}
+    failing = []
+    for line in text.splitlines():
+        if line.startswith('Input pattern:'):
+            for item in line.split(':', 1)[1].split():
+                symbol, bit = item.split('=')
+                if symbol in symbols:
+                    pattern[symbols[symbol]] = int(bit)
+        elif line.startswith('Verification failed for'):
+            failing = [common[int(o[1:])] for o in line.split(':', 1)[1].split() if o[1:].isdigit()]
+    return {'outputs': len(common), 'equivalent': equivalent, 'pattern': pattern, 'failing': failing,
+            'line': next((l.strip() for l in text.splitlines() if 'Networks are' in l), text.strip()[-200:])}
+
+
+class PatternFocus:
+    """Copies of a counterexample from ABC, with its free inputs random."""
+
+    def __init__(self, pattern, new_keys, bits, seed):
+        self.pattern = pattern
+        self.new_keys = new_keys
+        self.bits = bits
+        self.random = random.Random(seed)
+        self.values = {}
+
+    def value(self, key):
+        if key not in self.values:
+            full = (1 << self.bits) - 1
+            if key in self.pattern:
+                high = full if self.pattern[key] else 0
+            else:
+                high = self.random.getrandbits(self.bits)
+            self.values[key] = (0 if key in self.new_keys else high, high)
+        return self.values[key]
 
 
 def confirm_pairs(args, new, base, alias, new_keys, candidates, seed):
@@ -1352,8 +1550,8 @@ def iterate(args, patcher, base_netlist, new, alias, new_keys, new_regs, seed):
     patcher.say('words that show the change: %d' % focus.bits)
     patcher.focus_bits = focus.bits
 
-    def build_round(round_number, seed):
-        sources = Sources(seed, args.block, alias, focus)
+    def build_round(round_number, seed, round_focus=None, origin='random'):
+        sources = Sources(seed, args.block, alias, round_focus or focus)
 
         def source(key):
             return sources.held(key) if key in new_keys else sources.shared(key)
@@ -1630,7 +1828,7 @@ def iterate(args, patcher, base_netlist, new, alias, new_keys, new_regs, seed):
                     move(index, pin, old, target)
                     made += 1
             patcher.say('  %d pins moved, %d cells in the patch' % (made, len(patcher.cells)))
-            history.append({'round': round_number, 'iteration': iteration, 'differ': len(mismatched),
+            history.append({'round': round_number, 'kind': origin, 'iteration': iteration, 'differ': len(mismatched),
                             'changed': counts['changed'], 'patch_points': len(frontier), 'moved': made,
                             'cells': len(patcher.cells)})
             if made == 0:
@@ -1647,7 +1845,7 @@ def iterate(args, patcher, base_netlist, new, alias, new_keys, new_regs, seed):
         converged = build_round(round_number, args.seed + 101 * round_number)
         if not converged:
             break
-        if history and history[-1]['round'] == round_number:
+        if history and history[-1]['round'] == round_number and history[-1]['kind'] == 'random':
             clean = 0
         else:
             clean += 1
@@ -1673,10 +1871,27 @@ def iterate(args, patcher, base_netlist, new, alias, new_keys, new_regs, seed):
                 continue
             patcher.say('probe %d: %d endpoints differ, first %s' % (probe_number + 1, len(differ), differ[0]))
             clean = 0
-            converged = build_round(args.seed_rounds + probe_number, seed)
+            converged = build_round(probe_number, seed, origin='probe')
             if not converged:
                 break
             prober = Prober(args, base_netlist, new, masters, alias, new_keys, new_regs)
+
+    # COUNTEREXAMPLES FROM ABC
+    # Each counterexample of the equivalence check is copied into the words
+    # of one more round, which then shows the difference and builds on it.
+    patcher.cec_rounds = 0
+    if converged and args.abc:
+        folder = os.path.dirname(os.path.abspath(args.out))
+        for cec_number in range(args.cec_rounds):
+            result = cec(args, base_netlist, new, masters, alias, new_keys, folder)
+            patcher.cec_rounds += 1
+            if result['equivalent'] or not result['pattern']:
+                break
+            patcher.say('cec %d: %s differs' % (cec_number + 1, ', '.join(result['failing'][:3])))
+            pattern_focus = PatternFocus(result['pattern'], new_keys, args.block, args.seed + 40000 + cec_number)
+            converged = build_round(cec_number, args.seed + 40000 + cec_number, pattern_focus, 'cec')
+            if not converged:
+                break
 
     # CLEAN UP
     base = Model(base_netlist, masters, args.hold_low, args.skip_port)
@@ -1802,7 +2017,7 @@ def iterate(args, patcher, base_netlist, new, alias, new_keys, new_regs, seed):
     removed_set = set(removed)
     rewires = [e for e in final.values() if e['from'] != e['to'] and e['inst'] not in removed_set
                and not e['inst'].startswith(patcher.prefix) and e['inst'] not in dict(flop_names)]
-    return {'converged': converged, 'history': history, 'probes': probes, 'cells': patcher.cells, 'flops': flops,
+    return {'converged': converged, 'history': history, 'probes': probes, 'cec_rounds': patcher.cec_rounds, 'cells': patcher.cells, 'flops': flops,
             'nets': nets, 'rewire': rewires, 'removed': sorted(removed), 'dropped': len(dropped)}
 
 
@@ -1830,11 +2045,12 @@ def write_outputs(args, result):
     lines.append('clock gates and macros without a base instance of the same name: %d' %
                  len(result['unmatched_boundary']))
     lines += ['  %s' % k for k in result['unmatched_boundary']]
-    lines += ['', 'words  iteration  differing  changed  patch points  pins moved  cells']
+    lines += ['', 'word set   iteration  differing  changed  patch points  pins moved  cells']
     for row in result['history']:
-        lines.append('%5d  %9d  %9d  %7d  %12d  %10d  %5d' % (
-            row['round'] + 1, row['iteration'], row['differ'], row['changed'], row['patch_points'], row['moved'], row['cells']))
+        lines.append('%-9s  %9d  %9d  %7d  %12d  %10d  %5d' % (
+            '%s %d' % (row['kind'], row['round'] + 1), row['iteration'], row['differ'], row['changed'], row['patch_points'], row['moved'], row['cells']))
     lines.append('word sets through the affected cones while building: %d' % result['probes'])
+    lines.append('equivalence checks while building: %d' % result['cec_rounds'])
     lines += ['', 'cells added: %d gates and %d registers (limit %d)' % (
         len(result['cells']), len(result['flops']), args.limit)]
     lines += ['  %-28s %d' % (m, n) for m, n in sorted(masters.items())]
@@ -1852,6 +2068,12 @@ def write_outputs(args, result):
     for label in ('missing', 'extra', 'differ', 'reach'):
         if check[label]:
             lines.append('  %s: %d, first %s' % (label, len(check[label]), ', '.join(check[label][:10])))
+    if result['cec']:
+        lines += ['', 'combinational equivalence of %d endpoints by ABC cec: %s' % (
+            result['cec']['outputs'], 'PASS' if result['cec']['equivalent'] else 'FAIL'),
+            '  ' + result['cec']['line']]
+    else:
+        lines += ['', 'combinational equivalence by ABC cec: not run']
     if not result['converged']:
         lines.append('  the patch did not converge within %d iterations' % args.iterations)
     if added > args.limit:

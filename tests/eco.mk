@@ -17,6 +17,7 @@ eco-same:
 	grep -q '^result    PASS' $(ECO_WORK)/same/report.txt
 	grep -q '^cells added: 0 gates and 0 registers' $(ECO_WORK)/same/report.txt
 	grep -q '^pins rewired: 0$$' $(ECO_WORK)/same/report.txt
+	grep -q '^combinational equivalence of .* PASS$$' $(ECO_WORK)/same/report.txt
 	@echo "eco-same: empty patch"
 
 # The planted change adds a register that lowers the fire condition. Its
@@ -28,6 +29,7 @@ eco-planted:
 	  --out $(ECO_WORK)/planted/patch.json --report $(ECO_WORK)/planted/report.txt > $(ECO_WORK)/planted/run.log
 	cat $(ECO_WORK)/planted/report.txt
 	grep -q '^result    PASS' $(ECO_WORK)/planted/report.txt
+	grep -q '^combinational equivalence of 7 endpoints by ABC cec: PASS$$' $(ECO_WORK)/planted/report.txt
 	python3 -c "import json, sys; p = json.load(open(sys.argv[1])); \
 	  assert [(r['inst'], r['pin'], r['from']) for r in p['rewire']] == [('fire\$$_DFF_P_', 'D', 'full_buffered')], p['rewire']; \
 	  assert [f['name'] for f in p['flops']] == ['low_mark\$$_SDFFE_PP0P_'], p['flops']; \
@@ -46,5 +48,6 @@ eco-bad:
 	  --out $(ECO_WORK)/bad/patch.json --report $(ECO_WORK)/bad/report.txt > $(ECO_WORK)/bad/run.log; then \
 	  cat $(ECO_WORK)/bad/report.txt; echo "eco-bad: the renamed register passed"; exit 1; fi
 	grep -q '^result    FAIL' $(ECO_WORK)/bad/report.txt
+	grep -q '^combinational equivalence of .* FAIL$$' $(ECO_WORK)/bad/report.txt
 	grep -A1 '^registers only in the base: 1' $(ECO_WORK)/bad/report.txt | grep -q '^  fire$$'
 	@echo "eco-bad: the tool failed on the register that lost its partner"
