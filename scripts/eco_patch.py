@@ -798,17 +798,14 @@ class Patcher:
         self.new = new
         self.prefix = args.prefix
         self.cells = []
-        self.flops = []
         self.nets = []
         self.rewires = []
         self.counter = collections.Counter()
         self.inverted = {}
         self.ties = {}
-        self.log = []
         self.dont_use = args.dont_use
 
     def say(self, text):
-        self.log.append(text)
         print(text, flush=True)
 
     def fresh(self, kind):
