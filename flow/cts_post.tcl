@@ -68,3 +68,4 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 source $::env(PAE_FLOW)/supplies.tcl
+source $::env(PAE_FLOW)/scan_enable.tcl

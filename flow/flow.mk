@@ -29,7 +29,7 @@ FLOW_FLOORPLAN_INPUTS = flow/config.mk $(sort $(wildcard constraints/*.sdc)) flo
   flow/macros.tcl flow/pdn.tcl
 FLOW_PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/resize_pre.tcl flow/port_buffers.tcl \
   flow/supplies.tcl
-FLOW_CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/supplies.tcl
+FLOW_CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl flow/supplies.tcl
 FLOW_ROUTE_INPUTS = flow/route.mk flow/global_route_pre.tcl flow/supplies.tcl
 FLOW_FINAL_INPUTS = flow/route.mk flow/final_report_pre.tcl
 
