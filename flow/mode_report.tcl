@@ -1,18 +1,6 @@
-# One mode and one corner per run, since latencies mix when corners share
-# a session. PAE_SPEF names extracted parasitics; without it the placement
-# estimate is used.
-set platform $::env(PLATFORM_DIR)
-set corner $::env(PAE_CORNER)
-source $platform/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]] {
-    read_liberty $lib
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_db $::env(PAE_ODB)
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+# One mode per session. PAE_SPEF names extracted parasitics; without it the
+# placement estimate is used.
+source [file join [file dirname [info script]] corner_design.tcl]
 
 # The SDC measures the mean clock arrival, so the parasitics come first.
 if {[info exists ::env(PAE_SPEF)]} {
