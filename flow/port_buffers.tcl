@@ -38,7 +38,7 @@ foreach bterm [$block getBTerms] {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -location $location \
       -buffer_name "port_buffer_$name" -net_name "port_net_$name"
   } else {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins [get_ports $port] \
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_ports $port] \
       -location $location -buffer_name "port_buffer_$name" -net_name "port_net_$name"
   }
   incr added
