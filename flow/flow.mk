@@ -31,6 +31,8 @@ FLOW_PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/resize_pre.tc
   flow/supplies.tcl
 FLOW_CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl flow/supplies.tcl
 FLOW_ROUTE_INPUTS = flow/route.mk flow/global_route_pre.tcl flow/supplies.tcl
+FLOW_REPAIR_INPUTS = flow/route.mk flow/route_repair.tcl flow/route_repair_detail.tcl flow/global_route_pre.tcl \
+  flow/supplies.tcl
 FLOW_FINAL_INPUTS = flow/route.mk flow/final_report_pre.tcl
 
 # The tree stage's metrics report takes minutes at this size and is skipped.
@@ -49,9 +51,10 @@ $(eval $(call flow_hash,floorplan,$(FLOW_FLOORPLAN_INPUTS)))
 $(eval $(call flow_hash,place,$(FLOW_PLACE_INPUTS)))
 $(eval $(call flow_hash,cts,$(FLOW_CTS_INPUTS),$(FLOW_CTS_SETTINGS)))
 $(eval $(call flow_hash,route,$(FLOW_ROUTE_INPUTS)))
+$(eval $(call flow_hash,repair,$(FLOW_REPAIR_INPUTS)))
 $(eval $(call flow_hash,final,$(FLOW_FINAL_INPUTS)))
 
-.PHONY: synth floorplan place cts grt route final gds views units place-report cts-report final-image FORCE
+.PHONY: synth floorplan place cts grt route repair final gds views units place-report cts-report final-image FORCE
 FORCE:
 
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
@@ -62,6 +65,7 @@ place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
+repair: $(FLOW_RESULTS)/5_4_route_repair.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
 
@@ -90,8 +94,22 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha1
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha1
-	$(ORFS) do-finish
+# ROUTED REPAIR
+# Slew and timing are repaired once more on extracted parasitics, and the
+# changed nets are routed again. ORFS's 'run' target hides the tool's exit
+# code behind tee, so each step's database stands in for it.
+$(FLOW_RESULTS)/5_4_route_repair.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/repair.sha1
+	rm -f $(FLOW_RESULTS)/5_4_1_route_repair.odb $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_1_route_repair
+	test -s $(FLOW_RESULTS)/5_4_1_route_repair.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_detail.tcl RUN_LOG_NAME_STEM=5_4_2_route_repair
+	test -s $@
+
+# The final stage starts from the repaired database, which takes the place
+# of ORFS's copy of 5_route.odb (this platform has no density fill).
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_4_route_repair.odb $(FLOW_STAMPS)/final.sha1
+	cp $< $(FLOW_RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds

@@ -65,7 +65,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD and O
 |---|---|
 | `make -j2 ci` | The test command, run by CI: `signoff run` on lock, design, bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, the target check, and the scan shift and four-state simulations of the placed netlist |
 | `make bench` | Lock, design and bench checks only |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | Flow stages in `build/flow`, each keyed on its inputs' content (variant `base` unless `FLOW_VARIANT` is given) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `final`, `gds` | Flow stages in `build/flow`, each keyed on its inputs' content (variant `base` unless `FLOW_VARIANT` is given). `repair` mends slew and timing on the extracted routed database and routes the changed nets again, ahead of `final` |
 | `make cts-report`, `make final-image`, `make views` | Clock tree report at SS and FF, the routed-design picture, and the hand-off views (GDS, LEF, Liberty, netlist, SDC, SPEF) in `build/views` |
 | `make early`, `make check-targets`, `make check-final` | Early sign-off and the target check on the placed and on the final database |
 | `make netlist-checks` | Scan shift and four-state simulations of the final netlist, with their bad cases |
