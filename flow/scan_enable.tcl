@@ -63,7 +63,7 @@ proc scan_enable_slacks {} {
 # DELAY CHAIN
 # A BUFx4 drives the tree, and HB4xp67 stages go ahead of it until hold is
 # met at both corners, each stage's delay counted from the first. Sign-off
-# on the routed tree of run r10 saw the SE pins 10 to 15 ps shorter than
+# on the routed tree of run r10 saw the SE pins 11 to 15 ps shorter than
 # this view, which the margin adds to the flow's own.
 set margin [expr {$::env(HOLD_SLACK_MARGIN) + 15}]
 delay_scan_enable $port $driver $location BUFx4_ASAP7_75t_R 1

@@ -117,6 +117,15 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - see record
      - see record
      - ``r10_base_route.rst``
+   * - r15
+     - tree, scan_en delay on r10's tree database
+     - -64.8 (SS, one corner)
+     - not measured
+     - +34.0 shift-mode scan_en (FF); -23.4 all (FF)
+     - not run
+     - not run
+     - not measured
+     - ``r15_scan_enable.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's
