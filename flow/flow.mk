@@ -39,6 +39,12 @@ FLOW_FINAL_INPUTS = flow/route.mk flow/final_report_pre.tcl
 # The clock report and the later stages' reports stand in.
 FLOW_CTS_SETTINGS = SKIP_REPORT_METRICS=1
 
+# Global routing repairs slew 20% below the limit. Its estimate read the
+# slew a median 19% under the extraction of run r10 on the long nets across
+# the bank rows: of the 179 pins over the limit after detailed routing, it
+# had 14 over and 155 more within 20% of it (flow/slew_views.tcl).
+FLOW_ROUTE_SETTINGS = SLEW_MARGIN=20
+
 define flow_hash
 $(FLOW_STAMPS)/$(1).sha1: FORCE
 	@mkdir -p $(FLOW_STAMPS)
@@ -50,7 +56,7 @@ $(eval $(call flow_hash,synth,$(FLOW_SYNTH_INPUTS),$(FLOW_DONT_USE)))
 $(eval $(call flow_hash,floorplan,$(FLOW_FLOORPLAN_INPUTS)))
 $(eval $(call flow_hash,place,$(FLOW_PLACE_INPUTS)))
 $(eval $(call flow_hash,cts,$(FLOW_CTS_INPUTS),$(FLOW_CTS_SETTINGS)))
-$(eval $(call flow_hash,route,$(FLOW_ROUTE_INPUTS)))
+$(eval $(call flow_hash,route,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_SETTINGS)))
 $(eval $(call flow_hash,repair,$(FLOW_REPAIR_INPUTS)))
 $(eval $(call flow_hash,final,$(FLOW_FINAL_INPUTS)))
 
@@ -89,7 +95,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha1
 # Global routing repairs timing once more on its own parasitics; detailed
 # routing, antenna repair and fill follow.
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha1
-	$(ORFS) do-grt
+	$(ORFS) $(FLOW_ROUTE_SETTINGS) do-grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
