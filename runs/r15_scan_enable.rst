@@ -89,9 +89,37 @@ extracted view, leaving ``scan_en`` to this delay. The nine pins over slew
 in every view are the loads of ``test_mode``, which has no input buffer in
 r10, and get one from the port buffers now placed at placement.
 
+Port buffers
+------------
+
+The chain needs a buffer at the port to hang behind, and ``scan_en``,
+``test_mode`` and five scan inputs had none in r10: ORFS's
+``buffer_ports`` skips inputs under case analysis. ``flow/port_buffers.tcl``,
+sourced from the placement stage's resize hook, now gives every signal
+port without a buffer of its own a BUFx2 at its pin, and stops the stage
+if any is left. On r10's global placement (variant ``ports``, ORFS steps
+``do-3_4_place_resized do-3_5_place_dp`` on 4 threads) it buffered 37
+ports: 18 inputs (``scan_en``, ``test_mode``, the 16 scan inputs) and 19
+outputs (the scan outputs and the three constant bits of ``res_data``).
+
+.. code-block:: text
+
+   [INFO FLW-0970] Buffered 37 ports that had no buffer.
+   [INFO RSZ-0034] Found 32 slew violations.
+   [INFO RSZ-0038] Inserted 448 buffers in 32 nets.
+
+A read of the detailed placement found each of the 234 ports with a
+buffer of its own except the two clock inputs, which the tree drives. On
+r10's final database eleven ports had none: the clocks aside, ``scan_en``,
+``test_mode``, ``scan_in[4]``, ``[5]``, ``[6]``, ``[9]`` and ``[14]``, and
+the tie cells of ``res_data[92]``, ``[93]`` and ``[95]``. ``repair_design``
+then built the ``scan_en`` tree behind the port's buffer, with 448 buffers
+in all against r10's 947 at the same step.
+
 Not run
 -------
 
-The full flow with this stage, and sign-off on a routed database with the
-delay, were not run. The delay of the chain after routing is therefore not
-measured.
+The full flow with these two changes, and sign-off on a routed database
+with them, were not run. The delay of the chain after routing is therefore
+not measured, and the trial on r10's tree hung the chain on the port
+itself, since that tree has no port buffer.
