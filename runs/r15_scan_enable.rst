@@ -110,11 +110,12 @@ outputs (the scan outputs and the three constant bits of ``res_data``).
 
 A read of the detailed placement found each of the 234 ports with a
 buffer of its own except the two clock inputs, which the tree drives. On
-r10's final database eleven ports had none: the clocks aside, ``scan_en``,
+r10's final database ten signal ports had none: ``scan_en``,
 ``test_mode``, ``scan_in[4]``, ``[5]``, ``[6]``, ``[9]`` and ``[14]``, and
 the tie cells of ``res_data[92]``, ``[93]`` and ``[95]``. ``repair_design``
-then built the ``scan_en`` tree behind the port's buffer, with 448 buffers
-in all against r10's 947 at the same step.
+sized the ``scan_en`` port buffer up to a BUFx12, which drives the first
+level of the tree (25 pins), and inserted 448 buffers in all, against
+r10's 947 at the same step.
 
 Not run
 -------
