@@ -82,6 +82,7 @@ dict for {name location} $slew_nets {
     -buffer_name slew_buffer -net_name slew_net
 }
 utl::info FLW 964 "Buffered [dict size $slew_nets] nets at their drivers."
+
 # Hold is repaired to 2 ps, since the extracted view matches sign-off's
 # on every net that is not routed again.
 repair_timing -setup_margin 0 -hold_margin 2 -repair_tns 100 -verbose
@@ -89,19 +90,32 @@ report_repair "After repair_timing"
 
 # SHIFT MODE
 # The SI pins of chain neighbours and the scan inputs are timed only in
-# shift mode, and their hold is repaired here, on the extracted view.
-# scan_en is left out: the delay at the root of its tree serves every SE
-# pin, and a shortfall there must show in sign-off rather than end in a
-# buffer at each pin.
+# shift mode, and their hold is repaired here, on the extracted view. Hold
+# is left out on every other register input: functional mode has repaired
+# those paths as far as their setup allowed, and against the 10 ns shift
+# clock the repair would delay them past it (res_valid on r10). scan_en is
+# left out too: the delay at the root of its tree serves every SE pin, and
+# a shortfall there must show in sign-off rather than end in a buffer at
+# each pin.
 source $::env(PAE_ROOT)/constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports {scan_in[*]}]
+set functional_ends {}
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin lib_pin_name] ne "SI"} {
+    lappend functional_ends $pin
+  }
+}
+set_false_path -hold -to $functional_ends
 set_false_path -hold -from [get_ports scan_en]
 report_repair "Shift mode"
 repair_timing -hold -hold_margin 2 -verbose
 report_repair "Shift mode after repair_timing"
+unset_path_exceptions -hold -to $functional_ends
+unset_path_exceptions -hold -from [get_ports scan_en]
 source $::env(PAE_ROOT)/flow/flow.sdc
 source $::env(PAE_FLOW)/global_route_pre.tcl
+report_repair "Functional mode again"
 
 # LEGALIZATION
 # Unchanged cells are locked, so that only new and resized cells move.
