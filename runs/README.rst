@@ -117,6 +117,15 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - see record
      - see record
      - ``r10_base_route.rst``
+   * - r14
+     - repair on r10's routed database; detailed routing stopped (memory)
+     - -59.2 before detailed routing
+     - not measured
+     - -13.9 before detailed routing
+     - not reported
+     - not reached
+     - not measured
+     - ``r14_route_repair.rst``
    * - r15
      - tree, scan_en delay on r10's tree database
      - -64.8 (SS, one corner)
