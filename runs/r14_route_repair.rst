@@ -17,8 +17,9 @@ SPEF into both corners, reads the SDC again with the tree built, removes the
 fill and opens an incremental global route. It then runs ``repair_design``
 (5% slew and capacitance margin), buffers at its driver every net still
 over the slew limit, and runs ``repair_timing`` for setup and for hold to
-2 ps. Shift-mode hold follows on the same view, with ``scan_en`` left to
-the delay at the root of its tree (``r15_scan_enable.rst``). Unchanged
+2 ps. Shift-mode hold at the SI pins follows on the same view, with
+``scan_en`` left to the delay at the root of its tree
+(``r15_scan_enable.rst``). Unchanged
 cells are locked for legalization, every net whose pins changed or moved
 loses its wires, and the incremental global route is closed. Detailed
 routing, the antenna check, fill and the supply connections run in a
