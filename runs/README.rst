@@ -127,6 +127,24 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - not run
      - not measured
      - ``r13_tree_fix.rst``
+   * - r14
+     - repair on r10's routed database; detailed routing stopped (memory)
+     - -59.2 before detailed routing
+     - not measured
+     - -13.9 before detailed routing
+     - not reported
+     - not reached
+     - not measured
+     - ``r14_route_repair.rst``
+   * - r15
+     - tree, scan_en delay on r10's tree database
+     - -64.8 (SS, one corner)
+     - not measured
+     - +34.0 shift-mode scan_en (FF); -23.4 all (FF)
+     - not run
+     - not run
+     - not measured
+     - ``r15_scan_enable.rst``
    * - r16
      - floorplan, for the logic checks
      - not run
