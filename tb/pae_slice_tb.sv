@@ -444,30 +444,36 @@ module pae_slice_tb;
   endfunction
 
   // RESULT MONITOR
-  int  out_mode;                                // 0 ready, 1 random, 2 long stalls, 3 held low
+  int  out_mode;                                // 0 ready, 1 random, 2 long stalls, 3 held low, 4 every other cycle
   int  out_percent;
   int  out_stall;
   bit  out_checks;
   bit  core_reset_pending;
   real core_reset_deadline;                     // latest time core_rst can assert
-  logic                held_valid;
-  logic [PACKET_W-1:0] held_data;
+  logic   ready_before;                         // res_ready at the previous core edge
+  bit     capture_port;
+  longint ready_edge[$];                        // sample cycles with res_ready high, while capture_port
+  longint transfer_edge[$];                     // sample cycles with res_valid high, while capture_port
 
+  // The accumulator takes a record at every edge with res_valid high, whatever res_ready is then
   function automatic void core_sample();
+    logic ready_last;
+    ready_last = ready_before;
+    ready_before = res_ready;
     if (!out_checks)
       return;
     if (!core_rst_n && !core_reset_pending && res_valid)
       fail("res_valid is high after core_rst must have asserted");
-    if (held_valid && !core_reset_pending) begin
-      if (!res_valid)
-        fail("res_valid fell before the transfer");
-      else if (res_data != held_data)
-        fail($sformatf("res_data changed from %s to %s before the transfer", show(held_data), show(res_data)));
+    if (res_valid && !ready_last)
+      fail("res_valid is high in the cycle after an edge at which res_ready was low");
+    if (capture_port) begin
+      if (res_ready)
+        ready_edge.push_back(core_cycle);
+      if (res_valid)
+        transfer_edge.push_back(core_cycle);
     end
-    held_valid = res_valid && !res_ready;
-    held_data = res_data;
 
-    if (res_valid && res_ready) begin
+    if (res_valid) begin
       if (res_data[95:94] == KIND_RESPONSE) begin
         answers_seen++;
         check_answer(res_data);
@@ -481,7 +487,6 @@ module pae_slice_tb;
 
     if (core_reset_pending && $realtime >= core_reset_deadline) begin
       core_reset_pending = 0;
-      held_valid = 0;
       check_core_reset();
     end
   endfunction
@@ -489,6 +494,7 @@ module pae_slice_tb;
   function automatic void core_drive();
     case (out_mode)
       1: res_ready = $urandom_range(99) < out_percent;
+      4: res_ready = !res_ready;
       2: begin
         if (out_stall > 0) begin
           out_stall--;
@@ -1669,6 +1675,95 @@ module pae_slice_tb;
     for (int i = 0; i < 100; i++)
       pool_point(i % 16, 0, 1);
     drain();
+    port_patterns();
+  endtask
+
+  // RESIDUAL PORT PATTERNS
+
+  // Fill the output with res_ready low. Read answers fill the pin and skid registers, and the records of passing
+  // points also fill both record slots of every lane.
+  task automatic back_up(bit answers);
+    if (answers) begin
+      hold_output();
+      wait_core(300);
+    end else begin
+      out_mode = 3;
+      passing_points(24);
+      wait_settled();
+    end
+  endtask
+
+  // Cycles with res_ready high (R) and with a record (V) since the first edge with res_ready high
+  function automatic string port_history(longint first);
+    string text;
+    text = "";
+    foreach (ready_edge[i])
+      text = {text, $sformatf(" R%0d", ready_edge[i] - first)};
+    foreach (transfer_edge[i])
+      text = {text, $sformatf(" V%0d", transfer_edge[i] - first)};
+    return text.substr(1, text.len() - 1);
+  endfunction
+
+  // Release a backed-up output under a res_ready pattern. Each of the first edges with res_ready high must
+  // carry a waiting record in the next cycle, so held high gives one record a cycle and every other cycle half.
+  task automatic release_backlog(string name, int mode, int percent, int backlog);
+    longint first;
+    int carried;
+    ready_edge = {};
+    transfer_edge = {};
+    capture_port = 1;
+    out_percent = percent;
+    out_mode = mode;
+    while (ready_edge.size() < backlog || core_cycle <= ready_edge[0] + 2 * backlog)
+      @(posedge core_clk);
+    wait_core(2);
+    capture_port = 0;
+    first = ready_edge[0];
+    for (int k = 0; k < backlog; k++) begin
+      if (k >= transfer_edge.size() || transfer_edge[k] != ready_edge[k] + 1) begin
+        fail($sformatf("%s: record %0d of %0d waiting did not leave in the cycle after res_ready was high (%s)",
+                       name, k + 1, backlog, port_history(first)));
+        break;
+      end
+    end
+    carried = 0;
+    foreach (transfer_edge[i])
+      if (transfer_edge[i] > first && transfer_edge[i] <= first + 2 * backlog)
+        carried++;
+    $display("NOTE %s, %0d waiting: %s", name, backlog, port_history(first));
+    if (mode == 4 && carried != backlog)
+      fail($sformatf("%s: %0d records in %0d cycles of a backed-up stream, not half", name, carried, 2 * backlog));
+  endtask
+
+  task automatic port_traffic(int points);
+    for (int i = 0; i < points; i++) begin
+      pool_point($urandom_range(15), $urandom_range(3) != 0, 1);
+      if (i % 25 == 24)
+        read_reg(REG_RECORDS);
+    end
+    sync();
+  endtask
+
+  // Full rate, every other cycle and random densities, each from a backed-up output and then under traffic
+  task automatic port_patterns();
+    int percents [4] = '{10, 35, 60, 85};
+    int modes [2] = '{0, 4};
+    string names [2] = '{"res_ready high", "res_ready every other cycle"};
+    sync();
+    foreach (modes[i]) begin
+      back_up(1);
+      release_backlog({"answers, ", names[i]}, modes[i], 0, 2);
+      sync();
+      back_up(0);
+      release_backlog({"records, ", names[i]}, modes[i], 0, 2 + 2 * lanes);
+      port_traffic(60);
+    end
+    foreach (percents[i]) begin
+      back_up(0);
+      release_backlog($sformatf("records, res_ready at %0d%%", percents[i]), 1, percents[i], 2 + 2 * lanes);
+      port_traffic(60);
+    end
+    out_mode = 0;
   endtask
 
   // Offer a read of POINTS_IN at the head of the queue, so it goes in the first cycle after the reset
@@ -2356,8 +2451,8 @@ module pae_slice_tb;
     marker_pending = 0;
     core_reset_seen = 0;
     core_release_cycle = 0;
-    held_valid = 0;
-    held_data = '0;
+    ready_before = 1'b1;
+    capture_port = 0;
 
     test_mode = 1'b0;
     scan_en = 1'b0;
