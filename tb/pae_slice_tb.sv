@@ -454,6 +454,7 @@ module pae_slice_tb;
   bit     capture_port;
   longint ready_edge[$];                        // sample cycles with res_ready high, while capture_port
   longint transfer_edge[$];                     // sample cycles with res_valid high, while capture_port
+  longint late_transfers;                       // taken at an edge with res_ready already low
 
   // The accumulator takes a record at every edge with res_valid high, whatever res_ready is then
   function automatic void core_sample();
@@ -473,6 +474,8 @@ module pae_slice_tb;
         transfer_edge.push_back(core_cycle);
     end
 
+    if (res_valid && !res_ready)
+      late_transfers++;
     if (res_valid) begin
       if (res_data[95:94] == KIND_RESPONSE) begin
         answers_seen++;
@@ -2404,6 +2407,7 @@ module pae_slice_tb;
                      seen.size()));
     $display("SUMMARY test %s seed %0d: %0d packets, %0d records, %0d answers, %0d core cycles", test, seed,
              packets_sent, records_seen, answers_seen, core_cycle);
+    $display("NOTE %0d records and answers were taken at an edge with res_ready already low", late_transfers);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -2453,6 +2457,7 @@ module pae_slice_tb;
     core_release_cycle = 0;
     ready_before = 1'b1;
     capture_port = 0;
+    late_transfers = 0;
 
     test_mode = 1'b0;
     scan_en = 1'b0;
