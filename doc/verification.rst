@@ -39,6 +39,11 @@ the distance or the outcome differs from the table.
 Checking
 ========
 
+The bench takes a record or a read answer at every ``core_clk`` edge at
+which ``res_valid`` is high, whatever ``res_ready`` is at that edge, as the
+accumulator must. A record that is lost or sent twice therefore shows up as
+a missing or unexpected record in the comparison below.
+
 Read answers split the output into segments, because a read is a barrier.
 Every record of a point ahead of a read leaves before its answer. When an
 answer arrives, the model runs every packet up to that read and the bench
@@ -64,8 +69,9 @@ The pins are checked in every cycle once the power-up reset has acted:
 * ``res_valid`` is low from the first ``core_clk`` edge after 4 fab and 5 core
   periods of a core reset until the release, which is when ``core_rst`` has
   asserted at the latest
-* once ``res_valid`` is high without ``res_ready``, it stays high and
-  ``res_data`` keeps its value until the transfer
+* ``res_valid`` is high only in a cycle that follows an edge at which
+  ``res_ready`` was high, because the residual port has a ready latency of
+  one cycle
 * ``in_ready`` is low while decode is blocked behind held read answers, and
   no packet is taken while the output has been held for 3,000 cycles
 
@@ -114,8 +120,8 @@ The fabric driver has three patterns: greedy (``in_valid`` high whenever a
 packet waits), random (a percentage per cycle, with an offer sometimes
 withdrawn before it is taken) and bursts. ``in_data`` carries random bits
 whenever ``in_valid`` is low. The accumulator side has ``res_ready`` always
-high, random at a percentage, long stalls of 200 to 1,500 cycles, and held
-low.
+high, random at a percentage, long stalls of 200 to 1,500 cycles, held low,
+and high in every other cycle.
 
 At the ports, points reach fold back to back only when they have piled up in
 the FIFO. The cases that need consecutive issues therefore send their points
@@ -174,7 +180,7 @@ RTL: ``tb/pae_ref_model.sv``, ``tb/pae_slice_tb.sv``.
    * - ``+test=stalls``
      - The held output capacity below, then associating bursts with
        ``res_ready`` held low for 3,500 cycles and long random stalls with
-       reads behind the records.
+       reads behind the records, then the residual port patterns below.
    * - ``+test=resets +seed=3``
      - Three rounds of a core reset alone, a fab reset alone and both
        together at a random time in mixed traffic, each followed by a read
@@ -237,6 +243,21 @@ compared bit for bit with the model as usual.
   fill. The second starts after 2 + 2 ``LANES`` points have filled the pin
   and skid registers and every record slot and the lanes have gone idle.
   Both counts must be equal. With one lane both are 36.
+* Residual port patterns (stalls run). The output is backed up with
+  ``res_ready`` held low, either by four reads, whose first two answers wait
+  in the pin and skid registers, or by 24 passing associating points, which
+  leave 2 + 2 ``LANES`` records waiting in the pin and skid registers and
+  the record slots. ``res_ready`` is then released held high, high in every
+  other cycle, or random at 10%, 35%, 60% and 85%. From the first edge with
+  ``res_ready`` high, each of the first edges with ``res_ready`` high must
+  be followed by a record in the next cycle, one for each waiting record.
+  Held high, that is the full rate of one record a cycle. In every other
+  cycle, exactly half of the 2 (2 + 2 ``LANES``) cycles after the release
+  must carry a record (half of 4 for the answers). Each release is followed
+  by 60 associating points with reads under the same pattern, compared with
+  the model as usual. Every run prints how many records were taken at an
+  edge at which ``res_ready`` was already low, so that the record that
+  follows a drop of ``res_ready`` is seen to occur.
 * Full map (banks run). After a clear, a voxel is found for every one of the
   2,048 sets (bank and index) of the slice and gets four folded points at
   random offsets, interleaved so that successive points hit different banks.
@@ -379,10 +400,14 @@ stream of 600 points then reads 1.43.
 Results
 =======
 
-The twelve runs were run on the RTL with Verilator 5.046 (``--binary
---timing``), with and without ``--assert``. Each run was also
-repeated with at least 100 other seeds, 60 of them from random values at
-power-up.
+The twelve runs pass on the RTL with the one-cycle ready latency of the
+residual port, in the sign-off bench check (``--only lock,design,bench``,
+Verilator 5.046). With the same build, the stalls run was repeated with 40
+other seeds, the random run with 20, the resets run with 10 and every other
+run with one, all from random values at power-up, and all passed. The
+earlier sweeps of at least 100 seeds a run, with and without ``--assert``,
+were made on the frozen RTL with its same-edge handshake and were not
+repeated.
 
 .. list-table::
    :header-rows: 1
@@ -401,16 +426,43 @@ power-up.
      - pass
      -
 
-The twelve runs take 6.4 s of Verilator time together in the sign-off
-check (``rtl_simulation_s`` of the mutant run below, on the frozen RTL),
-against 25.4 s before open reads were counted. Most of that time had gone
-into ``drain``, which scanned every accepted packet for an open read in each
-core cycle while thousands of points were queued. The bench now keeps a
-count of open reads. No mismatch between the RTL and the specification is
-open. The bench was
-seen to fail on a stand-in design that corrupts one bit of a record and on
-one that loses a record, and each of the three checks added last was seen to
-fail on a mutant of the sign-off check (below).
+The twelve runs take 5.5 s of Verilator time together (``rtl_simulation_s``
+of the mutant run below) and the bench check 156 s with the build, on a
+loaded machine. A bench check alone (``--only lock,design,bench``) took 72 s
+with 7.3 s of simulation. On the frozen RTL the runs took 6.4 s, against
+25.4 s before open reads were counted. Most of that time had gone into ``drain``, which scanned every
+accepted packet for an open read in each core cycle while thousands of
+points were queued. The bench now keeps a count of open reads. The residual
+port patterns lengthen the stalls run from about 30,000 to 41,000 core
+cycles. No mismatch between the RTL and the specification is open. The
+bench was seen to fail on a stand-in design that corrupts one bit of a
+record and on one that loses a record, and each of the three checks added
+before the handshake change was seen to fail on a mutant of the sign-off
+check (below).
+
+The checks of the residual handshake were each seen to fail on a faulty
+copy of the design, built outside the repository. It wraps the RTL top and
+changes only what passes through the residual port, chosen per run. With no
+fault the stalls run passes, and each fault fails it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault in the copy
+     - First failure of the stalls run
+   * - ``res_ready`` reaches the slice one cycle late
+     - ``res_valid`` high after an edge with ``res_ready`` low (405 errors)
+   * - ``res_ready`` masked in every other cycle
+     - the full-rate check, second held answer at +3 instead of +2, and no
+       record in 8 cycles with ``res_ready`` in every other cycle
+   * - ``res_ready`` masked for two cycles after each record
+     - the full-rate check on the records, and 1 answer in 4 cycles with
+       ``res_ready`` in every other cycle
+   * - one record sent a second time in an idle cycle
+     - the record is not expected
+   * - one record dropped
+     - the record is missing
 
 The block shift boundaries and small voxels were also run with 15 other
 seeds of the cases run, and the held output capacity with 24 other seeds of
@@ -426,6 +478,15 @@ Specification notes
   fab cycles and records leave until ``core_rst`` asserts, up to
   4 Tf + 4 Tc after the port. The RTL does the latter, and the bench follows
   the ingest document.
+* After a release with ``res_ready`` held high, the two read answers that
+  waited in the pin and skid registers leave in the next two cycles, and the
+  third of four held reads is answered four cycles after the second (stalls
+  run, records at +1, +2 and +6 after the first edge with ``res_ready``
+  high). The interface document gives no latency for a read answer, so the
+  full-rate check counts only the two answers in the output registers. The
+  directed fab reset case under Resets counts a third answer in the answer
+  register. The ports do not show where the third answer waits, and that
+  case still passes.
 * The interface document leaves free the order between a read answer and the
   records of points behind the read. The bench takes every record seen
   before an answer to belong to points ahead of the read. This holds here,
@@ -437,10 +498,12 @@ Mutants
 =======
 
 The sign-off mutant check (``--only lock,design,bench,coverage,mutants``)
-was last run on the frozen RTL (``make mutants``, here with ``-j 3``), with
-the default draw. Each draw also proved two mutants equivalent. The earlier
+was last run with ``-j 4`` and the default draw on the RTL with the
+one-cycle ready latency and the bench with the residual port patterns. Each draw also proved two mutants equivalent. The
+counts and the survivors are the same as on the frozen RTL. The earlier
 counts are those of the same draw before the block shift boundaries, small
-voxels and held output capacity were added.
+voxels and held output capacity were added. The same run gave 99.8% of
+lines and 99.1% of branches in the coverage check (90% needed).
 
 .. list-table::
    :header-rows: 1
@@ -495,6 +558,18 @@ Each survivor left changes no output that any stimulus can reach:
   without a read. The write register loads only with a new write and a read
   always takes the port first, so the SRAM contents stay those of the
   design.
+
+A second draw (``--seed 2``, ``--only lock,design,bench,mutants``) was run
+on the bench with the new handshake checks. It caught 26 of 30 in the
+all draw and 18 of 20 in control. Its four mutants in the output unit and
+three in the register unit were caught. Its survivors are not yet analysed:
+
+* ``u_hash.shift_tag`` bit 18 stuck at 0 in the load of the hash register
+* ``slot_valid[6] && slot_writes[6]`` stuck at 0 in ``u_fold.stall_held``
+* ``write_pending`` of bank 0 stuck at 1 in ``write_pending & addr_valid``
+* bit 21 of ``magnitude`` stuck at 0 in the NORM of the first squaring
+* ``select_copy[1]`` inverted in ``u_fold.found_aged`` (control draw)
+* ``!active`` stuck at 0 in the phase counter of the lane (control draw)
 
 Netlist simulations
 ===================
