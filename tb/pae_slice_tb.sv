@@ -609,7 +609,9 @@ module pae_slice_tb;
     packet[71:48] = z;
     packet[47:24] = y;
     packet[23:0] = x;
-    next_tag++;
+
+    // An odd stride keeps tags distinct over 2^20 points and toggles the high tag bits in every run
+    next_tag += PTAG_W'(20'h9E3B7);
     return packet;
   endfunction
 
