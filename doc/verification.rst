@@ -426,10 +426,10 @@ repeated.
      - pass
      -
 
-The twelve runs take 5.5 s of Verilator time together (``rtl_simulation_s``
-of the mutant run below) and the bench check 156 s with the build, on a
-loaded machine. A bench check alone (``--only lock,design,bench``) took 72 s
-with 7.3 s of simulation. On the frozen RTL the runs took 6.4 s, against
+The twelve runs take 5.0 s of Verilator time together (``rtl_simulation_s``
+of the mutant run below) and the bench check 145 s with the build, on a
+loaded machine. A bench check alone (``--only lock,design,bench``) took 66 s
+with 7.5 s of simulation. On the frozen RTL the runs took 6.4 s, against
 25.4 s before open reads were counted. Most of that time had gone into ``drain``, which scanned every
 accepted packet for an open read in each core cycle while thousands of
 points were queued. The bench now keeps a count of open reads. The residual
@@ -441,7 +441,8 @@ before the handshake change was seen to fail on a mutant of the sign-off
 check (below).
 
 The checks of the residual handshake were each seen to fail on a faulty
-copy of the design, built outside the repository. It wraps the RTL top and
+copy of the design, built outside the repository, with the bench as it was
+before the tag stride below. It wraps the RTL top and
 changes only what passes through the residual port, chosen per run. With no
 fault the stalls run passes, and each fault fails it:
 
@@ -560,11 +561,14 @@ Each survivor left changes no output that any stimulus can reach:
   design.
 
 A second draw (``--seed 2``, ``--only lock,design,bench,mutants``) was run
-on the bench with the new handshake checks. It caught 26 of 30 in the
-all draw and 18 of 20 in control. Its four mutants in the output unit and
-three in the register unit were caught. Its survivors are not yet analysed:
+on the bench with the new handshake checks. Its four mutants in the output
+unit and three in the register unit were caught. It first caught 26 of 30
+in the all draw and 18 of 20 in control. One survivor, bit 18 of
+``u_hash.shift_tag`` stuck at 0, lived because point tags counted up from 0
+and never set their high bits in a run. The bench now steps the tags by an
+odd stride, so every tag bit toggles, and the maint run catches it (27 of 30
+in the all draw). These survivors are not yet analysed:
 
-* ``u_hash.shift_tag`` bit 18 stuck at 0 in the load of the hash register
 * ``slot_valid[6] && slot_writes[6]`` stuck at 0 in ``u_fold.stall_held``
 * ``write_pending`` of bank 0 stuck at 1 in ``write_pending & addr_valid``
 * bit 21 of ``magnitude`` stuck at 0 in the NORM of the first squaring
