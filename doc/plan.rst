@@ -266,18 +266,30 @@ starting utilization of 0.46.
 * Notch: 128 x 112.5 um, from x = 192 and y = 137.5 to the corner.
 
 These sizes were provisional. The first full synthesis (run r01 in runs/)
-set the outline that the flow uses, and it is fixed at RTL freeze:
+gave a first outline, and the frozen netlist fixes the outline that the flow
+uses at RTL freeze:
 
-* Die: an L in a bounding box of 358.722 x 280.8 um, with the notch from
-  (215.244, 154.44) to the north-east corner, so the notch is 143.478 x
-  126.36 um.
-* Core: 2.16 um inside the die on every edge. The L core area is
-  97,985 - 18,130 = 79,855 um\ :sup:`2`.
 * The frozen netlist (commit ``e5a4a78``) has 100,269 instances with scan
-  flops and 37,247 um\ :sup:`2` of cell and macro area at the floorplan,
-  46.6% of the L core. The outline is kept, since 46% exactly would grow the
-  L by 1.4% and the placed design stays inside the 40% to 55% band that the
-  target check holds.
+  flops and places 37,247 um\ :sup:`2` of cells, taps and SRAMs at the
+  floorplan, so the L core at 46% is 37,247 / 0.46 = 80,972 um\ :sup:`2`.
+* With a core margin m = 2.16 um, and the notch taking 0.40 x 0.45 = 0.18 of
+  the die's bounding box W x H, the L core is (W - 2m)(H - 2m) - 0.18 W H.
+  At the aspect ratio of 1.28 this gives a box of about 361.2 x 282.7 um
+  (102,114 um\ :sup:`2`).
+* The height is snapped up to a multiple of 2.16 um, the common multiple of
+  the 0.27 um row and the 0.048 um M4 pitch, so that both core edges lie on
+  a row boundary and an M4 track: 282.96 um (131 x 2.16 um). The width is
+  snapped to the 0.054 um site: 361.206 um (6,689 sites).
+* The notch corner lies at 60% of the width and 55% of the height, rounded
+  to the nearest site and row: (216.702, 155.52) um, which is 4,013 sites
+  and 576 rows and also on the M4 grid. The notch is 144.504 x 127.44 um,
+  40.0% of the width and 45.0% of the height.
+* The core is 2.16 um inside the die on every edge, from (2.16, 2.16) to
+  (359.046, 280.8) um with its notch corner at (214.542, 153.36) um. The L
+  core is 356.886 x 278.64 - 144.504 x 127.44 = 99,443 - 18,416 =
+  81,027 um\ :sup:`2`, so the starting utilization is 46.0%.
+* The die's bounding box is 102,207 um\ :sup:`2`, inside the
+  specification's die area goal of 101,600 to 102,600 um\ :sup:`2`.
 
 ::
 

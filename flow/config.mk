@@ -36,9 +36,9 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 0
 
 # FLOORPLAN
-# L outline and bank channel, derived in runs/r01_first_place.rst
-export DIE_AREA = 0 0 358.722 0 358.722 154.44 215.244 154.44 215.244 280.8 0 280.8
-export CORE_AREA = 2.16 2.16 356.562 2.16 356.562 152.28 213.084 152.28 213.084 278.64 2.16 278.64
+# L outline derived in doc/plan.rst (Outline), bank channel in runs/r01_first_place.rst
+export DIE_AREA = 0 0 361.206 0 361.206 155.52 216.702 155.52 216.702 282.96 0 282.96
+export CORE_AREA = 2.16 2.16 359.046 2.16 359.046 153.36 214.542 153.36 214.542 280.8 2.16 280.8
 
 # The pins go in as the footprint hook, which also keeps ORFS from placing
 # them again after the first global placement.
