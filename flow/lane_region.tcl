@@ -66,11 +66,15 @@ while {[llength $frontier] > 0} {
 # The lane takes the arm under the notch, from the notch's inner edge to the
 # east core edge. The region is inclusive, so repair buffers, which join no
 # group, may still be placed inside it.
+# The box runs on through the notch to the core's north edge, because the
+# global placer counts the notch's placement blockage against a region even
+# when it lies outside (GPL-0301 at 230%). The notch has no rows, so no lane
+# cell is placed there.
 set inner_x [expr {$pae::notch_x - $pae::die_ux + $pae::core_ux}]
 set inner_y [expr {$pae::notch_y - $pae::die_uy + $pae::core_uy}]
 set region [odb::dbRegion_create $pae::block lane]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region $inner_x $pae::core_ly $pae::core_ux $inner_y
+odb::dbBox_create $region $inner_x $pae::core_ly $pae::core_ux $pae::core_uy
 set group [odb::dbGroup_create $region lane]
 set area 0.0
 dict for {name inst} $lane {
@@ -79,6 +83,6 @@ dict for {name inst} $lane {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set region_area [expr {double($pae::core_ux - $inner_x) * ($inner_y - $pae::core_ly)}]
-utl::info FLW 951 [format "Lane region of %.1f x %.1f um holds %d cells (%d named), %.0f um2, %.0f%% of it." \
+utl::info FLW 951 [format "Lane region of %.1f x %.1f um under the notch holds %d cells (%d named), %.0f um2, %.0f%% of it." \
   [expr {double($pae::core_ux - $inner_x) / $pae::dbu}] [expr {double($inner_y - $pae::core_ly) / $pae::dbu}] \
   [dict size $lane] $flops [expr {$area / $pae::dbu / $pae::dbu}] [expr {100.0 * $area / $region_area}]]
