@@ -62,19 +62,28 @@ while {[llength $frontier] > 0} {
   set frontier $next
 }
 
+# NOTCH BLOCKAGE
+# The polygon floorplan puts a placement blockage over the notch, and the
+# global placer counts every blockage against a region, also one outside it
+# (GPL-0301 at 230%). It is removed, since the notch has no rows anyway.
+# Running the region on through the notch instead left 577 lane cells there
+# for the detailed placer, which failed (DPL-0017).
+foreach blockage [$pae::block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] >= $pae::notch_x && [$box yMin] >= $pae::notch_y} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # EAST ARM REGION
 # The lane takes the arm under the notch, from the notch's inner edge to the
 # east core edge. The region is inclusive, so repair buffers, which join no
 # group, may still be placed inside it.
-# The box runs on through the notch to the core's north edge, because the
-# global placer counts the notch's placement blockage against a region even
-# when it lies outside (GPL-0301 at 230%). The notch has no rows, so no lane
-# cell is placed there.
 set inner_x [expr {$pae::notch_x - $pae::die_ux + $pae::core_ux}]
 set inner_y [expr {$pae::notch_y - $pae::die_uy + $pae::core_uy}]
 set region [odb::dbRegion_create $pae::block lane]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region $inner_x $pae::core_ly $pae::core_ux $pae::core_uy
+odb::dbBox_create $region $inner_x $pae::core_ly $pae::core_ux $inner_y
 set group [odb::dbGroup_create $region lane]
 set area 0.0
 dict for {name inst} $lane {
@@ -83,6 +92,6 @@ dict for {name inst} $lane {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set region_area [expr {double($pae::core_ux - $inner_x) * ($inner_y - $pae::core_ly)}]
-utl::info FLW 951 [format "Lane region of %.1f x %.1f um under the notch holds %d cells (%d named), %.0f um2, %.0f%% of it." \
+utl::info FLW 951 [format "Lane region of %.1f x %.1f um holds %d cells (%d named), %.0f um2, %.0f%% of it." \
   [expr {double($pae::core_ux - $inner_x) / $pae::dbu}] [expr {double($inner_y - $pae::core_ly) / $pae::dbu}] \
   [dict size $lane] $flops [expr {$area / $pae::dbu / $pae::dbu}] [expr {100.0 * $area / $region_area}]]
