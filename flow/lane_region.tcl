@@ -66,11 +66,13 @@ while {[llength $frontier] > 0} {
 # The polygon floorplan puts a placement blockage over the notch, and the
 # global placer counts every blockage against a region, also one outside it
 # (GPL-0301 at 230%). It is removed, since the notch has no rows anyway.
-# Running the region on through the notch instead left 577 lane cells there
-# for the detailed placer, which failed (DPL-0017).
+# The database refuses to delete a system blockage (ODB-1112), so the flag
+# is cleared first. Running the region on through the notch instead left
+# 577 lane cells there for the detailed placer, which failed (DPL-0017).
 foreach blockage [$pae::block getBlockages] {
   set box [$blockage getBBox]
   if {[$box xMin] >= $pae::notch_x && [$box yMin] >= $pae::notch_y} {
+    $blockage setIsSystemReserved 0
     odb::dbBlockage_destroy $blockage
   }
 }
