@@ -54,7 +54,6 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 # PLACEMENT
 export PLACE_DENSITY ?= 0.62
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PAE_FLOW)/lane_region.tcl
 export POST_GLOBAL_PLACE_TCL = $(PAE_FLOW)/global_place_post.tcl
 export PRE_RESIZE_TCL = $(PAE_FLOW)/resize_pre.tcl
 export PRE_DETAIL_PLACE_TCL = $(PAE_FLOW)/supplies.tcl

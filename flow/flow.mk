@@ -27,8 +27,7 @@ ORFS = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 FLOW_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/flow.sdc flow/config.mk flow/scan_replace.tcl
 FLOW_FLOORPLAN_INPUTS = flow/config.mk $(sort $(wildcard constraints/*.sdc)) flow/geometry.tcl flow/pins.tcl \
   flow/macros.tcl flow/pdn.tcl
-FLOW_PLACE_INPUTS = flow/config.mk flow/geometry.tcl flow/lane_region.tcl flow/global_place_post.tcl \
-  flow/resize_pre.tcl flow/supplies.tcl
+FLOW_PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/resize_pre.tcl flow/supplies.tcl
 FLOW_CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/supplies.tcl
 FLOW_ROUTE_INPUTS = flow/route.mk flow/global_route_pre.tcl flow/supplies.tcl
 FLOW_FINAL_INPUTS = flow/route.mk flow/final_report_pre.tcl
