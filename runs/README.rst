@@ -117,6 +117,24 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - see record
      - see record
      - ``r10_base_route.rst``
+   * - r11
+     - global routing
+     - -133.2 at global routing
+     - -210.2
+     - repair at global routing unfinished
+     - 0
+     - not run
+     - 37,725 at placement
+     - ``r11_outline.rst``
+   * - r12
+     - detailed placement, failed
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - not run
+     - not reached
+     - ``r12_east_lane.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's
