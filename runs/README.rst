@@ -121,7 +121,7 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - global routing
      - -133.2 at global routing
      - -210.2
-     - repair at global routing unfinished
+     - +2.2 at global routing
      - 0
      - not run
      - 37,725 at placement

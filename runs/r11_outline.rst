@@ -109,7 +109,7 @@ run.
      - 367 endpoints, 4 left, -133.2 ps (TNS -210.2)
    * - Hold at global routing
      - 1,765 buffers for 1,563 endpoints, -9.9 ps left
-     - repair still running when this record was written (1,347 endpoints found)
+     - 1,414 buffers for 1,347 endpoints, +2.2 ps worst
 
 In both runs the single endpoint left after the tree, and the worst one at
 global routing, is the enable of the output pin gate
@@ -121,7 +121,8 @@ The tree's hold repair found 3,844 failing endpoints, as in r10, but
 inserted only 481 buffers before it stopped, and left the scan inputs of
 the bank ports and the merge registers short
 (``g_bank[7].u_port.rd_data[0]$_DFF_P_/SI`` at -31.1 ps). The cause was
-not looked into. Repair at global routing takes these up again.
+not looked into. Repair at global routing took these up again and left
+no hold miss, with 1,895 hold buffers in both stages against r10's 7,015.
 
 ::
 
@@ -129,3 +130,12 @@ not looked into. Repair at global routing takes these up again.
    Total          9952278       1469318           14.76%             0 /  0 /  0
        final |       6 |     278 |      158 |      0 |     4 |    +0.0% | -133.211 |    -2920.8 |     -210.2 |      4 | u_output.u_pin_gate.u_icg/ENA
    [INFO RSZ-0046] Found 1347 endpoints with hold violations.
+       final |       0 |    1414 |            0 |    +0.3% |   2.241 |   0.000 | u_output.evt_record$_SDFF_PP0_/D
+
+Outcome
+-------
+
+We keep this outline. At global routing it has 2.6% less wire than r10,
+lower use on every layer, no overflow and a quarter of r10's hold buffers.
+Setup is as before but for the ``res_ready`` pin gate, which is 35 ps
+worse. The layout of the lane in the arm is left to r12.
