@@ -139,4 +139,5 @@ We keep this outline. At global routing it has 2.6% less wire than r10,
 lower use on every layer but M6 (17.1% against 16.7%), no overflow and a
 quarter of r10's hold buffers.
 Setup is as before but for the ``res_ready`` pin gate, which is 35 ps
-worse. The layout of the lane in the arm is left to r12.
+worse. The lane stays in the band, since fencing it into the arm failed
+(r12).
