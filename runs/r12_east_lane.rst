@@ -32,7 +32,8 @@ Three attempts failed before the placement was judged:
   global placement passed at 42.3% in the region. The detailed placer then
   failed on 1,807 repair buffers, which join no group and may not stand
   inside a region. With those inside the region added to its group before
-  legalization, 176 buffers that the repair had put in the notch still
+  legalization (a trial in the supply hook, rerunning only the detailed
+  placement step, and not committed), 176 buffers that the repair had put in the notch still
   failed (DPL-0036).
 
 .. list-table:: Global placement, the same netlist
