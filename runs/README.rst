@@ -118,6 +118,24 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - see record
      - see record
      - ``r10_base_route.rst``
+   * - r11
+     - global routing
+     - -133.2 at global routing
+     - -210.2
+     - +2.2 at global routing
+     - 0
+     - not run
+     - 37,725 at placement
+     - ``r11_outline.rst``
+   * - r12
+     - detailed placement, failed
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - not run
+     - not reached
+     - ``r12_east_lane.rst``
    * - r13
      - clock tree, from r10's placement
      - -65.7 after the tree
