@@ -55,10 +55,11 @@ check-final: $(FINAL_ODB)
 	PAE_ODB=$(FINAL_ODB) PAE_FLOW_CONFIG=flow/config.mk openroad -exit -no_init -threads 4 scripts/check_targets.tcl
 
 # WHOLE SIGN-OFF, OUTSIDE CI
-# Builds every stage to GDS, runs the sign-off command in both modes and then
-# the project's own checks. The command's verdict is OPEN while items stand
-# in signoff/pending, which still exits 0.
+# Builds every stage to GDS and the hand-off views, runs the sign-off command
+# in both modes and then the project's own checks. The command's verdict is
+# OPEN while items stand in signoff/pending, which still exits 0.
 signoff: gds
+	$(MAKE) views
 	$(SIGNOFF) --out build/signoff/full
 	$(MAKE) check-final netlist-checks
 

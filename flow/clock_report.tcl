@@ -2,23 +2,26 @@
 # session.
 set platform $::env(PLATFORM_DIR)
 set corner $::env(PAE_CORNER)
-source $platform/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]] {
-    read_liberty $lib
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+source $::env(PAE_FLOW)/corner_libraries.tcl
 read_db $::env(PAE_ODB)
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $::env(PAE_SDC)
-estimate_parasitics -placement
+
+# A routed layout is read with its extraction for the corner, a placed one
+# with estimates.
+if {[info exists ::env(PAE_SPEF)]} {
+  read_spef [string map [list CORNER $corner] $::env(PAE_SPEF)]
+  set parasitics "extracted parasitics"
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 
 set block [ord::get_db_block]
 set report [open $::env(PAE_REPORT) w]
-puts $report "corner $corner, placement parasitics, clocks propagated"
+puts $report "corner $corner, $parasitics, clocks propagated"
 
 # LATENCY AT REGISTERS AND SRAMS
 puts $report "\nclock     sinks   min_ps  mean_ps   max_ps  spread_ps"

@@ -50,7 +50,7 @@ $(eval $(call flow_hash,cts,$(FLOW_CTS_INPUTS),$(FLOW_CTS_SETTINGS)))
 $(eval $(call flow_hash,route,$(FLOW_ROUTE_INPUTS)))
 $(eval $(call flow_hash,final,$(FLOW_FINAL_INPUTS)))
 
-.PHONY: synth floorplan global-place place cts grt route final gds views units place-report cts-report final-image FORCE
+.PHONY: synth floorplan global-place place cts grt route final gds units place-report cts-report final-image FORCE
 FORCE:
 
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
@@ -127,15 +127,20 @@ place-report: $(FLOW_RESULTS)/3_place.odb
 
 # CLOCK TREE REPORT
 # Latency, skew, clock-pin slew and hold buffers of the built tree, at SS and
-# at FF, with placement parasitics.
+# at FF: of a database (1) into reports named by (2), with placement
+# parasitics or with the extraction (3) whose name holds CORNER.
+define clock_report
+for corner in SS FF; do \
+  PAE_ODB=$(1) PAE_SDC=$(FLOW_SDC) PAE_CORNER=$$corner PAE_FLOW=$(CURDIR)/flow $(if $(3),PAE_SPEF=$(3)) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PAE_REPORT=$(2)_$$corner.txt \
+    openroad -exit -no_init -threads $(FLOW_CORES) flow/clock_report.tcl \
+    > $(2)_$$corner.log 2>&1 || exit 1; \
+  cat $(2)_$$corner.txt; \
+done
+endef
+
 cts-report: $(FLOW_RESULTS)/4_cts.odb
-	for corner in SS FF; do \
-	  PAE_ODB=$(FLOW_RESULTS)/4_cts.odb PAE_SDC=$(FLOW_SDC) PAE_CORNER=$$corner \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PAE_REPORT=$(FLOW_REPORTS)/cts_clock_$$corner.txt \
-	    openroad -exit -no_init -threads $(FLOW_CORES) flow/clock_report.tcl \
-	    > $(FLOW_REPORTS)/cts_clock_$$corner.log 2>&1 || exit 1; \
-	  cat $(FLOW_REPORTS)/cts_clock_$$corner.txt; \
-	done
+	$(call clock_report,$<,$(FLOW_REPORTS)/cts_clock)
 
 # PICTURE OF THE ROUTED DESIGN
 final-image: $(FLOW_RESULTS)/6_final.odb
@@ -143,17 +148,4 @@ final-image: $(FLOW_RESULTS)/6_final.odb
 	  openroad -gui -no_init flow/final_image.tcl > $(FLOW_REPORTS)/final_image.log 2>&1
 	test -s $(FLOW_REPORTS)/final.png
 
-# HAND-OFF VIEWS
-# GDS, abstract LEF, netlist, SDC, SPEF and one Liberty view a corner, in
-# build/views. Each Liberty view is written in a session of its own, since
-# with both corners loaded the fast view takes the slow clock to output.
-VIEWS = build/views
-
-views: $(FLOW_RESULTS)/6_final.gds
-	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  $(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
-	  cp $(FLOW_RESULTS)/pae_slice_$$corner.lib $(VIEWS)/ || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/pae_slice.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
-	  $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef $(VIEWS)/
+include flow/views.mk
