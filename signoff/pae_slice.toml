@@ -68,3 +68,16 @@ reason = "scan flops and chains are put in by the layout flow after synthesis"
 # POWER
 [power]
 workload = "test=workload"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/pae_slice.lef"
+built = "build/views/$variant/pae_slice.lef"
+
+[[rebuilt]]
+committed = "views/pae_slice_*.lib"
+built = "build/views/$variant/pae_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/pae_slice_pins.csv"
+built = "build/views/$variant/pae_slice_pins.csv"
