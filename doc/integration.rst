@@ -7,8 +7,63 @@ for each eighth of the voxel map, told apart by the ``SLICE_ID`` register.
 Each copy is an L-shaped macro whose north-east notch is left for the ICP
 accumulator. The block takes packets from the fabric on ``fab_clk`` and
 returns residual records to the accumulator on ``core_clk``. The ports,
-packets and registers are given in the interface document, and the outline and
-pin placement in the plan.
+packets and registers are given in the interface document, and the outline
+in the plan.
+
+The figures marked r10 below were measured on the final database of run r10
+(the frozen RTL, before the registered ``res_ready``). They will be measured
+again on the final base database and on each revision.
+
+Outline and pins
+================
+
+The bounding box is 358.722 x 280.8 um. The notch runs from the inner corner
+at (215.244, 154.44) um to the north-east corner, so it is 143.478 x
+126.36 um. Every pin is 0.2 um deep, on a track of its layer, and touches
+the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 40 30
+
+   * - Edge
+     - Layer
+     - Pins in order
+     - Span (um)
+   * - west
+     - M4
+     - ``in_data[0]`` to ``[47]``, ``in_valid``, ``in_ready``,
+       ``in_data[48]`` to ``[95]``, upwards
+     - y = 88.716 to 192.108
+   * - south
+     - M5
+     - ``fab_clk``, ``core_clk``, then ``core_rst_n``, ``fab_rst_n``,
+       ``test_mode``, ``scan_en`` and ``scan_in[i]``, ``scan_out[i]`` for
+       i = 0 to 15, eastwards
+     - x = 24.3, 98.844, then 199.644 to 352.38
+   * - notch, facing east
+     - M4
+     - ``res_valid``, ``res_data[0]`` to ``[47]``, upwards from the inner
+       corner
+     - x = 215.244, y = 156.732 to 184.38
+   * - notch, facing north
+     - M5
+     - ``res_ready``, ``res_data[48]`` to ``[95]``, eastwards from the
+       inner corner
+     - y = 154.44, x = 217.548 to 245.196
+
+The residual pins are 0.576 um apart, so each notch edge carries its 49 pins
+within 30 um of the inner corner. The accumulator sees the lower
+half of the record on its west side and the upper half with ``res_ready`` on
+its south side, both starting at the corner. ``core_clk`` enters in the gap
+of the south bank row and ``fab_clk`` below the channel of bank 0.
+
+``views/pae_slice_pins.csv`` gives the edge, the order along it, the layer
+and the position of every pin. The order runs with the coordinate on every
+edge, so on both notch edges it counts outward from the inner corner. The
+file is written by ``scripts/pin_order.tcl`` from the final database
+(``make pin-order``), and its first line, starting with ``#``, names the
+script.
 
 Clocks
 ======
@@ -34,28 +89,83 @@ Clocks
      - 8 ps
 
 The two clocks are asynchronous to each other, and the block needs no phase
-relation between them. Both enter on the south edge, ``core_clk`` in the gap
-in the middle of the south bank row and ``fab_clk`` near the west end. The
-block has its own trees, so the SoC delivers each clock to its pin only.
+relation between them. The block has its own trees, so the SoC delivers each
+clock to its pin only.
+
+The insertion delay from each clock pin to the block's registers (r10) is
+given below, with an ideal edge at the pin and without derate. The minimum
+and maximum are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+of the Liberty views, and the mean comes from the flow's clock report on the
+extracted layout under the views' constraints (``make views-clock-report``).
+The SRAMs' clock pins are among the earliest sinks.
+
+.. list-table:: Insertion delay, r10
+   :header-rows: 1
+   :widths: 16 10 14 14 14
+
+   * - Clock
+     - Corner
+     - Minimum
+     - Mean
+     - Maximum
+   * - ``core_clk``
+     - SS
+     - 397.4 ps
+     - 541.4 ps
+     - 651.6 ps
+   * - ``core_clk``
+     - FF
+     - 254.9 ps
+     - 354.9 ps
+     - 456.5 ps
+   * - ``fab_clk``
+     - SS
+     - 160.8 ps
+     - 177.8 ps
+     - 190.1 ps
+   * - ``fab_clk``
+     - FF
+     - 106.6 ps
+     - 118.6 ps
+     - 128.7 ps
+
+The port budgets below count from the block's mean arrival. The top must
+therefore deliver each clock to the block's pin earlier than to its own
+registers on the same interface by the block's mean insertion delay, at each
+corner, so that the registers on both sides of the port are clocked
+together. For the residual port this is about 540 ps at SS and 355 ps at FF,
+and the difference between the corners must be covered by the top's tree in
+the same way. OpenROAD's clock tree builder takes the ``max_clock_tree_path``
+arc of the Liberty view as the macro's insertion delay, unless it is run
+with ``-no_insertion_delay``.
 
 Resets
 ======
 
 ``core_rst_n`` and ``fab_rst_n`` are active low and can be asserted at any
-time, without reference to either clock. Each can be used alone. The SoC must
-hold each reset for at least the minimum length given in the ingest document,
-counted in cycles of both clocks, with both clocks running. After a core
-reset the block clears its map before ``in_ready`` rises, which takes
-about 260 core cycles.
-In test mode the reset synchronizers pass the port resets straight through,
-so the tester drives them.
+time, without reference to either clock. Each can be used alone. The SoC
+must hold each reset for at least the minimum length given in the ingest
+document (section Minimum lengths), counted in cycles of both clocks, with
+both clocks running. A power-up reset must assert both ports together, for
+the power-up minimum of that table.
+
+* ``in_ready`` falls within three ``fab_clk`` cycles of either reset, and no
+  port takes a transfer while the logic behind it is in reset.
+* After a core reset the block clears its map before ``in_ready`` rises,
+  which takes about 260 ``core_clk`` cycles.
+* A fab reset alone keeps the map, configuration and counters. A core reset
+  returns them to their reset values.
+* In test mode the reset synchronizers pass the port resets straight
+  through, so the tester drives them.
+
+The resets have no input delay. Their paths to the synchronizers are bounded
+at one ``core_clk`` period from the port.
 
 Port timing
 ===========
 
 Every port delay counts from the mean arrival of its clock at the block's
-registers, so the SoC need not add the block's insertion delay. The same
-figures hold in both modes.
+registers. The same figures hold in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -64,15 +174,17 @@ figures hold in both modes.
    * - Ports
      - Clock
      - Budget
-   * - ``in_valid``, ``in_data``, ``fab_rst_n``, ``scan_in[15]``
+   * - ``in_valid``, ``in_data``, ``scan_in[15]``
      - ``fab_clk``
      - input delay 0 to 690 ps
    * - ``in_ready``, ``scan_out[15]``
      - ``fab_clk``
      - output delay 0 to 330 ps
-   * - ``res_ready``, ``core_rst_n``, ``test_mode``, ``scan_en``,
-       ``scan_in[14:0]``
+   * - ``res_ready``, ``test_mode``, ``scan_in[14:0]``
      - ``core_clk``
+     - input delay 0 to 690 ps
+   * - ``scan_en``
+     - both
      - input delay 0 to 690 ps
    * - ``res_valid``, ``res_data``, ``scan_out[14:0]``
      - ``core_clk``
@@ -80,61 +192,126 @@ figures hold in both modes.
 
 The block was closed with a ``BUFx4_ASAP7_75t_R`` driving each input and a
 10 fF load on each output. Every data input goes straight to a register near
-its pin and every output comes straight from one, so the SoC sees no path
-through the block. The resets go to the reset synchronizers, whose
-asynchronous pins are bounded at one ``core_clk`` period from the port.
+its pin and every output comes from a register, so there is no path through
+the block.
 
-Pins
-====
+The residual port has a ready latency of one cycle, because ``res_ready``
+feeds only a register at its pin (interface document, section Handshakes).
+Every rising edge of ``core_clk`` at which ``res_valid`` is high is a
+transfer. After the accumulator drops ``res_ready``, one more record can
+arrive in the next cycle, and the accumulator must take it. The r10 database
+still has the earlier handshake, in which ``res_ready`` reached the output
+pin gate directly, so its views are not those of the base design here.
 
-.. list-table::
+The Liberty views give the arcs at the pins, relative to an ideal edge at
+the block's clock pin, so they contain the insertion delay. At 10 fF:
+
+.. list-table:: Port arcs of the Liberty views, r10
    :header-rows: 1
-   :widths: 40 40
+   :widths: 24 20 18 18
 
-   * - Ports
-     - Edge
-   * - ``in_valid``, ``in_ready``, ``in_data``
-     - west, between the two bank rows
-   * - ``res_valid``, ``res_ready``, ``res_data``
-     - both inner edges of the notch, near the inner corner
-   * - ``core_clk``, ``fab_clk``, ``core_rst_n``, ``fab_rst_n``
-     - south
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - south, under the lanes
+   * - Pins
+     - Arc
+     - SS
+     - FF
+   * - ``in_valid``, ``in_data``
+     - setup
+     - -81 to -16 ps
+     - -71 to -43 ps
+   * - ``in_valid``, ``in_data``
+     - hold
+     - 50 to 113 ps
+     - 58 to 91 ps
+   * - ``in_ready``
+     - clock to output
+     - 530 to 581 ps
+     - 299 to 317 ps
+   * - ``res_ready``
+     - setup
+     - -343 to -334 ps
+     - -229 to -228 ps
+   * - ``res_ready``
+     - hold
+     - 483 to 498 ps
+     - 317 to 327 ps
+   * - ``res_valid``, ``res_data``
+     - clock to output
+     - 658 to 769 ps
+     - 413 to 469 ps
 
-The pin order is delivered with the LEF.
+None of these arcs passes through an SRAM, so none rests on the SRAM's
+typical-only view.
 
 Views
 =====
 
-The hand-off holds these views of the base design and of each ECO revision.
-The Makefile builds them from the final database of each. The flow's clock
-tree, routing and final stages are not written yet, so no view exists so far.
+``make views FLOW_VARIANT=base`` (or ``eco1``, ``eco2``) writes the views of
+that revision's final database into ``build/views/VARIANT``. It reads the
+database as it stands and does not run the flow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50
+   :widths: 26 50 12
 
-   * - View
+   * - File
      - Contents
-   * - GDS
+     - Size, r10
+   * - ``pae_slice.gds``
      - the full layout
-   * - LEF
-     - the L outline, pins and blockages up to M8
-   * - Liberty
-     - one file for each corner (SS, TT, FF), written in a session with that
-       corner alone and from an SDC without a driving cell, so the arcs do
-       not count the SoC's own driver
-   * - netlist
-     - the final Verilog netlist with scan
-   * - SPEF
-     - one file for each corner
-   * - SDC
-     - one file for each mode (``func``, ``shift``)
+     - 158.8 MB
+   * - ``pae_slice.lef``
+     - abstract with pins and obstructions
+     - 38.9 kB
+   * - ``pae_slice_SS.lib``, ``pae_slice_FF.lib``
+     - timing model of the functional mode, one for each corner
+     - 183.5 kB, 183.1 kB
+   * - ``pae_slice.v``
+     - final netlist with scan, without taps, fill and decap
+     - 15.3 MB
+   * - ``pae_slice_SS.spef``, ``pae_slice_FF.spef``
+     - extracted parasitics
+     - 177.9 MB each
+   * - ``pae_slice_func.sdc``, ``pae_slice_shift.sdc``
+     - the block's constraints of each mode, flat
+     - 204 kB each
+   * - ``pae_slice_pins.csv``
+     - pin order
+     - 11.1 kB
 
-The ECO revisions keep the outline, pins, macros, power grid and clock tree
-of the base, so their LEF matches the base and only the Liberty, netlist,
-SPEF and GDS change.
+The LEF, both Liberty files and the pin order of the base design are
+committed under ``views/``, and sign-off checks that they equal a fresh
+build. The copies committed now are r10's and must be written again from the
+final base database.
+
+* LEF. ``SIZE`` is the bounding box, because the kit's technology LEF defines
+  no OVERLAP layer for a rectilinear outline. The obstructions cover the L
+  only, on every layer from the wells to the pad layer, and leave the notch
+  free for the accumulator and the top's wires. A tool that judges overlap
+  by ``SIZE`` sees the notch as taken, so the accumulator is placed there
+  as a fixed instance. The signal pins are on M4 and M5 and the supply pins
+  (``VDD``, ``VSS``) on M8.
+* Liberty. Each corner is written by ``write_timing_model`` in a session of
+  its own with only that corner's libraries loaded, since with both corners
+  loaded the FF view takes the SS clock to output. The constraints are the
+  functional SDC without ``set_driving_cell``, which would count the driver
+  into every arc, and without the global 5% derate, which the top applies to
+  these arcs as to any cell. The SRAM's 10% derate stays. ``test_mode``,
+  ``scan_en`` and ``scan_in`` are held at 0, so they have no arcs, and shift
+  mode must be timed flat. The supply pins appear as inputs of 0 fF.
+* SPEF. The kit gives one extraction rule set, at nominal RC, so the two
+  files hold the same extraction and the corners differ only in their cell
+  libraries. No spread of wire RC between the corners is modelled. A flat
+  run reads the file of its corner with ``read_spef -path`` and the block's
+  instance name.
+* SDC. Each mode is written by OpenSTA's ``write_sdc`` from the project's
+  constraints on the extracted layout at SS, so it stands without the
+  project's scripts. The port budgets refer by name to the register nearest
+  the mean clock arrival, so the file belongs to its own revision's netlist.
+
+``make views`` ends with a check that reads the LEF and both Liberty files
+back and fails unless every clock to output at FF is below 90% of the one at
+SS. In r10 the FF view reads 0.52 to 0.72 of SS over the load table. A view
+written with both corners loaded read 0.80 to 1.01 of SS and failed.
 
 Scan
 ====
@@ -144,34 +321,72 @@ The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains
 the chains are balanced within 10%. For test, ``test_mode`` is held at 1.
 ``scan_en`` selects shift, in which both clocks run at 100 MHz, and also
 opens every clock gate. In functional operation the SoC ties ``test_mode``
-and ``scan_en`` to 0. The chain lengths are reported by the flow's target check, whose
-runs are recorded in runs/.
+and ``scan_en`` to 0. The chain lengths are reported by the flow's target
+check, whose runs are recorded in runs/.
 
 Power
 =====
 
-The block's supply pins are on M8, above an M7 and M8 strap grid. Signals use
-M1 to M7 only, and M8 carries nothing but the block's supply. At TT each of
-the 16 SRAMs takes 1.5 mW, 24 mW in all, and we estimate the logic at 40 to
-60 mW. The power measured with the workload run's activity will be recorded in
-runs/.
+The block's supply pins are on M8, above an M7 and M8 strap grid. Signals
+use M1 to M7 only, and M8 carries nothing but the block's supply. The r10
+sign-off took 103.6 mW on the workload run at TT, of which 72.0 mW are in
+the SRAMs.
 
-The static IR drop limit is 3% of each rail, and the drop of the SoC's grid
-and the block's own grid add. The limit is therefore shared between the
-levels. The block's own drop is measured at sign-off and will be recorded in runs/.
-The SoC's grid up to the block's M8 pins may take the rest.
+The static IR drop limit is 3% of each rail, and the drops of the SoC's grid
+and of the block's own grid add. In the r10 sign-off the block's own grid
+dropped 1.18% (8.3 mV), with every M8 supply pin held at the rail. The SoC's
+grid up to the block's M8 pins may therefore take 1.8%, and it must reach
+every M8 strap of both rails. The 1.18% is an estimate, because the SRAMs
+count in it with a fixed 1.5 mW each rather than a characterized figure.
+
+Revisions
+=========
+
+Three revisions are delivered. The base tapes out. Revisions 2 and 3 are
+ECOs on the routed database, and their views are built from their own final
+databases (``FLOW_VARIANT`` ``eco1`` and ``eco2``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 48
+
+   * - Revision
+     - ``IDENT``
+     - Change seen at the ports
+   * - 1, base
+     - 0x50AE_0101
+     - ``REPLACE_THRESHOLD`` (0x06) and ``MISS_DROPS`` (0x16) read 0
+   * - 2, ECO1
+     - 0x50AE_0201
+     - replace threshold at 0x06: a folding point that misses also replaces
+       an entry whose count is below it
+   * - 3, ECO2
+     - 0x50AE_0301
+     - revision 2 with the dropped-point flag and 16-bit saturating count at
+       0x16
+
+With ``REPLACE_THRESHOLD`` at 0 or 1, revisions 2 and 3 give the base
+design's records, map and counters, and differ only in the reads of
+``IDENT``, 0x06 and 0x16. The interface document gives both revisions in
+full.
+
+The ECOs keep the outline, pins, macros, power grid and clock tree, so the
+LEF and the pin order are those of the base. The netlist, SPEF, GDS and
+Liberty views change. The new flops sit in fold and regs on ungated
+``core_clk`` leaves, away from the port registers, so the port arcs should
+move little, but no view of either revision has been built yet.
 
 The fabric
 ==========
 
-* It offers packets on ``in_valid`` and ``in_data`` and may withdraw or change
-  them in any cycle without a transfer.
-* It can send one packet every ``fab_clk`` cycle. Fold runs faster than that,
-  so ``in_ready`` falls mostly when the lanes, the output or a barrier hold the
-  stream.
-* It can broadcast points to every slice, since each slice drops points whose
-  hash belongs to another slice. A write of ``SLICE_ID`` must reach one slice
-  only, because each slice needs its own value.
+* It offers packets on ``in_valid`` and ``in_data`` and may withdraw or
+  change them in any cycle without a transfer.
+* It can send one packet every ``fab_clk`` cycle. Fold runs faster than
+  that, so ``in_ready`` falls mostly when the lanes, the output or a barrier
+  hold the stream.
+* It can broadcast points to every slice, since each slice drops points
+  whose hash belongs to another slice. A write of ``SLICE_ID`` must reach one
+  slice only, because each slice needs its own value.
 * It sets ``VOXEL_SHIFT`` and ``SLICE_ID`` after a core reset and before the
   first points. Each of these writes clears the map.
 * It chooses the point tags. The block returns them unchanged and does not
@@ -184,9 +399,9 @@ The ICP accumulator
   fabric port stalls and configuration writes and reads wait behind the
   records ahead of them.
 * It can receive one record every ``core_clk`` cycle.
-* It takes a record at every rising edge at which ``res_valid`` is high.
-  ``res_ready`` is sampled one cycle ahead, so after the accumulator drops
-  it, one more record can still arrive.
+* It takes a record at every rising edge at which ``res_valid`` is high,
+  including the one that can follow the cycle in which it dropped
+  ``res_ready``.
 * It matches residual records to points by their tag, because records leave
   in completion order.
 * It tells read responses (kind 1) from residuals (kind 0) by bits [95:94].

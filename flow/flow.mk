@@ -128,10 +128,11 @@ place-report: $(FLOW_RESULTS)/3_place.odb
 # CLOCK TREE REPORT
 # Latency, skew, clock-pin slew and hold buffers of the built tree, at SS and
 # at FF: of a database (1) into reports named by (2), with placement
-# parasitics or with the extraction (3) whose name holds CORNER.
+# parasitics or with the extraction (3) whose name holds CORNER, and under
+# the flow's constraints or those named by (4).
 define clock_report
 for corner in SS FF; do \
-  PAE_ODB=$(1) PAE_SDC=$(FLOW_SDC) PAE_CORNER=$$corner PAE_FLOW=$(CURDIR)/flow $(if $(3),PAE_SPEF=$(3)) \
+  PAE_ODB=$(1) PAE_SDC=$(or $(4),$(FLOW_SDC)) PAE_CORNER=$$corner PAE_FLOW=$(CURDIR)/flow $(if $(3),PAE_SPEF=$(3)) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PAE_REPORT=$(2)_$$corner.txt \
     openroad -exit -no_init -threads $(FLOW_CORES) flow/clock_report.tcl \
     > $(2)_$$corner.log 2>&1 || exit 1; \

@@ -34,7 +34,15 @@ $(VIEWS_DIR)/pae_slice_%.sdc: $(VIEWS_DIR)/pae_slice_SS.spef constraints/%.sdc c
   flow/views_sdc.tcl flow/corner_libraries.tcl
 	$(VIEWS_ENV) PAE_MODE=$* $(VIEWS_OPENROAD) flow/views_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1
 
-$(VIEWS_DIR)/pae_slice_%.lib: $(VIEWS_DIR)/pae_slice_%.spef $(VIEWS_DIR)/pae_slice_func.sdc \
+# The Liberty views are written from the functional constraints less two
+# kinds of line. The driving cell would count into every arc, and the top
+# sets its own. The global 5% derate is left to the top, which applies its
+# own to these arcs as to any cell. The SRAM's 10% for its typical-only view
+# stays.
+$(VIEWS_DIR)/pae_slice_model.sdc: $(VIEWS_DIR)/pae_slice_func.sdc
+	grep -v '^set_driving_cell ' $< | grep -v '^set_timing_derate -\(early\|late\) [0-9.]*$$' > $@
+
+$(VIEWS_DIR)/pae_slice_%.lib: $(VIEWS_DIR)/pae_slice_%.spef $(VIEWS_DIR)/pae_slice_model.sdc \
   flow/views_liberty.tcl flow/corner_libraries.tcl
 	$(VIEWS_ENV) PAE_CORNER=$* $(VIEWS_OPENROAD) flow/views_liberty.tcl > $(VIEWS_DIR)/liberty_$*.log 2>&1
 
@@ -50,5 +58,7 @@ $(VIEWS_PINS): $(VIEWS_ODB) scripts/pin_order.tcl
 	$(VIEWS_ENV) PAE_PINS=$@ $(VIEWS_OPENROAD) scripts/pin_order.tcl > $(VIEWS_DIR)/pin_order.log 2>&1
 
 # CLOCK INSERTION OF THE FINAL LAYOUT
-views-clock-report: $(VIEWS_LAYOUT)
-	$(call clock_report,$(VIEWS_ODB),$(VIEWS_DIR)/clock,$(VIEWS_DIR)/pae_slice_CORNER.spef)
+# Under the Liberty views' constraints, so that the latencies at the
+# registers are those of the views' clock-tree arcs.
+views-clock-report: $(VIEWS_LAYOUT) $(VIEWS_DIR)/pae_slice_model.sdc
+	$(call clock_report,$(VIEWS_ODB),$(VIEWS_DIR)/clock,$(VIEWS_DIR)/pae_slice_CORNER.spef,$(VIEWS_DIR)/pae_slice_model.sdc)

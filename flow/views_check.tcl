@@ -59,9 +59,9 @@ if {[lsort [dict keys $arcs(SS)]] ne [lsort [dict keys $arcs(FF)]]} {
   error "the SS and FF views have different clock-to-output arcs"
 }
 
-# A true FF view is about a third faster. A view written with both corners
-# loaded came within 1% of SS, some arcs above it and some below, so the
-# bound is 90% of SS rather than SS itself.
+# On r10 the FF view read 0.52 to 0.72 of SS over the load table, and a view
+# written with both corners loaded 0.80 to 1.01, mostly just below SS. The
+# bound is therefore 90% of SS rather than SS itself.
 set failed 0
 dict for {key slow} $arcs(SS) {
   foreach slow_value $slow fast_value [dict get $arcs(FF) $key] {
