@@ -307,6 +307,8 @@ final base database.
   constraints on the extracted layout at SS, so it stands without the
   project's scripts. The port budgets refer by name to the register nearest
   the mean clock arrival, so the file belongs to its own revision's netlist.
+  Read with the views' netlist and SS extraction, r10's files gave the
+  slacks of its sign-off.
 
 ``make views`` ends with a check that reads the LEF and both Liberty files
 back and fails unless every clock to output at FF is below 90% of the one at

@@ -126,6 +126,15 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - not run
      - not run
      - ``r16_names.rst``
+   * - r10 views
+     - hand-off views of r10's final database
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r10_views.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's
