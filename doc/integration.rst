@@ -264,7 +264,7 @@ database as it stands and does not run the flow.
      - 38.9 kB
    * - ``pae_slice_SS.lib``, ``pae_slice_FF.lib``
      - timing model of the functional mode, one for each corner
-     - 183.5 kB, 183.1 kB
+     - 183.6 kB, 183.2 kB
    * - ``pae_slice.v``
      - final netlist with scan, without taps, fill and decap
      - 15.3 MB
@@ -297,7 +297,9 @@ final base database.
   into every arc, and without the global 5% derate, which the top applies to
   these arcs as to any cell. The SRAM's 10% derate stays. ``test_mode``,
   ``scan_en`` and ``scan_in`` are held at 0, so they have no arcs, and shift
-  mode must be timed flat. The supply pins appear as inputs of 0 fF.
+  mode must be timed flat. The supplies are ``pg_pin`` groups, with
+  ``VDD`` at 0.63 V at SS and 0.77 V at FF. The model's area (38,523 um2)
+  is that of the cells and SRAMs, not of the outline.
 * SPEF. The kit gives one extraction rule set, at nominal RC, so the two
   files hold the same extraction and the corners differ only in their cell
   libraries. No spread of wire RC between the corners is modelled. A flat
