@@ -131,13 +131,18 @@ The SRAMs' clock pins are among the earliest sinks.
 
 The port budgets below count from the block's mean arrival. The top must
 therefore deliver each clock to the block's pin earlier than to its own
-registers on the same interface by the block's mean insertion delay, at each
-corner, so that the registers on both sides of the port are clocked
-together. For the residual port this is about 540 ps at SS and 355 ps at FF,
-and the difference between the corners must be covered by the top's tree in
-the same way. OpenROAD's clock tree builder takes the ``max_clock_tree_path``
-arc of the Liberty view as the macro's insertion delay, unless it is run
-with ``-no_insertion_delay``.
+registers on the same interface by the block's mean insertion delay, so that
+the registers on both sides of the port are clocked together. For
+``core_clk`` this is about 540 ps at SS and 355 ps at FF, a ratio of 0.66. A
+top balanced at one corner keeps the budgets at the other only if its own
+tree scales alike, so both corners must be checked.
+
+OpenROAD's clock tree builder takes the ``max_clock_tree_path`` arc of the
+Liberty view as the macro's insertion delay, unless it is run with
+``-no_insertion_delay``. That arc is the latest register (651.6 ps at SS),
+110 ps later than the mean. A top built that way clocks its own registers
+about 110 ps late against the block's, which its port timing must absorb, or
+the block's pin must be balanced to the mean by hand.
 
 Resets
 ======
@@ -313,8 +318,8 @@ final base database.
   slacks of its sign-off.
 
 ``make views`` ends with a check that reads the LEF and both Liberty files
-back and fails unless every clock to output at FF is below 90% of the one at
-SS. In r10 the FF view reads 0.52 to 0.72 of SS over the load table. A view
+back. It fails unless all three have the same signal pins and every clock to
+output at FF is below 90% of the one at SS. In r10 the FF view reads 0.52 to 0.72 of SS over the load table. A view
 written with both corners loaded read 0.80 to 1.01 of SS and failed.
 
 Scan

@@ -1,5 +1,5 @@
-# Both Liberty views and the abstract must read back, and every clock to
-# output of the FF view must be well below the SS one.
+# Both Liberty views and the abstract must read back with the same pins, and
+# every clock to output of the FF view must be well below the SS one.
 set views $::env(PAE_VIEWS)
 set platform $::env(PLATFORM_DIR)
 
@@ -16,7 +16,7 @@ puts "abstract: [$master getWidth] x [$master getHeight] dbu, [llength [$master 
 # {pin clock cell_rise|cell_fall} -> delays over the load index, read from
 # the text of the file. The insertion delay of each clock goes to an array.
 proc clock_to_output {liberty corner} {
-  global insertion
+  global insertion liberty_pins
   set file [open $liberty]
   set lines [split [read $file] \n]
   close $file
@@ -27,6 +27,7 @@ proc clock_to_output {liberty corner} {
   set table ""
   foreach line $lines {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      lappend liberty_pins($corner) $pin
       set clock ""
       set type ""
       set table ""
@@ -55,6 +56,20 @@ foreach corner {SS FF} {
     error "$liberty has no clock-to-output arc"
   }
 }
+# PINS
+set lef_pins {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    lappend lef_pins [$mterm getName]
+  }
+}
+foreach corner {SS FF} {
+  if {[lsort $liberty_pins($corner)] ne [lsort $lef_pins]} {
+    error "the $corner view's pins differ from the abstract's"
+  }
+}
+puts "pins: [llength $lef_pins] signal pins in the abstract and both views"
+
 if {[lsort [dict keys $arcs(SS)]] ne [lsort [dict keys $arcs(FF)]]} {
   error "the SS and FF views have different clock-to-output arcs"
 }
