@@ -56,7 +56,8 @@ The delays are at the smallest load of the table (1.44 fF). The check first
 required FF below SS, and the mixed views then failed on 48 entries only,
 since most of them came out just below SS. It now requires FF below 90% of
 SS. It also failed, as it should, on a copy of the SS view given as the FF
-one.
+one, and on an FF view with one pin renamed, since it holds the pins of the
+abstract and of both views equal.
 
 Insertion delay
 ---------------

@@ -65,10 +65,11 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD and O
 | `make -j2 ci` | The test command, run by CI: `signoff run` on lock, design, bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, the target check, and the scan shift and four-state simulations of the placed netlist |
 | `make bench` | Lock, design and bench checks only |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | Flow stages in `build/flow`, each keyed on its inputs' content (variant `base` unless `FLOW_VARIANT` is given) |
-| `make cts-report`, `make final-image`, `make views` | Clock tree report at SS and FF, the routed-design picture, and the hand-off views (GDS, LEF, Liberty, netlist, SDC, SPEF) in `build/views` |
+| `make cts-report`, `make final-image` | Clock tree report at SS and FF, and the routed-design picture |
+| `make views`, `make pin-order`, `make views-clock-report` | The hand-off views of the variant's final database (GDS, LEF, Liberty and SPEF at SS and FF, netlist, flat SDC of both modes, pin order) in `build/views/VARIANT` with their read-back check, the pin order alone, and the insertion delay under the views' constraints; `views/` holds the committed LEF, Liberty and pin order (see `doc/integration.rst`) |
 | `make early`, `make check-targets`, `make check-final` | Early sign-off and the target check on the placed and on the final database |
 | `make netlist-checks` | Scan shift and four-state simulations of the final netlist, with their bad cases |
-| `make signoff` | Everything to GDS, then `signoff run` in both modes and the own checks (outside CI) |
+| `make signoff` | Everything to GDS and the views, then `signoff run` in both modes and the own checks (outside CI) |
 | `make model` | Both Murphi models (outside CI, a few minutes each) |
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`), and every result is rebuilt from the committed files.
