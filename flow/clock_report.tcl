@@ -3,23 +3,27 @@ set ::clock_tree_built 1
 read_sdc $::env(PAE_SDC)
 
 # PARASITICS
-# The placement estimate draws every net straight, so it misses the detours
-# of clock nets around and over the SRAMs. With PAE_PARASITICS=global_route
-# the tree is globally routed first, as the flow's routing stage would.
-set parasitics placement
-if {[info exists ::env(PAE_PARASITICS)] && $::env(PAE_PARASITICS) eq "global_route"} {
-  set parasitics "global route"
+# A routed layout is read with its extraction for the corner. The placement
+# estimate draws every net straight, so it misses the detours of clock nets
+# around and over the SRAMs. With PAE_PARASITICS=global_route the tree is
+# globally routed first, as the flow's routing stage would.
+if {[info exists ::env(PAE_SPEF)]} {
+  read_spef [string map [list CORNER $corner] $::env(PAE_SPEF)]
+  set parasitics "extracted parasitics"
+} elseif {[info exists ::env(PAE_PARASITICS)] && $::env(PAE_PARASITICS) eq "global_route"} {
+  set parasitics "global route parasitics"
   set_global_routing_layer_adjustment M2-M7 0.25
   set_routing_layers -signal M2-M7 -clock M4-M7
   global_route -allow_congestion
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
+  set parasitics "placement parasitics"
 }
 
 set block [ord::get_db_block]
 set report [open $::env(PAE_REPORT) w]
-puts $report "corner $corner, $parasitics parasitics, clocks propagated"
+puts $report "corner $corner, $parasitics, clocks propagated"
 
 # LATENCY AT REGISTERS AND SRAMS
 puts $report "\nclock     sinks   min_ps  mean_ps   max_ps  spread_ps"
