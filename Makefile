@@ -25,7 +25,8 @@ early: $(GLOBAL_PLACED_ODB)
 	$(SIGNOFF) --early $(GLOBAL_PLACED_ODB) --out build/signoff/early
 
 check-targets: $(GLOBAL_PLACED_ODB)
-	PAE_ODB=$(GLOBAL_PLACED_ODB) PAE_FLOW_CONFIG=flow/config.mk openroad -exit -no_init -threads 4 scripts/check_targets.tcl
+	PAE_ODB=$(GLOBAL_PLACED_ODB) PAE_PLACEMENT=global PAE_FLOW_CONFIG=flow/config.mk \
+	  openroad -exit -no_init -threads 4 scripts/check_targets.tcl
 
 # MURPHI MODELS, OUTSIDE CI
 # Each run must end with "No error found". The fold model has no deadlock

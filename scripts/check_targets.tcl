@@ -128,12 +128,25 @@ target keep-outs {
   if {$notch_x eq ""} {
     error "no notch"
   }
+  # Global placement leaves standard cells off the site grid, and some sit
+  # over the notch's edge until the detailed placer moves them to legal
+  # sites. There only macros and rows are judged, and the cells are listed.
+  # The legal placement is judged in full on the final database.
+  set global [expr {[info exists ::env(PAE_PLACEMENT)] && $::env(PAE_PLACEMENT) eq "global"}]
   set inside {}
+  set unplaced {}
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
-      lappend inside [$inst getName]
+      if {$global && ![[$inst getMaster] isBlock]} {
+        lappend unplaced [$inst getName]
+      } else {
+        lappend inside [$inst getName]
+      }
     }
+  }
+  if {[llength $unplaced] > 0} {
+    puts "NOTE keep-outs    [llength $unplaced] standard cells over the notch before legalization, not judged here: [some $unplaced]"
   }
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -142,7 +155,11 @@ target keep-outs {
     }
   }
   if {[llength $inside] == 0} {
-    result keep-outs 1 "no cell, macro or row in the notch"
+    if {$global} {
+      result keep-outs 1 "no macro or row in the notch (standard cells are judged once legal)"
+    } else {
+      result keep-outs 1 "no cell, macro or row in the notch"
+    }
   } else {
     result keep-outs 0 "[llength $inside] objects in the notch: [some $inside]"
   }
