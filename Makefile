@@ -26,7 +26,8 @@ early: $(GLOBAL_PLACED_ODB)
 	$(SIGNOFF) --early $(GLOBAL_PLACED_ODB) --out build/signoff/early
 
 check-targets: $(GLOBAL_PLACED_ODB)
-	PAE_ODB=$(GLOBAL_PLACED_ODB) PAE_FLOW_CONFIG=flow/config.mk openroad -exit -no_init -threads 4 scripts/check_targets.tcl
+	PAE_ODB=$(GLOBAL_PLACED_ODB) PAE_PLACEMENT=global PAE_FLOW_CONFIG=flow/config.mk \
+	  openroad -exit -no_init -threads 4 scripts/check_targets.tcl
 
 # MURPHI MODELS, OUTSIDE CI
 # Each run must end with "No error found". The fold model has no deadlock
@@ -51,15 +52,17 @@ $(MODEL_BUILD)/fold: model/fold.m
 # CHECKS ON THE FINAL DESIGN
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 include tests/netlist.mk
+include tests/eco.mk
 
 check-final: $(FINAL_ODB)
 	PAE_ODB=$(FINAL_ODB) PAE_FLOW_CONFIG=flow/config.mk openroad -exit -no_init -threads 4 scripts/check_targets.tcl
 
 # WHOLE SIGN-OFF, OUTSIDE CI
-# Builds every stage to GDS, runs the sign-off command in both modes and then
-# the project's own checks. The command's verdict is OPEN while items stand
-# in signoff/pending, which still exits 0.
+# Builds every stage to GDS and the hand-off views, runs the sign-off command
+# in both modes and then the project's own checks. The command's verdict is
+# OPEN while items stand in signoff/pending, which still exits 0.
 signoff: gds
+	$(MAKE) views
 	$(SIGNOFF) --out build/signoff/full
 	$(MAKE) check-final netlist-checks
 

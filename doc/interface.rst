@@ -271,22 +271,26 @@ checks each against the reference model.
 Points on one set in flight
 ---------------------------
 
-Points that reach one bank and index within seven issues of each other do not
-wait for the SRAM. The later point takes the youngest in-flight copy of the
-entry. The result is exactly that of processing the points one at a time in
-arrival order. This holds for runs of one voxel (sums, count saturation at
-1,023, stamp), for different voxels on one set (a miss sees the entry as the
-earlier point left it), and for a point that associates, whose lane sees the
-entry after every earlier point of the run.
+A point that issues at fold at most seven cycles after an earlier point on the
+same bank and index, both with the fold or associate bit set, does not wait
+for the SRAM. It takes the youngest in-flight copy of the entry. These seven
+cycles are the in-flight window. It counts cycles at fold issue, with or
+without an issue in them, and not points. A point that issues eight or more
+cycles after the last such point on its set reads the SRAM, which by then
+holds that point's write. The result is exactly that of processing the points one at a
+time in arrival order. This holds for runs of one voxel (sums, count
+saturation at 1,023, stamp), for different voxels on one set (a miss sees the
+entry as the earlier point left it), and for a point that associates, whose
+lane sees the entry after every earlier point of the run.
 
 Read against a held write
 -------------------------
 
 A bank has a one-entry write buffer, and reads have priority over it. A read
-of the set whose write is held never returns the old word, because a point
-within seven issues of the write takes the in-flight copy instead. The effect
-at the ports is only on timing (fold stalls at issue when the held write is
-due on the point's bank).
+of the set whose write is held never returns the old word, because a point on
+that set within the in-flight window takes the in-flight copy instead. The
+effect at the ports is only on timing (fold stalls at issue when the held
+write is due on the point's bank).
 
 Barrier against points
 ----------------------
@@ -297,6 +301,10 @@ output stage. It then acts, and later packets are hashed after it. So:
 
 * every earlier point is hashed, folded and gated with the old configuration,
   and every later point with the new one
+* no later point takes an in-flight copy of an earlier one, because the
+  barrier acts only once no point that accesses the map has issued at fold
+  for eight cycles, longer than the in-flight window, so every later point
+  reads the map or a copy made behind the barrier
 * every record of an earlier point leaves before the barrier acts, so a read
   response follows those records
 * a counter read includes exactly the events of the packets ahead of it.
@@ -356,3 +364,260 @@ Two configuration writes
 
 Writes act in arrival order, and the last one written holds. A command with
 both bits set advances the epoch and clears the map, with no sweep.
+
+Revision 2 (ECO1): replace threshold
+====================================
+
+The first ECO lets a folding point that misses take over a resident entry
+that holds few points, so that sparse voxels give way to new ones before they
+age out. The threshold is the register REPLACE_THRESHOLD (0x06), written
+and read in-band, with reset value 0. The register section gives its bits.
+
+Replace rule
+------------
+
+The rule is that of the base design with one more reason to replace. Let T be
+REPLACE_THRESHOLD. A point with the fold bit set looks at its entry as the
+points ahead of it left it, as in the base design, and:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Entry seen by the folding point
+     - Base design
+     - Revision 2
+   * - valid, same tag (hit), any count
+     - point added
+     - point added
+   * - invalid
+     - replaced
+     - replaced
+   * - valid, other tag, older than AGE_LIMIT
+     - replaced
+     - replaced
+   * - valid, other tag, not older, count below T
+     - dropped
+     - replaced
+   * - valid, other tag, not older, count T or more
+     - dropped
+     - dropped
+
+The compare is unsigned, between the 10-bit count and T extended with
+zeros. A replacing point writes a new entry as in the base design
+(count 1, stamp set to the epoch, sums of the point alone) and is counted in
+REPLACED. When it also associates, its lane job carries the new entry, whose
+count of 1 fails the count gate unless MIN_POINTS is 1 or less. Nothing else
+changes:
+
+* A hit is never replaced, however low its count.
+* A point with only the associate bit set never replaces, so on a miss it
+  still sends nothing.
+* The epoch sweep invalidates aged entries only. The threshold does not
+  enter it.
+* An entry at the saturated count of 1,023 is above every threshold.
+
+A valid entry always holds at least one point. T = 0 and T = 1 therefore both
+give the base design's results in every record, map entry and counter. Only
+three reads differ from the base design: IDENT reads the revision, 0x06 reads
+T, and in revision 3 0x16 reads MISS_DROPS. For T = t from 2 to 15, a miss
+replaces an entry of count t - 1 or less and is dropped at count t or more.
+
+Points in flight and threshold writes
+-------------------------------------
+
+The rule for points on one set in flight holds unchanged, so the count that
+a miss compares with T is the count after every earlier point of the run.
+With T = 3 and voxels A and B on one set, the stream A, A, B folds A twice
+and then replaces it with B (count 2 is below 3). The stream A, A, A, B
+drops B. Both hold with any spacing between the points, including one point
+per cycle.
+
+Two voxels that alternate on one set replace each other while T is 2 or
+more. With T = 2 the stream A, B, A, B on an empty set gives four replaces
+and leaves B with count 1. With T = 0 it gives A with count 2, and B is
+dropped twice.
+
+A write to REPLACE_THRESHOLD is a barrier like every configuration write.
+Points ahead of it are folded with the old threshold and points behind it
+with the new one. The write does not clear or sweep the map. Resident
+entries are judged against the new threshold at their next miss, in the
+same way as a lowered AGE_LIMIT acts at once.
+
+Revision 3 (ECO2): dropped points
+=================================
+
+The second ECO is applied on the first, and every rule of revision 2 holds.
+It adds a sticky flag (DROPPED) and a 16-bit saturating count (DROP_COUNT) of
+the points dropped on an unreplaced miss. Both are read and cleared in-band
+through MISS_DROPS (0x16). The register section gives the bit layout, the
+saturation, the clears and the same-cycle rules of the register itself.
+
+What counts as a drop
+---------------------
+
+A drop is a point with the fold bit set whose entry, as the points ahead of
+it left it, is valid and holds another tag, and which does not replace it
+under the rule of revision 2. That is, the entry is not older than
+AGE_LIMIT and its count is REPLACE_THRESHOLD or more. It is the one outcome
+of the fold decision in which a folding point leaves the map unchanged.
+Each drop adds 1 to DROP_COUNT and sets DROPPED. Fold decides one point per
+cycle, so there is at most one drop per cycle. A drop is counted in the same
+cycle in which a replace of the same point would be counted in REPLACED, and
+always before any barrier behind its point acts. The register section gives
+that cycle for the register unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Point
+     - Effect on MISS_DROPS
+   * - fold set, associate clear, miss without replace
+     - one drop
+   * - fold set, associate set, miss without replace
+     - one drop, and no lane job as in the base design
+   * - fold set, miss that replaces (invalid, aged or count below the
+       threshold)
+     - none, counted in REPLACED
+   * - fold set, hit, also at the saturated count of 1,023
+     - none
+   * - associate only, miss
+     - none
+   * - neither bit set
+     - none
+   * - dropped by hash for its slice
+     - none, counted in SLICE_DROPS
+   * - reserved packet kind
+     - none, counted in RESERVED_DROPS
+   * - job that fails a lane gate
+     - none, counted in its gate counter
+   * - packet lost in a reset
+     - none
+
+An associate-only point that misses is not a drop, because it asks for no
+write. No replace decision is made for it, and its outcome does not depend
+on the age limit or the threshold.
+
+Each folding point that passes the slice check is thus either a hit, a
+replace or a drop. Between two clears of DROP_COUNT, and while it is below
+65,535, the increase of DROP_COUNT plus the increase of REPLACED plus the
+number of hits equals the number of such points. No register counts hits or
+folding points, so the bench checks this sum against the reference model's
+own counts of both.
+
+Reads and clears against drops
+------------------------------
+
+A read or a write of MISS_DROPS is a barrier, like every read and
+configuration write. It acts only once every point ahead of it has left fold
+and its drop has been counted, and no point behind it reaches fold before it
+has acted. So:
+
+* a read answers with exactly the drops of the points ahead of it and none
+  of those behind it
+* a write that clears a field removes the drops of the points ahead of it,
+  and the points behind it count from the cleared value
+* a drop never meets a read or a write of MISS_DROPS in one cycle at the
+  ports
+* reads and writes act one at a time in arrival order, so a read right
+  after a clearing write sees the cleared value
+
+For example, take P1 and P2 as points that are each a drop, with every
+packet sent back to back. Each stream below starts with a write of
+0x0003_0000 to MISS_DROPS, so that its answers do not depend on drops before
+it.
+
+* Write 0x0003_0000, P1, write 0x0003_0000, read MISS_DROPS, P2, read
+  MISS_DROPS. The reads answer 0x0000_0000 and then 0x0001_0001.
+* Write 0x0003_0000, P1, read, write 0x0001_0000, read. The reads answer
+  0x0001_0001 and then 0x0000_0001.
+
+Drops around a clear or sweep
+-----------------------------
+
+No point is in fold while a map clear or an epoch sweep runs, so nothing is
+counted during either. The command that starts them is a barrier, so the
+drops of every point ahead of it are counted before it acts. Entries that a
+clear or sweep invalidates are not drops. After a clear every set is
+invalid, and the first folding point on each set replaces the invalid
+entry, so drops begin again only once sets hold entries. A clear, a sweep, an epoch advance
+and the clear after a write of VOXEL_SHIFT or SLICE_ID leave MISS_DROPS as
+it was. A core reset clears it, and a fab reset leaves it.
+
+Cases to test for the revisions
+===============================
+
+These cases cover the two revisions. Each is checked against the reference
+model with the rules above, and the sets are chosen with the hash document
+so that two voxels share a slice, bank and index with different tags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Case
+     - Stimulus
+     - Expected
+   * - threshold 0
+     - Every base regression run on revisions 2 and 3, once as it stands
+       (T = 0) and once with a write of 1 to REPLACE_THRESHOLD after every
+       core reset, because a core reset returns T to 0. A base run that
+       writes 0x06 (0xFFFF_FFFF in the reserved-address check) sets T to
+       15 from then on.
+     - The records, map and counters of the base design, except three
+       reads: IDENT reads 0x50AE_0201 in revision 2 and 0x50AE_0301 in
+       revision 3 (one lane), 0x06 reads T, and 0x16 reads MISS_DROPS in
+       revision 3. After a write to 0x06, the reference model's results
+       with that T.
+   * - threshold edges
+     - For T from 2 to 15, fold T - 1 points of A, then one point of B on
+       the same set. Repeat with T points of A. Read REPLACED and, in
+       revision 3, MISS_DROPS before and after B.
+     - At count T - 1, B replaces A: REPLACED is one higher and the entry
+       holds B with count 1. At count T, B is dropped: REPLACED is
+       unchanged, A keeps count T, and DROP_COUNT is one higher in
+       revision 3.
+   * - threshold in flight
+     - The edge case with B issued at fold d cycles after the last point of
+       A, for d from 1 to 7 (the in-flight window). Only d matters, so the
+       earlier points of A can have any gaps. The fabric cannot place
+       packets on exact core cycles, so the last points are queued first.
+       With ``res_ready`` held low, register reads are sent until one
+       waits at decode behind the answers held in the output stage. The
+       last point of A, then d - 1 points of this slice with neither bit
+       set on another bank, then B are sent behind it, eight packets at
+       most, which the FIFO holds. When ``res_ready`` rises the read acts
+       and the queued points issue one per cycle.
+     - the outcome of the edge case
+   * - threshold write
+     - Write 0xFFFF_FFF7 to 0x06, read it back, then lower and raise it
+       between points of the edge case.
+     - reads 0x0000_0007, points on each side use their own threshold
+   * - associate only
+     - An associate-only point of B on an entry of A with count below T.
+     - no replace, no job, no drop
+   * - flag stays set
+     - One drop, then hits, a map clear, an epoch advance with sweep, a
+       threshold write and a fab reset, reading MISS_DROPS after each.
+     - 0x0001_0001 throughout, 0 after a core reset
+   * - saturation
+     - 65,540 drops, with reads at 65,534, 65,535 and 65,540 drops. Then
+       a write of 0x0002_0000, one drop and a read, and a write of
+       0x0001_0000 and a read.
+     - 0x0001_FFFE, 0x0001_FFFF, 0x0001_FFFF, then 0x0001_0001 and
+       0x0000_0001
+   * - drop, clear and read
+     - The two streams under reads and clears against drops, each starting
+       with its write of 0x0003_0000, back to back.
+     - the answers given there
+   * - same cycle in regs
+     - On the register unit alone, a drop event in the cycle in which a
+       write of 0x0003_0000 to MISS_DROPS is taken, and another in the
+       cycle in which a read of it is taken.
+     - 0x0001_0001 after the write, and the read answers the value before
+       its drop
+   * - drops around a clear
+     - Drops in flight ahead of a map clear command, then folds of the
+       same sets.
+     - drops ahead counted, no drop after the clear until a set is filled

@@ -138,8 +138,8 @@ points hit distinct banks or one voxel. By clock edge:
      - Event
    * - e0
      - Issue loads bank and index into the bank port's address register.
-       The set is compared with the seven previous issues, and a one-hot
-       source select travels with the point.
+       The set is compared with the sets issued in the seven cycles before,
+       and a one-hot source select travels with the point.
    * - e1
      - The bank's two SRAMs sample the address.
    * - e2
@@ -159,11 +159,22 @@ The loop is the cycle from e3 to e4. It contains the one-hot select among
 nine sources (the two row merge registers, the fold register and six
 shadows), the tag compare, the replace decision and the 26-bit accumulates.
 The age test is made a cycle earlier on each captured word, and every copy
-carries its own age flag, which keeps the loop short. A point whose set matched one of
-the seven previous issues skips the read and takes the youngest matching copy,
-so runs on one voxel never stall. A write is at most seven cycles after its
-read. The fold document gives the issue rules, the write buffers, the stalls
-and the credit count that protects the lane queue.
+carries its own age flag, which keeps the loop short. A point whose set was
+issued in the seven cycles before it skips the read and takes the youngest
+matching copy, so runs on one voxel never stall. A write is at most seven
+cycles after its read. The fold document gives the issue rules, the write
+buffers, the stalls and the credit count that protects the lane queue.
+
+The issue history is a window of seven cycles, not of seven points, because
+its valid bits shift in every cycle, with or without an issue. A copy is
+taken only through a match in that window. A barrier acts only once no point
+that accesses the map (fold or associate bit set) has issued for eight
+cycles, because fold is busy while any of its eight issue slots is valid. It
+therefore always finds the history empty, and every point behind it reads
+the SRAM or takes a copy made behind the barrier. The last copies made ahead
+of it may still be shifting through the shadows, but nothing selects them,
+so no point sees an age flag, count or replace decision made under an older
+age limit or threshold.
 
 Solver lane
 ===========
@@ -265,18 +276,30 @@ starting utilization of 0.46.
 * Notch: 128 x 112.5 um, from x = 192 and y = 137.5 to the corner.
 
 These sizes were provisional. The first full synthesis (run r01 in runs/)
-set the outline that the flow uses, and it is fixed at RTL freeze:
+gave a first outline, and the frozen netlist fixes the outline that the flow
+uses at RTL freeze:
 
-* Die: an L in a bounding box of 358.722 x 280.8 um, with the notch from
-  (215.244, 154.44) to the north-east corner, so the notch is 143.478 x
-  126.36 um.
-* Core: 2.16 um inside the die on every edge. The L core area is
-  97,985 - 18,130 = 79,855 um\ :sup:`2`.
 * The frozen netlist (commit ``e5a4a78``) has 100,269 instances with scan
-  flops and 37,247 um\ :sup:`2` of cell and macro area at the floorplan,
-  46.6% of the L core. The outline is kept, since 46% exactly would grow the
-  L by 1.4% and the placed design stays inside the 40% to 55% band that the
-  target check holds.
+  flops and places 37,247 um\ :sup:`2` of cells, taps and SRAMs at the
+  floorplan, so the L core at 46% is 37,247 / 0.46 = 80,972 um\ :sup:`2`.
+* With a core margin m = 2.16 um, and the notch taking 0.40 x 0.45 = 0.18 of
+  the die's bounding box W x H, the L core is (W - 2m)(H - 2m) - 0.18 W H.
+  At the aspect ratio of 1.28 this gives a box of about 361.2 x 282.7 um
+  (102,114 um\ :sup:`2`).
+* The height is snapped up to a multiple of 2.16 um, the common multiple of
+  the 0.27 um row and the 0.048 um M4 pitch, so that both core edges lie on
+  a row boundary and an M4 track: 282.96 um (131 x 2.16 um). The width is
+  snapped to the 0.054 um site: 361.206 um (6,689 sites).
+* The notch corner lies at 60% of the width and 55% of the height, rounded
+  to the nearest site and row: (216.702, 155.52) um, which is 4,013 sites
+  and 576 rows and also on the M4 grid. The notch is 144.504 x 127.44 um,
+  40.0% of the width and 45.0% of the height.
+* The core is 2.16 um inside the die on every edge, from (2.16, 2.16) to
+  (359.046, 280.8) um with its notch corner at (214.542, 153.36) um. The L
+  core is 356.886 x 278.64 - 144.504 x 127.44 = 99,443 - 18,416 =
+  81,027 um\ :sup:`2`, so the starting utilization is 46.0%.
+* The die's bounding box is 102,207 um\ :sup:`2`, inside the
+  specification's die area goal of 101,600 to 102,600 um\ :sup:`2`.
 
 ::
 
@@ -337,10 +360,36 @@ The tree builder of the flow makes an H-tree for each clock net from the
 south pin, and its root levels, which are the trunk to the centre of the
 core, carry the non-default rule (double spacing). ``core_clk`` has 111
 clock nets below it: the 40 first-level clock gates, the gates nested in the
-lane, and the ungated registers. The builder balances their latencies with
-delay buffers ahead of the shorter branches. Clock nets are routed on M4 to
-M7, so the tree stage estimates their wires at M5's resistance rather than
-the platform's signal average.
+lane, and the ungated registers. Clock nets are routed on M4 to M7, so the
+tree stage estimates their wires at M5's resistance rather than the
+platform's signal average. ASAP7's Liberty sets no fanout limit, only a
+320 ps transition, so the clusters are sized by the builder (up to 30 sinks
+within 50 um) and the clock-pin slew limit of 60 ps at TT binds instead.
+
+The builder balances the gated branches against each other and against the
+ungated register tree with delay buffers, in whole BUFx24 stages of about
+26 ps at SS and from its own latency estimate. That left the branch means
+563 to 673 ps apart at SS in r10. After the builder the flow balances every
+branch towards the mean arrival of all ``core_clk`` registers, in passes:
+
+* A branch point (a gate, or a buffer fed from a delay buffer) whose gates
+  and register trees are all more than 15 ps late is moved to the input of
+  that delay buffer, which goes once it has no load.
+* A gate or register tree more than 12 ps early gets a BUFx4f ahead of its
+  clock pin.
+
+The mean insertion delay does not move (615 ps at SS in the placement
+estimate), so a top that balances to it is not affected.
+
+A register that drives a ``scan_out`` port is a port register and must be
+clocked within 5% of the period (46.9 ps) of the mean arrival. After the
+balance, each chain end is moved to the leaf of its own gate's branch that
+lies near it, is clocked nearest the mean and has a fast edge at its buffer.
+A register that the builder left on a trunk net rather than on a leaf is
+moved to a leaf in the same way. Level nets that cross an SRAM are routed
+around or over it and were up to four times slower in r10 than the
+placement estimate, so the clock report can also time the tree on a global
+route of its own (``PAE_PARASITICS=global_route``).
 
 Each bank's two SRAM clock pins are taken off the tree before it is built
 and hang on one BUFx6f fed from the net that clocks the bank's write gate.
@@ -354,7 +403,7 @@ path, so consecutive flops share a subtree and scan-in hold needs few
 buffers (row D8). The ``fab_clk`` tree is small and local to the ingest.
 
 The measured insertion delay, skew, clock-pin slew and hold buffers of each
-run are in runs/ (r09 and r10).
+run are in runs/ (r09, r10 and r13).
 
 Timing budgets
 ==============
@@ -525,9 +574,238 @@ The base design provisions for both:
 * ``REPLACE_THRESHOLD`` (0x06) and ``MISS_DROPS`` (0x16) are reserved and read
   0.
 * Spare gates are scattered around fold and regs after global placement.
-* New flops join existing ``core_clk`` leaves and the nearest scan chain.
+* New flops join existing ungated ``core_clk`` leaves and the nearest scan
+  chain, as given below under Clocks of the new flops.
 
 Each ECO is proved equivalent to its patched RTL and signed off again.
+
+The interface document gives both revisions as the ports and registers see
+them, in its sections on revision 2 and revision 3, with the cases that the
+bench must add.
+
+Threshold term in the fold loop
+-------------------------------
+
+ECO1's term enters the replace decision in the loop cycle from e3 to e4. Once
+the nine-way select has given the entry that the point sees, its count is
+compared with the threshold, and the result joins the invalid and aged terms:
+
+.. code-block:: text
+
+   replace = fold and not hit and (not valid or aged or count < threshold)
+
+The threshold comes from a register that changes only at a barrier, while
+fold is empty, so the loop can use it directly, as it uses ``epoch`` and
+``age_limit``. The compare cannot be made ahead of the select like the age
+test, because the count of an in-flight copy is made by the loop one cycle
+before. It is ``count[9:4]`` all zero and ``count[3:0]`` below the threshold,
+about four gate levels beside the 20-bit tag compare, which has about the
+same depth. The decision drives the same endpoints as in the base design:
+the new-entry select of the fold register (valid, tag, stamp, count and
+sums), the write flag at e4, the job flag, the ``evt_replaced`` register and,
+in revision 3, the drop event.
+
+The term must not lengthen any path through ``hit``. It then costs the
+compare's lateness against ``hit``, if any, one more input on the gate that
+forms the last term of the decision, and the wire to a spare cell. We
+estimate this at 20 to 40 ps at SS, against the 60 ps of the fold loop
+budget above. No timing has been run on the ECO.
+
+The timing of the r10 sign-off at SS in the functional mode lists these
+setup slacks on the endpoints that the decision drives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Endpoint in r10
+     - Setup slack at SS
+   * - fold register stamp, through the tag compare
+     - +16.6 ps
+   * - fold register tag
+     - +34.1 ps
+   * - write flag at e4 (``slot_writes[4]``)
+     - +59.3 ps
+   * - ``evt_replaced``
+     - +116.6 ps
+   * - fold register sums, through the accumulate
+     - -19.8 ps
+
+Only the event keeps the 60 ps, and the write flag is 0.7 ps short of it.
+On the fold register the paths through ``hit`` keep 17 to 34 ps, and the
+accumulate misses by 19.8 ps. That miss belongs to the base design, and the
+flow is working on it at the clock tree, apart from the ECO. The loop
+therefore does not keep at SS the 60 ps that the fold loop budget keeps for
+the term.
+
+ECO1 still uses the direct compare, because it is the smallest patch: four
+flops in regs, the compare, and one more input on the decision. If the
+compare settles before ``hit``, the stamp and tag endpoints lose only that
+input. The ECO's own timing run at SS decides. If it misses on the endpoints
+above, the fallback is a registered low-count flag with every copy, made
+like the age flag (one flag per bank between e2 and e3, and one per copy from
+the loop result), so that the decision selects a flag and keeps its base
+depth. The flags would be exact for the same reason as the age flags, since
+the threshold changes only at a barrier, which never finds a copy in the
+history. The bank flag must be qualified by the valid bit, because a bank
+that did not read drives a word of zeros, whose count is below every
+threshold above 0. The flag of a loop result must also follow the fold that
+made it, so this form needs an update rule of its own, which is written and
+reviewed only if the fallback is taken. It costs about 15 flops and 150 cells
+(estimate), within the 300 cells allowed.
+
+ECO2 adds a drop event at e4 beside ``evt_replaced``, and in regs the flag,
+the 16-bit count with its increment and saturation, the clears and the read
+path. None of it is in the loop. The drop decision (fold, not hit and not
+replace) adds one load on the ``hit`` and ``replace`` nets, which ECO2's
+timing run checks.
+
+Clocks of the new flops
+-----------------------
+
+Every new flop is clocked by an ungated ``core_clk`` leaf and loads in every
+cycle, so its writes and events enter as data and no clock gate can hide one.
+None may join a leaf below a ``pae_clock_gate``, because those gates open
+only for their own loads (a copy, a row merge word, a write-bus word), and a
+flop there would miss the writes and drops of every other cycle. Each new
+flop joins the nearest ``core_clk`` scan chain (0 to 14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 8 28 28
+
+   * - Flop
+     - ECO
+     - Unit
+     - Bits
+     - Clock leaf
+     - Next value
+   * - ``replace_threshold``
+     - 1
+     - regs
+     - 4
+     - ungated, with the other configuration registers
+     - data bits [3:0] on a write of 0x06, else held, 0 in reset
+   * - ``evt_dropped``
+     - 2
+     - fold
+     - 1
+     - ungated, with ``evt_replaced``
+     - the drop decision of the point in the loop, 0 in reset
+   * - ``drop_held``
+     - 2
+     - regs
+     - 1
+     - ungated, with the event register
+     - ``evt_dropped``, 0 in reset
+   * - ``dropped``, ``drop_count``
+     - 2
+     - regs
+     - 17
+     - ungated, with the event counters
+     - the write's clears, then the held drop, 0 in reset
+
+RTL patches
+-----------
+
+The frozen RTL stays as it is. Each ECO's RTL is a patch, applied with
+``patch -p1`` at the root of a copy of the repository: ``eco/eco1_rtl.patch``
+to the base and ``eco/eco2_rtl.patch`` to the result of the first. Both change rtl/ and the reference model
+(``tb/pae_ref_model.sv``), and the first also extends the fold model. The
+bench cases of each revision are patches of their own, applied after these.
+
+* ECO1: the ``REPLACE_THRESHOLD`` register in regs (write, read, reset),
+  IDENT revision 2, the threshold input of fold and its term in the replace
+  decision. The reference model replaces on a count below the threshold.
+* ECO2: ``evt_dropped`` in fold, and in regs the held drop event, which also
+  holds commands back like the other events, ``DROPPED`` and ``DROP_COUNT``
+  with saturation and the write's clears, the read of 0x16 and IDENT
+  revision 3. The reference model keeps both fields, and also counts folding
+  points and their hits, which no register shows.
+
+Each patched copy was synthesized once with the base's settings (flow
+variants ``eco1rtl`` and ``eco2rtl``), against a synthesis of the unpatched
+RTL with the same settings (``ecobase``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 36
+
+   * - RTL
+     - Cells
+     - Flops
+     - Change
+   * - base
+     - 120,402
+     - 18,915
+     -
+   * - ECO1
+     - 120,818
+     - 18,919
+     - +416 cells and +4 flops against the base
+   * - ECO2
+     - 120,688
+     - 18,938
+     - -130 cells and +19 flops against ECO1
+
+A flat synthesis maps the whole netlist again, so its cell count moves by a
+few hundred for any change and does not measure the patch. The flop counts
+are exact. A hierarchical synthesis with the same settings (``unitsbase``,
+``unitseco1``, ``unitseco2``) keeps the units apart. In it every unit other
+than fold and regs is unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14
+
+   * - Unit
+     - base
+     - ECO1
+     - ECO2
+   * - fold
+     - 17,650
+     - 17,632
+     - 17,688
+   * - regs
+     - 2,755
+     - 2,782
+     - 2,821
+   * - slice
+     - 128,765
+     - 128,774
+     - 128,869
+
+So ECO1 adds about 10 to 30 cells and ECO2 about 100, within the 300 cells
+that each may add or move. The fold figure of ECO1 falls, because the
+remapping of the loop outweighs the compare. The count that the limit holds
+is that of each ECO's layout run.
+
+A Verilator lint (``-Wall``) of each patched copy gives the warnings of the
+base RTL and no new one. Only the unused-parameter warnings of the two
+reserved addresses go away.
+
+The revision cases of the bench are separate patches, and none has been run
+on these patches yet. As a check on the patched copies only, the base bench
+passed all twelve runs on each, with two local changes: its IDENT check set
+to the revision, and its result monitor taking every cycle with
+``res_valid`` high as a transfer, since the bench does not yet follow the
+ready latency of one cycle (row D9). It also passed on ECO2's copy with a
+random threshold written in each phase of the random runs, and those runs
+failed once the threshold term was taken out of the decision.
+
+ECO1's patch also extends the fold model (``model/fold.m``), because the
+threshold changes which entries are replaced. The loop and the reference
+both replace a valid entry whose count is below the threshold. The threshold
+is 0 after reset, and one barrier command may set it to the model's
+saturated count of 2, so that an entry of count 1 is replaced and a
+saturated one is not, as 1,023 is above every threshold in the design. The
+command takes the place of the base model's lowering of the age limit,
+which ECO1 does not change and the base model still checks. A first run that
+kept the lowering as well explored 10.0 million states in 315 s, past the
+five-minute bound, so the lowering was taken out. ``make model`` on the
+patched copy then found no error in either model: the fold model explored
+7,685,802 states in 231 s on two threads, the packets model 1,943,346 states
+in 158 s, and the whole target took 400 s with its compiles.
 
 Verification
 ============

@@ -24,17 +24,26 @@ ORFS = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 # that the stage before it saved.
 # Synthesis reads only the SDC wrapper, which the floorplan stage then runs,
 # so the constraints key the floorplan.
-FLOW_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/flow.sdc flow/config.mk flow/scan_replace.tcl
+FLOW_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/flow.sdc flow/config.mk flow/scan_replace.tcl flow/synth_names.tcl
 FLOW_FLOORPLAN_INPUTS = flow/config.mk $(sort $(wildcard constraints/*.sdc)) flow/geometry.tcl flow/pins.tcl \
   flow/macros.tcl flow/pdn.tcl
-FLOW_PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/resize_pre.tcl flow/supplies.tcl
-FLOW_CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/supplies.tcl
+FLOW_PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/resize_pre.tcl flow/port_buffers.tcl \
+  flow/supplies.tcl
+FLOW_CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl flow/supplies.tcl
 FLOW_ROUTE_INPUTS = flow/route.mk flow/global_route_pre.tcl flow/supplies.tcl
+FLOW_REPAIR_INPUTS = flow/route.mk flow/route_repair.tcl flow/route_repair_detail.tcl flow/global_route_pre.tcl \
+  flow/supplies.tcl
 FLOW_FINAL_INPUTS = flow/route.mk flow/final_report_pre.tcl
 
 # The tree stage's metrics report takes minutes at this size and is skipped.
 # The clock report and the later stages' reports stand in.
 FLOW_CTS_SETTINGS = SKIP_REPORT_METRICS=1
+
+# Global routing repairs slew 20% below the limit. Its estimate read the
+# slew a median 19% under the extraction of run r10 on the long nets across
+# the bank rows: of the 179 pins over the limit after detailed routing, it
+# had 14 over and 155 more within 20% of it (flow/slew_views.tcl).
+FLOW_ROUTE_SETTINGS = SLEW_MARGIN=20
 
 define flow_hash
 $(FLOW_STAMPS)/$(1).sha1: FORCE
@@ -47,10 +56,11 @@ $(eval $(call flow_hash,synth,$(FLOW_SYNTH_INPUTS),$(FLOW_DONT_USE)))
 $(eval $(call flow_hash,floorplan,$(FLOW_FLOORPLAN_INPUTS)))
 $(eval $(call flow_hash,place,$(FLOW_PLACE_INPUTS)))
 $(eval $(call flow_hash,cts,$(FLOW_CTS_INPUTS),$(FLOW_CTS_SETTINGS)))
-$(eval $(call flow_hash,route,$(FLOW_ROUTE_INPUTS)))
+$(eval $(call flow_hash,route,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_SETTINGS)))
+$(eval $(call flow_hash,repair,$(FLOW_REPAIR_INPUTS)))
 $(eval $(call flow_hash,final,$(FLOW_FINAL_INPUTS)))
 
-.PHONY: synth floorplan global-place place cts grt route final gds views units place-report cts-report final-image FORCE
+.PHONY: synth floorplan global-place place cts grt route repair final gds units place-report cts-report final-image FORCE
 FORCE:
 
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
@@ -63,6 +73,7 @@ place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
+repair: $(FLOW_RESULTS)/5_4_route_repair.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
 
@@ -91,13 +102,27 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha1
 # Global routing repairs timing once more on its own parasitics; detailed
 # routing, antenna repair and fill follow.
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha1
-	$(ORFS) do-grt
+	$(ORFS) $(FLOW_ROUTE_SETTINGS) do-grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha1
-	$(ORFS) do-finish
+# ROUTED REPAIR
+# Slew and timing are repaired once more on extracted parasitics, and the
+# changed nets are routed again. ORFS's 'run' target hides the tool's exit
+# code behind tee, so each step's database stands in for it.
+$(FLOW_RESULTS)/5_4_route_repair.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/repair.sha1
+	rm -f $(FLOW_RESULTS)/5_4_1_route_repair.odb $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_1_route_repair
+	test -s $(FLOW_RESULTS)/5_4_1_route_repair.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_detail.tcl RUN_LOG_NAME_STEM=5_4_2_route_repair
+	test -s $@
+
+# The final stage starts from the repaired database, which takes the place
+# of ORFS's copy of 5_route.odb (this platform has no density fill).
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_4_route_repair.odb $(FLOW_STAMPS)/final.sha1
+	cp $< $(FLOW_RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
@@ -127,15 +152,21 @@ place-report: $(FLOW_RESULTS)/3_place.odb
 
 # CLOCK TREE REPORT
 # Latency, skew, clock-pin slew and hold buffers of the built tree, at SS and
-# at FF, with placement parasitics.
+# at FF: of a database (1) into reports named by (2), with placement
+# parasitics or with the extraction (3) whose name holds CORNER, and under
+# the flow's constraints or those named by (4).
+define clock_report
+for corner in SS FF; do \
+  PAE_ODB=$(1) PAE_SDC=$(or $(4),$(FLOW_SDC)) PAE_CORNER=$$corner PAE_FLOW=$(CURDIR)/flow $(if $(3),PAE_SPEF=$(3)) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PAE_REPORT=$(2)_$$corner.txt \
+    openroad -exit -no_init -threads $(FLOW_CORES) flow/clock_report.tcl \
+    > $(2)_$$corner.log 2>&1 || exit 1; \
+  cat $(2)_$$corner.txt; \
+done
+endef
+
 cts-report: $(FLOW_RESULTS)/4_cts.odb
-	for corner in SS FF; do \
-	  PAE_ODB=$(FLOW_RESULTS)/4_cts.odb PAE_SDC=$(FLOW_SDC) PAE_CORNER=$$corner \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PAE_REPORT=$(FLOW_REPORTS)/cts_clock_$$corner.txt \
-	    openroad -exit -no_init -threads $(FLOW_CORES) flow/clock_report.tcl \
-	    > $(FLOW_REPORTS)/cts_clock_$$corner.log 2>&1 || exit 1; \
-	  cat $(FLOW_REPORTS)/cts_clock_$$corner.txt; \
-	done
+	$(call clock_report,$<,$(FLOW_REPORTS)/cts_clock)
 
 # PICTURE OF THE ROUTED DESIGN
 final-image: $(FLOW_RESULTS)/6_final.odb
@@ -143,17 +174,4 @@ final-image: $(FLOW_RESULTS)/6_final.odb
 	  openroad -gui -no_init flow/final_image.tcl > $(FLOW_REPORTS)/final_image.log 2>&1
 	test -s $(FLOW_REPORTS)/final.png
 
-# HAND-OFF VIEWS
-# GDS, abstract LEF, netlist, SDC, SPEF and one Liberty view a corner, in
-# build/views. Each Liberty view is written in a session of its own, since
-# with both corners loaded the fast view takes the slow clock to output.
-VIEWS = build/views
-
-views: $(FLOW_RESULTS)/6_final.gds
-	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  $(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
-	  cp $(FLOW_RESULTS)/pae_slice_$$corner.lib $(VIEWS)/ || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/pae_slice.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
-	  $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef $(VIEWS)/
+include flow/views.mk

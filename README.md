@@ -45,7 +45,7 @@ Open:
   - Shift-mode hold on `scan_en` (-380.9 ps): the flow repairs against the functional SDC, which holds `scan_en` at 0.
   - Slew over 320 ps on 179 pins at SS after routing, and `scan_en` and five `scan_in` ports without an input buffer: no ECO stage repairs the routed design yet.
   - Port skew at the scan-chain ends and clock slew at three ungated bank-port registers.
-  - The bench's test-mode reset check fails on the synthesized netlist (the final netlist passes), and the RTL comparison leaves 1,336 registers unmatched by name and one register different. Neither is understood yet.
+  - The bench's test-mode reset check failed on the synthesized netlist, and the RTL comparison on 1,225 registers and 112 SRAM inputs. Both are fixed since r10 (a testbench race on `test_mode`, and registers merged or renamed by synthesis) and pass on the floorplan of r16 (`runs/r16_names.rst`); a full run has not yet confirmed them.
 - Detailed routing of this block takes about 40 GB, so only one runs at a time on this machine.
 - The clock tree's skew is large (174 ps at SS in sign-off), from branches that the tree builder balances by whole delay buffers.
 - The outline was not grown to exactly 46% at the freeze; it gives 46.6% (plan, section Outline).
@@ -62,13 +62,14 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD and O
 
 | Command | What it does |
 |---|---|
-| `make -j2 ci` | The test command, run by CI: `signoff run` on lock, design, bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, the target check, and the scan shift and four-state simulations of the placed netlist |
+| `make -j2 ci` | The test command, run by CI: `signoff run` on lock, design, bench, coverage and mutants, the flow through global placement, `signoff run --early` on the globally placed database, the target check, and the scan shift and four-state simulations of the placed netlist |
 | `make bench` | Lock, design and bench checks only |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | Flow stages in `build/flow`, each keyed on its inputs' content (variant `base` unless `FLOW_VARIANT` is given) |
-| `make cts-report`, `make final-image`, `make views` | Clock tree report at SS and FF, the routed-design picture, and the hand-off views (GDS, LEF, Liberty, netlist, SDC, SPEF) in `build/views` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `final`, `gds` | Flow stages in `build/flow`, each keyed on its inputs' content (variant `base` unless `FLOW_VARIANT` is given). `repair` mends slew and timing on the extracted routed database and routes the changed nets again, ahead of `final` |
+| `make cts-report`, `make final-image` | Clock tree report at SS and FF, and the routed-design picture |
+| `make views`, `make pin-order`, `make views-clock-report` | The hand-off views of the variant's final database (GDS, LEF, Liberty and SPEF at SS and FF, netlist, flat SDC of both modes, pin order) in `build/views/VARIANT` with their read-back check, the pin order alone, and the insertion delay under the views' constraints; `views/` holds the committed LEF, Liberty and pin order (see `doc/integration.rst`) |
 | `make early`, `make check-targets`, `make check-final` | Early sign-off and the target check on the placed and on the final database |
 | `make netlist-checks` | Scan shift and four-state simulations of the final netlist, with their bad cases |
-| `make signoff` | Everything to GDS, then `signoff run` in both modes and the own checks (outside CI) |
+| `make signoff` | Everything to GDS and the views, then `signoff run` in both modes and the own checks (outside CI) |
 | `make model` | Both Murphi models (outside CI, a few minutes each) |
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`), and every result is rebuilt from the committed files.
