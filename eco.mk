@@ -5,7 +5,7 @@
 # netlist of its start and edits the start's routed database. ECO1 starts
 # from the base and ECO2 from ECO1. The base stages and stamps are not used
 # here beyond the start database.
-ECO_WORK = build/eco
+ECO_BUILD = build/eco
 ECO_CORES ?= 4
 ECO_ROUTE_CORES ?= 8
 ECO_CLEAR_NETS ?=
@@ -20,15 +20,15 @@ ECO_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard mo
 # The copy is rebuilt whole from the committed sources, so it never holds a
 # stale patch.
 define eco_sources
-$(ECO_WORK)/$(1)/sources.sha1: FORCE
-	@mkdir -p $(ECO_WORK)/$(1)
+$(ECO_BUILD)/$(1)/sources.sha1: FORCE
+	@mkdir -p $(ECO_BUILD)/$(1)
 	@(cat $(ECO_SYNTH_INPUTS) $(2); echo '$(FLOW_DONT_USE)') | sha1sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(ECO_WORK)/$(1)/rtl/pae_slice.sv: $(ECO_WORK)/$(1)/sources.sha1
-	rm -rf $(ECO_WORK)/$(1)/rtl $(ECO_WORK)/$(1)/tb $(ECO_WORK)/$(1)/model
-	cp -r rtl tb model $(ECO_WORK)/$(1)/
-	$(foreach patch,$(2),patch -p1 --no-backup-if-mismatch -d $(ECO_WORK)/$(1) < $(patch) &&) true
+$(ECO_BUILD)/$(1)/rtl/pae_slice.sv: $(ECO_BUILD)/$(1)/sources.sha1
+	rm -rf $(ECO_BUILD)/$(1)/rtl $(ECO_BUILD)/$(1)/tb $(ECO_BUILD)/$(1)/model
+	cp -r rtl tb model $(ECO_BUILD)/$(1)/
+	$(foreach patch,$(2),patch -p1 --no-backup-if-mismatch -d $(ECO_BUILD)/$(1) < $(patch) &&) true
 	touch $$@
 endef
 
@@ -39,9 +39,9 @@ $(eval $(call eco_sources,eco2,eco/eco1_rtl.patch eco/eco2_rtl.patch))
 # The base's synthesis settings, on the copy's file list in the order that
 # flow/config.mk gives.
 define eco_synth
-$(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v: $(ECO_WORK)/$(1)/rtl/pae_slice.sv
+$(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v: $(ECO_BUILD)/$(1)/rtl/pae_slice.sv
 	$(ORFS) FLOW_VARIANT=$(1) ASAP7_USE_VT="LVT RVT" \
-	  VERILOG_FILES="$(CURDIR)/$(ECO_WORK)/$(1)/rtl/pae_pkg.sv $$$$(ls $(CURDIR)/$(ECO_WORK)/$(1)/rtl/*.sv | grep -v /pae_pkg.sv)" \
+	  VERILOG_FILES="$(CURDIR)/$(ECO_BUILD)/$(1)/rtl/pae_pkg.sv $$$$(ls $(CURDIR)/$(ECO_BUILD)/$(1)/rtl/*.sv | grep -v /pae_pkg.sv)" \
 	  do-yosys-canonicalize do-yosys
 endef
 
@@ -57,14 +57,14 @@ ECO_PATCH_LIBERTY = $(foreach lib,$(ECO_PATCH_LIBRARIES),--liberty $(lib))
 $(ECO_RESULTS_ROOT)/$(ECO1_START)/6_final.v: $(ECO_RESULTS_ROOT)/$(ECO1_START)/6_final.odb
 	test -s $@
 
-ECO1_PATCH ?= $(ECO_WORK)/eco1/PATCH.json
-ECO2_PATCH ?= $(ECO_WORK)/eco2/PATCH.json
+ECO1_PATCH ?= $(ECO_BUILD)/eco1/PATCH.json
+ECO2_PATCH ?= $(ECO_BUILD)/eco2/PATCH.json
 
 define eco_patch
-$(ECO_WORK)/$(1)/PATCH.json: $(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v $(ECO_RESULTS_ROOT)/$(2)/6_final.v scripts/eco_patch.py
+$(ECO_BUILD)/$(1)/PATCH.json: $(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v $(ECO_RESULTS_ROOT)/$(2)/6_final.v scripts/eco_patch.py
 	python3 scripts/eco_patch.py --base $(ECO_RESULTS_ROOT)/$(2)/6_final.v --new $(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v \
 	  $(ECO_PATCH_LIBERTY) $(foreach cell,$(FLOW_DONT_USE),--dont-use '$(cell)') \
-	  --out $$@ --report $(ECO_WORK)/$(1)/patch_report.txt --prefix $(1)_
+	  --out $$@ --report $(ECO_BUILD)/$(1)/patch_report.txt --prefix $(1)_
 endef
 
 $(eval $(call eco_patch,eco1,$(ECO1_START)))
