@@ -41,7 +41,7 @@ $(eval $(call eco_sources,eco2,eco/eco1_rtl.patch eco/eco2_rtl.patch))
 define eco_synth
 $(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v: $(ECO_BUILD)/$(1)/rtl/pae_slice.sv
 	$(ORFS) FLOW_VARIANT=$(1) ASAP7_USE_VT="LVT RVT" \
-	  VERILOG_FILES="$(CURDIR)/$(ECO_BUILD)/$(1)/rtl/pae_pkg.sv $$$$(ls $(CURDIR)/$(ECO_BUILD)/$(1)/rtl/*.sv | grep -v /pae_pkg.sv)" \
+	  VERILOG_FILES="$(CURDIR)/$(ECO_BUILD)/$(1)/rtl/pae_pkg.sv $$$$(ls $(CURDIR)/$(ECO_BUILD)/$(1)/rtl/*.sv | grep -v /pae_pkg.sv | xargs)" \
 	  do-yosys-canonicalize do-yosys
 endef
 
