@@ -183,8 +183,10 @@ What is not checked
   edited database, and with them a final violation count, the routing
   check of the sign-off configuration and timing with extracted parasitics.
 - The patch's function. The trial patch is known to be wrong in 9 fold
-  registers, and neither revision's RTL patch exists yet, so equivalence,
-  the bench and the synthesis targets of ``eco.mk`` have not run.
+  registers. The revisions' RTL patches and the patcher reached this branch
+  only at the end of the run. Both patches apply in turn to a copy of the
+  sources and the design check passes on each copy, but equivalence and the
+  bench have not run on them.
 - The second revision, which starts from the first one's final database.
 - A way to route only the changed nets. The router's full pass costs about
   as much as the base's detailed route (r10: 1 h on 14 threads, 39.7 GB).
