@@ -64,7 +64,8 @@ define eco_patch
 $(ECO_BUILD)/$(1)/PATCH.json: $(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v $(ECO_RESULTS_ROOT)/$(2)/6_final.v scripts/eco_patch.py
 	python3 scripts/eco_patch.py --base $(ECO_RESULTS_ROOT)/$(2)/6_final.v --new $(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v \
 	  $(ECO_PATCH_LIBERTY) $(foreach cell,$(FLOW_DONT_USE),--dont-use '$(cell)') \
-	  --out $$@ --report $(ECO_BUILD)/$(1)/patch_report.txt --prefix $(1)_
+	  --out $$@.new --report $(ECO_BUILD)/$(1)/patch_report.txt --prefix $(1)_
+	mv $$@.new $$@
 endef
 
 $(eval $(call eco_patch,eco1,$(ECO1_START)))

@@ -176,6 +176,25 @@ by name, and the next attempt clears the two nets of the pins above::
    make build/flow/results/asap7/pae_slice/eco1/6_final.gds \
      ECO1_START=r10 ECO1_PATCH=build/trial/PATCH_patcher.json ECO_CLEAR_NETS="net17519 _015522_"
 
+Patched RTL against r10
+-----------------------
+
+At the end of the run the first revision's chain ran through synthesis and
+the patcher (``make build/flow/results/asap7/pae_slice/eco1/6_0_eco.odb
+ECO1_START=r10 FLOW_CORES=4``). Synthesis of the patched copy completed. The
+patcher failed::
+
+   cells added: 219 gates and 66 registers (limit 300)
+     differ: 1, first port:res_valid
+     the patch did not converge within 12 iterations
+   ENDPOINT CHECK FAIL
+
+The current RTL registers ``res_ready`` at the pin, a change made after r10's
+freeze, so r10's netlist is not the base of the patched copy, and the
+patcher also sees that change. A real revision starts from the base rebuilt
+from the current RTL. The patch is now written under a temporary name and
+kept only when the patcher passes.
+
 What is not checked
 -------------------
 
