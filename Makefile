@@ -58,13 +58,39 @@ check-final: $(FINAL_ODB)
 	PAE_ODB=$(FINAL_ODB) PAE_FLOW_CONFIG=flow/config.mk openroad -exit -no_init -threads 4 scripts/check_targets.tcl
 
 # WHOLE SIGN-OFF, OUTSIDE CI
-# Builds every stage to GDS and the hand-off views, runs the sign-off command
-# in both modes and then the project's own checks. The command's verdict is
-# OPEN while items stand in signoff/pending, which still exits 0.
-signoff: gds
-	$(MAKE) views
-	$(SIGNOFF) --out build/signoff/full
-	$(MAKE) check-final netlist-checks
+# Builds the base to GDS with its views, signs it off in both modes and runs
+# the own checks on its final database and netlist, then does the same for
+# ECO1 on the base's database and ECO2 on ECO1's. A failing step does not
+# stop the later ones. Each step's result goes to the summary, and the
+# target fails at the end if any step failed. The command's verdict is OPEN
+# while items stand in signoff/pending, which still exits 0.
+SIGNOFF_SUMMARY = build/signoff/summary.txt
+LEVEL_RESULTS = $(FLOW_WORK)/results/asap7/pae_slice
+
+define signoff_step
+	if $(2); then echo "PASS  $(1)" >> $(SIGNOFF_SUMMARY); else echo "FAIL  $(1)" >> $(SIGNOFF_SUMMARY); fi
+endef
+
+define signoff_level
+	$(call signoff_step,$(1) views,$(MAKE) views FLOW_VARIANT=$(1))
+	$(call signoff_step,$(1) signoff run,signoff run signoff/$(2).toml --out build/signoff/$(1))
+	$(call signoff_step,$(1) target check,PAE_ODB=$(LEVEL_RESULTS)/$(1)/6_final.odb PAE_FLOW_CONFIG=flow/config.mk \
+	  openroad -exit -no_init -threads 4 scripts/check_targets.tcl)
+	$(call signoff_step,$(1) netlist checks,$(MAKE) netlist-checks NETLIST=$(LEVEL_RESULTS)/$(1)/6_final.v \
+	  SCAN_CHAINS=$(LEVEL_RESULTS)/$(1)/scan_chains.txt NETLIST_WORK=build/netlist_checks/$(1))
+endef
+
+signoff:
+	mkdir -p build/signoff
+	rm -f $(SIGNOFF_SUMMARY)
+	$(call signoff_step,base layout,$(MAKE) gds)
+	$(call signoff_level,base,pae_slice)
+	$(call signoff_step,eco1 layout,$(MAKE) eco1)
+	$(call signoff_level,eco1,pae_slice_eco1)
+	$(call signoff_step,eco2 layout,$(MAKE) eco2)
+	$(call signoff_level,eco2,pae_slice_eco2)
+	cat $(SIGNOFF_SUMMARY)
+	! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
 # CONTINUOUS INTEGRATION
 # The sign-off checks and the flow run side by side (make -j2 ci). The
