@@ -276,18 +276,30 @@ starting utilization of 0.46.
 * Notch: 128 x 112.5 um, from x = 192 and y = 137.5 to the corner.
 
 These sizes were provisional. The first full synthesis (run r01 in runs/)
-set the outline that the flow uses, and it is fixed at RTL freeze:
+gave a first outline, and the frozen netlist fixes the outline that the flow
+uses at RTL freeze:
 
-* Die: an L in a bounding box of 358.722 x 280.8 um, with the notch from
-  (215.244, 154.44) to the north-east corner, so the notch is 143.478 x
-  126.36 um.
-* Core: 2.16 um inside the die on every edge. The L core area is
-  97,985 - 18,130 = 79,855 um\ :sup:`2`.
 * The frozen netlist (commit ``e5a4a78``) has 100,269 instances with scan
-  flops and 37,247 um\ :sup:`2` of cell and macro area at the floorplan,
-  46.6% of the L core. The outline is kept, since 46% exactly would grow the
-  L by 1.4% and the placed design stays inside the 40% to 55% band that the
-  target check holds.
+  flops and places 37,247 um\ :sup:`2` of cells, taps and SRAMs at the
+  floorplan, so the L core at 46% is 37,247 / 0.46 = 80,972 um\ :sup:`2`.
+* With a core margin m = 2.16 um, and the notch taking 0.40 x 0.45 = 0.18 of
+  the die's bounding box W x H, the L core is (W - 2m)(H - 2m) - 0.18 W H.
+  At the aspect ratio of 1.28 this gives a box of about 361.2 x 282.7 um
+  (102,114 um\ :sup:`2`).
+* The height is snapped up to a multiple of 2.16 um, the common multiple of
+  the 0.27 um row and the 0.048 um M4 pitch, so that both core edges lie on
+  a row boundary and an M4 track: 282.96 um (131 x 2.16 um). The width is
+  snapped to the 0.054 um site: 361.206 um (6,689 sites).
+* The notch corner lies at 60% of the width and 55% of the height, rounded
+  to the nearest site and row: (216.702, 155.52) um, which is 4,013 sites
+  and 576 rows and also on the M4 grid. The notch is 144.504 x 127.44 um,
+  40.0% of the width and 45.0% of the height.
+* The core is 2.16 um inside the die on every edge, from (2.16, 2.16) to
+  (359.046, 280.8) um with its notch corner at (214.542, 153.36) um. The L
+  core is 356.886 x 278.64 - 144.504 x 127.44 = 99,443 - 18,416 =
+  81,027 um\ :sup:`2`, so the starting utilization is 46.0%.
+* The die's bounding box is 102,207 um\ :sup:`2`, inside the
+  specification's die area goal of 101,600 to 102,600 um\ :sup:`2`.
 
 ::
 
@@ -348,10 +360,36 @@ The tree builder of the flow makes an H-tree for each clock net from the
 south pin, and its root levels, which are the trunk to the centre of the
 core, carry the non-default rule (double spacing). ``core_clk`` has 111
 clock nets below it: the 40 first-level clock gates, the gates nested in the
-lane, and the ungated registers. The builder balances their latencies with
-delay buffers ahead of the shorter branches. Clock nets are routed on M4 to
-M7, so the tree stage estimates their wires at M5's resistance rather than
-the platform's signal average.
+lane, and the ungated registers. Clock nets are routed on M4 to M7, so the
+tree stage estimates their wires at M5's resistance rather than the
+platform's signal average. ASAP7's Liberty sets no fanout limit, only a
+320 ps transition, so the clusters are sized by the builder (up to 30 sinks
+within 50 um) and the clock-pin slew limit of 60 ps at TT binds instead.
+
+The builder balances the gated branches against each other and against the
+ungated register tree with delay buffers, in whole BUFx24 stages of about
+26 ps at SS and from its own latency estimate. That left the branch means
+563 to 673 ps apart at SS in r10. After the builder the flow balances every
+branch towards the mean arrival of all ``core_clk`` registers, in passes:
+
+* A branch point (a gate, or a buffer fed from a delay buffer) whose gates
+  and register trees are all more than 15 ps late is moved to the input of
+  that delay buffer, which goes once it has no load.
+* A gate or register tree more than 12 ps early gets a BUFx4f ahead of its
+  clock pin.
+
+The mean insertion delay does not move (615 ps at SS in the placement
+estimate), so a top that balances to it is not affected.
+
+A register that drives a ``scan_out`` port is a port register and must be
+clocked within 5% of the period (46.9 ps) of the mean arrival. After the
+balance, each chain end is moved to the leaf of its own gate's branch that
+lies near it, is clocked nearest the mean and has a fast edge at its buffer.
+A register that the builder left on a trunk net rather than on a leaf is
+moved to a leaf in the same way. Level nets that cross an SRAM are routed
+around or over it and were up to four times slower in r10 than the
+placement estimate, so the clock report can also time the tree on a global
+route of its own (``PAE_PARASITICS=global_route``).
 
 Each bank's two SRAM clock pins are taken off the tree before it is built
 and hang on one BUFx6f fed from the net that clocks the bank's write gate.
@@ -365,7 +403,7 @@ path, so consecutive flops share a subtree and scan-in hold needs few
 buffers (row D8). The ``fab_clk`` tree is small and local to the ingest.
 
 The measured insertion delay, skew, clock-pin slew and hold buffers of each
-run are in runs/ (r09 and r10).
+run are in runs/ (r09, r10 and r13).
 
 Timing budgets
 ==============
@@ -745,6 +783,15 @@ is that of each ECO's layout run.
 A Verilator lint (``-Wall``) of each patched copy gives the warnings of the
 base RTL and no new one. Only the unused-parameter warnings of the two
 reserved addresses go away.
+
+The revision cases of the bench are separate patches, and none has been run
+on these patches yet. As a check on the patched copies only, the base bench
+passed all twelve runs on each, with two local changes: its IDENT check set
+to the revision, and its result monitor taking every cycle with
+``res_valid`` high as a transfer, since the bench does not yet follow the
+ready latency of one cycle (row D9). It also passed on ECO2's copy with a
+random threshold written in each phase of the random runs, and those runs
+failed once the threshold term was taken out of the decision.
 
 ECO1's patch also extends the fold model (``model/fold.m``), because the
 threshold changes which entries are replaced. The loop and the reference

@@ -7,7 +7,8 @@ OpenROAD, through ``flow/flow.mk``:
 .. code-block:: sh
 
    make place place-report          # r01 to r07
-   make gds cts-report              # r08 on
+   make gds cts-report              # r08 to r10
+   make cts cts-report              # r13, from r10's placed database
 
 The flow keeps its work in ``build/flow``. ``place-report`` times the placed
 database at the slow corner with ideal clocks, the SDC's uncertainty, 5% OCV
@@ -117,6 +118,51 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - see record
      - see record
      - ``r10_base_route.rst``
+   * - r11
+     - global routing
+     - -133.2 at global routing
+     - -210.2
+     - +2.2 at global routing
+     - 0
+     - not run
+     - 37,725 at placement
+     - ``r11_outline.rst``
+   * - r12
+     - detailed placement, failed
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - not run
+     - not reached
+     - ``r12_east_lane.rst``
+   * - r13
+     - clock tree, from r10's placement
+     - -65.7 after the tree
+     - -65.7
+     - -23.8 after the tree
+     - not run
+     - not run
+     - not measured
+     - ``r13_tree_fix.rst``
+   * - r14
+     - repair on r10's routed database; detailed routing stopped (memory)
+     - -59.2 before detailed routing
+     - not measured
+     - -13.9 before detailed routing
+     - not reported
+     - not reached
+     - not measured
+     - ``r14_route_repair.rst``
+   * - r15
+     - tree, scan_en delay on r10's tree database
+     - -64.8 (SS, one corner)
+     - not measured
+     - +34.0 shift-mode scan_en (FF); -23.4 all (FF)
+     - not run
+     - not run
+     - not measured
+     - ``r15_scan_enable.rst``
    * - r16
      - floorplan, for the logic checks
      - not run
@@ -126,6 +172,24 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - not run
      - not run
      - ``r16_names.rst``
+   * - r10 views
+     - hand-off views of r10's final database
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r10_views.rst``
+   * - r17
+     - ECO edit on r10, detailed routing stopped (DRT-1231)
+     - -68.3 after the edit
+     - -2,683.5
+     - -28.6 after the edit
+     - not read
+     - 880 after the second pass
+     - not measured
+     - ``r17_eco_trial.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's
