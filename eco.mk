@@ -12,7 +12,8 @@ ECO_CLEAR_NETS ?=
 ECO1_START ?= base
 ECO2_START ?= eco1
 ECO_RESULTS_ROOT = $(FLOW_WORK)/results/asap7/pae_slice
-ECO_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard model/*)) flow/flow.sdc flow/config.mk
+ECO_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard model/*)) design.json \
+  scripts/eco_design.py flow/flow.sdc flow/config.mk
 
 .PHONY: eco1 eco2
 
@@ -26,14 +27,15 @@ $(ECO_BUILD)/$(1)/sources.sha1: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(ECO_BUILD)/$(1)/rtl/pae_slice.sv: $(ECO_BUILD)/$(1)/sources.sha1
-	rm -rf $(ECO_BUILD)/$(1)/rtl $(ECO_BUILD)/$(1)/tb $(ECO_BUILD)/$(1)/model
-	cp -r rtl tb model $(ECO_BUILD)/$(1)/
+	rm -rf $(ECO_BUILD)/$(1)/rtl $(ECO_BUILD)/$(1)/tb $(ECO_BUILD)/$(1)/model $(ECO_BUILD)/$(1)/design.json
+	cp -r rtl tb model design.json $(ECO_BUILD)/$(1)/
 	$(foreach patch,$(2),patch -p1 --no-backup-if-mismatch -d $(ECO_BUILD)/$(1) < $(patch) &&) true
+	python3 scripts/eco_design.py $(ECO_BUILD)/$(1)/design.json $(ECO_BUILD)/$(1)
 	touch $$@
 endef
 
-$(eval $(call eco_sources,eco1,eco/eco1_rtl.patch))
-$(eval $(call eco_sources,eco2,eco/eco1_rtl.patch eco/eco2_rtl.patch))
+$(eval $(call eco_sources,eco1,eco/eco1_rtl.patch eco/eco1_bench.patch))
+$(eval $(call eco_sources,eco2,eco/eco1_rtl.patch eco/eco1_bench.patch eco/eco2_rtl.patch))
 
 # SYNTHESIS OF THE PATCHED RTL
 # The base's synthesis settings, on the copy's file list in the order that

@@ -1,5 +1,5 @@
 include = "signoff/pae_slice_eco1.limits.toml"
-design = "designs/pae_slice_eco1.json"
+design = "build/eco/eco1/design.json"
 
 [vars]
 variant = "eco1"

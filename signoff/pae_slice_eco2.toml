@@ -1,5 +1,5 @@
 include = "signoff/pae_slice_eco2.limits.toml"
-design = "designs/pae_slice_eco2.json"
+design = "build/eco/eco2/design.json"
 
 [vars]
 variant = "eco2"
