@@ -58,7 +58,7 @@ $(eval $(call flow_hash,place,$(FLOW_PLACE_INPUTS)))
 $(eval $(call flow_hash,cts,$(FLOW_CTS_INPUTS),$(FLOW_CTS_SETTINGS)))
 $(eval $(call flow_hash,route,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_SETTINGS)))
 $(eval $(call flow_hash,repair,$(FLOW_REPAIR_INPUTS)))
-$(eval $(call flow_hash,final,$(FLOW_FINAL_INPUTS)))
+$(eval $(call flow_hash,final,$(FLOW_FINAL_INPUTS),FLOW_ROUTE_REPAIR=$(FLOW_ROUTE_REPAIR)))
 
 .PHONY: synth floorplan global-place place cts grt route repair final gds units place-report cts-report final-image FORCE
 FORCE:
@@ -119,8 +119,18 @@ $(FLOW_RESULTS)/5_4_route_repair.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)
 	test -s $@
 
 # The final stage starts from the repaired database, which takes the place
-# of ORFS's copy of 5_route.odb (this platform has no density fill).
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_4_route_repair.odb $(FLOW_STAMPS)/final.sha1
+# of ORFS's copy of 5_route.odb (this platform has no density fill). The
+# repair stage is off by default: on the base of r18 its detailed routing
+# began with 3.4 million violations in its first pass and was stopped, so
+# the final stage starts from the routed database itself.
+FLOW_ROUTE_REPAIR ?= 0
+ifeq ($(FLOW_ROUTE_REPAIR),1)
+FLOW_FINAL_START = $(FLOW_RESULTS)/5_4_route_repair.odb
+else
+FLOW_FINAL_START = $(FLOW_RESULTS)/5_route.odb
+endif
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_FINAL_START) $(FLOW_STAMPS)/final.sha1
 	cp $< $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 
