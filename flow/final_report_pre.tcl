@@ -12,3 +12,17 @@ proc odb::dbObstruction_destroy {obstruction} {
     ::pae_destroy_obstruction $obstruction
   }
 }
+
+# The scan_en delay cells are kept from repair by dont_touch, which
+# global_connect passes over, so their supply pins are joined here.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {[$iterm getNet] eq "NULL" && $type in {POWER GROUND}} {
+      $iterm connect [[ord::get_db_block] findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+    }
+  }
+}

@@ -93,7 +93,9 @@ if {[scan_enable_slack slow max] < 0} {
 }
 
 # Later repairs run in functional mode, where scan_en is constant.
-# The chain is kept from them.
+# The chain is kept from them. Its supplies are joined first, since
+# global_connect passes over dont_touch cells.
+source $::env(PAE_FLOW)/supplies.tcl
 foreach inst [$block getInsts] {
   if {[string match scan_enable_delay* [$inst getName]]} {
     $inst setDoNotTouch 1

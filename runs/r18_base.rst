@@ -1,0 +1,106 @@
+r18: the base from a clean checkout
+===================================
+
+This run rebuilt the base from a fresh clone of main in its own build
+folder, with ``make grt`` on 8 threads, ``make route`` on 12 threads alone on
+the machine, and then ``make gds``. It carries every change since r10: the
+registered ``res_ready`` (the one RTL change after the freeze), flop names
+kept through synthesis (r16), the outline at 46% (r11), the branch balance
+and chain-end moves of the tree (r13), the ``scan_en`` delay and the port
+buffers (r15), and the slew margin at global routing (r14). The layout
+commit is ``c4aa58b`` up to detailed routing and ``<final>`` for the final
+stage. Times are in ps at SS unless marked.
+
+Synthesis and placement
+-----------------------
+
+* 120,778 cells after synthesis with 18,996 flops (r10: 120,430).
+* Utilization over the L core 46.2% at global placement.
+* 16 chains, 1,205 to 1,206 flops on ``core_clk`` and 887 on ``fab_clk``;
+  48 spare gates in 12 clusters; 37 ports buffered that ``buffer_ports``
+  had skipped.
+
+Tree
+----
+
+``make cts-report`` on the tree database, placement parasitics:
+
+::
+
+   [INFO FLW-0961] Branches balanced to 613.7 ps: 12 delay buffers taken out, 60 BUFx4f put in.
+   [INFO FLW-0957] Moved 4 of 15 chain ends to leaves near the mean arrival of 615.3 ps.
+   [INFO FLW-0982] scan_en delay: 6 HB4xp67 stages and a BUFx4 driver.
+   [INFO FLW-0980] scan_en after its delay: slow hold 201.4, fast hold 47.9, slow setup 5830.8 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r10
+     - r18
+   * - ``core_clk`` insertion min / mean / max, SS
+     - 475.6 / 615.3 / 717.3
+     - 539.6 / 615.3 / 677.5
+   * - ``core_clk`` insertion min / mean / max, FF
+     - 296.2 / 390.9 / 480.3
+     - 333.5 / 388.3 / 444.7
+   * - register spread, SS / FF
+     - 241.7 / 184.1
+     - 137.9 / 111.2
+   * - SRAM clock pins, SS
+     - 24 to 140 ahead of the mean
+     - 34 to 76 ahead of the mean
+   * - chain ends, worst offset from the mean (placement)
+     - +6.8 (sign-off: +108)
+     - +15.0
+   * - clock pins over 60 ps slew at SS (placement)
+     - not measured
+     - 18, worst 86.6 (SRAM clock pins)
+   * - hold buffers at the tree / at global routing
+     - 5,250 / 1,765
+     - 3,149 / 1,619
+
+Global and detailed routing
+---------------------------
+
+Global routing had no overflow (14.7% of the resources, M2 23.1%, M3
+20.4%) and 1,027,956 um of wire (r10: 1,059,800). Its repair left setup at
++0.4 ps and hold at -14.6 ps on ``u_output.ready_pin`` (RSZ-0064), and
+``repair_design -slew_margin 20`` buffered 296 nets.
+
+Detailed routing took 57 min on 12 threads with 40.1 GB at the peak. The
+violations after each pass were 35,858, 4,003, 2,661, 145, 8 and 0, with
+847,061 um of wire and 1,102,801 vias.
+
+The hold miss on ``res_ready``
+------------------------------
+
+The input delay counts from the mean arrival through a reference pin, and
+signoff's 5% derate then takes about 10% of the tree's latency out of each
+side of the port window, since the reference path and the pin register's
+clock share no credited path. At FF the data must take about 53 ps to the
+pin register, and at SS at most about 146 ps less the derate. On the tree
+database the pin register sat at the mean (390.7 ps at FF against a mean of
+388.3 ps), three hold buffers left hold at -2.2 ps at FF, and setup was
+then -5.8 ps at SS. A register moved earlier by D gains D at FF and loses
+about 1.6 D at SS, so no leaf and no buffer count meets both by about 6 ps.
+
+Repair on the routed database
+-----------------------------
+
+``make repair`` ran once on this database. Its first session, on 12
+threads, stopped in OpenSTA (ORD-2018, "Pin is not ITerm or BTerm or
+modITerm", in the arrival search of a reference-pin input delay); on 8
+threads it ran through:
+
+::
+
+   [INFO FLW-0960] Routed: setup WNS -3.9 ps, hold WNS -11.1 ps, 19 pins over slew
+   [INFO FLW-0960] After repair_timing: setup WNS 0.6 ps, hold WNS -10.4 ps, 2 pins over slew
+   [INFO FLW-0961] Repair added 46 cells and resized 1.
+   [INFO FLW-0962] 95 nets are routed again.
+
+Its detailed routing then reported 3,399,759 violations at the end of its
+first pass, where the routed base has none, and was stopped. The cause was
+not found. The final stage therefore starts from the routed database
+(``FLOW_ROUTE_REPAIR`` is 0), and the repair stays a target of its own.
