@@ -93,9 +93,7 @@ if {[scan_enable_slack slow max] < 0} {
 }
 
 # Later repairs run in functional mode, where scan_en is constant.
-# The chain is kept from them. Its supplies are joined first, since
-# global_connect passes over dont_touch cells.
-source $::env(PAE_FLOW)/supplies.tcl
+# The chain is kept from them.
 foreach inst [$block getInsts] {
   if {[string match scan_enable_delay* [$inst getName]]} {
     $inst setDoNotTouch 1
