@@ -22,7 +22,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]
     if {[$iterm getNet] eq "NULL" && $type in {POWER GROUND}} {
+      $inst setDoNotTouch 0
       $iterm connect [[ord::get_db_block] findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+      $inst setDoNotTouch 1
     }
   }
 }
