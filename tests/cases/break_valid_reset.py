@@ -21,7 +21,9 @@ def main():
     text = args.netlist.read_text()
 
     # DRIVER OF RES_VALID
-    # The port is followed back through buffers and inverters to its flop.
+    # The port is followed back through buffers and inverters, and through
+    # the gate that joins the pin register's valid bit with the registered
+    # ready, to the valid bit's flop.
     by_output = {}
     for match in INSTANCE.finditer(text):
         cell, name, body = match.groups()
@@ -29,16 +31,31 @@ def main():
         for pin in ("Y", "QN"):
             if pins.get(pin):
                 by_output[pins[pin]] = (cell, name, pins, match)
-    net = "res_valid"
-    while True:
-        if net not in by_output:
-            stop(f"nothing in {args.netlist} drives {net}")
-        cell, name, pins, match = by_output[net]
-        if cell.startswith("SDF"):
-            break
-        if not cell.startswith(("BUF", "INV", "HB")):
-            stop(f"res_valid comes through {cell} {name}, not straight from a flop")
-        net = pins["A"]
+
+    def flop_behind(net):
+        while net in by_output:
+            cell, name, pins, match = by_output[net]
+            if cell.startswith("SDF"):
+                return cell, name, pins, match
+            if not cell.startswith(("BUF", "INV", "HB")):
+                return None
+            net = pins["A"]
+        return None
+
+    if "res_valid" not in by_output:
+        stop(f"nothing in {args.netlist} drives res_valid")
+    found = flop_behind("res_valid")
+    if found is None:
+        net = "res_valid"
+        while by_output[net][0].startswith(("BUF", "INV", "HB")):
+            net = by_output[net][2]["A"]
+        gate, gate_name, gate_pins, _ = by_output[net]
+        flops = [flop_behind(gate_pins[pin]) for pin in sorted(gate_pins) if pin not in ("Y", "VDD", "VSS")]
+        flops = [flop for flop in flops if flop and "pin_valid" in flop[1]]
+        if len(flops) != 1:
+            stop(f"res_valid comes through {gate} {gate_name}, with no single pin_valid flop behind it")
+        found = flops[0]
+    cell, name, pins, match = found
 
     # BROKEN RESET
     # The flop loads its own output, so its synchronous reset never reaches
