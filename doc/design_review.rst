@@ -275,6 +275,29 @@ of architecture changes are added as rows.
      - The testbench changes ``test_mode`` off the clock edges. The design
        is unchanged, since ``test_mode`` is static in silicon.
      - Sign-off ``gatesim`` of r16, runs ``resets``.
+   * - D13
+     - The ``scan_en`` delay cells are marked dont_touch so that functional
+       repair leaves them alone, and ``global_connect`` passes over
+       dont_touch cells. The final database of r18 had 14 supply pins of
+       the delay cells unconnected.
+     - high
+     - The final stage joins the supply pins of any dont_touch cell left
+       without them. The delay script itself still marks the cells before
+       the supplies are joined, and is left as r18 built it.
+     - ``make check-final`` supplies target on r18's final database (failed,
+       then passed); sign-off ``grid`` and ``lvs`` of r18.
+   * - D14
+     - ``res_ready``'s input delay counts from the mean clock arrival through
+       a reference pin, and the 5% derate then takes about 10% of the
+       615 ps tree from each side of the port window, with no common path
+       credited. On r18's tree, three hold buffers left the pin register at
+       -2.2 ps of hold at FF and -5.8 ps of setup at SS. A leaf or buffer
+       change trades hold at FF against about 1.6 times as much setup at
+       SS, so none meets both.
+     - medium
+     - Open. A shorter tree, or a pin register on a leaf whose path to the
+       root is shared with the mean, would narrow the derate's share.
+     - Sign-off slack of r18.
    * - E1
      - The fold loop does not keep the 60 ps at SS that the plan keeps for
        the replace-threshold term. In r10 the fold register stamp keeps

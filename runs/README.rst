@@ -190,6 +190,24 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - 880 after the second pass
      - not measured
      - ``r17_eco_trial.rst``
+   * - r18
+     - base from a clean checkout, to GDS and sign-off
+     - -3.9 (sign-off)
+     - -6.4 (sign-off)
+     - -11.1 at FF (sign-off)
+     - 0
+     - 0 router violations
+     - 38,986 (routed)
+     - ``r18_base.rst``
+   * - r19
+     - ECO1 patch placed on r18, not routed
+     - -6.4 after the edit
+     - not read
+     - -13.2 after the edit
+     - not read
+     - not routed
+     - not measured
+     - ``r19_eco1.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's

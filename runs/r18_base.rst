@@ -76,14 +76,15 @@ The hold miss on ``res_ready``
 ------------------------------
 
 The input delay counts from the mean arrival through a reference pin, and
-signoff's 5% derate then takes about 10% of the tree's latency out of each
-side of the port window, since the reference path and the pin register's
-clock share no credited path. At FF the data must take about 53 ps to the
-pin register, and at SS at most about 146 ps less the derate. On the tree
-database the pin register sat at the mean (390.7 ps at FF against a mean of
-388.3 ps), three hold buffers left hold at -2.2 ps at FF, and setup was
-then -5.8 ps at SS. A register moved earlier by D gains D at FF and loses
-about 1.6 D at SS, so no leaf and no buffer count meets both by about 6 ps.
+the 5% derate then takes about 10% of the tree's latency out of each side
+of the port window, since the reference path and the pin register's clock
+share no credited path. On the tree database the pin register sat at the
+mean (390.7 ps at FF against 388.3 ps), three hold buffers left hold at
+-2.2 ps at FF, and setup was then -5.8 ps at SS. A register moved earlier
+by D gains D of hold at FF and loses about 1.6 D of setup at SS, and a
+buffer does the reverse, so no leaf and no buffer count meets both (review
+row D14). In the sign-off of r18 the worst hold endpoints at FF are SRAM
+read paths, with the pin register among the 17 that miss.
 
 Repair on the routed database
 -----------------------------
@@ -104,3 +105,34 @@ Its detailed routing then reported 3,399,759 violations at the end of its
 first pass, where the routed base has none, and was stopped. The cause was
 not found. The final stage therefore starts from the routed database
 (``FLOW_ROUTE_REPAIR`` is 0), and the repair stays a target of its own.
+
+Sign-off
+--------
+
+The whole ``signoff run`` on this database is summarized in
+``signoff.rst``. The report lists one path per endpoint group, and the
+worst ``core_clk`` paths at SS in the functional mode are all at the fold
+loop or its bank read:
+
+::
+
+   -0.0039 g_bank[0].u_port.rd_data[225]$_DFF_P_ -> u_fold.aged[0]$_DFF_P_
+   -0.0015 u_fold.select_copy[4]$_DFF_P_ -> u_fold.job[66]$_DFF_P_
+   -0.0009 u_fold.select_copy[4]$_DFF_P_ -> u_fold.job[201]$_SDFF_PP0_
+    0.0008 u_fold.select_copy[4]$_DFF_P_ -> u_fold.job[195]$_DFF_P_
+    0.0013 u_fold.select_copy[4]$_DFF_P_ -> u_fold.job[87]$_DFF_P_
+
+The loop from the copy select through the nine-way select and the decision
+into the job and fold registers therefore keeps about 0 ps at SS, where the
+plan keeps 60 ps for ECO1's threshold term. The select registers drive
+about 250 entry bits each, through three levels of placement buffers
+(about 200 ps in r10), which is where the margin goes.
+
+Own checks on the final database: ``make check-final`` passes (48.1% of the
+L core, SLVT 0.4%, nothing above M7, supplies once the final stage joined
+the ``scan_en`` delay cells, which their dont_touch had kept from
+``global_connect``), and ``make netlist-checks`` passes: the scan shift
+simulation over 16 chains and 1,302 cycles, the four-state simulation in
+3,789 samples, and both bad cases. The four-state bad case first failed to
+plant its fault, since ``res_valid`` is now a gate of two flops, and was
+fixed to follow it to the pin valid flop.
