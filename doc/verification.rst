@@ -608,6 +608,37 @@ and their bad cases, and ``NETLIST=`` names another netlist.
 The four-state run found the unreset reset handshake of row D5 of the review
 table.
 
+Revisions
+=========
+
+Each revision's bench is a patch on the base bench (``eco/eco1_bench.patch``),
+applied by make to a copy together with the revision's RTL and model
+patches. Revision 2 runs every base run at threshold 0, then again after a
+core and fab reset with threshold 1 written after every core reset, and
+adds the threshold cases: for T from 2 to 15 an entry of count T - 1 is
+replaced and one of count T is kept, each both from the SRAM and from an
+in-flight copy at issue distance 1 to 7, the distance being measured from
+the issue counters.
+
+.. list-table:: Revision 2 on RTL (``signoff run signoff/pae_slice_eco1.toml --only lock,design,bench,coverage,mutants``)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 16 of 16 items, fold 1.0 and lane 8.0
+   * - coverage
+     - 99.8% of lines, 99.1% of branches
+   * - mutants
+     - 26 of 30 in the draw over all modules, 19 of 20 in the control
+       draw; the survivors are the base's
+
+The threshold run failed, as it should, on a copy with only the revision's
+package applied (IDENT, REPLACED and job counts). Revision 3's bench patch
+is not written, so its bench still expects revision 2's IDENT and fails.
+The same-cycle case of a drop and a MISS_DROPS write inside the register
+unit cannot be made at the ports, and no bench covers it.
+
 Not checked
 ===========
 
