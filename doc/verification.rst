@@ -635,7 +635,7 @@ the issue counters.
 
 The threshold run failed, as it should, on a copy with only the revision's
 package applied (IDENT, REPLACED and job counts). Revision 3's bench patch
-is not written, so its bench still expects revision 2's IDENT and fails.
+is not written, so its copy carries revision 2's bench, which expects revision 2's IDENT; it was not run.
 The same-cycle case of a drop and a MISS_DROPS write inside the register
 unit cannot be made at the ports, and no bench covers it.
 
