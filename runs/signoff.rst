@@ -1,22 +1,19 @@
-Sign-off of r10
+Sign-off of r18
 ===============
 
-``signoff run signoff/pae_slice.toml -j 12 --out build/signoff/full`` on the
-database, GDS and netlists of run r10 (commit ``0232212`` for the layout,
-RTL frozen at ``e5a4a78``). The verdict was FAIL, because rows of
-``signoff/pending`` written before the run stood under checks that then
-passed; those rows are removed. The design is not signed off. Each miss
-below stands in ``signoff/pending``.
+``signoff run signoff/pae_slice.toml -j 10 --record --out build/signoff/full``
+on the final database, GDS and netlists of run r18, built from a clean
+checkout (layout of commit ``c4aa58b`` to detailed routing, final stage of
+commit ``FINALCOMMIT``). The verdict was FAIL on the ``rebuilt`` check alone,
+because the views of r18 had not yet been built when the run started. They
+were then built and committed, and ``signoff run ... --only rebuilt`` passed
+4 of 4. Every other failure stands under a row of ``signoff/pending``. The
+design is not signed off.
 
-The second whole run, with ``--record``, repeated every figure. Its verdict
-was FAIL on the record check alone, whose pending row stood when it started
-and is removed since; every other failure stands under a pending row, which
-makes the verdict OPEN.
-
-Setup slack in the functional mode is -59.9 ps at SS, +12.5 ps at TT and
-+51.2 ps at FF; in the shift mode it is above +531 ps. Hold slack is -29.3
-ps (func) and -380.9 ps (shift) at SS. The mean ``core_clk`` arrival at
-the registers is 555 ps at SS, the skew 174 ps.
+Setup slack in the functional mode is -3.9 ps at SS (3 endpoints, -6.4 ps in
+all), and hold slack is -11.1 ps at FF in both modes (17 endpoints). Shift
+mode has no setup miss, and ``scan_en`` into the SE pins no longer misses
+hold. The power on the workload run at TT is 103.8 mW.
 
 .. list-table::
    :header-rows: 1
@@ -27,79 +24,45 @@ the registers is 555 ps at SS, the skew 174 ps.
      - Detail
    * - lock, size, design, bench, coverage, mutants
      - pass
-     - 99.8% of lines and 99.1% of branches covered; mutants 26 of 30 and
-       19 of 20; 120,430 synthesized cells
-   * - placement, macros, grid, routing, drc
+     - 120,762 synthesized cells of the 240,000 ceiling; coverage 99.8% of
+       lines and 99.1% of branches; mutants 26 of 30 and 19 of 20
+   * - equiv, rtl, gatesim
      - pass
-     - no router or DRC violation, 864,808 um of wire
-   * - equiv, crossings, lvs, parasitics, corners
+     - ``rtl`` matches every register by name; one lane register rests on
+       the random runs (r16)
+   * - structure, crossings, sdc, constrained, exceptions, corners,
+       parasitics
      - pass
      -
+   * - placement, macros, grid, routing, drc, lvs
+     - pass
+     - 847,061 um of wire; the DRC deck ran on 215 of 1,073 windows and
+       judged the rules that stock blocks meet
    * - power, ir
      - pass
-     - 103.6 mW on the workload run at TT (72.0 mW in the SRAMs), static drop
-       1.18% (8.3 mV) against 3%
-   * - sdc, constrained, exceptions
-     - pass
-     -
-   * - structure
-     - open, then pass
-     - three record bits constant by the format (``res_data[95]``, ``[93]``,
-       ``[92]``); listed under ``[[allow]]`` and passing in
-       ``--only structure`` afterwards
-   * - slack
-     - open
-     - setup func SS -59.9 ps, ``res_ready`` into the output pin gate's
-       enable, 15 endpoints; hold func -29.3 ps (SS) and -25.4 ps (FF),
-       ``res_ready`` into ``res_valid``, 3 to 62 endpoints; hold shift
-       -381 ps (SS), ``scan_en`` into SE pins, 1,086 to 1,321 endpoints
-   * - electrical
-     - open
-     - slew over 320 ps on 179 pins at SS (worst 422.6 ps), 45 at TT, 65 at
-       FF; ``scan_en`` and five ``scan_in`` ports without an input buffer
-   * - clocks
-     - open
-     - port skew 108.3 ps against 46.9 ps at 6 of 111 port registers (chain
-       ends on ``scan_out``); clock slew 133 ps against 60 ps at TT on 3
-       ungated bank-port registers
-   * - gatesim
-     - open
-     - the final netlist passes every run; the synthesized netlist fails the
-       test-mode reset check of both ``resets`` runs (``in_ready`` rises 204
-       fab cycles after a fab reset in test mode, 9 on the final netlist)
-   * - rtl
-     - open
-     - 1,336 registers and 112 SRAM inputs not matched by name, 163 RTL
-       signals only in the RTL, one register (``u_fold.slot_source[0]``)
-       different, four undecided
+     - 103.8 mW at TT; static drop 1.42% on VDD and 0.75% on VSS against 3%
+       (estimates, since the SRAM power is the specification's 1.5 mW)
    * - goals
      - pass
-     - fold 1.0 and lane 8.0 cycles a point
-   * - antenna, levels, faults, frozen, rebuilt
+     - fold 1.0 and lane 8.0 cycles a point; die area 102,207 um2
+   * - slack
+     - open
+     - setup -3.9 ps at SS, ``g_bank[0]`` read data into ``u_fold.aged[0]``;
+       the fold loop from ``u_fold.select_copy`` keeps -1.5 to +1.3 ps;
+       hold -11.1 ps at FF, bank read data into the fold row merge
+       registers, and -10.3 ps on ``res_ready`` (review row D14)
+   * - electrical
+     - open
+     - slew over 320 ps on 19 pins at SS (worst 729.6 ps), 9 at TT and FF
+   * - clocks
+     - open
+     - port skew 90.9 ps against 46.9 ps at 1 of 110 port registers (chain
+       7's end ``u_fold.g_merge[0].word[182]``); clock slew 68.9 ps against
+       60 ps at TT on 2 bank-port clock pins
+   * - rebuilt
+     - fail, then pass
+     - the views were built after the run started; 4 of 4 in the run with
+       ``--only rebuilt``
+   * - frozen, antenna, levels, faults
      - not applicable
-     - the kit has no antenna rules (the flow's own antenna check found no
-       violation), flat block, no own fault, nothing frozen, no committed
-       view
-   * - record
-     - written
-     - a second whole run with ``--record`` (``build/signoff/record``) wrote
-       ``runs/signoff.csv``, which the sign-off command generates
-
-Causes and next steps
----------------------
-
-* ``res_ready``: the output pin gate's clock pin sits a gate and a subtree
-  ahead of the registers, so the 247.5 ps that the port leaves are not
-  enough for its enable. It needs an RTL change after the freeze: register
-  ``res_ready`` at the pin behind a skid buffer, or split the pin gate.
-* Shift-mode hold on ``scan_en``: the flow times only the functional SDC,
-  which holds ``scan_en`` at 0, so no stage repairs its hold. Its fan-out
-  tree reaches the SE pins before the clock. The flow needs a shift-mode
-  view for hold repair, as global routing now has for the scan inputs.
-* Slew after routing and the port buffers: an ECO stage on the routed
-  database (repair of the design, incremental routing) is not written yet;
-  ports under case analysis get no buffer from the flow.
-* Port skew at the chain ends and the clock slew at three registers come
-  from the tree: the builder balances branches by whole delay buffers.
-* The gate-level test-mode reset and the RTL comparison are explained and
-  fixed in r16 (``r16_names.rst``).
+     - the kit has no antenna rules; no level below the block
