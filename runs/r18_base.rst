@@ -8,7 +8,7 @@ registered ``res_ready`` (the one RTL change after the freeze), flop names
 kept through synthesis (r16), the outline at 46% (r11), the branch balance
 and chain-end moves of the tree (r13), the ``scan_en`` delay and the port
 buffers (r15), and the slew margin at global routing (r14). The layout
-commit is ``c4aa58b`` up to detailed routing and ``<final>`` for the final
+commit is ``c4aa58b`` up to detailed routing and ``2311511`` for the final
 stage. Times are in ps at SS unless marked.
 
 Synthesis and placement

@@ -4,7 +4,7 @@ Sign-off of r18
 ``signoff run signoff/pae_slice.toml -j 10 --record --out build/signoff/full``
 on the final database, GDS and netlists of run r18, built from a clean
 checkout (layout of commit ``c4aa58b`` to detailed routing, final stage of
-commit ``FINALCOMMIT``). The verdict was FAIL on the ``rebuilt`` check alone,
+commit ``2311511``). The verdict was FAIL on the ``rebuilt`` check alone,
 because the views of r18 had not yet been built when the run started. They
 were then built and committed, and ``signoff run ... --only rebuilt`` passed
 4 of 4. Every other failure stands under a row of ``signoff/pending``. The

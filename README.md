@@ -4,7 +4,7 @@
 
 ![routed layout of r18](runs/r18_final.png)
 
-The design is **not signed off**, and no release has been made. The base was rebuilt from a clean checkout as run r18 (`runs/r18_base.rst`) and signed off in both modes with the machine's `signoff` command. Every check passes except slack, electrical and clocks, whose misses of 4 to 11 ps of timing, 19 slew pins and one port register stand in `signoff/pending`. The figures below come from r18: its layout is that of commit `c4aa58b` up to detailed routing, and its final stage, views and sign-off run are those of commit `FINALCOMMIT`. The two ECOs are specified, patched, tested on RTL (ECO1) and have their layout scripts, but neither has been routed or signed off.
+The design is **not signed off**, and no release has been made. The base was rebuilt from a clean checkout as run r18 (`runs/r18_base.rst`) and signed off in both modes with the machine's `signoff` command. Every check passes except slack, electrical and clocks, whose misses of 4 to 11 ps of timing, 19 slew pins and one port register stand in `signoff/pending`. The figures below come from r18: its layout is that of commit `c4aa58b` up to detailed routing, and its final stage, views and sign-off run are those of commit `2311511`. The two ECOs are specified, patched, tested on RTL (ECO1) and have their layout scripts, but neither has been routed or signed off.
 
 ## Targets and results
 
