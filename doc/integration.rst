@@ -285,8 +285,8 @@ database as it stands and does not run the flow.
 
 The LEF, both Liberty files and the pin order of the base design are
 committed under ``views/``, and sign-off checks that they equal a fresh
-build. The copies committed now are r10's and must be written again from the
-final base database.
+build. The copies committed now are those of run r18, the base built from a
+clean checkout.
 
 * LEF. ``SIZE`` is the bounding box, because the kit's technology LEF defines
   no OVERLAP layer for a rectilinear outline. The obstructions cover the L
@@ -337,15 +337,16 @@ Power
 =====
 
 The block's supply pins are on M8, above an M7 and M8 strap grid. Signals
-use M1 to M7 only, and M8 carries nothing but the block's supply. The r10
-sign-off took 103.6 mW on the workload run at TT, of which 72.0 mW are in
-the SRAMs.
+use M1 to M7 only, and M8 carries nothing but the block's supply. The r18
+sign-off took 103.8 mW on the workload run at TT (r10: 103.6 mW, of which
+72.0 mW in the SRAMs).
 
 The static IR drop limit is 3% of each rail, and the drops of the SoC's grid
 and of the block's own grid add. In the r10 sign-off the block's own grid
-dropped 1.18% (8.3 mV), with every M8 supply pin held at the rail. The SoC's
-grid up to the block's M8 pins may therefore take 1.8%, and it must reach
-every M8 strap of both rails. The 1.18% is an estimate, because the SRAMs
+dropped 1.18% (8.3 mV), and in the r18 sign-off 1.42% on VDD and 0.75% on
+VSS, with every M8 supply pin held at the rail. The SoC's grid up to the
+block's M8 pins may therefore take 1.5%, and it must reach every M8 strap
+of both rails. These drops are estimates, because the SRAMs
 count in it with a fixed 1.5 mW each rather than a characterized figure.
 
 Revisions
