@@ -10,9 +10,10 @@ returns residual records to the accumulator on ``core_clk``. The ports,
 packets and registers are given in the interface document, and the outline
 in the plan.
 
-The figures marked r10 below were measured on the final database of run r10
-(the frozen RTL, before the registered ``res_ready``). They will be measured
-again on the final base database and on each revision.
+Each figure below names the run that measured it. Run r18 is the base
+design built from a clean checkout. Run r10 had the frozen RTL before the
+registered ``res_ready``, so its port arcs for ``res_ready`` and
+``res_valid`` are not the base design's. No revision has been measured.
 
 Outline and pins
 ================
@@ -92,14 +93,13 @@ The two clocks are asynchronous to each other, and the block needs no phase
 relation between them. The block has its own trees, so the SoC delivers each
 clock to its pin only.
 
-The insertion delay from each clock pin to the block's registers (r10) is
-given below, with an ideal edge at the pin and without derate. The minimum
-and maximum are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-of the Liberty views, and the mean comes from the flow's clock report on the
-extracted layout under the views' constraints (``make views-clock-report``).
-The SRAMs' clock pins are among the earliest sinks.
+The insertion delay from each clock pin to the block's registers (r18) is
+given below, with an ideal edge at the pin and without derate, from the
+flow's clock report on the extracted layout under the views' constraints
+(``make views-clock-report``). The SRAMs' clock pins are among the earliest
+sinks.
 
-.. list-table:: Insertion delay, r10
+.. list-table:: Insertion delay, r18
    :header-rows: 1
    :widths: 16 10 14 14 14
 
@@ -110,36 +110,36 @@ The SRAMs' clock pins are among the earliest sinks.
      - Maximum
    * - ``core_clk``
      - SS
-     - 397.4 ps
-     - 541.4 ps
-     - 651.6 ps
+     - 464.4 ps
+     - 533.9 ps
+     - 641.2 ps
    * - ``core_clk``
      - FF
-     - 254.9 ps
-     - 354.9 ps
-     - 456.5 ps
+     - 296.4 ps
+     - 348.4 ps
+     - 440.7 ps
    * - ``fab_clk``
      - SS
-     - 160.8 ps
-     - 177.8 ps
-     - 190.1 ps
+     - 166.6 ps
+     - 177.6 ps
+     - 185.5 ps
    * - ``fab_clk``
      - FF
-     - 106.6 ps
-     - 118.6 ps
-     - 128.7 ps
+     - 113.9 ps
+     - 118.3 ps
+     - 124.0 ps
 
 The port budgets below count from the block's mean arrival. The top must
 therefore deliver each clock to the block's pin earlier than to its own
 registers on the same interface by the block's mean insertion delay, so that
 the registers on both sides of the port are clocked together. For
-``core_clk`` this is about 540 ps at SS and 355 ps at FF, a ratio of 0.66. A
+``core_clk`` this is about 534 ps at SS and 348 ps at FF, a ratio of 0.65. A
 top balanced at one corner keeps the budgets at the other only if its own
 tree scales alike, so both corners must be checked.
 
 OpenROAD's clock tree builder takes the ``max_clock_tree_path`` arc of the
 Liberty view as the macro's insertion delay, unless it is run with
-``-no_insertion_delay``. That arc is the latest register (651.6 ps at SS),
+``-no_insertion_delay``. That arc is the latest register (641.2 ps at SS in r18),
 110 ps later than the mean. A top built that way clocks its own registers
 about 110 ps late against the block's, which its port timing must absorb, or
 the block's pin must be balanced to the mean by hand.
