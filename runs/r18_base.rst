@@ -44,7 +44,7 @@ Tree
    * - ``core_clk`` insertion min / mean / max, FF
      - 296.2 / 390.9 / 480.3
      - 333.5 / 388.3 / 444.7
-   * - register spread, SS / FF
+   * - register spread, SS / FF (placement)
      - 241.7 / 184.1
      - 137.9 / 111.2
    * - SRAM clock pins, SS
@@ -59,6 +59,13 @@ Tree
    * - hold buffers at the tree / at global routing
      - 5,250 / 1,765
      - 3,149 / 1,619
+
+On the extracted layout (``make views-clock-report``) the ``core_clk``
+registers span 464.4 to 641.2 ps at SS (mean 533.9 ps, spread 176.8 ps) and
+296.4 to 440.7 ps at FF, with 3,018 tree buffers and 4,768 hold buffers,
+and the worst chain end sits 76.5 ps from the mean. The spread is close to
+r10's 174 ps at sign-off, so most of the gain at placement is lost in
+routing, where the gated leaf nets cross the SRAMs (r13).
 
 Global and detailed routing
 ---------------------------
