@@ -36,7 +36,7 @@ Closed:
 - The one RTL change after the freeze: `res_ready` is registered at the pin and the residual port has a ready latency of one cycle (plan, section RTL freeze; row D9). The bench checks the new handshake with held, random and every-other-cycle `res_ready` and a full-rate check.
 - Flop names are kept through synthesis, and the `rtl` and `equiv` checks pass (row D11). The bench's test-mode race on the synthesized netlist is fixed in the bench (row D12), and `gatesim` passes.
 - Outline re-derived at 46% (plan, section Outline; r11). The lane fenced into the east arm was tried and was worse (r12).
-- Clock tree: gated branches balanced and chain ends moved after the tree (r13); the register spread fell from 242 to 138 ps at SS and the hold buffers from 7,015 to 4,768.
+- Clock tree: gated branches balanced and chain ends moved after the tree (r13). In r18 the register spread at SS is 138 ps at placement (r10: 242) but 177 ps on the extracted layout, close to r10's 174 ps, and the hold buffers fell from 7,015 to 4,768.
 - `scan_en` gets one delay at the root of its tree, sized from shift-mode hold (r15), and every port that case analysis hid gets an input buffer.
 - CI stops at global placement.
 - Hand-off views (`make views`), pin order and integration notes; the committed LEF, Liberty and pin order are r18's and the `rebuilt` check passes.
