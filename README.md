@@ -38,7 +38,7 @@ Closed:
 - Outline re-derived at 46% (plan, section Outline; r11). The lane fenced into the east arm was tried and was worse (r12).
 - Clock tree: gated branches balanced and chain ends moved after the tree (r13). In r18 the register spread at SS is 138 ps at placement (r10: 242) but 177 ps on the extracted layout, close to r10's 174 ps, and the hold buffers fell from 7,015 to 4,768.
 - `scan_en` gets one delay at the root of its tree, sized from shift-mode hold (r15), and every port that case analysis hid gets an input buffer.
-- CI stops at global placement.
+- CI stops at global placement. `make -j2 ci` from a fresh clone passed in 1,073 s on this machine (commit `391830a`).
 - Hand-off views (`make views`), pin order and integration notes; the committed LEF, Liberty and pin order are r18's and the `rebuilt` check passes.
 - ECO machinery: the revision patches in `eco/`, `scripts/eco_patch.py` (netlist patch at an equivalence frontier, checked by simulation and ABC cec, with its own tests in `tests/eco.mk`), `flow/eco.tcl` and `flow/eco_route.tcl`, the configurations `signoff/pae_slice_eco1.toml` and `pae_slice_eco2.toml`, and `make signoff` over the three levels.
 
