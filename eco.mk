@@ -87,8 +87,9 @@ $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb: $(3) $(ECO_RESULTS_ROOT)/$(2)/6_final.odb 
 	PAE_ECO_PATCH=$(CURDIR)/$(3) \
 	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
-$(ECO_RESULTS_ROOT)/$(1)/6_1_fill.odb: $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb flow/eco_route.tcl
-	PAE_ECO_CLEAR_NETS="$(ECO_CLEAR_NETS)" /usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' env \
+$(ECO_RESULTS_ROOT)/$(1)/6_1_fill.odb: $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb flow/eco_route.tcl flow/detail_route_args.tcl \
+  flow/route_neighbours.tcl
+	PAE_ECO_CLEAR_NETS="$(ECO_CLEAR_NETS)" PAE_ECO_START=$(CURDIR)/$(ECO_RESULTS_ROOT)/$(2)/6_final.odb /usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' env \
 	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_route
 

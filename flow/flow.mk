@@ -31,8 +31,8 @@ FLOW_PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/resize_pre.tc
   flow/supplies.tcl
 FLOW_CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl flow/supplies.tcl
 FLOW_ROUTE_INPUTS = flow/route.mk flow/global_route_pre.tcl flow/supplies.tcl
-FLOW_REPAIR_INPUTS = flow/route.mk flow/route_repair.tcl flow/route_repair_detail.tcl flow/global_route_pre.tcl \
-  flow/supplies.tcl
+FLOW_REPAIR_INPUTS = flow/route.mk flow/route_repair_extract.tcl flow/route_repair.tcl flow/route_neighbours.tcl \
+  flow/route_repair_detail.tcl flow/detail_route_args.tcl flow/global_route_pre.tcl flow/supplies.tcl
 FLOW_FINAL_INPUTS = flow/route.mk flow/final_report_pre.tcl
 
 # The tree stage's metrics report takes minutes at this size and is skipped.
@@ -44,6 +44,11 @@ FLOW_CTS_SETTINGS = SKIP_REPORT_METRICS=1
 # the bank rows: of the 179 pins over the limit after detailed routing, it
 # had 14 over and 155 more within 20% of it (flow/slew_views.tcl).
 FLOW_ROUTE_SETTINGS = SLEW_MARGIN=20
+
+# Nets whose wires the repair stage removes before its detailed routing,
+# each named after the router stopped on one of its pins with DRT-1231
+# (flow/route_neighbours.tcl).
+FLOW_REPAIR_SETTINGS = PAE_REPAIR_CLEAR_NETS="net15497"
 
 define flow_hash
 $(FLOW_STAMPS)/$(1).sha1: FORCE
@@ -57,7 +62,7 @@ $(eval $(call flow_hash,floorplan,$(FLOW_FLOORPLAN_INPUTS)))
 $(eval $(call flow_hash,place,$(FLOW_PLACE_INPUTS)))
 $(eval $(call flow_hash,cts,$(FLOW_CTS_INPUTS),$(FLOW_CTS_SETTINGS)))
 $(eval $(call flow_hash,route,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_SETTINGS)))
-$(eval $(call flow_hash,repair,$(FLOW_REPAIR_INPUTS)))
+$(eval $(call flow_hash,repair,$(FLOW_REPAIR_INPUTS),$(FLOW_REPAIR_SETTINGS)))
 $(eval $(call flow_hash,final,$(FLOW_FINAL_INPUTS),FLOW_ROUTE_REPAIR=$(FLOW_ROUTE_REPAIR)))
 
 .PHONY: synth floorplan global-place place cts grt route repair final gds units place-report cts-report final-image FORCE
@@ -110,12 +115,15 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # ROUTED REPAIR
 # Slew and timing are repaired once more on extracted parasitics, and the
 # changed nets are routed again. ORFS's 'run' target hides the tool's exit
-# code behind tee, so each step's database stands in for it.
+# code behind tee, so each step's output file stands in for it.
 $(FLOW_RESULTS)/5_4_route_repair.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/repair.sha1
-	rm -f $(FLOW_RESULTS)/5_4_1_route_repair.odb $@
+	rm -f $(FLOW_RESULTS)/5_4_route_repair.spef $(FLOW_RESULTS)/5_4_1_route_repair.odb $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_extract.tcl RUN_LOG_NAME_STEM=5_4_0_route_repair
+	test -s $(FLOW_RESULTS)/5_4_route_repair.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_1_route_repair
 	test -s $(FLOW_RESULTS)/5_4_1_route_repair.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_detail.tcl RUN_LOG_NAME_STEM=5_4_2_route_repair
+	$(ORFS) $(FLOW_REPAIR_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_detail.tcl \
+	  RUN_LOG_NAME_STEM=5_4_2_route_repair
 	test -s $@
 
 # The final stage starts from the repaired database, which takes the place
