@@ -7,8 +7,7 @@
 # here beyond the start database.
 ECO_BUILD = build/eco
 ECO_CORES ?= 4
-ECO_ROUTE_CORES ?= 8
-ECO_CLEAR_NETS ?=
+ECO_ROUTE_CORES ?= 12
 ECO1_START ?= base
 ECO2_START ?= eco1
 ECO_RESULTS_ROOT = $(FLOW_WORK)/results/asap7/pae_slice
@@ -88,8 +87,8 @@ $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb: $(3) $(ECO_RESULTS_ROOT)/$(2)/6_final.odb 
 	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 $(ECO_RESULTS_ROOT)/$(1)/6_1_fill.odb: $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb flow/eco_route.tcl flow/detail_route_args.tcl \
-  flow/route_neighbours.tcl
-	PAE_ECO_CLEAR_NETS="$(ECO_CLEAR_NETS)" PAE_ECO_START=$(CURDIR)/$(ECO_RESULTS_ROOT)/$(2)/6_final.odb /usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' env \
+  flow/route_clear.tcl
+	/usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' env \
 	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_route
 

@@ -10,14 +10,11 @@ if {![grt::have_routes]} {
   utl::error FLW 980 "6_0_eco.odb holds no global routes."
 }
 
-# NEIGHBOURS OF CHANGED CELLS
-source $::env(PAE_FLOW)/route_neighbours.tcl
-clear_named_nets $::env(PAE_ECO_CLEAR_NETS)
-clear_changed_neighbours $::env(PAE_ECO_START)
+# WIRES
+source $::env(PAE_FLOW)/route_clear.tcl
+clear_signal_wires
 
 # DETAILED ROUTING
-# The router keeps the wires of unchanged nets and routes the nets without
-# wires from the guides of the incremental global route.
 source $::env(PAE_FLOW)/detail_route_args.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 {*}$detail_route_args
 if {![design_is_routed]} {

@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_CORES ?= 8
+FLOW_ROUTE_CORES ?= 12
 FLOW_VARIANT ?= base
 FLOW_SDC ?= constraints/func.sdc
 FLOW_WORK = build/flow
@@ -31,7 +32,7 @@ FLOW_PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/resize_pre.tc
   flow/supplies.tcl
 FLOW_CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl flow/supplies.tcl
 FLOW_ROUTE_INPUTS = flow/route.mk flow/global_route_pre.tcl flow/supplies.tcl
-FLOW_REPAIR_INPUTS = flow/route.mk flow/route_repair_extract.tcl flow/route_repair.tcl flow/route_neighbours.tcl \
+FLOW_REPAIR_INPUTS = flow/route.mk flow/route_repair_extract.tcl flow/route_repair.tcl flow/route_clear.tcl \
   flow/route_repair_detail.tcl flow/detail_route_args.tcl flow/global_route_pre.tcl flow/supplies.tcl
 FLOW_FINAL_INPUTS = flow/route.mk flow/final_report_pre.tcl
 
@@ -45,11 +46,6 @@ FLOW_CTS_SETTINGS = SKIP_REPORT_METRICS=1
 # had 14 over and 155 more within 20% of it (flow/slew_views.tcl).
 FLOW_ROUTE_SETTINGS = SLEW_MARGIN=20
 
-# Nets whose wires the repair stage removes before its detailed routing,
-# each named after the router stopped on one of its pins with DRT-1231
-# (flow/route_neighbours.tcl).
-FLOW_REPAIR_SETTINGS = PAE_REPAIR_CLEAR_NETS="net15497"
-
 define flow_hash
 $(FLOW_STAMPS)/$(1).sha1: FORCE
 	@mkdir -p $(FLOW_STAMPS)
@@ -62,7 +58,7 @@ $(eval $(call flow_hash,floorplan,$(FLOW_FLOORPLAN_INPUTS)))
 $(eval $(call flow_hash,place,$(FLOW_PLACE_INPUTS)))
 $(eval $(call flow_hash,cts,$(FLOW_CTS_INPUTS),$(FLOW_CTS_SETTINGS)))
 $(eval $(call flow_hash,route,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_SETTINGS)))
-$(eval $(call flow_hash,repair,$(FLOW_REPAIR_INPUTS),$(FLOW_REPAIR_SETTINGS)))
+$(eval $(call flow_hash,repair,$(FLOW_REPAIR_INPUTS)))
 $(eval $(call flow_hash,final,$(FLOW_FINAL_INPUTS),FLOW_ROUTE_REPAIR=$(FLOW_ROUTE_REPAIR)))
 
 .PHONY: synth floorplan global-place place cts grt route repair final gds units place-report cts-report final-image FORCE
@@ -122,16 +118,14 @@ $(FLOW_RESULTS)/5_4_route_repair.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)
 	test -s $(FLOW_RESULTS)/5_4_route_repair.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_1_route_repair
 	test -s $(FLOW_RESULTS)/5_4_1_route_repair.odb
-	$(ORFS) $(FLOW_REPAIR_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_detail.tcl \
+	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_detail.tcl \
 	  RUN_LOG_NAME_STEM=5_4_2_route_repair
 	test -s $@
 
 # The final stage starts from the repaired database, which takes the place
-# of ORFS's copy of 5_route.odb (this platform has no density fill). The
-# repair stage is off by default: on the base of r18 its detailed routing
-# began with 3.4 million violations in its first pass and was stopped, so
-# the final stage starts from the routed database itself.
-FLOW_ROUTE_REPAIR ?= 0
+# of ORFS's copy of 5_route.odb (this platform has no density fill).
+# FLOW_ROUTE_REPAIR=0 starts it from the routed database itself.
+FLOW_ROUTE_REPAIR ?= 1
 ifeq ($(FLOW_ROUTE_REPAIR),1)
 FLOW_FINAL_START = $(FLOW_RESULTS)/5_4_route_repair.odb
 else

@@ -3,14 +3,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_1_route_repair.odb 5_route.sdc
 
-# NEIGHBOURS OF CHANGED CELLS
-source $::env(PAE_FLOW)/route_neighbours.tcl
-clear_changed_neighbours $::env(RESULTS_DIR)/5_route.odb
-clear_named_nets $::env(PAE_REPAIR_CLEAR_NETS)
+# WIRES
+source $::env(PAE_FLOW)/route_clear.tcl
+clear_signal_wires
 
 # DETAILED ROUTING
-# The router keeps the wires of unchanged nets and routes the nets without
-# wires from the guides of the incremental global route.
 source $::env(PAE_FLOW)/detail_route_args.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt -verbose 1 {*}$detail_route_args
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_repair_antennas.log
