@@ -35,7 +35,7 @@ $(ECO_BUILD)/$(1)/rtl/pae_slice.sv: $(ECO_BUILD)/$(1)/sources.sha1
 endef
 
 $(eval $(call eco_sources,eco1,eco/eco1_rtl.patch eco/eco1_bench.patch))
-$(eval $(call eco_sources,eco2,eco/eco1_rtl.patch eco/eco1_bench.patch eco/eco2_rtl.patch))
+$(eval $(call eco_sources,eco2,eco/eco1_rtl.patch eco/eco1_bench.patch eco/eco2_rtl.patch eco/eco2_bench.patch))
 
 # SYNTHESIS OF THE PATCHED RTL
 # The base's synthesis settings, on the copy's file list in the order that

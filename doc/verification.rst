@@ -634,10 +634,25 @@ the issue counters.
        draw; the survivors are the base's
 
 The threshold run failed, as it should, on a copy with only the revision's
-package applied (IDENT, REPLACED and job counts). Revision 3's bench patch
-is not written, so its copy carries revision 2's bench, which expects revision 2's IDENT; it was not run.
-The same-cycle case of a drop and a MISS_DROPS write inside the register
-unit cannot be made at the ports, and no bench covers it.
+package applied (IDENT, REPLACED and job counts).
+
+Revision 3's bench (``eco/eco2_bench.patch``) expects IDENT revision 3 and
+keeps its own copy of MISS_DROPS in the reference model, apart from the
+model's register read, with the drop rule of the interface document. Every
+read of 0x16 is compared with that copy, and a run fails if the model's own
+read differs from it or if a folding point is not exactly one hit, replace
+or drop. The threshold edges also read MISS_DROPS, and the associate-only
+case expects no drop. The drops run adds the revision 3 cases: flag stays
+set, saturation (65,543 drops at the ports), the two streams of drops,
+clears and reads, drops around a clear, and a random stream on six sets
+whose drops, replaces and model hits must add up to its folding points.
+The same-cycle rules cannot be made at the ports, so the run also drives a
+second ``pae_regs`` beside the slice, with a drop in the cycle in which a
+write or read of MISS_DROPS is taken, below and at saturation.
+
+The thirteen runs passed on the patched RTL in our own Verilator 5.046 build
+of the copy (18.9 s together). The sign-off bench check of revision 3 was not
+run with this patch.
 
 Not checked
 ===========
