@@ -650,9 +650,48 @@ The same-cycle rules cannot be made at the ports, so the run also drives a
 second ``pae_regs`` beside the slice, with a drop in the cycle in which a
 write or read of MISS_DROPS is taken, below and at saturation.
 
-The thirteen runs passed on the patched RTL in our own Verilator 5.046 build
-of the copy (18.9 s together). The sign-off bench check of revision 3 was not
-run with this patch.
+The sign-off tool allows twelve runs. With the drops run as a thirteenth,
+its design check (``--only lock,design``) failed on the revision 3
+configuration with ``bench/runs: 13 runs (at most 12)``. The drops run
+therefore shares the twelfth run with the cases and threshold runs
+(``+test=cases,threshold,drops``), which passed in our own build of the copy
+in 4.0 s of simulation before the sign-off run below.
+
+.. list-table:: Revision 3 on RTL (``signoff run signoff/pae_slice_eco2.toml --only lock,design,bench,coverage,mutants -j 4``)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock
+     - not applicable, no lock to compare with
+   * - design
+     - 14 of 14 items, 12 runs
+   * - bench
+     - 16 of 16 items, fold 1.0 and lane 8.0, 13.5 s of simulation
+   * - coverage
+     - 99.8% of lines (942 of 944), 99.1% of branches (328 of 331)
+   * - mutants
+     - 26 of 30 in the draw over all modules, 19 of 20 in the control
+       draw, two proved equivalent in each
+
+The bench item on the design instance passed (``pae_slice must stand once,
+as dut; found: pae_slice_tb.dut``), so the second ``pae_regs`` of the drops
+run needs no change. The five survivors are those of the base and revision
+2, analysed under Mutants above. The only mutant that the draw put in the
+revision's own logic, ``u_fold.evt_dropped`` stuck at 1, was caught by the
+maint run.
+
+The faulty copy of the bench for the new checks was not run. It has six
+switches, all in the bench and the reference model: no saturation, a flag
+clear that is ignored, hits that are not counted, a drop rule without the
+threshold, the drop at the lone register unit one cycle before its command,
+and the map clear left out of the drops around a clear. Its Verilator build
+did not finish within the time we had (the C++ compile ran for more than 30
+minutes and above our 4 GB memory budget, at ``-Os`` and at ``-O1``), so no
+new check of revision 3 has yet been seen to fail on a bad input. Note also
+that the first four switches change only the model. They can show the
+comparisons against the model failing, but not the directed reads with fixed
+expected values, which need a fault in a copy of the RTL.
 
 Not checked
 ===========

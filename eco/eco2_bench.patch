@@ -1,12 +1,11 @@
 --- a/design.json
 +++ b/design.json
-@@ -75,7 +75,8 @@
+@@ -75,7 +75,7 @@
        "+test=resets +seed=3",
        "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
        "+test=transfer",
 -      "+test=cases,threshold"
-+      "+test=cases,threshold",
-+      "+test=drops"
++      "+test=cases,threshold,drops"
      ]
    },
    "spec": "doc/plan.rst",
