@@ -686,9 +686,11 @@ switches, all in the bench and the reference model: no saturation, a flag
 clear that is ignored, hits that are not counted, a drop rule without the
 threshold, the drop at the lone register unit one cycle before its command,
 and the map clear left out of the drops around a clear. Its Verilator build
-did not finish within the time we had (the C++ compile ran for more than 30
-minutes and above our 4 GB memory budget, at ``-Os`` and at ``-O1``), so no
-new check of revision 3 has yet been seen to fail on a bad input. Note also
+did not finish. The C++ compile was stopped after 12 minutes at ``-Os``, and
+after 30 minutes at ``-O1`` when it held 4.5 GB, above our 4 GB budget. The
+sign-off tool compiles the same bench in about a minute, and we did not find
+the cause of the difference. No new check of revision 3 has therefore been
+seen to fail on a bad input, and that stays open. Note also
 that the first four switches change only the model. They can show the
 comparisons against the model failing, but not the directed reads with fixed
 expected values, which need a fault in a copy of the RTL.
@@ -701,3 +703,5 @@ Not checked
 * Which prefix a fab reset keeps, except in the directed case above.
 * Scan shift in the RTL bench. Test mode is used there only for the reset
   release above, and the shift is simulated on the netlist.
+* A failure of the revision 3 checks on a bad input, because the faulty
+  copy above was not built.
