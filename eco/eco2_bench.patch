@@ -179,7 +179,7 @@
      send_point(a, 70, 70, 70, 0, 1);
      jobs_now(jobs[2]);
      if (later != earlier || jobs[1] != jobs[0] || jobs[2] - jobs[1] != 32'd1)
-@@ -2756,6 +2769,431 @@
+@@ -2756,6 +2769,442 @@
      expect_register(REG_REPLACE_THRESHOLD, 32'd0, "threshold after a core reset");
    endtask
  
@@ -366,6 +366,15 @@
 +    read_now(REG_REPLACED, replaced[0]);
 +    points = plan.folding_points;
 +    hits = plan.folding_hits;
++
++    // Threshold replaces, back and forth on one set
++    write_reg(REG_REPLACE_THRESHOLD, 2);
++    send_point(b[0], 7, 8, 9, 1, 0);
++    expect_entry(b[0], 1, "threshold replace of the drop sum");
++    send_point(a[0], 9, 8, 7, 1, 0);
++    expect_entry(a[0], 1, "threshold replace back");
++    write_reg(REG_REPLACE_THRESHOLD, 0);
++
 +    for (int i = 0; i < 600; i++) begin
 +      key = $urandom_range(1) ? a[i % 6] : b[(i / 6) % 6];
 +      case ($urandom_range(19))
@@ -384,6 +393,8 @@
 +                     replaced[1] - replaced[0], plan.folding_hits - hits, plan.folding_points - points));
 +    if (drops[15:0] == 0)
 +      fail("the drop sum stream gave no drop");
++    if (replaced[1] - replaced[0] < 2)
++      fail($sformatf("the drop sum stream gave %0d replaces, at least 2 expected", replaced[1] - replaced[0]));
 +    write_reg(REG_REPLACE_THRESHOLD, 0);
 +  endtask
 +
@@ -611,7 +622,7 @@
    // MAIN
    string  test;
    string  tests[$];
-@@ -2763,7 +3201,7 @@
+@@ -2763,7 +3212,7 @@
    int     base_tests;
  
    function automatic bit revision_case(string name);
@@ -620,7 +631,7 @@
    endfunction
  
    task automatic run_test(string name);
-@@ -2779,6 +3217,7 @@
+@@ -2779,6 +3228,7 @@
        "transfer": test_transfer();
        "cases": test_cases();
        "threshold": test_threshold();
@@ -628,7 +639,7 @@
        default: fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -2791,6 +3230,9 @@
+@@ -2791,6 +3241,9 @@
    endtask
  
    task automatic finish();
