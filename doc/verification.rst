@@ -644,8 +644,11 @@ read differs from it or if a folding point is not exactly one hit, replace
 or drop. The threshold edges also read MISS_DROPS, and the associate-only
 case expects no drop. The drops run adds the revision 3 cases: flag stays
 set, saturation (65,543 drops at the ports), the two streams of drops,
-clears and reads, drops around a clear, and a random stream on six sets
-whose drops, replaces and model hits must add up to its folding points.
+clears and reads, drops around a clear, and the drop sum. The drop sum
+makes two replaces by threshold 2 on one set, back and forth, and then a
+random stream on six sets, and the drops, replaces and model hits must add
+up to its folding points. The random threshold writes of that stream (0 to
+4) alone gave no replace, because its entries already held more points.
 The same-cycle rules cannot be made at the ports, so the run also drives a
 second ``pae_regs`` beside the slice, with a drop in the cycle in which a
 write or read of MISS_DROPS is taken, below and at saturation.
@@ -674,6 +677,11 @@ in 4.0 s of simulation before the sign-off run below.
      - 26 of 30 in the draw over all modules, 19 of 20 in the control
        draw, two proved equivalent in each
 
+After the fixed threshold replaces were added to the drop sum, the bench
+check was run again (``--only design,bench -j 4``) and passed 16 of 16 items
+with fold 1.0, lane 8.0 and 14.2 s of simulation. Coverage and mutants were
+not run again on that bench.
+
 The bench item on the design instance passed (``pae_slice must stand once,
 as dut; found: pae_slice_tb.dut``), so the second ``pae_regs`` of the drops
 run needs no change. The five survivors are those of the base and revision
@@ -681,19 +689,74 @@ run needs no change. The five survivors are those of the base and revision
 revision's own logic, ``u_fold.evt_dropped`` stuck at 1, was caught by the
 maint run.
 
-The faulty copy of the bench for the new checks was not run. It has six
-switches, all in the bench and the reference model: no saturation, a flag
-clear that is ignored, hits that are not counted, a drop rule without the
-threshold, the drop at the lone register unit one cycle before its command,
-and the map clear left out of the drops around a clear. Its Verilator build
-did not finish. The C++ compile was stopped after 12 minutes at ``-Os``, and
-after 30 minutes at ``-O1`` when it held 4.5 GB, above our 4 GB budget. The
-sign-off tool compiles the same bench in about a minute, and we did not find
-the cause of the difference. No new check of revision 3 has therefore been
-seen to fail on a bad input, and that stays open. Note also
-that the first four switches change only the model. They can show the
-comparisons against the model failing, but not the directed reads with fixed
-expected values, which need a fault in a copy of the RTL.
+The new checks were seen to fail on faulty copies of the revision 3
+RTL, built outside the repository. A copy is the patched copy that make
+builds in ``build/eco/eco2`` with one change to ``pae_regs.sv`` or
+``pae_fold.sv``, and its design description names the changed RTL with the
+copy's bench and model unchanged. Each copy has its own copy of
+``signoff/pae_slice_eco2.toml`` that differs only in ``design``, and we ran
+``signoff run COPY.toml --only design,bench -j 4`` on it with its own
+output folder. A run took 5 to 8 minutes, of which Verilator took about 5
+and the C++ compile about 1. The copy without saturation ran on the bench
+before the fixed threshold replaces of the drop sum, and the others on the
+bench with them.
+
+.. list-table:: Faulty copies of the revision 3 RTL (``--only design,bench -j 4``)
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Fault in the copy
+     - Failing runs
+     - First error
+   * - the count wraps to 0 after 65,535
+     - cases,threshold,drops (9 errors)
+     - register unit, 65,540 drops: MISS_DROPS reads 0x0001_0004 for
+       0x0001_FFFF, and the same at the ports
+   * - a write of bit 16 leaves the flag set
+     - random seed 2 (1 error), cases,threshold,drops (16 errors)
+     - read answer 0x0001_002B for 0x0000_002B, then associate-only
+       misses read 0x0001_0000 after the clear
+   * - a replace counted as a drop (``!replace`` left out of
+       ``evt_dropped``)
+     - random seeds 1 and 2, resets seeds 3 and 4, cases,threshold,drops
+       (174 errors)
+     - every MISS_DROPS read against the model, and threshold 2, count
+       1, distance 0: MISS_DROPS went from 0x0001_0125 to 0x0001_0126
+   * - a replace by the threshold counted as a drop
+     - cases,threshold,drops (169 errors)
+     - threshold 2, count 1, distance 0: MISS_DROPS went from 0x0001_0003
+       to 0x0001_0004. The drop sum read 242 drops where the model gave 240.
+   * - the clear of a write acts one cycle late, after the drop taken in
+       the write's cycle
+     - cases,threshold,drops (9 errors)
+     - register unit, clear of both in the cycle of a drop: reads 0 for
+       0x0001_0001. The ports did not show it.
+   * - the count clear lost when a drop is added in the write's cycle
+     - none, 16 of 16 items passed
+     - not reachable, see below
+   * - ``drop_held`` left out of the hold on commands
+     - cases,threshold,drops (1 error)
+     - register unit: ``cmd_ready`` high in the cycle after a drop. The
+       ports did not show it.
+
+The count clear that ignores a drop of its own cycle passed, and this is not
+a weakness of the bench. A command is taken only with ``events_pending``
+low, and that includes ``drop_held``, so a write of MISS_DROPS and a drop
+being added never meet in one cycle. The order of clear and increment inside
+the counter's process can therefore not be seen, and the same fault on the
+flag (set before clear) was stopped unrun for that reason. The same-cycle
+rule of the interface document is made by the one-cycle delay of
+``drop_held`` instead, and the late clear above breaks it. Two of the faults
+were seen only at the lone register unit, because the bench cannot put a
+drop into the cycle in which a MISS_DROPS access is taken at the ports.
+
+Two more copies were built but not run before we stopped: a hit counted as
+a drop, and a drop counted for an associate-only point.
+
+An earlier copy put six faults into the bench and the model instead. Its
+Verilator build did not finish under our 4 GB budget, and it was dropped,
+because a fault in the model cannot show the directed reads with fixed
+expected values failing.
 
 Not checked
 ===========
@@ -703,5 +766,5 @@ Not checked
 * Which prefix a fab reset keeps, except in the directed case above.
 * Scan shift in the RTL bench. Test mode is used there only for the reset
   release above, and the shift is simulated on the netlist.
-* A failure of the revision 3 checks on a bad input, because the faulty
-  copy above was not built.
+* The revision 3 faults that were built but not run (a hit or an
+  associate-only point counted as a drop).
