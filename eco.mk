@@ -58,6 +58,11 @@ ECO_PATCH_LIBERTY = $(foreach lib,$(ECO_PATCH_LIBRARIES),--liberty $(lib))
 $(ECO_RESULTS_ROOT)/$(ECO1_START)/6_final.v: $(ECO_RESULTS_ROOT)/$(ECO1_START)/6_final.odb
 	test -s $@
 
+# The IDENT revision bits of the read answer took more than 12
+# counterexample rounds to settle against r18 (r19), so the patch search
+# may take up to 60.
+ECO_PATCH_ARGS ?= --cec-rounds 60
+
 ECO1_PATCH ?= $(ECO_BUILD)/eco1/PATCH.json
 ECO2_PATCH ?= $(ECO_BUILD)/eco2/PATCH.json
 
@@ -65,7 +70,7 @@ define eco_patch
 $(ECO_BUILD)/$(1)/PATCH.json: $(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v $(ECO_RESULTS_ROOT)/$(2)/6_final.v scripts/eco_patch.py
 	python3 scripts/eco_patch.py --base $(ECO_RESULTS_ROOT)/$(2)/6_final.v --new $(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v \
 	  $(ECO_PATCH_LIBERTY) $(foreach cell,$(FLOW_DONT_USE),--dont-use '$(cell)') \
-	  --out $$@.new --report $(ECO_BUILD)/$(1)/patch_report.txt --prefix $(1)_
+	  $(ECO_PATCH_ARGS) --out $$@.new --report $(ECO_BUILD)/$(1)/patch_report.txt --prefix $(1)_
 	mv $$@.new $$@
 endef
 

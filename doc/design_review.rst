@@ -295,9 +295,49 @@ of architecture changes are added as rows.
        change trades hold at FF against about 1.6 times as much setup at
        SS, so none meets both.
      - medium
-     - Open. A shorter tree, or a pin register on a leaf whose path to the
-       root is shared with the mean, would narrow the derate's share.
-     - Sign-off slack of r18.
+     - Open. The repair stage of r20 rebuilds the path from SLVT buffers,
+       whose delay grows less from FF to SS, and picks the pin register's
+       leaf, which left hold at -5.7 ps against setup at +9.2 ps: the
+       window is about 3.5 ps wide. A shorter tree, or a pin register on a
+       leaf whose path to the root is shared with the mean, would widen it.
+     - Sign-off slack of r18 and r20.
+   * - D15
+     - The repair stage saved its database after ``extract_parasitics``,
+       which orders every wire again. The router that read it found 13,534
+       broken nets and began with 3.4 million violations (r18).
+     - high
+     - Extraction runs in a session of its own that saves no database, and
+       the repair session reads the SPEF into an untouched copy.
+     - Repair stage of r20, whose router found no broken net.
+   * - D16
+     - The clock nets of gated branches with leaves on both sides of an
+       SRAM were routed round the SRAMs' ends on M4 and M5 (up to 305 um of
+       wire and 82 ps at SS). They gave r18's setup and hold misses, the
+       port skew of ``u_fold.g_merge[0].word[182]`` and the clock slew of
+       ``g_bank[0].u_port.rd_data[255]``.
+     - high
+     - The repair stage moves a register whose leaf wire is over 15 ps to
+       the nearest leaf of its branch, and a port register more than 30 ps
+       from the mean to the leaf of its branch nearest the mean. Routing
+       those clock nets again on M5 and above was tried and dropped,
+       because the incremental global route reroutes only nets whose pins
+       change. Raising the clock layers in the route stage would take the
+       cause away and is not yet run.
+     - Sign-off clocks and slack of r20.
+   * - D17
+     - ``test_mode`` is held by case analysis in both modes, so the flow's
+       repair never saw its port net (nine loads at 729.6 ps at SS, r18).
+     - medium
+     - The repair stage lifts the case for ``repair_design`` only.
+     - Sign-off electrical of r20.
+   * - D18
+     - Detailed routing on a routed database, keeping the wires of unchanged
+       nets, stopped with DRT-1231 on pins that no change had come near,
+       three times in a row (r20).
+     - medium
+     - The repair and ECO routing sessions remove every signal wire and
+       route the block again from its guides.
+     - Repair stage of r20.
    * - E1
      - The fold loop does not keep the 60 ps at SS that the plan keeps for
        the replace-threshold term. In r10 the fold register stamp keeps

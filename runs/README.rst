@@ -208,6 +208,16 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - not routed
      - not measured
      - ``r19_eco1.rst``
+   * - r20
+     - repair stage on r18's routed database, full route from guides, to
+       GDS and sign-off
+     - +2.2 (sign-off)
+     - 0 (sign-off)
+     - -5.7 at FF on ``res_ready`` (sign-off)
+     - 0
+     - 0 router violations
+     - 38,990 (routed, ``make check-final``)
+     - ``r20_route_repair.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's

@@ -112,3 +112,72 @@ Each attempt cost a detailed route of 40 to 60 minutes, so the stage now
 removes every signal wire and routes the whole block again from its guides,
 which the unchanged nets keep from the route stage
 (``flow/route_clear.tcl``). The ECO route does the same.
+
+The full route from guides took 58 minutes on 12 threads, peaked at 38.0
+GB and converged in six passes:
+
+::
+
+   [INFO FLW-0985] 107115 nets lose their wires and are routed again from their guides.
+   [INFO DRT-0199]   Number of violations = 35685.
+   [INFO DRT-0199]   Number of violations = 4182.
+   [INFO DRT-0199]   Number of violations = 2656.
+   [INFO DRT-0199]   Number of violations = 126.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 846418 um.
+
+The extraction and repair sessions ran with the scripts of ``e66d5e5``,
+which ``2dcb03b`` leaves unchanged, and the routing session with those of
+``2dcb03b``. The stage's stamp was then written for ``2dcb03b`` and its
+results marked current, so that ``make final`` (with the repair stage now on
+by default) and ``make gds`` followed from them.
+
+Sign-off
+--------
+
+``signoff run signoff/pae_slice.toml -j 10 --record --out build/signoff/r20``
+on the final database, GDS and netlists of r20, with the views rebuilt from
+it first (``make views``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (sign-off)
+     - r18
+     - r20
+   * - setup, worst, func SS
+     - -3.9 (3 endpoints)
+     - +2.2
+   * - hold, worst, FF
+     - -11.1 (17 endpoints)
+     - -5.7 (3 endpoints, 7.5 ps in all)
+   * - ``res_ready`` hold FF / setup SS
+     - -10.3 / +4.8
+     - -5.7 / +9.2
+   * - pins over the slew limit, SS
+     - 19 (worst 729.6)
+     - 0
+   * - port skew, worst port register, SS
+     - 90.9
+     - within 46.9
+   * - clock slew at TT, worst
+     - 68.9 (2 pins over 60)
+     - 41.6
+   * - wire length
+     - 847,061 um
+     - 846,418 um
+   * - IR drop VDD / VSS
+     - 1.42% / 0.75%
+     - 1.42% / 0.75%
+
+The three hold misses left are ``res_ready`` (row D14), the SI of its pin
+register from ``u_output.skid_data[7]`` (-1.8 ps, because the leaf search
+runs after shift-mode hold repair, which had left that path at 2 ps), and
+``u_fold.g_merge[0].word[201]`` (-0.02 ps). The repair view gave
+``res_ready`` +1.4 ps of hold and +2.3 ps of setup, and sign-off -5.7 and
++9.2: the window is as wide as the view said, about 3.5 ps, but the routed
+delay chain sits 7 ps from where the view put it, because the moved and new
+nets had no extracted parasitics there. A further run would move the leaf
+search ahead of shift-mode repair and leave hold margin on the merge row.
+It was not run, since each repair run costs an hour of detailed routing.

@@ -1,16 +1,16 @@
 name,figure,value
 pae_slice,bench_fold_cycles_per_point,1
 pae_slice,bench_lane_cycles_per_point,8
-pae_slice,cell_area_um2,16187.7
+pae_slice,cell_area_um2,16191.5
 pae_slice,core_area_um2,99442.7
 pae_slice,die_area_um2,102207
 pae_slice,excepted_endpoints,504
 pae_slice,exceptions,12
-pae_slice,hold_slack_ns,-0.01106
+pae_slice,hold_slack_ns,-0.005684
 pae_slice,max_delays_ns,0.9375
 pae_slice,period_ns,0.9375
-pae_slice,power_mw,103.755
-pae_slice,setup_slack_ns,-0.003949
+pae_slice,power_mw,103.757
+pae_slice,setup_slack_ns,0.002227
 pae_slice,synth_cells,120762
 pae_slice,timed_endpoints,99862
-pae_slice,wire_length_um,847061
+pae_slice,wire_length_um,846418

@@ -1,19 +1,23 @@
-Sign-off of r18
+Sign-off of r20
 ===============
 
-``signoff run signoff/pae_slice.toml -j 10 --record --out build/signoff/full``
-on the final database, GDS and netlists of run r18, built from a clean
-checkout (layout of commit ``c4aa58b`` to detailed routing, final stage of
-commit ``2311511``). The verdict was FAIL on the ``rebuilt`` check alone,
-because the views of r18 had not yet been built when the run started. They
-were then built and committed, and ``signoff run ... --only rebuilt`` passed
-4 of 4. Every other failure stands under a row of ``signoff/pending``. The
-design is not signed off.
+``signoff run signoff/pae_slice.toml -j 10 --record --out build/signoff/r20``
+on the final database, GDS and netlists of run r20 (r18's routed database
+after the repair stage of commit ``2dcb03b``; final stage, views and this
+run at commit ``c9b9cdb``), with the views rebuilt
+from it and in place before the run. The verdict was FAIL: 26 checks passed,
+slack stayed open under its pending row, and electrical and clocks failed
+only because their pending rows, written for r18, had nothing left under
+them. The rows were removed and ``signoff run ... --only electrical,clocks``
+was run again on the same layout (``build/signoff/r20_rows``). The design is
+not signed off.
 
-Setup slack in the functional mode is -3.9 ps at SS (3 endpoints, -6.4 ps in
-all), and hold slack is -11.1 ps at FF in both modes (17 endpoints). Shift
-mode has no setup miss, and ``scan_en`` into the SE pins no longer misses
-hold. The power on the workload run at TT is 103.8 mW.
+Setup passes in both modes at every corner (worst +2.2 ps in the whole
+run). Hold misses at FF in both modes on three endpoints: ``res_ready`` into
+its pin register by 5.7 ps (setup on the same path +9.2 ps at SS), that
+register's SI from ``u_output.skid_data[7]`` by 1.8 ps, and
+``u_fold.g_merge[0].word[201]`` by 0.02 ps. The power on the workload run at
+TT is 103.8 mW.
 
 .. list-table::
    :header-rows: 1
@@ -24,45 +28,43 @@ hold. The power on the workload run at TT is 103.8 mW.
      - Detail
    * - lock, size, design, bench, coverage, mutants
      - pass
-     - 120,762 synthesized cells of the 240,000 ceiling; coverage 99.8% of
-       lines and 99.1% of branches; mutants 26 of 30 and 19 of 20
+     - 95,368 logic cells of the 360,000 bar, 120,762 synthesized; coverage
+       99.8% of lines and 99.1% of branches; mutants 26 of 30 and 19 of 20
    * - equiv, rtl, gatesim
      - pass
-     - ``rtl`` matches every register by name; one lane register rests on
-       the random runs (r16)
+     - ``gatesim`` 24 of 24 items
    * - structure, crossings, sdc, constrained, exceptions, corners,
        parasitics
      - pass
-     -
+     - 
    * - placement, macros, grid, routing, drc, lvs
      - pass
-     - 847,061 um of wire; the DRC deck ran on 215 of 1,073 windows and
-       judged the rules that stock blocks meet
-   * - power, ir
+     - 0 of 107,259 signal nets open, 0 shorts, 0 router violations;
+       846,418 um of wire; the deck ran 258 rules
+   * - ir, power
      - pass
-     - 103.8 mW at TT; static drop 1.42% on VDD and 0.75% on VSS against 3%
-       (estimates, since the SRAM power is the specification's 1.5 mW)
-   * - goals
-     - pass
-     - fold 1.0 and lane 8.0 cycles a point; die area 102,207 um2
+     - 1.42% on VDD, 0.75% on VSS; 103.8 mW at TT
    * - slack
      - open
-     - setup -3.9 ps at SS, ``g_bank[0]`` read data into ``u_fold.aged[0]``;
-       the fold loop from ``u_fold.select_copy`` keeps -1.5 to +1.3 ps;
-       hold -11.1 ps at FF, bank read data into the fold row merge
-       registers, and -10.3 ps on ``res_ready`` (review row D14)
+     - hold FF -5.7 ps (3 endpoints, 7.5 ps in all), in both modes
    * - electrical
-     - open
-     - slew over 320 ps on 19 pins at SS (worst 729.6 ps), 9 at TT and FF
+     - fail in the whole run, see below
+     - every pin within slew and capacitance limits (r18: 19 pins over);
+       the only failing item was the stale pending row
    * - clocks
-     - open
-     - port skew 90.9 ps against 46.9 ps at 1 of 110 port registers (chain
-       7's end ``u_fold.g_merge[0].word[182]``); clock slew 68.9 ps against
-       60 ps at TT on 2 bank-port clock pins
-   * - rebuilt
-     - fail, then pass
-     - the views were built after the run started; 4 of 4 in the run with
-       ``--only rebuilt``
-   * - frozen, antenna, levels, faults
-     - not applicable
-     - the kit has no antenna rules; no level below the block
+     - fail in the whole run, see below
+     - port skew and clock slew within their limits at every corner
+       (r18: 90.9 ps and 68.9 ps); the only failing item was the stale
+       pending row
+   * - rebuilt, goals
+     - pass
+     - the committed LEF, Liberty and pin order equal a fresh build
+   * - frozen, antenna, levels, faults, record
+     - n/a
+     - no frozen table, no antenna rules in the kit, one level, no listed
+       fault; 15 figures written to ``runs/signoff.csv``
+
+The own checks on r20: ``make check-final`` passes every target (48.1% of
+the L core, 0.4% SLVT, 16 chains of 1,205 to 1,206 flops on ``core_clk``,
+supplies), and ``make netlist-checks`` on r20's final netlist passes the
+scan shift and four-state simulations and sees both planted faults.
