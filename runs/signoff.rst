@@ -8,9 +8,9 @@ run at commit ``c9b9cdb``), with the views rebuilt
 from it and in place before the run. The verdict was FAIL: 26 checks passed,
 slack stayed open under its pending row, and electrical and clocks failed
 only because their pending rows, written for r18, had nothing left under
-them. The rows were removed and ``signoff run ... --only electrical,clocks``
-was run again on the same layout (``build/signoff/r20_rows``). The design is
-not signed off.
+them. The rows were removed and ``signoff run signoff/pae_slice.toml --only
+electrical,clocks -j 6 --out build/signoff/r20_rows`` on the same layout
+passed both (13 of 13 and 16 of 16 items). The design is not signed off.
 
 Setup passes in both modes at every corner (worst +2.2 ps in the whole
 run). Hold misses at FF in both modes on three endpoints: ``res_ready`` into
@@ -48,11 +48,11 @@ TT is 103.8 mW.
      - open
      - hold FF -5.7 ps (3 endpoints, 7.5 ps in all), in both modes
    * - electrical
-     - fail in the whole run, see below
+     - fail in the whole run, pass alone
      - every pin within slew and capacitance limits (r18: 19 pins over);
        the only failing item was the stale pending row
    * - clocks
-     - fail in the whole run, see below
+     - fail in the whole run, pass alone
      - port skew and clock slew within their limits at every corner
        (r18: 90.9 ps and 68.9 ps); the only failing item was the stale
        pending row

@@ -4,7 +4,7 @@
 
 ![routed layout of r20](runs/r20_final.png)
 
-The design is **not signed off**, and no release has been made. The base was rebuilt from a clean checkout as run r18 (`runs/r18_base.rst`), and its routed database then went through the repair stage as run r20 (`runs/r20_route_repair.rst`). The whole `signoff run` on r20 (`runs/signoff.rst`) passes every check but slack, which misses hold at FF by 5.7 ps on `res_ready` and by 1.8 and 0.02 ps on two more endpoints, and two checks that failed only because their `signoff/pending` rows had nothing left under them (the rows are now removed). The figures below come from r20: layout of commit `c4aa58b` up to detailed routing (r18), repair stage of commit `2dcb03b`, and final stage, views and sign-off of commit `c9b9cdb`, which changed nothing in the flow. The two ECOs are specified, patched and tested on RTL (ECO1 and ECO2, each with its bench passing the sign-off bench, coverage and mutants checks), but neither has been routed or signed off.
+The design is **not signed off**, and no release has been made. The base was rebuilt from a clean checkout as run r18 (`runs/r18_base.rst`), and its routed database then went through the repair stage as run r20 (`runs/r20_route_repair.rst`). The whole `signoff run` on r20 (`runs/signoff.rst`) passes every check but slack, which misses hold at FF by 5.7 ps on `res_ready` and by 1.8 and 0.02 ps on two more endpoints, and two checks (electrical and clocks) that failed only because their `signoff/pending` rows had nothing left under them; with the rows removed both pass on their own. The figures below come from r20: layout of commit `c4aa58b` up to detailed routing (r18), repair stage of commit `2dcb03b`, and final stage, views and sign-off of commit `c9b9cdb`, which changed nothing in the flow. The two ECOs are specified, patched and tested on RTL (ECO1 and ECO2, each with its bench passing the sign-off bench, coverage and mutants checks), but neither has been routed or signed off.
 
 ## Targets and results
 
