@@ -218,6 +218,15 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - 0 router violations
      - 38,990 (routed, ``make check-final``)
      - ``r20_route_repair.rst``
+   * - r21
+     - ECO1 found, placed and routed on r20, partial sign-off
+     - -47.9 (sign-off)
+     - -1,468 (sign-off)
+     - -6.1 at FF on ``res_ready`` (sign-off)
+     - not read
+     - 0 router violations
+     - not measured
+     - ``r21_eco1.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's

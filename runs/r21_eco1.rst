@@ -57,3 +57,72 @@ ps of hold in the session. The session's setup figure after repair is the
 same -6.4 ps as on r18 (r19, where it was ``u_fold.job[4]``); its endpoint
 was not printed here. r20's repair did not give the fold loop the 60 ps that
 the plan keeps for the threshold term.
+
+Route and final report
+----------------------
+
+``flow/eco_route.tcl`` cleared every signal wire and routed the revision
+from its guides on 12 threads, after r20's base sign-off had finished:
+
+::
+
+   [INFO FLW-0985] 106892 nets lose their wires and are routed again from their guides.
+   [INFO DRT-0199]   Number of violations = 36245.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0982] The router left 0 violations.
+   Elapsed time: 58:22.47. Peak memory: 39646048KB.
+   Total wire length = 851312 um.
+
+The flow's final report (``6_report``, both corners in one session, so an
+estimate against sign-off) then gave:
+
+::
+
+   worst slack max -47.90
+   tns max -1468.45
+   setup violation count 92
+   hold violation count 11
+   max slew violation count 0
+
+The worst path runs from ``u_fold.select_row[0]`` through the count adder
+into the patch's threshold compare (``eco1_g1`` to ``eco1_g7``: an OR2, three
+MAJx2 in a ripple, an OR4 and an AND3, all SLVT) and on into
+``u_fold.job[61]``. The compare is the ripple that synthesis of the patched
+RTL gave, inside the fold loop, which r20 leaves with no margin. The plan's
+fallback, a registered low-count flag, takes the compare out of the loop
+(row E3).
+
+Sign-off, in part
+-----------------
+
+``signoff run signoff/pae_slice_eco1.toml --only frozen,equiv,slack,electrical,clocks,goals -j 8 --out build/signoff/r21``
+on the revision's final database, netlist and GDS. The other checks
+(bench, coverage and mutants of revision 2 aside, which passed on RTL in an
+earlier session; gatesim, rtl, routing, DRC, LVS, IR, power and the rest)
+were not run, for lack of time in the session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - equiv
+     - pass, 6 of 6 items (compared with ``scan_en`` and ``test_mode`` at 0)
+   * - frozen
+     - pass, 5 of 5 items (pins, pin order, outline, clock tree with the
+       four threshold flops excepted)
+   * - electrical
+     - pass, 13 of 13 items
+   * - slack
+     - fail: setup -47.9 ps at SS (``u_fold.select_row[0]`` to
+       ``u_fold.job[61]``, 92 endpoints, -1.468 ns in all); hold -6.1 ps at
+       FF on ``res_ready`` (4 endpoints, as in the base)
+   * - clocks
+     - pass, 16 of 16 items
+   * - goals
+     - the ECO size goal passes (163 cells added or moved, at most 300);
+       the other three goals need figures of checks that were not run
+
+The verdict was FAIL (slack, and goals for want of those figures). ECO1 is
+not signed off. Its setup miss is the threshold term in the fold loop
+(row E1); its hold miss is the base's ``res_ready`` window (row D14).

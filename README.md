@@ -4,7 +4,7 @@
 
 ![routed layout of r20](runs/r20_final.png)
 
-The design is **not signed off**, and no release has been made. The base was rebuilt from a clean checkout as run r18 (`runs/r18_base.rst`), and its routed database then went through the repair stage as run r20 (`runs/r20_route_repair.rst`). The whole `signoff run` on r20 (`runs/signoff.rst`) passes every check but slack, which misses hold at FF by 5.7 ps on `res_ready` and by 1.8 and 0.02 ps on two more endpoints, and two checks (electrical and clocks) that failed only because their `signoff/pending` rows had nothing left under them; with the rows removed both pass on their own. The figures below come from r20: layout of commit `c4aa58b` up to detailed routing (r18), repair stage of commit `2dcb03b`, and final stage, views and sign-off of commit `c9b9cdb`, which changed nothing in the flow. The two ECOs are specified, patched and tested on RTL (ECO1 and ECO2, each with its bench passing the sign-off bench, coverage and mutants checks), but neither has been routed or signed off.
+The design is **not signed off**, and no release has been made. The base was rebuilt from a clean checkout as run r18 (`runs/r18_base.rst`), and its routed database then went through the repair stage as run r20 (`runs/r20_route_repair.rst`). The whole `signoff run` on r20 (`runs/signoff.rst`) passes every check but slack, which misses hold at FF by 5.7 ps on `res_ready` and by 1.8 and 0.02 ps on two more endpoints, and two checks (electrical and clocks) that failed only because their `signoff/pending` rows had nothing left under them; with the rows removed both pass on their own. The figures below come from r20: layout of commit `c4aa58b` up to detailed routing (r18), repair stage of commit `2dcb03b`, and final stage, views and sign-off of commit `c9b9cdb`, which changed nothing in the flow. The two ECOs are specified, patched and tested on RTL (ECO1 and ECO2, each with its bench passing the sign-off bench, coverage and mutants checks). ECO1 is routed on r20 (run r21) and misses setup in the fold loop; ECO2 has no layout. Neither is signed off.
 
 ## Targets and results
 
@@ -12,18 +12,18 @@ Sign-off figures are from the whole `signoff run` on r20 (`runs/signoff.rst`, `r
 
 | Target | Specification | Base (r20) | ECO1 | ECO2 |
 |---|---|---|---|---|
-| Setup, func | 937.5 ps, 28 ps uncertainty, 5% OCV | passes (r18: -3.9 ps) | not routed; +60 ps needed in the fold loop, which keeps about 0 ps | not routed |
-| Hold, both modes | 8 ps uncertainty, SS and FF | -5.7 ps at FF on `res_ready` into its pin register (setup +9.2 ps on the same path), -1.8 ps on that register's SI, -0.02 ps on one fold merge register; every other endpoint passes | not routed | not routed |
+| Setup, func | 937.5 ps, 28 ps uncertainty, 5% OCV | passes (r18: -3.9 ps) | -47.9 ps on 92 endpoints, the threshold compare in the fold loop (r21, partial sign-off) | not routed |
+| Hold, both modes | 8 ps uncertainty, SS and FF | -5.7 ps at FF on `res_ready` into its pin register (setup +9.2 ps on the same path), -1.8 ps on that register's SI, -0.02 ps on one fold merge register; every other endpoint passes | -6.1 ps at FF on `res_ready`, 4 endpoints (r21) | not routed |
 | Setup, shift | 10 ns | passes | not routed | not routed |
-| Slew, capacitance | 320 ps | passes (r18: 19 pins over) | not routed | not routed |
-| Clocks | port registers within 46.9 ps of the mean, 60 ps clock slew at TT | passes (r18: one port register at 90.9 ps, two clock pins at 68.9 ps) | | |
-| Routing, DRC, LVS | no violation, M1 to M7 | 0 router violations, routing and LVS pass, DRC: see `runs/signoff.rst` | not routed | not routed |
+| Slew, capacitance | 320 ps | passes (r18: 19 pins over) | passes (r21) | not routed |
+| Clocks | port registers within 46.9 ps of the mean, 60 ps clock slew at TT | passes (r18: one port register at 90.9 ps, two clock pins at 68.9 ps) | passes (r21) | |
+| Routing, DRC, LVS | no violation, M1 to M7 | 0 router violations, routing and LVS pass, DRC: see `runs/signoff.rst` | 0 router violations; sign-off not run | not routed |
 | Static IR drop | 3% per rail | passes (`runs/signoff.rst`) | | |
 | Die area | 101,600 to 102,600 um2 | 102,207 um2 (361.206 x 282.96 um) | frozen | frozen |
 | Starting utilization | 46% over the L | 46.2% at global placement (r18) | | |
 | SLVT share | at most 32% | passes (`size`, `structure`) | | |
 | Cells | about 120,000 with one lane (ceiling 240,000) | 120,778 synthesized | patch of 119 gates and 4 flops against r20, proved by ABC cec (34 counterexample rounds) | patch not found against ECO1 |
-| ECO size | at most 300 cells added or moved | | 160 added, 94 removed, 3 moved, 25 resized in the placed edit on r18 (`runs/r19_eco1.rst`) | |
+| ECO size | at most 300 cells added or moved | | 160 added, 94 removed, 3 moved, 25 resized on r20; sign-off's goal counts 163 (`runs/r21_eco1.rst`); frozen and equiv pass | |
 | Coverage, mutants | 90% lines and branches; mutants | pass | 99.8% / 99.1%; mutants 26 of 30 and 19 of 20 | 99.8% / 99.1%; mutants 26 of 30 and 19 of 20; six of seven RTL faults caught, the seventh unreachable |
 | Fold and lane throughput | 1.0 and 8.0 cycles a point | 1.0 and 8.0 | 1.0 and 8.0 | 1.0 and 8.0 |
 | Scan | 16 chains, core chains within 10% | 1,205 to 1,206 flops; shift simulation passes on r18's final netlist | | |
@@ -47,7 +47,7 @@ Open:
 - Base hold at FF (`signoff/pending`): `res_ready` at -5.7 ps. Its port window under 5% OCV on both clock paths is about 3.5 ps wide on r20 (row D14), after the pin register at the pin (r15 to r18), leaf and buffer counts (r18) and the SLVT chain with a leaf search (r20). The SI of the same register (-1.8 ps) lost its hold when its leaf was chosen after shift-mode hold repair, and one merge register misses by 0.02 ps. Each needs another repair run with its hour-long detailed route.
 - The clock nets of gated branches still detour round the SRAMs in the route stage (row D16); raising the clock layers there is not yet run.
 - The fold loop keeps about 0 ps at SS (`u_fold.job` from `u_fold.select_copy`), not the 60 ps that ECO1's term needs.
-- ECO1: the patch against r20 is found (119 gates and 4 flops, proved by ABC cec) and its edit of r20 was started; it was placed on r18 only (r19) and has not been routed. A routed ECO costs a full detailed route here (about an hour and 38 GB).
+- ECO1 on r20 (r21): patch of 119 gates and 4 flops proved by ABC cec, edit, full route (0 violations) and a partial sign-off, in which frozen, equiv, electrical and clocks pass and slack fails with setup -47.9 ps in the fold loop (the threshold compare, rows E1 and E3) and the base's `res_ready` hold. The registered low-count flag, the plan's fallback, is not built. The other checks were not run. A routed ECO costs a full detailed route here (about an hour and 38 GB).
 - ECO2: the netlist patch against ECO1's database is not found, and nothing is placed or routed.
 - `make signoff` has not run end to end over the three levels; the base stages were run one by one from a clean checkout, and the shift and four-state simulations have not been run on r20's final netlist.
 - Detailed routing of this block needs about 38 GB, so only one runs at a time on this machine.
