@@ -344,12 +344,11 @@ of architecture changes are added as rows.
        +16.6 ps, its tag +34.1 ps and the write flag at e4 +59.3 ps, and
        the fold register sums miss by 19.8 ps in the base design.
      - high
-     - ECO1 uses the direct compare (``count[9:4]`` zero and ``count[3:0]``
-       below the threshold, beside the tag compare), because it is the
-       smallest patch. The registered low-count flag stays the fallback if
-       the ECO's timing run misses. The base's miss on the sums is open in
-       the flow, at the clock tree. Plan, section Threshold term in the fold
-       loop.
+     - ECO1 first used the direct compare (``count[9:4]`` zero and
+       ``count[3:0]`` below the threshold). Routed on r20 (r21) it missed
+       setup at SS by 47.9 ps on 92 fold register endpoints, so the fallback
+       is taken: registered low-count flags, selected like the age flags.
+       Plan, section Threshold term in the fold loop.
      - ECO1 sign-off timing at SS in the functional mode, on the endpoints
        listed in the plan.
    * - E2
@@ -368,10 +367,13 @@ of architecture changes are added as rows.
      - The registered low-count flag has no rule for a copy whose count a
        fold changes.
      - medium
-     - Not applicable, because ECO1 uses the direct compare, which reads the
-       count itself. The plan requires the rule to be written and reviewed
-       if the flag form is taken as the fallback.
-     - None while the direct compare stands.
+     - The flag form is taken. The rule for the flag of the loop result
+       (replace, added point, anything else) is written in the plan, section
+       Low-count flags, and was reviewed from the plan and the revision's
+       specification alone, with no fault found in the rule.
+     - ECO1's fold model, which carries the flags and asserts that a
+       selected flag equals valid and count below the threshold. Bench case
+       threshold in flight.
    * - E4
      - The case "threshold 0 gives the base results" cannot pass. IDENT, a
        read of 0x06 and in revision 3 a read of 0x16 differ, a base check
@@ -415,3 +417,25 @@ of architecture changes are added as rows.
        every cycle, with its writes and events as data.
      - Equivalence of each ECO database to its patched RTL, and the
        revision cases of the bench on the ECO netlists.
+   * - E8
+     - The ECO1 figures of the plan (4 new flops, the fold unit 18 cells
+       smaller, the lint, the bench runs on the patched copy) and the fold
+       model's replace rule are those of the direct compare. The flag form
+       needs 13 flops, and its update rule was covered by no model and no
+       case at a distance of 8.
+     - medium
+     - ECO1 is synthesized and run again in the flag form. The fold model
+       carries the flags. The case threshold in flight also runs at T = 2,
+       3 and 15 on entries at counts T - 1, T, 14 and 15.
+     - ECO1's fold model (``make model``) and the bench on the ECO1 RTL and
+       netlist.
+   * - E9
+     - The first reason given for ``row_low`` having no reset, that a flag is
+       selected only through the issue history, does not hold for the row
+       flags, which a point that reads the SRAM selects. The late-changes
+       summary and rows E1 and E3 also still described the direct compare.
+     - low
+     - The row flag is defined because it reloads in every cycle from
+       capture registers that are zero after reset and without a read. The
+       text and rows are brought in line with the flag form.
+     - Four-state reset simulation of the ECO1 netlist.

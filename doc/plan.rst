@@ -563,8 +563,8 @@ macros, pins, power grid and clock tree stay frozen, and each ECO adds or
 moves at most 300 cells.
 
 * ECO1 adds a 4-bit replace threshold. A miss then also replaces an entry
-  whose count is below the threshold. The compare and the extra term of the
-  decision sit in the fold loop, which is why the loop keeps 60 ps at SS.
+  whose count is below the threshold. The extra term of the decision sits
+  in the fold loop, which is why the loop keeps 60 ps at SS.
 * ECO2 is applied on ECO1's database. It adds a sticky flag and a 16-bit
   saturating counter of points dropped on an unreplaced miss, readable
   in-band.
@@ -586,73 +586,94 @@ bench must add.
 Threshold term in the fold loop
 -------------------------------
 
-ECO1's term enters the replace decision in the loop cycle from e3 to e4. Once
-the nine-way select has given the entry that the point sees, its count is
-compared with the threshold, and the result joins the invalid and aged terms:
+ECO1's term enters the replace decision in the loop cycle from e3 to e4, as a
+flag beside the age flag:
 
 .. code-block:: text
 
-   replace = fold and not hit and (not valid or aged or count < threshold)
+   replace = fold and not hit and (not valid or aged or low)
 
-The threshold comes from a register that changes only at a barrier, while
-fold is empty, so the loop can use it directly, as it uses ``epoch`` and
-``age_limit``. The compare cannot be made ahead of the select like the age
-test, because the count of an in-flight copy is made by the loop one cycle
-before. It is ``count[9:4]`` all zero and ``count[3:0]`` below the threshold,
-about four gate levels beside the 20-bit tag compare, which has about the
-same depth. The decision drives the same endpoints as in the base design:
-the new-entry select of the fold register (valid, tag, stamp, count and
-sums), the write flag at e4, the job flag, the ``evt_replaced`` register and,
-in revision 3, the drop event.
+The flag ``low`` stands for ``valid and count < threshold`` of the entry
+that the point sees. It is made ahead of the select, like the age flag, so
+the decision only selects one more flag and keeps its base depth. The
+threshold comes from a register that changes only at a barrier, while fold
+is empty, so the flags can use it directly, as the age flags use ``epoch``
+and ``age_limit``.
 
-The term must not lengthen any path through ``hit``. It then costs the
-compare's lateness against ``hit``, if any, one more input on the gate that
-forms the last term of the decision, and the wire to a spare cell. We
-estimate this at 20 to 40 ps at SS, against the 60 ps of the fold loop
-budget above. No timing has been run on the ECO.
+Our first patch compared the selected count with the threshold inside the
+loop (``count[9:4]`` all zero and ``count[3:0]`` below it). On the routed
+revision of r21 that compare missed setup at SS by 47.9 ps on 92 endpoints
+of the fold register, because the loop has no margin left (review rows E1
+and E3). The flag form takes the compare out of the loop.
 
-The timing of the r10 sign-off at SS in the functional mode lists these
-setup slacks on the endpoints that the decision drives:
+Low-count flags
+~~~~~~~~~~~~~~~
+
+There is one flag per row of banks and one per copy:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 18 12 70
 
-   * - Endpoint in r10
-     - Setup slack at SS
-   * - fold register stamp, through the tag compare
-     - +16.6 ps
-   * - fold register tag
-     - +34.1 ps
-   * - write flag at e4 (``slot_writes[4]``)
-     - +59.3 ps
-   * - ``evt_replaced``
-     - +116.6 ps
-   * - fold register sums, through the accumulate
-     - -19.8 ps
+   * - Flag
+     - Bits
+     - Next value, on an ungated ``core_clk`` leaf
+   * - ``row_low``
+     - 2
+     - from the row's merged read word (the OR of its four capture
+       registers, which the merge register also takes), ``valid`` and count
+       below the threshold, in every cycle
+   * - ``copy_low[0]``
+     - 1
+     - the flag of the loop result when the fold register loads, else held
+   * - ``copy_low[j]``, j = 1 to 6
+     - 6
+     - ``copy_low[j-1]`` when shadow j loads, else held
 
-Only the event keeps the 60 ps, and the write flag is 0.7 ps short of it.
-On the fold register the paths through ``hit`` keep 17 to 34 ps, and the
-accumulate misses by 19.8 ps. That miss belongs to the base design, and the
-flow is working on it at the clock tree, apart from the ECO. The loop
-therefore does not keep at SS the 60 ps that the fold loop budget keeps for
-the term.
+A point that reads row r at e2 finds at e3 the flag made from the word that
+it read, since the flag and the merge register load in the same cycle. The
+flag is qualified by ``valid``, because the capture registers of banks that
+did not read hold zeros, and so does an invalid entry.
 
-ECO1 still uses the direct compare, because it is the smallest patch: four
-flops in regs, the compare, and one more input on the decision. If the
-compare settles before ``hit``, the stamp and tag endpoints lose only that
-input. The ECO's own timing run at SS decides. If it misses on the endpoints
-above, the fallback is a registered low-count flag with every copy, made
-like the age flag (one flag per bank between e2 and e3, and one per copy from
-the loop result), so that the decision selects a flag and keeps its base
-depth. The flags would be exact for the same reason as the age flags, since
-the threshold changes only at a barrier, which never finds a copy in the
-history. The bank flag must be qualified by the valid bit, because a bank
-that did not read drives a word of zeros, whose count is below every
-threshold above 0. The flag of a loop result must also follow the fold that
-made it, so this form needs an update rule of its own, which is written and
-reviewed only if the fallback is taken. It costs about 15 flops and 150 cells
-(estimate), within the 300 cells allowed.
+The flag of the loop result follows the fold that made it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Loop outcome
+     - Count of the result
+     - Flag of the result
+   * - replace
+     - 1
+     - threshold above 1
+   * - point added below the saturated count
+     - count + 1
+     - ``low`` and ``count[3:0]`` not equal to threshold - 1
+   * - anything else (hit at 1,023, a drop, no fold bit)
+     - unchanged
+     - ``low``
+
+In the second row the entry was valid and below the threshold, so its count
+is at most 14, and count + 1 stays below the threshold unless it reaches it.
+Every flag therefore equals ``valid and count < threshold`` of its entry, as
+long as the threshold is the one it was made under. A copy made under an
+older threshold is never selected, because a barrier finds the issue history
+empty (row E2). The flags have no reset, like the age flags. A copy flag is
+selected only through the history, which reset empties. A row flag loads in
+every cycle from capture registers that reset and every cycle without a read
+leave at zero, and is selected only in the cycle after a read of its row.
+
+Timing and cost
+~~~~~~~~~~~~~~~
+
+In the loop the term costs one more input on the gate that forms the last
+term of the decision, and the wire to it. The compare sits between the
+capture registers and the row flags, beside the age test, which is deeper.
+The next value of ``copy_low[0]`` is one endpoint, made from ``low``, the
+count's four low bits and the outcome, beside the next age flag. The flags
+add 9 flops and, as estimated before synthesis, about 40 gates, and the
+direct compare goes.
 
 ECO2 adds a drop event at e4 beside ``evt_replaced``, and in regs the flag,
 the 16-bit count with its increment and saturation, the clears and the read
@@ -686,6 +707,18 @@ flop joins the nearest ``core_clk`` scan chain (0 to 14).
      - 4
      - ungated, with the other configuration registers
      - data bits [3:0] on a write of 0x06, else held, 0 in reset
+   * - ``row_low``
+     - 1
+     - fold
+     - 2
+     - ungated, beside the age flags
+     - as given under Low-count flags, no reset
+   * - ``copy_low``
+     - 1
+     - fold
+     - 7
+     - ungated, beside ``evt_replaced``
+     - as given under Low-count flags, no reset
    * - ``evt_dropped``
      - 2
      - fold
@@ -715,8 +748,8 @@ to the base and ``eco/eco2_rtl.patch`` to the result of the first. Both change r
 bench cases of each revision are patches of their own, applied after these.
 
 * ECO1: the ``REPLACE_THRESHOLD`` register in regs (write, read, reset),
-  IDENT revision 2, the threshold input of fold and its term in the replace
-  decision. The reference model replaces on a count below the threshold.
+  IDENT revision 2, the threshold input of fold, its low-count flags and
+  their term in the replace decision. The reference model replaces on a count below the threshold.
 * ECO2: ``evt_dropped`` in fold, and in regs the held drop event, which also
   holds commands back like the other events, ``DROPPED`` and ``DROP_COUNT``
   with saturation and the write's clears, the read of 0x16 and IDENT
@@ -774,6 +807,10 @@ than fold and regs is unchanged:
      - 128,765
      - 128,774
      - 128,869
+
+These ECO1 figures are those of the first patch, with the compare in the
+loop. The flag form adds 9 flops more (13 against the base), and its
+synthesis is given in the run record of ECO1.
 
 So ECO1 adds about 10 to 30 cells and ECO2 about 100, within the 300 cells
 that each may add or move. The fold figure of ECO1 falls, because the

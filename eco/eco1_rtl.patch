@@ -108,28 +108,102 @@
    input  logic                          clear_start,
    input  logic                          sweep_start,
    output logic                          maint_busy,
-@@ -214,6 +215,7 @@
+@@ -161,6 +162,7 @@
+   logic             merge_row;
+   logic [ROWS-1:0]  merge_load;
+   logic [ROWS-1:0]  merge_clk;
++  logic [ROWS-1:0]  row_low;
+ 
+   always_comb begin
+     for (int b = 0; b < BANKS; b++) begin
+@@ -184,10 +186,20 @@
+       .gated_clk   (merge_clk[r])
+     );
+ 
++    entry_t read_word;
+     entry_t word;
+ 
++    assign read_word = entry_t'(bank_rd_data[4*r] | bank_rd_data[4*r+1] | bank_rd_data[4*r+2] | bank_rd_data[4*r+3]);
++
+     always_ff @(posedge merge_clk[r]) begin
+-      word <= entry_t'(bank_rd_data[4*r] | bank_rd_data[4*r+1] | bank_rd_data[4*r+2] | bank_rd_data[4*r+3]);
++      word <= read_word;
++    end
++
++    // The low-count flag loads in every cycle, so a point that reads the row
++    // finds beside the merged word the flag made from it.
++    always_ff @(posedge clk) begin
++      row_low[r] <= read_word.valid && read_word.count[COUNT_W-1:THRESHOLD_W] == '0
++                    && read_word.count[THRESHOLD_W-1:0] < replace_threshold;
+     end
+ 
+     assign merge[r] = word;
+@@ -209,9 +221,11 @@
+   entry_t           copy [DEPTH];              // 0 the fold register, j shadow j
+   logic [DEPTH-1:0] copy_aged;
+   logic [DEPTH-1:0] copy_valid;
++  logic [DEPTH-1:0] copy_low;
+   hashed_point_t    point;
+   entry_t           found;
    logic             found_aged;
++  logic             found_low;
    logic             hit;
    logic             saturated;
-+  logic             sparse;
    logic             update;
-   logic             replace;
-   logic             grow;
-@@ -233,7 +235,12 @@
+@@ -224,16 +238,18 @@
+   always_comb begin
+     found = entry_t'(({ENTRY_W{select_row[0]}} & merge[0]) | ({ENTRY_W{select_row[1]}} & merge[1]));
+     found_aged = (|select_row) && (|aged);
++    found_low = |(select_row & row_low);
+     for (int j = 0; j < DEPTH; j++) begin
+       found = entry_t'(found | ({ENTRY_W{select_copy[j]}} & copy[j]));
+       found_aged = found_aged || (select_copy[j] && copy_aged[j]);
++      found_low = found_low || (select_copy[j] && copy_low[j]);
+     end
+   end
+ 
    assign hit = found.valid && found.tag == point.vtag;
    assign saturated = found.count == COUNT_MAX;
    assign update = point.fold && hit;
 -  assign replace = point.fold && !hit && (!found.valid || found_aged);
-+
-+  // The threshold is compared on the selected copy, beside the tag compare,
-+  // because a forwarded count is only made in the cycle before. The compare
-+  // must stay off the paths through hit.
-+  assign sparse = found.count[COUNT_W-1:THRESHOLD_W] == '0 && found.count[THRESHOLD_W-1:0] < replace_threshold;
-+  assign replace = point.fold && !hit && (!found.valid || found_aged || sparse);
++  assign replace = point.fold && !hit && (!found.valid || found_aged || found_low);
    assign grow = update && !saturated;
  
    // ACCUMULATES
+@@ -346,6 +362,33 @@
+     assign copy_aged[j] = value_aged;
+   end
+ 
++  // LOW-COUNT FLAGS OF THE COPIES
++  // A flag loads with its copy through a hold, on the ungated clock. The
++  // loop result is below the threshold after a replace when the threshold
++  // is above 1, and after an added point unless its count reaches it.
++  logic low_next;
++
++  always_comb begin
++    low_next = found_low;
++    if (grow) begin
++      low_next = found_low && found.count[THRESHOLD_W-1:0] != replace_threshold - THRESHOLD_W'(1);
++    end
++    if (replace) begin
++      low_next = replace_threshold > THRESHOLD_W'(1);
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (copy_load[0]) begin
++      copy_low[0] <= low_next;
++    end
++    for (int j = 1; j < DEPTH; j++) begin
++      if (copy_load[j]) begin
++        copy_low[j] <= copy_low[j-1];
++      end
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       copy_valid <= '0;
 --- a/rtl/pae_pkg.sv
 +++ b/rtl/pae_pkg.sv
 @@ -30,6 +30,7 @@
