@@ -98,7 +98,7 @@
      end
  
      // SUSTAINED MIX
-@@ -2405,9 +2432,363 @@
+@@ -2405,9 +2432,384 @@
        fail("test mode did not shorten the core reset release");
    endtask
  
@@ -194,7 +194,9 @@
 +
 +  // Fold count points of A, then one folding point of B on its set. With distance 0 B reads the SRAM behind a
 +  // read. Otherwise the last point of A, distance - 1 points with neither bit on other banks and B are queued, so
-+  // B takes the in-flight copy of A at that distance.
++  // B takes the in-flight copy of A at that distance. Distance 8 needs nine packets, one more than the FIFO holds
++  // behind the read. There the seventh packet is an associate-only read of another set on A's bank, which holds
++  // the write of A for one cycle, so B waits one cycle at issue and then reads the SRAM right after that write.
 +  task automatic threshold_edge(int threshold, int count, int distance);
 +    key_t a;
 +    key_t b;
@@ -226,15 +228,21 @@
 +      pattern = {};
 +      shape_offsets(shape, ox, oy, oz);
 +      add_point(a, ox, oy, oz, 1, 0);
-+      for (int i = 1; i < distance; i++)
-+        idle_point(int'(v.bank) + i);
++      if (distance < 8) begin
++        for (int i = 1; i < distance; i++)
++          idle_point(int'(v.bank) + i);
++      end else begin
++        for (int i = 1; i < 6; i++)
++          idle_point(int'(v.bank) + i);
++        add_point(find_key(int'(v.bank)), 40, 50, 60, 0, 1);
++      end
 +      add_point(b, 10, 20, 30, 1, 1);
 +      queued_group(reached);
 +      $display("NOTE threshold %0d, count %0d: B issued %0d cycles after A, %0d intended", threshold, count, reached,
 +               distance);
-+      if (reached < distance || reached > 7)
-+        fail($sformatf("threshold %0d, count %0d: B issued %0d cycles after the last point of A, outside 1 to 7",
-+                       threshold, count, reached));
++      if (reached != distance)
++        fail($sformatf("threshold %0d, count %0d: B issued %0d cycles after the last point of A, %0d intended",
++                       threshold, count, reached, distance));
 +      else
 +        distances_reached[reached] = 1;
 +    end
@@ -329,6 +337,8 @@
 +    logic [31:0] later;
 +    logic [31:0] jobs [3];
 +    int distance;
++    int thresholds[$];
++    int counts[$];
 +
 +    in_mode = 0;
 +    out_mode = 0;
@@ -344,7 +354,18 @@
 +        threshold_edge(threshold, threshold - 1 + above, 0);
 +        threshold_edge(threshold, threshold - 1 + above, distance);
 +      end
-+    for (int d = 1; d <= 7; d++)
++
++    // IN FLIGHT AT EVERY DISTANCE, AROUND THE THRESHOLD AND AT COUNTS 14 AND 15
++    thresholds = {2, 3, 15};
++    foreach (thresholds[t]) begin
++      counts = {thresholds[t] - 1, thresholds[t]};
++      if (thresholds[t] < 14)
++        counts = {counts, 14, 15};
++      foreach (counts[c])
++        for (int d = 1; d <= 8; d++)
++          threshold_edge(thresholds[t], counts[c], d);
++    end
++    for (int d = 1; d <= 8; d++)
 +      if (!distances_reached.exists(d))
 +        fail($sformatf("no threshold edge reached fold issue at distance %0d", d));
 +
@@ -462,7 +483,7 @@
  
    task automatic finish();
      if (errors == 0 && (tx_queue.size() != 0 || accepted.size() != 0 || seen.size() != 0))
-@@ -2466,6 +2847,8 @@
+@@ -2466,6 +2868,8 @@
      ready_before = 1'b1;
      capture_port = 0;
      late_transfers = 0;
@@ -471,7 +492,7 @@
  
      test_mode = 1'b0;
      scan_en = 1'b0;
-@@ -2493,25 +2876,44 @@
+@@ -2493,25 +2897,44 @@
      plan.lanes = lanes;
      $display("NOTE LANES %0d", lanes);
  
