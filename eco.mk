@@ -91,11 +91,22 @@ $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb: $(3) $(ECO_RESULTS_ROOT)/$(2)/6_final.odb 
 	PAE_ECO_PATCH=$(CURDIR)/$(3) \
 	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
-$(ECO_RESULTS_ROOT)/$(1)/6_1_fill.odb: $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb flow/eco_route.tcl flow/detail_route_args.tcl \
-  flow/route_clear.tcl
+$(ECO_RESULTS_ROOT)/$(1)/6_0_eco_route.odb: $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb flow/eco_route.tcl \
+  flow/detail_route_args.tcl flow/route_clear.tcl
 	/usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' env \
 	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_route
+	test -s $$@
+# The base's threshold-voltage trim, on the routed revision.
+$(ECO_RESULTS_ROOT)/$(1)/6_1_fill.odb: $(ECO_RESULTS_ROOT)/$(1)/6_0_eco_route.odb $(FLOW_TRIM_INPUTS)
+	rm -f $(ECO_RESULTS_ROOT)/$(1)/6_0_eco_trim.spef $$@
+	PAE_EXTRACT_ODB=6_0_eco_route.odb PAE_EXTRACT_SDC=6_1_fill.sdc PAE_EXTRACT_SPEF=6_0_eco_trim.spef \
+	  $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
+	test -s $(ECO_RESULTS_ROOT)/$(1)/6_0_eco_trim.spef
+	PAE_TRIM_ODB=6_0_eco_route.odb PAE_TRIM_SDC=6_1_fill.sdc \
+	  PAE_TRIM_SPEF=$(CURDIR)/$(ECO_RESULTS_ROOT)/$(1)/6_0_eco_trim.spef PAE_TRIM_OUT=6_1_fill.odb \
+	  $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/route_trim.tcl RUN_LOG_NAME_STEM=6_0_eco_trim
+	test -s $$@
 
 $(ECO_RESULTS_ROOT)/$(1)/6_final.odb: $(ECO_RESULTS_ROOT)/$(1)/6_1_fill.odb
 	cp $(ECO_RESULTS_ROOT)/$(1)/6_1_fill.sdc $(ECO_RESULTS_ROOT)/$(1)/6_final.sdc

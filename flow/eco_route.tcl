@@ -28,4 +28,4 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 source $::env(PAE_FLOW)/supplies.tcl
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/6_0_eco_route.odb

@@ -32,8 +32,10 @@ FLOW_PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/resize_pre.tc
   flow/supplies.tcl
 FLOW_CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl flow/supplies.tcl
 FLOW_ROUTE_INPUTS = flow/route.mk flow/global_route_pre.tcl flow/supplies.tcl
-FLOW_REPAIR_INPUTS = flow/route.mk flow/route_repair_extract.tcl flow/route_repair.tcl flow/route_clear.tcl \
+FLOW_REPAIR_INPUTS = flow/route.mk flow/route_extract.tcl flow/route_repair.tcl flow/route_clear.tcl \
   flow/route_repair_detail.tcl flow/detail_route_args.tcl flow/global_route_pre.tcl flow/supplies.tcl
+FLOW_TRIM_INPUTS = flow/route_extract.tcl flow/route_trim.tcl flow/global_route_pre.tcl flow/flow.sdc \
+  constraints/shift.sdc
 FLOW_FINAL_INPUTS = flow/route.mk flow/final_report_pre.tcl
 
 # The tree stage's metrics report takes minutes at this size and is skipped.
@@ -59,9 +61,10 @@ $(eval $(call flow_hash,place,$(FLOW_PLACE_INPUTS)))
 $(eval $(call flow_hash,cts,$(FLOW_CTS_INPUTS),$(FLOW_CTS_SETTINGS)))
 $(eval $(call flow_hash,route,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_SETTINGS)))
 $(eval $(call flow_hash,repair,$(FLOW_REPAIR_INPUTS)))
+$(eval $(call flow_hash,trim,$(FLOW_TRIM_INPUTS)))
 $(eval $(call flow_hash,final,$(FLOW_FINAL_INPUTS),FLOW_ROUTE_REPAIR=$(FLOW_ROUTE_REPAIR)))
 
-.PHONY: synth floorplan global-place place cts grt route repair final gds units place-report cts-report final-image FORCE
+.PHONY: synth floorplan global-place place cts grt route repair trim final gds units place-report cts-report final-image FORCE
 FORCE:
 
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
@@ -75,6 +78,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 repair: $(FLOW_RESULTS)/5_4_route_repair.odb
+trim: $(FLOW_RESULTS)/5_5_route_trim.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
 
@@ -114,7 +118,8 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # code behind tee, so each step's output file stands in for it.
 $(FLOW_RESULTS)/5_4_route_repair.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/repair.sha1
 	rm -f $(FLOW_RESULTS)/5_4_route_repair.spef $(FLOW_RESULTS)/5_4_1_route_repair.odb $@
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_extract.tcl RUN_LOG_NAME_STEM=5_4_0_route_repair
+	PAE_EXTRACT_ODB=5_route.odb PAE_EXTRACT_SDC=5_route.sdc PAE_EXTRACT_SPEF=5_4_route_repair.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_0_route_repair
 	test -s $(FLOW_RESULTS)/5_4_route_repair.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_1_route_repair
 	test -s $(FLOW_RESULTS)/5_4_1_route_repair.odb
@@ -122,12 +127,25 @@ $(FLOW_RESULTS)/5_4_route_repair.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)
 	  RUN_LOG_NAME_STEM=5_4_2_route_repair
 	test -s $@
 
-# The final stage starts from the repaired database, which takes the place
-# of ORFS's copy of 5_route.odb (this platform has no density fill).
-# FLOW_ROUTE_REPAIR=0 starts it from the routed database itself.
+# THRESHOLD-VOLTAGE TRIM
+# The hold misses that routing leaves are trimmed on the routed database by
+# swapping cells to threshold-voltage twins of the same footprint, so no
+# wire changes and no routing follows.
+$(FLOW_RESULTS)/5_5_route_trim.odb: $(FLOW_RESULTS)/5_4_route_repair.odb $(FLOW_STAMPS)/trim.sha1
+	rm -f $(FLOW_RESULTS)/5_5_route_trim.spef $@
+	PAE_EXTRACT_ODB=5_4_route_repair.odb PAE_EXTRACT_SDC=5_route.sdc PAE_EXTRACT_SPEF=5_5_route_trim.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_5_0_route_trim
+	test -s $(FLOW_RESULTS)/5_5_route_trim.spef
+	PAE_TRIM_ODB=5_4_route_repair.odb PAE_TRIM_SDC=5_route.sdc PAE_TRIM_SPEF=$(CURDIR)/$(FLOW_RESULTS)/5_5_route_trim.spef \
+	  PAE_TRIM_OUT=5_5_route_trim.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_trim.tcl RUN_LOG_NAME_STEM=5_5_1_route_trim
+	test -s $@
+
+# The final stage starts from the repaired and trimmed database, which takes
+# the place of ORFS's copy of 5_route.odb (this platform has no density
+# fill). FLOW_ROUTE_REPAIR=0 starts it from the routed database itself.
 FLOW_ROUTE_REPAIR ?= 1
 ifeq ($(FLOW_ROUTE_REPAIR),1)
-FLOW_FINAL_START = $(FLOW_RESULTS)/5_4_route_repair.odb
+FLOW_FINAL_START = $(FLOW_RESULTS)/5_5_route_trim.odb
 else
 FLOW_FINAL_START = $(FLOW_RESULTS)/5_route.odb
 endif

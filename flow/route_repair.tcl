@@ -33,7 +33,7 @@ proc report_repair {title} {
 }
 
 # EXTRACTED PARASITICS
-# The SPEF comes from flow/route_repair_extract.tcl, which extracts in a
+# The SPEF comes from flow/route_extract.tcl, which extracts in a
 # session of its own. Each corner reads it by name, since a single read
 # leaves the fast corner's hold a few ps off.
 set spef $::env(RESULTS_DIR)/5_4_route_repair.spef
