@@ -47,16 +47,20 @@ proc hold_slack {pin} {
   return [get_property [get_pins $pin] slack_min]
 }
 
-# Worst setup through the cell's outputs, in the mode loaded.
-proc setup_through {cell} {
+# Worst slack over the cell's pins of one direction, in the mode loaded.
+proc worst_slack {cell direction property} {
   set worst 1e6
-  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    set slack [get_property $pin slack_max]
+  foreach pin [get_pins -of_objects $cell -filter "direction == $direction"] {
+    set slack [get_property $pin $property]
     if {$slack ne "" && $slack < $worst} {
       set worst $slack
     }
   }
   return $worst
+}
+
+proc setup_through {cell} {
+  return [worst_slack $cell output slack_max]
 }
 
 proc on_clock_net {cell} {
@@ -122,16 +126,8 @@ proc is_register {cell} {
   return [dict exists $registers [get_full_name $cell]]
 }
 
-# Worst hold over the register's own inputs.
 proc input_hold {cell} {
-  set worst 1e6
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
+  return [worst_slack $cell input slack_min]
 }
 
 proc output_arrival {cell} {
