@@ -1,6 +1,15 @@
 --- a/model/fold.m
 +++ b/model/fold.m
-@@ -104,10 +104,11 @@
+@@ -91,6 +91,8 @@
+   merge: entry_t;
+   result: array [copy_t] of entry_t;
+   live: array [copy_t] of boolean;   -- valid bits of the fold register and shadows
++  copy_low: array [copy_t] of boolean;
++  row_low: array [bank_t] of boolean;  -- one bank per row
+   bus_valid: array [bank_t] of boolean;
+   bus_index: index_t;
+   bus_entry: entry_t;
+@@ -104,10 +106,11 @@
    map_ready: boolean;
    points_left: budget_t;
    clears_left: 0..1;
@@ -13,55 +22,137 @@
  
    -- LANE QUEUE AND REFERENCE
    queued: queue_t;
-@@ -142,9 +143,18 @@
+@@ -142,9 +145,18 @@
    undefine e.count;
  end;
  
-+function replaceable(e: entry_t; now: stamp_t; limit: stamp_t; low: count_t): boolean;
++function below(e: entry_t; limit: count_t): boolean;
 +begin
 +  if !e.valid then
-+    return true;
++    return false;
 +  endif;
-+  return aged(e, now, limit) | e.count < low;
++  return e.count < limit;
 +end;
 +
  -- One point applied to an entry, used by the reference and by the loop
  procedure apply(p_fold: boolean; p_associate: boolean; p_tag: tag_t; now: stamp_t;
 -                limit: stamp_t; var e: entry_t; var writes: boolean; var job: boolean);
-+                limit: stamp_t; low: count_t; var e: entry_t; var writes: boolean;
++                limit: stamp_t; low: boolean; var e: entry_t; var writes: boolean;
 +                var job: boolean);
  var
    hit: boolean;
  begin
-@@ -162,7 +172,7 @@
+@@ -162,7 +174,7 @@
        endif;
        writes := true;
        job := p_associate;
 -    elsif !e.valid | aged(e, now, limit) then
-+    elsif replaceable(e, now, limit, low) then
++    elsif !e.valid | aged(e, now, limit) | low then
        e.valid := true;
        e.tag := p_tag;
        e.stamp := now;
-@@ -285,7 +295,8 @@
+@@ -224,7 +236,12 @@
+   next_port: array [bank_t] of port_t;
+   next_result: array [copy_t] of entry_t;
+   next_live: array [copy_t] of boolean;
++  next_copy_low: array [copy_t] of boolean;
++  next_row_low: array [bank_t] of boolean;
+   next_merge: entry_t;
++  found: entry_t;
++  low: boolean;
++  hit: boolean;
+   sweep_read: boolean;
+   sweep_index: index_t;
+   kill: sweep_t;
+@@ -273,6 +290,7 @@
+ 
+   -- LOOP, E3 TO E4
+   undefine next_result;
++  undefine next_copy_low;
+   for j: copy_t do
+     next_live[j] := false;
+   endfor;
+@@ -280,19 +298,40 @@
+   job := false;
+   if slot[3].valid then
+     if slot[3].source = 0 then
+-      entry := merge;
++      found := merge;
++      low := row_low[slot[3].bank];
+     else
        assert live[slot[3].source - 1] "forwarded copy missing";
-       entry := result[slot[3].source - 1];
+-      entry := result[slot[3].source - 1];
++      found := result[slot[3].source - 1];
++      low := copy_low[slot[3].source - 1];
      endif;
 -    apply(slot[3].fold, slot[3].associate, slot[3].tag, epoch, age_limit, entry, writes, job);
-+    apply(slot[3].fold, slot[3].associate, slot[3].tag, epoch, age_limit, threshold, entry,
++    assert low = below(found, threshold) "low-count flag differs from the selected entry";
++
++    entry := found;
++    apply(slot[3].fold, slot[3].associate, slot[3].tag, epoch, age_limit, low, entry,
 +          writes, job);
      assert same(entry, slot[3].expect) "data: loop result differs from the reference";
      next_result[0] := entry;
      next_live[0] := slot[3].history;
-@@ -347,7 +358,7 @@
++
++    -- flag of the loop result
++    hit := found.valid;
++    if hit then
++      hit := found.tag = slot[3].tag;
++    endif;
++    next_copy_low[0] := low;
++    if slot[3].fold & hit then
++      if found.count < COUNT_MAX then
++        next_copy_low[0] := low & found.count % 16 != (threshold + 15) % 16;
++      endif;
++    elsif slot[3].fold & (!found.valid | aged(found, epoch, age_limit) | low) then
++      next_copy_low[0] := threshold > 1;
++    endif;
+   endif;
+   for j := 1 to DEPTH-1 do
+     if live[j-1] then
+       next_result[j] := result[j-1];
++      next_copy_low[j] := copy_low[j-1];
+       next_live[j] := true;
+     endif;
+   endfor;
+@@ -301,6 +340,7 @@
+       next_live[j] := false;
+     endfor;
+     undefine next_result;
++    undefine next_copy_low;
+   endif;
+ 
+   -- SLOTS
+@@ -347,8 +387,8 @@
    -- REFERENCE, IN ISSUE ORDER
    if accessed then
      entry := reference[waiting.bank][waiting.index];
 -    apply(waiting.fold, waiting.associate, waiting.tag, epoch, age_limit, entry,
-+    apply(waiting.fold, waiting.associate, waiting.tag, epoch, age_limit, threshold, entry,
-           ref_writes, ref_job);
+-          ref_writes, ref_job);
++    apply(waiting.fold, waiting.associate, waiting.tag, epoch, age_limit,
++          below(entry, threshold), entry, ref_writes, ref_job);
      reference[waiting.bank][waiting.index] := entry;
      next_slot[0].expect := entry;
-@@ -527,7 +538,7 @@
+   endif;
+@@ -382,6 +422,16 @@
+     endif;
+   endif;
+ 
++  -- ROW LOW-COUNT FLAGS, E3
++  -- The flag loads in every cycle. A capture register without a read holds
++  -- zeros in the design, so the flag is false then.
++  for b: bank_t do
++    next_row_low[b] := false;
++    if port[b].captured then
++      next_row_low[b] := below(port[b].capture, threshold);
++    endif;
++  endfor;
++
+   -- BANK PORTS AND SRAM
+   for b: bank_t do
+     next_port[b] := port[b];
+@@ -527,7 +577,7 @@
      sweep_request := true;
      epoch := (epoch + 1) % STAMPS;
    elsif command = 3 then
@@ -70,7 +161,16 @@
    endif;
  
    -- REGISTERS
-@@ -551,7 +562,7 @@
+@@ -535,6 +585,8 @@
+   port := next_port;
+   result := next_result;
+   live := next_live;
++  copy_low := next_copy_low;
++  row_low := next_row_low;
+   merge := next_merge;
+ 
+   -- INPUT, HELD UNTIL TAKEN
+@@ -551,7 +603,7 @@
    endif;
  end;
  
@@ -79,7 +179,7 @@
  function allowed(command: command_t): boolean;
  begin
    switch command
-@@ -561,8 +572,8 @@
+@@ -561,8 +613,8 @@
      return barriers_left > 0 & !busy() & !waiting.valid & maint = IDLE & map_ready
             & !clear_request & !sweep_request;
    case 3:
@@ -90,7 +190,16 @@
    else
      return true;
    endswitch;
-@@ -658,6 +669,7 @@
+@@ -642,6 +694,8 @@
+   undefine bus_entry;
+   undefine merge;
+   undefine result;
++  undefine copy_low;
++  undefine row_low;
+   for j: copy_t do
+     live[j] := false;
+   endfor;
+@@ -658,6 +712,7 @@
    map_ready := false;
    epoch := 0;
    age_limit := 1;
