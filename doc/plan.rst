@@ -831,18 +831,29 @@ random threshold written in each phase of the random runs, and those runs
 failed once the threshold term was taken out of the decision.
 
 ECO1's patch also extends the fold model (``model/fold.m``), because the
-threshold changes which entries are replaced. The loop and the reference
-both replace a valid entry whose count is below the threshold. The threshold
-is 0 after reset, and one barrier command may set it to the model's
-saturated count of 2, so that an entry of count 1 is replaced and a
-saturated one is not, as 1,023 is above every threshold in the design. The
-command takes the place of the base model's lowering of the age limit,
-which ECO1 does not change and the base model still checks. A first run that
-kept the lowering as well explored 10.0 million states in 315 s, past the
-five-minute bound, so the lowering was taken out. ``make model`` on the
-patched copy then found no error in either model: the fold model explored
-7,685,802 states in 231 s on two threads, the packets model 1,943,346 states
-in 158 s, and the whole target took 400 s with its compiles.
+threshold changes which entries are replaced. The reference replaces a valid
+entry whose count is below the threshold. The loop carries the low-count
+flags of the section Low-count flags beside its copies and the SRAM word,
+takes its decision from the selected flag, and asserts at every decision
+that the flag equals valid and count below the threshold of the entry
+selected. The data assert then compares the two forms. The threshold is 0
+after reset, and one barrier command may set it to the model's saturated
+count of 2, so that an entry of count 1 is replaced and a saturated one is
+not, as 1,023 is above every threshold in the design. The command takes the
+place of the base model's lowering of the age limit, which ECO1 does not
+change and the base model still checks. A first run that kept the lowering
+as well explored 10.0 million states in 315 s, past the five-minute bound,
+so the lowering was taken out.
+
+With the flags, the fold model of the patched copy explored 7,722,950 states
+(20,846,421 rules fired) in 221 s on two threads with no error, and the base
+fold model 7,629,633 states in 207 s. A copy whose rule for an added point
+left out the test against threshold - 1 failed the flag assert after 729,228
+states: three points on one entry back to back with the threshold at 2, the
+second taking the first's copy at count 2 with its flag still set. The model
+has one bank per row, so the OR of four capture registers is not modelled,
+and only thresholds 0 and 2 and counts up to 2 are reached. The bench cases
+of the revision cover thresholds up to 15 and counts up to 15.
 
 Verification
 ============
