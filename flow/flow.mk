@@ -34,7 +34,7 @@ FLOW_CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enabl
 FLOW_ROUTE_INPUTS = flow/route.mk flow/global_route_pre.tcl flow/supplies.tcl
 FLOW_REPAIR_INPUTS = flow/route.mk flow/route_extract.tcl flow/route_repair.tcl flow/route_clear.tcl \
   flow/route_repair_detail.tcl flow/detail_route_args.tcl flow/global_route_pre.tcl flow/supplies.tcl
-FLOW_TRIM_INPUTS = flow/route_extract.tcl flow/route_trim.tcl flow/global_route_pre.tcl flow/flow.sdc \
+FLOW_TRIM_INPUTS = flow/route_extract.tcl flow/route_trim.tcl flow/vt_trim.tcl flow/global_route_pre.tcl flow/flow.sdc \
   constraints/shift.sdc
 FLOW_FINAL_INPUTS = flow/route.mk flow/final_report_pre.tcl
 
