@@ -580,7 +580,8 @@ so that two voxels share a slice, bank and index with different tags.
        revision 3.
    * - threshold in flight
      - The edge case with B issued at fold d cycles after the last point of
-       A, for d from 1 to 7 (the in-flight window). Only d matters, so the
+       A, for d from 1 to 8 (the in-flight window and the first read after
+       it). Only d matters, so the
        earlier points of A can have any gaps. The fabric cannot place
        packets on exact core cycles, so the last points are queued first.
        With ``res_ready`` held low, register reads are sent until one
@@ -588,7 +589,12 @@ so that two voxels share a slice, bank and index with different tags.
        last point of A, then d - 1 points of this slice with neither bit
        set on another bank, then B are sent behind it, eight packets at
        most, which the FIFO holds. When ``res_ready`` rises the read acts
-       and the queued points issue one per cycle.
+       and the queued points issue one per cycle. At d = 8 the seventh
+       packet is an associate-only read of a fresh set on A's bank, which
+       holds A's write one cycle, so B issues one cycle later and reads
+       the SRAM after that write. The case runs at T = 2, 3 and 15 on
+       counts T - 1 and T and on 14 and 15, and the issue distance read
+       from ISSUE_WAIT must equal d.
      - the outcome of the edge case
    * - threshold write
      - Write 0xFFFF_FFF7 to 0x06, read it back, then lower and raise it
