@@ -300,7 +300,8 @@ utl::info FLW 992 "[llength $functional_ends] functional endpoints below $hold_t
 foreach endpoint $functional_ends {
   trim $endpoint 0
 }
-report_trim "Functional mode after the trim"
+# The summary of worst slacks is stale after the swaps until the SDC is read
+# again (r22 printed -1,422 ps here), so it is printed at the end only.
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
 
