@@ -6,7 +6,7 @@ pae_slice,core_area_um2,99442.7
 pae_slice,die_area_um2,102207
 pae_slice,excepted_endpoints,504
 pae_slice,exceptions,12
-pae_slice,hold_slack_ns,-0.005684
+pae_slice,hold_slack_ns,-0.003323
 pae_slice,max_delays_ns,0.9375
 pae_slice,period_ns,0.9375
 pae_slice,power_mw,103.757
