@@ -77,8 +77,8 @@ workload = "test=workload"
 [frozen]
 start = "build/flow/results/asap7/pae_slice/$start/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["u_regs.replace_threshold*"]
-reason = "the replace threshold register (REPLACE_THRESHOLD, 0x06) is new in revision 2, and its flops are new sinks on an existing clock leaf of the register unit"
+except = ["u_regs.replace_threshold*", "u_fold.row_low*", "u_fold.copy_low*"]
+reason = "the replace threshold register (REPLACE_THRESHOLD, 0x06) and the low-count flags of the fold loop (two per row of banks, seven per copy) are new in revision 2, and their flops are new sinks on existing ungated core_clk leaves of the register and fold units"
 
 # ECO SIZE
 # The specification allows each revision to add or move at most 300 cells.

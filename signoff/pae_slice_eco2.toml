@@ -77,8 +77,8 @@ workload = "test=workload"
 [frozen]
 start = "build/flow/results/asap7/pae_slice/$start/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["u_regs.dropped*", "u_regs.drop_count*", "u_fold.evt_drop*"]
-reason = "the dropped flag, the 16-bit dropped-point count (MISS_DROPS, 0x16) and the drop event are new in revision 3, and their flops are new sinks on existing clock leaves"
+except = ["u_regs.dropped*", "u_regs.drop_count*", "u_regs.drop_held*", "u_fold.evt_drop*"]
+reason = "the dropped flag, the 16-bit dropped-point count (MISS_DROPS, 0x16), the held drop event and the drop event are new in revision 3, and their flops are new sinks on existing clock leaves"
 
 # ECO SIZE
 # The specification allows each revision to add or move at most 300 cells.
