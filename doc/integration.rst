@@ -285,10 +285,12 @@ database as it stands and does not run the flow.
 
 The LEF, both Liberty files and the pin order of the base design are
 committed under ``views/``, and sign-off checks that they equal a fresh
-build. The copies committed now are those of run r20, r18's routed base
-after the repair stage. r20 left the pins and outline of r18, so the LEF and
-pin order are unchanged, and the insertion delays and port timing quoted
-below are still r18's.
+build. The copies committed now are those of run r22, r18's routed base
+after the repair stage (r20) and the threshold-voltage trim (r22). Neither
+changed the pins or the outline of r18, so the LEF and pin order are
+unchanged, and the insertion delays and port timing quoted below are still
+r18's. The trim moved the ``res_ready`` and ``res_valid`` arcs of the
+Liberty by a few ps.
 
 * LEF. ``SIZE`` is the bounding box, because the kit's technology LEF defines
   no OVERLAP layer for a rectilinear outline. The obstructions cover the L
