@@ -70,6 +70,19 @@ reason = "scan flops and chains are put in by the layout flow after synthesis"
 [power]
 workload = "test=workload"
 
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/eco2/pae_slice.lef"
+built = "build/views/$variant/pae_slice.lef"
+
+[[rebuilt]]
+committed = "views/eco2/pae_slice_*.lib"
+built = "build/views/$variant/pae_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/eco2/pae_slice_pins.csv"
+built = "build/views/$variant/pae_slice_pins.csv"
+
 # FROZEN LAYOUT
 # The revision is an edit of the routed database of the first revision. Pins,
 # their order, the outline and the clock tree stay as they were. The flops
