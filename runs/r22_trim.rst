@@ -94,3 +94,13 @@ reach is -3.3 ps of hold with +4.0 ps of setup. This is the fourth attempt
 on review row D14 (pin register, leaf and buffer counts in r18, SLVT chain
 and leaf search in r20, twins on the extracted view here), and the row stays
 in the pending list with this figure.
+
+Own checks
+----------
+
+On r22's final database and netlist, ``make check-final`` passes every
+target (48.1% of the L core, 0.4% SLVT, 16 chains of 1,205 to 1,206 flops on
+``core_clk``, supplies, layers), and ``make netlist-checks`` passes the scan
+shift (16 chains over 1,302 shift cycles) and four-state simulations (no
+control output unknown in 3,789 samples), and its damaged copies fail as
+planted.
