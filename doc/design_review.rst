@@ -298,9 +298,12 @@ of architecture changes are added as rows.
      - Open. The repair stage of r20 rebuilds the path from SLVT buffers,
        whose delay grows less from FF to SS, and picks the pin register's
        leaf, which left hold at -5.7 ps against setup at +9.2 ps: the
-       window is about 3.5 ps wide. A shorter tree, or a pin register on a
+       window is about 3.5 ps wide. The trim of r22 swaps the chain and
+       the pin register to other threshold-voltage twins on the extracted
+       view and reaches -3.3 ps of hold against +4.0 ps of setup, the best
+       point that the twins give. A shorter tree, or a pin register on a
        leaf whose path to the root is shared with the mean, would widen it.
-     - Sign-off slack of r18 and r20.
+     - Sign-off slack of r18, r20, r22 and r23.
    * - D15
      - The repair stage saved its database after ``extract_parasitics``,
        which orders every wire again. The router that read it found 13,534
