@@ -442,3 +442,15 @@ of architecture changes are added as rows.
        capture registers that are zero after reset and without a read. The
        text and rows are brought in line with the flag form.
      - Four-state reset simulation of the ECO1 netlist.
+   * - E10
+     - ECO2's netlist patch against revision 2's routed netlist is not found:
+       after 60 counterexample rounds the search holds 702 gates and 26
+       registers and still differs on configuration registers (r24). The
+       held drop event changes the write enable of every configuration
+       register, and synthesis of the new RTL merged seven registers of
+       revision 2 away.
+     - high
+     - Open. The search must rectify at single nets (the pending-event OR,
+       the read answer) or start from a synthesis that keeps revision 2's
+       structure. ECO2 has no layout.
+     - Run r24.
