@@ -227,6 +227,33 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - 0 router violations
      - not measured
      - ``r21_eco1.rst``
+   * - r22
+     - threshold-voltage trim of r20's repaired base, to GDS and sign-off
+     - +2.2 (sign-off)
+     - 0 (sign-off)
+     - -3.3 at FF on ``res_ready`` (sign-off)
+     - 0
+     - 0 router violations (unchanged wires)
+     - 38,990 (routed, ``make check-final``)
+     - ``r22_trim.rst``
+   * - r23
+     - ECO1 with low-count flags on r22: patch, edit, route, trim, sign-off
+     - +0.9 (sign-off)
+     - 0 (sign-off)
+     - -3.0 at FF on ``res_ready`` (sign-off)
+     - not read
+     - 0 router violations
+     - 39,008 (routed, ``make check-final``)
+     - ``r23_eco1.rst``
+   * - r24
+     - ECO2 netlist patch against r23, not found
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - ``r24_eco2_patch.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's
