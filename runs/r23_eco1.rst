@@ -73,8 +73,12 @@ Sign-off
 
 ``signoff run signoff/pae_slice_eco1.toml -j 8 --out build/signoff/r23``
 after ``make views FLOW_VARIANT=eco1`` and with those views committed
-(``ee4b931``). See the table below; the verdict and the checks that ran
-after this record was first written are given at its end.
+(``ee4b931``). The first whole run passed 29 checks and failed two: slack,
+on ``res_ready`` alone, because the revision had no pending row yet, and
+``record``, because ``runs/signoff.csv`` had no row for the revision. Both
+were then put right, and the run was made again with ``--record``
+(``build/signoff/r23b``, result at the end of this record). IR drop is
+1.41% on VDD and 0.75% on VSS, and the workload's power at TT 104.4 mW.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +106,12 @@ after this record was first written are given at its end.
 The fold loop keeps +0.9 ps at SS, on a path of the base design that does
 not pass through the threshold term, not the 60 ps of the plan's budget.
 The term itself now costs one input on the decision.
+
+Own checks
+----------
+
+``check_targets.tcl`` on the revision's final database passes every target
+(48.1% of the L core, chains of 1,205 to 1,212 flops, 0.6% SLVT, supplies,
+layers). ``make netlist-checks`` on its final netlist and chain list passes
+the scan shift (16 chains over 1,308 shift cycles) and four-state
+simulations, and the damaged copies fail as planted.
