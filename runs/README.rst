@@ -254,6 +254,15 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - not reached
      - not reached
      - ``r24_eco2_patch.rst``
+   * - r25
+     - clock nets on M5 to M7, global routing of r18's tree only
+     - +0.2 (after repair; -52.9 before, r18 -74.8)
+     - 0 after repair
+     - -22.0 on ``res_ready`` (flow)
+     - not read
+     - not routed
+     - not measured
+     - ``r25_clock_layers.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's

@@ -53,7 +53,7 @@ Open:
 - Hold at FF on `res_ready`, base -3.3 ps and ECO1 -3.0 ps (`signoff/pending`, row D14). Four attempts: the pin register with leaf and buffer counts (r18), an SLVT chain with a leaf search (r20), and threshold-voltage twins on the extracted view (r22). The twins that add delay at FF add more at SS, so the best point is -3.3 ps of hold against +4.0 ps of setup. A shorter tree or a pin register on a leaf that shares its path with the mean arrival would widen the window; neither is built.
 - The fold loop keeps +2.2 ps at SS in the base (+0.9 ps in ECO1), not the 60 ps of the plan's budget. With the flag form ECO1's term no longer needs it.
 - ECO2 (r24, row E10): the netlist patch against ECO1 is not found within 60 rounds and is more than twice the 300-cell limit. ECO2 has no layout, views or sign-off; its RTL, reference model and bench pass the sign-off bench, coverage and mutants checks.
-- The clock nets of gated branches detour round the SRAMs in the route stage (row D16). Raising the lowest clock layer to M5 was started at global routing; see `runs/README.rst` for its state.
+- The clock nets of gated branches detour round the SRAMs in the route stage (row D16). Clock nets on M5 to M7 gave 21.9 ps more setup before repair and 385 fewer hold buffers at global routing (r25), but are not carried through routing, repair and the ECOs.
 - `make signoff` has not run end to end over the three levels. The base and ECO1 figures come from their stages run one by one in a clean clone, as named above. No release has been made, and `signoff run --release` has not been run.
 - Detailed routing of this block needs about 40 GB, so only one runs at a time on this machine.
 
