@@ -324,9 +324,10 @@ of architecture changes are added as rows.
        from the mean to the leaf of its branch nearest the mean. Routing
        those clock nets again on M5 and above was tried and dropped,
        because the incremental global route reroutes only nets whose pins
-       change. Raising the clock layers in the route stage would take the
-       cause away and is not yet run.
-     - Sign-off clocks and slack of r20.
+       change. Clock layers M5 to M7 from the global route on (r25) gave
+       21.9 ps more setup before repair and 385 fewer hold buffers, and are
+       not yet carried through detailed routing.
+     - Sign-off clocks and slack of r20; global routing of r25.
    * - D17
      - ``test_mode`` is held by case analysis in both modes, so the flow's
        repair never saw its port net (nine loads at 729.6 ps at SS, r18).
