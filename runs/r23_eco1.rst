@@ -115,3 +115,19 @@ Own checks
 layers). ``make netlist-checks`` on its final netlist and chain list passes
 the scan shift (16 chains over 1,308 shift cycles) and four-state
 simulations, and the damaged copies fail as planted.
+
+Sign-off with the pending row and a record
+------------------------------------------
+
+``signoff run signoff/pae_slice_eco1.toml -j 8 --record --out build/signoff/r23b``
+at ``19ce9c0``:
+
+::
+
+   OPEN  slack        43 of 45 items passed, 428 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN pae_slice_eco1 (not signed off): 29 passed; open: slack; not applicable: antenna, levels, faults, record
+
+Every check but slack passes, and slack is open on ``res_ready`` alone
+(-3.0 ps at FF, the base's row D14). ECO1 is not signed off.
