@@ -13,7 +13,8 @@ in the plan.
 Each figure below names the run that measured it. Run r18 is the base
 design built from a clean checkout. Run r10 had the frozen RTL before the
 registered ``res_ready``, so its port arcs for ``res_ready`` and
-``res_valid`` are not the base design's. No revision has been measured.
+``res_valid`` are not the base design's. Revision 2 is run r23, and revision 3
+has not been built.
 
 Outline and pins
 ================
@@ -388,7 +389,11 @@ The ECOs keep the outline, pins, macros, power grid and clock tree, so the
 LEF and the pin order are those of the base. The netlist, SPEF, GDS and
 Liberty views change. The new flops sit in fold and regs on ungated
 ``core_clk`` leaves, away from the port registers, so the port arcs should
-move little, but no view of either revision has been built yet.
+move little. The views of revision 2 (run r23) are committed under
+``views/eco1``: its LEF and pin order equal the base's, and its Liberty
+differs from the base's in the cell area and in port arcs and pin
+capacitances that the new route moved by a few ps and a fraction of a fF.
+Revision 3 has no layout and no views yet.
 
 The fabric
 ==========
