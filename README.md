@@ -47,7 +47,7 @@ Closed:
 - Threshold-voltage trim on the routed database (`make trim`, r22): setup and hold misses are trimmed by swapping cells to twins of the same footprint on the extracted view, so no wire changes. It closed the merge-row and SI hold misses of the base and a 54.4 ps setup miss of ECO1's routed fold register.
 - ECO1 in the flag form (rows E1, E3, E8, E9): specification, review, fold model, bench cases at distances 1 to 8, patch, edit, route, trim, views and sign-off. It passes everything but the base's `res_ready` hold (r23).
 - Hand-off views (`make views`) of the base and ECO1, committed with `[[rebuilt]]` entries, and the integration notes (`doc/integration.rst`).
-- CI stops at global placement; `make -j2 ci` from a fresh clone passed in 1,073 s on this machine (commit `391830a`).
+- CI stops at global placement; `make -j2 ci` from a fresh clone passed in 826 s on this machine (commit `1916ab1`).
 
 Open:
 - Hold at FF on `res_ready`, base -3.3 ps and ECO1 -3.0 ps (`signoff/pending`, row D14). Four attempts: the pin register with leaf and buffer counts (r18), an SLVT chain with a leaf search (r20), and threshold-voltage twins on the extracted view (r22). The twins that add delay at FF add more at SS, so the best point is -3.3 ps of hold against +4.0 ps of setup. A shorter tree or a pin register on a leaf that shares its path with the mean arrival would widen the window; neither is built.
