@@ -618,7 +618,10 @@ core and fab reset with threshold 1 written after every core reset, and
 adds the threshold cases: for T from 2 to 15 an entry of count T - 1 is
 replaced and one of count T is kept, each both from the SRAM and from an
 in-flight copy at issue distance 1 to 7, the distance being measured from
-the issue counters.
+the issue counters. At T = 2, 3 and 15 the case also runs on counts T - 1,
+T, 14 and 15 at distances 1 to 8, where at 8 the later point reads the SRAM
+after the earlier point's write, and the measured distance must equal the
+intended one (review row E8).
 
 .. list-table:: Revision 2 on RTL (``signoff run signoff/pae_slice_eco1.toml --only lock,design,bench,coverage,mutants``)
    :header-rows: 1
@@ -634,7 +637,10 @@ the issue counters.
        draw; the survivors are the base's
 
 The threshold run failed, as it should, on a copy with only the revision's
-package applied (IDENT, REPLACED and job counts).
+package applied (IDENT, REPLACED and job counts). With the low-count flags
+and the distance-8 cases (``fd03b0f``), both revisions gave the same figures
+again (revision 2: mutants in 800 s; revision 3: 99.8% and 99.1%, mutants
+26 of 30 and 19 of 20).
 
 Revision 3's bench (``eco/eco2_bench.patch``) expects IDENT revision 3 and
 keeps its own copy of MISS_DROPS in the reference model, apart from the
