@@ -8,7 +8,8 @@ views rebuilt from it, in a clean clone at ``c8f9c0c``. The verdict was
 FAIL: 27 checks passed, slack stayed open under its pending row, and
 ``rebuilt`` failed because the committed Liberty was still r20's. The
 Liberty of r22 was committed afterwards (``a7001c0``). The design is not
-signed off.
+signed off. ``signoff run signoff/pae_slice.toml --only rebuilt`` at ``be10401``
+passed 4 of 4 items.
 
 Setup passes in both modes at every corner (worst +2.2 ps, ``u_fold.job``
 from ``u_fold.select_copy``). Hold misses at FF in both modes on one

@@ -4,7 +4,7 @@
 
 ![routed layout of r22](runs/r22_final.png)
 
-The design is **not signed off**, and no release has been made. In the base's last whole sign-off run (r22), every check passed except two. Hold at FF on `res_ready` into its pin register was 3.3 ps short. `rebuilt` failed because the committed Liberty was still r20's; r22's Liberty is now committed, but that check has not been run again. ECO1's sign-off is OPEN: 29 checks pass, and slack is open on the same endpoint, 3.0 ps short (`signoff/pending`). ECO2 has no layout. Its netlist patch was not found: the search ended with a patch that failed the equivalence check and was more than twice the 300 cells that an ECO may add or move.
+The design is **not signed off**, and no release has been made. In the base's last whole sign-off run (r22), every check passed except two. Hold at FF on `res_ready` into its pin register was 3.3 ps short. `rebuilt` failed because the committed Liberty was still r20's. With r22's Liberty committed, `signoff run --only rebuilt` passes (4 of 4 items, commit `be10401`). ECO1's sign-off is OPEN: 29 checks pass, and slack is open on the same endpoint, 3.0 ps short (`signoff/pending`). ECO2 has no layout. Its netlist patch was not found: the search ended with a patch that failed the equivalence check and was more than twice the 300 cells that an ECO may add or move.
 
 The base figures come from run r22 (`runs/r22_trim.rst`, `runs/signoff.rst`): r18's layout up to detailed routing (commit `c4aa58b`), r20's repair stage (commit `2dcb03b`), and the threshold-voltage trim, final stage, views and sign-off of commits `409e146` to `c8f9c0c`. The ECO1 figures come from run r23 (`runs/r23_eco1.rst`), made on r22's database with the scripts of `e306703`. Each figure below names its run.
 
