@@ -63,6 +63,18 @@ $(ECO_RESULTS_ROOT)/$(ECO1_START)/6_final.v: $(ECO_RESULTS_ROOT)/$(ECO1_START)/6
 # may take up to 60.
 ECO_PATCH_ARGS ?= --cec-rounds 60
 
+# Revision 3 adds its held drop to the pending events that hold commands
+# back, which reaches every configuration register's write enable. Copying
+# those enables from the new netlist took 702 gates (r24); joining the held
+# drop at one net of the base's pending logic first leaves a small patch.
+# Its counterexample rounds keep the last 16 counterexamples in the words,
+# since with only the latest one two rounds undid each other's fix, and
+# build a read-answer bit or a count bit as a gate on its base twin and a
+# small new term where that is cheaper than a copy of the new cone. ECO1's
+# search keeps its settings, so that its patch stays that of r23.
+eco1_PATCH_EXTRA =
+eco2_PATCH_EXTRA = --rectify-register u_regs.drop_held --cec-keep 16 --join-endpoints
+
 ECO1_PATCH ?= $(ECO_BUILD)/eco1/PATCH.json
 ECO2_PATCH ?= $(ECO_BUILD)/eco2/PATCH.json
 
@@ -70,7 +82,7 @@ define eco_patch
 $(ECO_BUILD)/$(1)/PATCH.json: $(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v $(ECO_RESULTS_ROOT)/$(2)/6_final.v scripts/eco_patch.py
 	python3 scripts/eco_patch.py --base $(ECO_RESULTS_ROOT)/$(2)/6_final.v --new $(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v \
 	  $(ECO_PATCH_LIBERTY) $(foreach cell,$(FLOW_DONT_USE),--dont-use '$(cell)') \
-	  $(ECO_PATCH_ARGS) --out $$@.new --report $(ECO_BUILD)/$(1)/patch_report.txt --prefix $(1)_
+	  $(ECO_PATCH_ARGS) $($(1)_PATCH_EXTRA) --out $$@.new --report $(ECO_BUILD)/$(1)/patch_report.txt --prefix $(1)_
 	mv $$@.new $$@
 endef
 

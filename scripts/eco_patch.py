@@ -4,6 +4,7 @@ import argparse
 import collections
 import fnmatch
 import gzip
+import heapq
 import json
 import os
 import random
@@ -901,9 +902,21 @@ def main():
     parser.add_argument('--abc', default='yosys-abc', help='ABC program for the equivalence check; empty to skip')
     parser.add_argument('--cec-seconds', type=int, default=600)
     parser.add_argument('--cec-rounds', type=int, default=40, help='most counterexamples built on')
+    parser.add_argument('--cec-keep', type=int, default=1, help='most recent counterexamples kept in the words')
+    parser.add_argument('--verbose', action='store_true', help='name the differing endpoints of each iteration')
+    parser.add_argument('--join-endpoints', action='store_true',
+                        help='in counterexample rounds, join an endpoint at one net of its own cone where cheaper than a copy')
+    parser.add_argument('--join-limit', type=int, default=400, help='most gates counted for a copy')
+    parser.add_argument('--join-cone', type=int, default=400, help='most gates of an endpoint\'s own cone searched')
+    parser.add_argument('--join-members', type=int, default=64, help='most nets of the new cone tried')
     parser.add_argument('--check-probes', type=int, default=64, help='word sets through the affected cones in the check')
     parser.add_argument('--probe-clean', type=int, default=64, help='clean probes in a row that end the search')
     parser.add_argument('--limit', type=int, default=300, help='cells added and moved per ECO')
+    parser.add_argument('--rectify-register', action='append', default=[],
+                        help='new register to join into the base at one net first (register name as in the report)')
+    parser.add_argument('--rectify-candidates', type=int, default=2000, help='most nets tried for each such register')
+    parser.add_argument('--rectify-proofs', type=int, default=8, help='most tied gates told apart by proof')
+    parser.add_argument('--rectify-checks', type=int, default=400, help='fixed endpoints proved for each such gate')
     args = parser.parse_args()
     started = time.time()
 
@@ -1015,7 +1028,9 @@ def endpoint_taint(model, index, pin, reached):
 def match_registers(args, base, new, base_regs, new_regs):
     """Pair registers whose names differ, by their next state."""
     alias = {}
-    for _ in range(3):
+    # Each round can pair one more stage of a renamed pipeline, since a
+    # register's next state is read through the pairs found before it.
+    for _ in range(32):
         only_new = sorted(k for k in new_regs if k not in base_regs and 'reg:' + k not in alias)
         paired = set(v[4:] for v in alias.values())
         only_base = sorted(k for k in base_regs if k not in new_regs and k not in paired)
@@ -1201,6 +1216,10 @@ class Prover:
 
     def prove(self, queries):
         """queries: (new symbol, base symbol, inverted). True where proved equal."""
+        return [answer == 'unsat' for answer in self.answers(queries)]
+
+    def answers(self, queries):
+        """z3's answer to each query: unsat where equal, sat where not, else unknown."""
         if not queries:
             return []
         text = list(self.lines)
@@ -1211,11 +1230,11 @@ class Prover:
             result = subprocess.run([self.args.z3, '-in', '-smt2'], input='\n'.join(text) + '\n',
                                     capture_output=True, text=True, timeout=self.args.prove_timeout * len(queries) + 60)
         except (OSError, subprocess.TimeoutExpired):
-            return [False] * len(queries)
+            return ['unknown'] * len(queries)
         answers = [line.strip() for line in result.stdout.splitlines() if line.strip() in ('sat', 'unsat', 'unknown')]
         if len(answers) != len(queries):
-            return [False] * len(queries)
-        return [answer == 'unsat' for answer in answers]
+            return ['unknown'] * len(queries)
+        return answers
 
 
 def cover(function, inputs):
@@ -1387,22 +1406,30 @@ def cec(args, base_netlist, new, masters, alias, new_keys, folder):
 
 
 class PatternFocus:
-    """Copies of a counterexample from ABC, with its free inputs random."""
+    """Copies of the counterexamples from ABC, with their free inputs random.
 
-    def __init__(self, pattern, new_keys, bits, seed):
-        self.pattern = pattern
+    Every counterexample found so far keeps a block of words, so that a later
+    round cannot undo what an earlier one settled.
+    """
+
+    def __init__(self, patterns, new_keys, bits, seed):
+        self.patterns = list(patterns)
         self.new_keys = new_keys
-        self.bits = bits
+        self.block = bits
+        self.bits = bits * len(self.patterns)
         self.random = random.Random(seed)
         self.values = {}
 
     def value(self, key):
         if key not in self.values:
-            full = (1 << self.bits) - 1
-            if key in self.pattern:
-                high = full if self.pattern[key] else 0
-            else:
-                high = self.random.getrandbits(self.bits)
+            full = (1 << self.block) - 1
+            high = 0
+            for pattern in self.patterns:
+                if key in pattern:
+                    part = full if pattern[key] else 0
+                else:
+                    part = self.random.getrandbits(self.block)
+                high = (high << self.block) | part
             self.values[key] = (0 if key in self.new_keys else high, high)
         return self.values[key]
 
@@ -1524,6 +1551,313 @@ def endpoint_check(args, base_netlist, new, masters, alias, new_keys, new_regs, 
             'pass': not missing and not extra and not differ and not taint}
 
 
+def gate_variants(value, term, full):
+    """g(n, m) for g = AND or OR, m possibly inverted: (operation, inverted, result)."""
+    for operation in ('and', 'or'):
+        for inverted in (False, True):
+            other = term ^ full if inverted else term
+            yield operation, inverted, (value & other if operation == 'and' else value | other)
+
+
+def add_gate(patcher, operation, first_net, second_net):
+    """One two-input AND or OR of the patch; returns its output net."""
+    function = ('(A*B)',) if operation == 'and' else ('(A)+(B)',)
+    output = patcher.new_net()
+    patcher.add_cell(patcher.find_master(function, 2), {'A': first_net, 'B': second_net, 'Y': output})
+    return output
+
+
+def endpoint_keys(model, index):
+    """Endpoint keys of one sequential instance or macro, as endpoints() names them."""
+    name = model.netlist.inst_names[index]
+    kind = model.kind[index]
+    if kind in ('ff', 'latch'):
+        key = 'reg:' + register_key(name)
+        return [key] + [key + ':' + label for label in model.master(index).extra]
+    if kind == 'icg':
+        return ['icg:' + name]
+    if kind == 'macro':
+        master = model.master(index)
+        return ['macro:%s:%s' % (name, pin) for pin in master.inputs()
+                if not (pin in master.clock_pins or pin.split('[')[0] in master.clock_pins)]
+    return []
+
+
+def rectify(args, patcher, base_netlist, new, alias, new_keys, new_regs, flop_out, focus, register):
+    """Join one new register into the base at a single net.
+
+    A change such as one more term in a wide OR that holds commands back
+    reaches many endpoints of the new netlist through logic that synthesis
+    formed afresh, and copying cones from the new netlist then grows with
+    every endpoint. Here the base is searched for one net n, in the fan-in of
+    nearly every differing endpoint, and a two-input gate g = n AND q or
+    n OR q (q the register's output or its inverse, chosen so that g equals n
+    with the register at its reset value), such that moving every load of n
+    to g leaves the fewest endpoints differing on the words. Endpoints are
+    compared by value and by their reach from the new registers. Gates that
+    tie on the words are told apart by z3 on the data cones of the endpoints
+    that they fix, and only a gate proved on all of those is kept. The rest
+    of the patch is then built as usual, and the final checks judge the whole.
+    """
+    masters = patcher.masters
+    key = 'reg:' + register
+    if key not in new_keys:
+        raise ValueError('--rectify-register %s: not a new register of the new netlist' % register)
+    sources = Sources(args.seed + 30000, args.block, alias, focus)
+
+    def source(name):
+        return sources.held(name) if name in new_keys else sources.shared(name)
+
+    width = sources.width
+    full = (1 << width) - 1
+    new_values = new.simulate(width, source)
+    new_sources = set()
+    for name in new_keys:
+        new_sources.update(output_nets(new, new_regs[name[4:]]))
+    new_reached = spread(new, new_sources)
+    new_found = new.endpoints(new_values, width)
+    new_ends = {alias.get(k, k): v[0] for k, v in new_found.items()}
+    new_taint = {alias.get(k, k): endpoint_taint(new, v[1], v[2], new_reached) for k, v in new_found.items()}
+
+    base = Model(base_netlist, masters, args.hold_low, args.skip_port)
+    values = base.simulate(width, source)
+    found = base.endpoints(values, width)
+    reached = spread(base, set(flop_out.values()))
+    taint = {k: endpoint_taint(base, v[1], v[2], reached) for k, v in found.items()}
+    wrong = set(k for k in new_ends if k in found and (found[k][0] != new_ends[k] or taint[k] != new_taint[k]))
+    position = {index: order for order, index in enumerate(base.sequence)}
+
+    index = new_regs[register]
+    outputs = [(net, flop_out[net]) for net in output_nets(new, index) if net in flop_out]
+    if not outputs:
+        raise ValueError('--rectify-register %s: the register has no output in the patch' % register)
+    register_net = outputs[0][1]
+    register_value = values[register_net]
+
+    def resimulate(moves, value):
+        """Endpoints that differ with the moved pins fed the value."""
+        changed = {}
+        over = collections.defaultdict(dict)
+        for sink, pin in moves:
+            over[sink][pin] = value
+        heap = []
+        queued = set()
+        ends = set()
+        marked = set()
+
+        def touch(net):
+            for sink, _ in base.sinks.get(net, ()):
+                if sink == 'port':
+                    ends.add(('port', net))
+                elif base.kind[sink] in ('comb', 'buffer'):
+                    if sink not in queued:
+                        queued.add(sink)
+                        heapq.heappush(heap, (position[sink], sink))
+                else:
+                    ends.add(('inst', sink))
+
+        for sink in over:
+            if base.kind[sink] in ('comb', 'buffer'):
+                queued.add(sink)
+                heapq.heappush(heap, (position[sink], sink))
+            else:
+                ends.add(('inst', sink))
+        while heap:
+            _, sink = heapq.heappop(heap)
+            conns = base.netlist.inst_conns[sink]
+            local = dict(over.get(sink, {}))
+            for pin, net in conns.items():
+                if pin not in local and net in changed:
+                    local[pin] = changed[net]
+            result = evaluate_outputs(base, values, sink, local, full)
+            for pin, out in result.items():
+                net = conns.get(pin)
+                if net is None:
+                    continue
+                marked.add(net)
+                if out != changed.get(net, values.get(net, 0)):
+                    changed[net] = out
+                    touch(net)
+        # Every endpoint in the structural fan-out is judged again, since the
+        # endpoints are compared by their reach from the new registers too.
+        starts = set()
+        for sink in over:
+            if base.kind[sink] in ('comb', 'buffer'):
+                starts.update(output_nets(base, sink))
+        structural = spread(base, starts)
+        for net in structural:
+            for sink, _ in base.sinks.get(net, ()):
+                if sink == 'port':
+                    ends.add(('port', net))
+                elif base.kind[sink] not in ('comb', 'buffer'):
+                    ends.add(('inst', sink))
+        now_reached = reached | structural
+        left = set(wrong)
+        for kind, item in ends:
+            if kind == 'port':
+                end = 'port:' + item
+                if end not in new_ends:
+                    continue
+                value_now = changed.get(item, values.get(item, 0))
+                tainted = item in now_reached
+                ends_now = {end: (value_now, tainted)}
+            else:
+                sink = item
+                conns = base.netlist.inst_conns[sink]
+                master = base.master(sink)
+                local = dict(over.get(sink, {}))
+                for pin, net in conns.items():
+                    if pin not in local and net in changed:
+                        local[pin] = changed[net]
+                tainted = bool(local) or endpoint_taint(base, sink, None, now_reached)
+                ends_now = {}
+                kind_now = base.kind[sink]
+                if kind_now in ('ff', 'latch'):
+                    vector = [local.get(n, values.get(conns.get(n), 0)) if n in master.pins else 0
+                              for n in master.fn_names]
+                    name = 'reg:' + register_key(base.netlist.inst_names[sink])
+                    ends_now[name] = (master.next_fn(vector, full) ^ (full if master.invert else 0), tainted)
+                    for label, function in master.extra.items():
+                        ends_now[name + ':' + label] = (function(vector, full), tainted)
+                elif kind_now == 'icg':
+                    value_now = 0
+                    for pin in master.gate_enables:
+                        value_now |= local.get(pin, values.get(conns.get(pin), 0))
+                    ends_now['icg:' + base.netlist.inst_names[sink]] = (value_now, tainted)
+                elif kind_now == 'macro':
+                    for end in endpoint_keys(base, sink):
+                        pin = end.split(':', 2)[2]
+                        pin_tainted = pin in local or conns.get(pin) in now_reached
+                        ends_now[end] = (local.get(pin, values.get(conns.get(pin), 0)), pin_tainted)
+            for end, (value_now, tainted) in ends_now.items():
+                if end not in new_ends:
+                    continue
+                if value_now == new_ends[end] and tainted == new_taint[end]:
+                    left.discard(end)
+                else:
+                    left.add(end)
+        return left
+
+    # Candidates: nets in the fan-in of nearly every differing endpoint, since
+    # one new term that holds commands back reaches all of them through it.
+    counts = collections.Counter()
+    for end in wrong:
+        _, sink, pin = found[end]
+        if sink == 'port':
+            stack = [pin]
+        elif base.kind[sink] in ('ff', 'latch', 'icg'):
+            stack = [n for p, n in base.netlist.inst_conns[sink].items()
+                     if base.pin_direction(sink, p) == 'input' and p not in base.master(sink).clock_pins]
+        else:
+            stack = [base.netlist.inst_conns[sink].get(pin)]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            driver = base.driver.get(net)
+            if driver and driver[0] != 'port' and base.kind[driver[0]] in ('comb', 'buffer'):
+                stack.extend(input_nets(base, driver[0]))
+        counts.update(seen)
+    top = max(counts.values()) if counts else 0
+    candidates = [net for net, count in sorted(counts.items(), key=lambda item: (-item[1], item[0])) if count * 10 >= top * 9
+                  and values.get(net, 0) not in (0, full) and net not in (CONST0, CONST1) and net not in reached]
+    patcher.say('rectify %s: %d endpoints differ, %d nets in the fan-in of %d or more of them' % (
+        register, len(wrong), len(candidates), (top * 9 + 9) // 10))
+    first = (1 << sources.half) - 1
+    tried = []
+    for net in candidates[:args.rectify_candidates]:
+        moves = [(sink, pin) for sink, pin in base.sinks.get(net, ()) if sink != 'port']
+        if not moves or len(moves) < len(base.sinks.get(net, ())):
+            continue
+        value = values[net]
+        for operation, inverted, result in gate_variants(value, register_value, full):
+            # With the register at its reset value the net keeps its
+            # function, as the revision keeps the base's behaviour there.
+            if result == value or (result ^ value) & first:
+                continue
+            left = resimulate(moves, result)
+            tried.append((len(left), len(tried), left, net, operation, inverted, moves))
+    tried.sort(key=lambda t: (t[0], t[1]))
+    best = None
+    if tried and tried[0][0] < len(wrong):
+        # Random words seldom reach a command's enable, so the gates that tie
+        # on the words are told apart by proof: z3 on the fixed endpoints'
+        # data cones, every register free.
+        for entry in [t for t in tried if t[0] == tried[0][0]][:args.rectify_proofs]:
+            left, net, operation, inverted, moves = entry[2:]
+            name = patcher.prefix + 'trial'
+            other = register_net
+            added = []
+            if inverted:
+                other = name + '_inv'
+                added.append(base_netlist.add_instance(name + 'i', patcher.find_master(('!A', '(!A)'), 1),
+                                                       {'A': register_net, 'Y': other}))
+            function = ('(A*B)',) if operation == 'and' else ('(A)+(B)',)
+            added.append(base_netlist.add_instance(name, patcher.find_master(function, 2),
+                                                   {'A': net, 'B': other, 'Y': name + '_y'}))
+            for sink, pin in moves:
+                base_netlist.inst_conns[sink][pin] = name + '_y'
+            trial_model = Model(base_netlist, masters, args.hold_low, args.skip_port)
+            prover = Prover(args, alias, set())
+            # An endpoint that other new registers reach needs more of the
+            # patch than this gate, so its proof waits for the final check.
+            others = set()
+            for name in new_keys:
+                if name != key:
+                    others.update(output_nets(new, new_regs[name[4:]]))
+            others = spread(new, others)
+            queries = []
+            names = []
+            fixed = sorted(wrong - left)
+            for end in fixed[:args.rectify_checks]:
+                new_end = next((k for k, v in new_found.items() if alias.get(k, k) == end), None)
+                if new_end is None:
+                    continue
+                _, new_index, new_pin = new_found[new_end]
+                _, base_index, base_pin = found[end]
+                if new_index == 'port' or base_index == 'port' or new_pin is None or base_pin is None:
+                    continue
+                if new.netlist.inst_conns[new_index].get(new_pin) in others:
+                    continue
+                if new.kind[new_index] != 'ff' or trial_model.kind[base_index] != 'ff' or \
+                        new.master(new_index).invert != trial_model.master(base_index).invert:
+                    continue
+                names.append(end)
+                queries.append((prover.net(new, 'n', new.netlist.inst_conns[new_index][new_pin]),
+                                prover.net(trial_model, 'b', base_netlist.inst_conns[base_index][base_pin]), False))
+            raw = prover.answers(queries)
+            answers = [a == 'unsat' for a in raw]
+            if args.verbose:
+                for (end, answer) in zip(names, raw):
+                    if answer != 'unsat':
+                        patcher.say('  %s: %s' % (end, answer))
+            for sink, pin in moves:
+                base_netlist.inst_conns[sink][pin] = net
+            for index in reversed(added):
+                del base_netlist.inst_index[base_netlist.inst_names[index]]
+                base_netlist.inst_names.pop()
+                base_netlist.inst_masters.pop()
+                base_netlist.inst_conns.pop()
+            patcher.say('rectify %s: %s of %s with %s%s, %d of %d fixed endpoints proved' % (
+                register, operation.upper(), net, '!' if inverted else '', register_net,
+                sum(answers), len(queries)))
+            if queries and all(answers):
+                best = (left, net, operation, inverted, moves)
+                break
+    if best is None:
+        patcher.say('rectify %s: no net found that leaves fewer endpoints differing' % register)
+        return
+    left, net, operation, inverted, moves = best
+    output = add_gate(patcher, operation, net, patcher.invert(register_net) if inverted else register_net)
+    for sink, pin in moves:
+        base_netlist.inst_conns[sink][pin] = output
+        patcher.rewires.append({'inst': base_netlist.inst_names[sink], 'pin': pin, 'from': net, 'to': output})
+    patcher.say('rectify %s: %s of %s with %s%s at %d pins leaves %d of %d endpoints differing' % (
+        register, operation.upper(), net, '!' if inverted else '', register_net, len(moves), len(left), len(wrong)))
+
+
 def iterate(args, patcher, base_netlist, new, alias, new_keys, new_regs, seed):
     masters = patcher.masters
     # NEW REGISTERS
@@ -1546,6 +1880,8 @@ def iterate(args, patcher, base_netlist, new, alias, new_keys, new_regs, seed):
     focus = Focus(args, new, alias, new_keys, new_regs, [args.seed + 20000 + k for k in range(args.focus_seeds)])
     patcher.say('words that show the change: %d' % focus.bits)
     patcher.focus_bits = focus.bits
+    for register in args.rectify_register:
+        rectify(args, patcher, base_netlist, new, alias, new_keys, new_regs, flop_out, focus, register)
 
     def build_round(round_number, seed, round_focus=None, origin='random'):
         sources = Sources(seed, args.block, alias, round_focus or focus)
@@ -1603,6 +1939,8 @@ def iterate(args, patcher, base_netlist, new, alias, new_keys, new_regs, seed):
             mismatched = sorted(k for k in new_ends if base_ends[k][0] != new_ends[k][0]
                                 or base_end_taint[k] != new_end_taint[k])
             patcher.say('iteration %d: %d of %d endpoints differ' % (iteration, len(mismatched), len(new_ends)))
+            if mismatched and args.verbose:
+                patcher.say('  ' + ', '.join(mismatched[:24]))
             if not mismatched:
                 converged = True
                 break
@@ -1712,19 +2050,24 @@ def iterate(args, patcher, base_netlist, new, alias, new_keys, new_regs, seed):
                 built[net] = result
                 return result
 
-            def reaches_changed(net):
-                stack = list(fanins(net))
+            def walk(root, descend):
+                """Nets of root's new fan-in, depth first; descend(net) says
+                whether to go on below a net."""
+                stack = list(fanins(root))
                 seen = set()
                 while stack:
                     current = stack.pop()
                     if current in seen:
                         continue
                     seen.add(current)
-                    kind = classify(current)
-                    if kind[0] == 'changed':
-                        return True
-                    if kind[0] == 'new' and current not in flop_out:
+                    yield current
+                    if descend(current):
                         stack.extend(fanins(current))
+
+            def reaches_changed(net):
+                for current in walk(net, lambda n: classify(n)[0] == 'new' and n not in flop_out):
+                    if classify(current)[0] == 'changed':
+                        return True
                 return False
 
             def stale(net):
@@ -1790,6 +2133,81 @@ def iterate(args, patcher, base_netlist, new, alias, new_keys, new_regs, seed):
                 moved_pins.add((index, pin))
                 patcher.rewires.append({'inst': base_netlist.inst_names[index], 'pin': pin, 'from': old, 'to': new_net})
 
+            def cone_cost(net, limit):
+                """Gates that build() would copy for a net, up to a limit."""
+                stack = [net]
+                seen = set()
+                cost = 0
+                while stack:
+                    current = stack.pop()
+                    if current in seen or current in built:
+                        continue
+                    seen.add(current)
+                    kind = classify(current)
+                    source_pin = new.driver.get(current)
+                    if kind[0] in ('same', 'const') or current in (CONST0, CONST1) or \
+                            (source_pin and source_pin[0] == 'port'):
+                        continue
+                    if source_pin is None or new.kind[source_pin[0]] not in ('comb', 'buffer'):
+                        return limit + 1
+                    if not (new.netlist.inst_masters[source_pin[0]] == '$assign'
+                            or unary_kind(new.master(source_pin[0])) == 1):
+                        cost += 1
+                        if cost > limit:
+                            return cost
+                    stack.extend(fanins(current))
+                return cost
+
+            def terms(root, whole):
+                """Nets of root's new cone that the new registers reach, each
+                with the gates that copying it takes, cheapest first."""
+                found = []
+                for current in walk(root, lambda n: n in new_reached):
+                    if current in new_reached:
+                        cost = cone_cost(current, args.join_limit)
+                        if cost + 1 < whole:
+                            found.append((cost, current))
+                return sorted(found)[:args.join_members]
+
+            def resub(net):
+                """A changed net as g(b, m), b its base twin, m a cheap new net.
+
+                A changed net equals a base net b with the new registers at
+                reset. Where the new registers enter through a small term m of
+                its own cone, the net is g = b AND m or b OR m (either input
+                possibly inverted), which costs the gates of m and one more,
+                against a copy of the whole cone. The gate must give the new
+                value on every word. Returns the patch net, or None.
+                """
+                if not args.join_endpoints or not confirmed.get(net):
+                    return None
+                whole = cone_cost(net, args.join_limit)
+                if whole <= 2:
+                    return None
+                target = new_values[net]
+                members = terms(net, whole)
+                best = None
+                for twin, relation in confirmed[net]:
+                    value_b = base_values.get(twin, 0) ^ (full if relation else 0)
+                    for cost, member in members:
+                        value_m = new_values.get(member, 0)
+                        for operation, inverted, result in gate_variants(value_b, value_m, full):
+                            if result != target:
+                                continue
+                            total = cost + 1 + (1 if inverted else 0) + (1 if relation else 0)
+                            if best is None or total < best[0]:
+                                best = (total, twin, relation, member, operation, inverted)
+                if best is None or best[0] >= whole:
+                    return None
+                total, twin, relation, member, operation, inverted = best
+                built_member = build(member)
+                output = add_gate(patcher, operation, patcher.invert(twin) if relation else twin,
+                                  patcher.invert(built_member) if inverted else built_member)
+                built[net] = output
+                patcher.say('  %s: %s of %s%s with %s%s, %d gates against %d for a copy' % (
+                    net, operation.upper(), '!' if relation else '', twin, '!' if inverted else '', member, total, whole))
+                return output
+
             made = 0
             for net in frontier:
                 if defer and reaches_changed(net):
@@ -1797,13 +2215,104 @@ def iterate(args, patcher, base_netlist, new, alias, new_keys, new_regs, seed):
                 planned = plan(net)
                 if not planned:
                     continue
-                patch_net = build(net)
+                patch_net = resub(net) or build(net)
                 for index, pin, old, relation in planned:
                     move(index, pin, old, patcher.invert(patch_net) if relation else patch_net)
                     made += 1
 
+            def join(key, old, data):
+                """A two-input gate at one net of the endpoint's own cone.
+
+                The endpoint's new function is sought as g(n, m): n a net whose
+                loads all lie in the cone that only this endpoint reads, m a net
+                of the new netlist that the new registers reach and whose cone
+                copies in few gates, g an AND or OR that leaves n as it is with
+                the new registers at reset. It must give the new value on every
+                word; the cheapest such gate is kept if it is cheaper than a
+                copy of the whole cone. Returns the net for the endpoint's pin,
+                or None.
+                """
+                if not args.join_endpoints:
+                    return None
+                whole = cone_cost(data, args.join_limit)
+                if whole <= 2:
+                    return None
+                target = new_values[data]
+                # Nets that only this endpoint reads: the maximum fan-out-free cone.
+                owner = {}
+                exclusive = [old]
+                inside = {old}
+                gates = []
+                stack = [old]
+                while stack:
+                    net = stack.pop()
+                    source_pin = base.driver.get(net)
+                    if not source_pin or source_pin[0] == 'port' or base.kind[source_pin[0]] not in ('comb', 'buffer'):
+                        continue
+                    index = source_pin[0]
+                    if index in owner:
+                        continue
+                    owner[index] = True
+                    gates.append(index)
+                    for fanin in input_nets(base, index):
+                        if fanin in inside or fanin in (CONST0, CONST1):
+                            continue
+                        sinks = base.sinks.get(fanin, ())
+                        if all(sink != 'port' and sink in owner for sink, _ in sinks):
+                            inside.add(fanin)
+                            exclusive.append(fanin)
+                            stack.append(fanin)
+                    if len(gates) > args.join_cone:
+                        break
+                order = sorted(gates, key=lambda i: base_position.get(i, -1))
+                new_index, new_pin = new_ends[key][1], new_ends[key][2]
+                base_index, base_pin = base_ends[key][1], base_ends[key][2]
+
+                def endpoint_value(net, value):
+                    local = {net: value}
+                    for index in order:
+                        conns = base.netlist.inst_conns[index]
+                        override = {p: local[n] for p, n in conns.items() if n in local and base.pin_direction(index, p) == 'input'}
+                        if not override:
+                            continue
+                        for pin, out in evaluate_outputs(base, base_values, index, override, full).items():
+                            if conns.get(pin) is not None:
+                                local[conns[pin]] = out
+                    return evaluate_endpoint(base, base_values, base_index, base_pin, local.get(old, base_values.get(old, 0)), full)
+
+                members = terms(data, whole)
+                want = new_ends[key][0]
+                best = None
+                for cost, member in members:
+                    value_m = new_values.get(member, 0)
+                    for net in exclusive:
+                        value_n = base_values.get(net, 0)
+                        for operation, inverted, result in gate_variants(value_n, value_m, full):
+                            if result == value_n or (result ^ value_n) & first:
+                                continue
+                            if endpoint_value(net, result) != want:
+                                continue
+                            total = cost + 1 + (1 if inverted else 0)
+                            if best is None or total < best[0]:
+                                best = (total, member, net, operation, inverted)
+                if best is None or best[0] >= whole:
+                    return None
+                total, member, net, operation, inverted = best
+                built_member = build(member)
+                output = add_gate(patcher, operation, net, patcher.invert(built_member) if inverted else built_member)
+                patcher.say('  %s: %s of %s with %s%s, %d gates against %d for a copy' % (
+                    key, operation.upper(), net, '!' if inverted else '', member, total, whole))
+                if net == old:
+                    return output
+                for sink, pin in list(base.sinks.get(net, ())):
+                    if base_netlist.inst_conns[sink].get(pin) == net:
+                        move(sink, pin, net, output)
+                return old
+
             # Endpoints whose new function has no changed net in front of it are
-            # driven from a copy of the new cone.
+            # driven from a copy of the new cone, or joined at one net of their
+            # own cone where that is cheaper.
+            base_position = {index: order for order, index in enumerate(base.sequence)}
             for key in mismatched:
                 _, index, pin = base_ends[key]
                 if index == 'port' or pin is None or (index, pin) in moved_pins:
@@ -1820,7 +2329,9 @@ def iterate(args, patcher, base_netlist, new, alias, new_keys, new_regs, seed):
                 if defer and reaches_changed(data):
                     continue
                 old = base_netlist.inst_conns[index].get(pin)
-                target = build(data)
+                target = join(key, old, data) if origin == 'cec' else None
+                if target is None:
+                    target = build(data)
                 if target != old:
                     move(index, pin, old, target)
                     made += 1
@@ -1879,13 +2390,15 @@ def iterate(args, patcher, base_netlist, new, alias, new_keys, new_regs, seed):
     patcher.cec_rounds = 0
     if converged and args.abc:
         folder = os.path.dirname(os.path.abspath(args.out))
+        patterns = []
         for cec_number in range(args.cec_rounds):
             result = cec(args, base_netlist, new, masters, alias, new_keys, folder)
             patcher.cec_rounds += 1
             if result['equivalent'] or not result['pattern']:
                 break
             patcher.say('cec %d: %s differs' % (cec_number + 1, ', '.join(result['failing'][:3])))
-            pattern_focus = PatternFocus(result['pattern'], new_keys, args.block, args.seed + 40000 + cec_number)
+            patterns = (patterns + [result['pattern']])[-args.cec_keep:]
+            pattern_focus = PatternFocus(patterns, new_keys, args.block, args.seed + 40000 + cec_number)
             converged = build_round(cec_number, args.seed + 40000 + cec_number, pattern_focus, 'cec')
             if not converged:
                 break
