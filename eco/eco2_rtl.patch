@@ -69,20 +69,22 @@
  
    for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
      always_ff @(posedge clk) begin
-@@ -170,6 +174,35 @@
+@@ -170,6 +174,38 @@
      end
    end
  
 +  // DROPPED POINTS
 +  // A write clears the fields it selects first, and a drop of the same cycle
-+  // is then added, so no drop is lost.
++  // is then added, so no drop is lost. The count is formed as the count with
++  // this cycle's drop, and the clear then selects 0 or 1 in its place, which
++  // is the same function and keeps the command decode out of the increment.
 +  logic        write_drops;
 +  logic        dropped;
 +  logic [15:0] drop_count;
-+  logic [15:0] drop_kept;                   // count after the write's clear
++  logic [15:0] drop_next;                   // count with this cycle's drop
 +
 +  assign write_drops = take_write && cmd_addr == REG_MISS_DROPS;
-+  assign drop_kept = write_drops && cmd_data[17] ? '0 : drop_count;
++  assign drop_next = drop_held && drop_count != '1 ? drop_count + 1'b1 : drop_count;
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
@@ -92,12 +94,13 @@
 +      if (write_drops && cmd_data[16]) begin
 +        dropped <= 1'b0;
 +      end
-+      drop_count <= drop_kept;
 +      if (drop_held) begin
 +        dropped <= 1'b1;
-+        if (drop_kept != '1) begin
-+          drop_count <= drop_kept + 1'b1;
-+        end
++      end
++      if (write_drops && cmd_data[17]) begin
++        drop_count <= 16'(drop_held);
++      end else begin
++        drop_count <= drop_next;
 +      end
 +    end
 +  end
@@ -105,7 +108,7 @@
    // READ MUX
    logic [31:0] read_value;
  
-@@ -190,6 +223,7 @@
+@@ -190,6 +226,7 @@
        REG_ISSUE_WAIT: read_value = counters[3];
        REG_ISSUED: read_value = counters[4];
        REG_REPLACED: read_value = counters[5];
