@@ -451,7 +451,17 @@ of architecture changes are added as rows.
        register, and synthesis of the new RTL merged seven registers of
        revision 2 away.
      - high
-     - Open. The search must rectify at single nets (the pending-event OR,
-       the read answer) or start from a synthesis that keeps revision 2's
-       structure. ECO2 has no layout.
-     - Run r24.
+     - Fixed in the patch search (r26). Register pairing by next state now
+       runs until no pair is found, so the fourth stage of the renamed
+       pipeline (``u_fold.slot_index[3]``, named ``slot_point[3][146:140]``
+       by revision 3's synthesis) is paired. The held drop is first joined
+       into the base's pending-event logic at one net, an AND found by
+       simulation and proved by z3 on 127 endpoints. The counterexample
+       rounds keep the last 16 counterexamples, and a read-answer or count
+       bit is built as an AND or OR of its base twin and a small new term
+       where that is cheaper than a copy. The count's clear was moved behind
+       its increment in the RTL, an equivalent form proved by Yosys, since
+       the copied cone put the command decode ahead of the carry chain
+       (105.8 ps short at the edit). The patch is 160 gates and 19
+       registers, and ABC cec proves it.
+     - Runs r24 and r26; ``scripts/eco_patch.py`` report in the run record.
