@@ -75,6 +75,14 @@ ECO_PATCH_ARGS ?= --cec-rounds 60
 eco1_PATCH_EXTRA =
 eco2_PATCH_EXTRA = --rectify-register u_regs.drop_held --cec-keep 16 --join-endpoints
 
+# Slew margin (percent) of the edit's design repair. Placement parasitics
+# read the net into u_regs.drop_held's D pin at 293 ps in r26's edit, and the
+# route gave 327.1 ps, 12% more, against the 320 ps limit. With 20% the edit
+# buffers that net (28 ps at the edit, r27). ECO1 keeps none, so that its
+# edit stays that of r23.
+eco1_SLEW_MARGIN =
+eco2_SLEW_MARGIN = 20
+
 ECO1_PATCH ?= $(ECO_BUILD)/eco1/PATCH.json
 ECO2_PATCH ?= $(ECO_BUILD)/eco2/PATCH.json
 
@@ -100,7 +108,7 @@ $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb: $(3) $(ECO_RESULTS_ROOT)/$(2)/6_final.odb 
 	PAE_ECO_START=$(CURDIR)/$(ECO_RESULTS_ROOT)/$(2)/6_final.odb \
 	PAE_ECO_SDC=$(CURDIR)/$(ECO_RESULTS_ROOT)/$(2)/6_final.sdc \
 	PAE_ECO_START_CHAINS=$(CURDIR)/$(ECO_RESULTS_ROOT)/$(2)/scan_chains.txt \
-	PAE_ECO_PATCH=$(CURDIR)/$(3) \
+	PAE_ECO_PATCH=$(CURDIR)/$(3) PAE_ECO_SLEW_MARGIN=$($(1)_SLEW_MARGIN) \
 	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 $(ECO_RESULTS_ROOT)/$(1)/6_0_eco_route.odb: $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb flow/eco_route.tcl \

@@ -465,3 +465,18 @@ of architecture changes are added as rows.
        (105.8 ps short at the edit). The patch is 160 gates and 19
        registers, and ABC cec proves it.
      - Runs r24 and r26; ``scripts/eco_patch.py`` report in the run record.
+   * - E11
+     - Revision 3's routed layout (r26) misses three sign-off checks. Setup
+       at SS is 12.8 ps short at ``u_regs.rsp_data[0]``: the patch search
+       joined the 0x16 term with an AND2 between the last two read-answer
+       gates of revision 2, on the path from the command decode. The net
+       into ``u_regs.drop_held``'s D pin, driven by a patch gate without a
+       buffer, has 327.1 ps of slew against 320 ps (293 ps at the edit). One
+       M3 corner-to-corner spacing that the router did not report.
+     - high
+     - Open. The search chooses joins by cell count and has no timing; a
+       join on the register side of the read mux, or the AND2 folded into
+       the AND4 before it, takes the 24 ps off the path; not built. The
+       edit's design repair of revision 3 now has a 20% slew margin, which
+       buffers the net at the edit (r27); not yet routed.
+     - Sign-off of r26 (``runs/signoff.rst``).

@@ -14,15 +14,17 @@ Each figure below names the run that measured it. Run r18 is the base
 design built from a clean checkout. Run r10 had the frozen RTL before the
 registered ``res_ready``, so its port arcs for ``res_ready`` and
 ``res_valid`` are not the base design's. Revision 2 is run r23, and revision 3
-has not been built.
+is run r26.
 
 Outline and pins
 ================
 
-The bounding box is 358.722 x 280.8 um. The notch runs from the inner corner
-at (215.244, 154.44) um to the north-east corner, so it is 143.478 x
-126.36 um. Every pin is 0.2 um deep, on a track of its layer, and touches
-the edge.
+The bounding box is 361.206 x 282.96 um. The notch runs from the inner corner
+at (216.702, 155.52) um to the north-east corner, so it is 144.504 x
+127.44 um. Every pin is 0.2 um deep, on a track of its layer, and touches
+the edge. The figures are those of ``views/pae_slice_pins.csv`` and the
+LEF, which ``scripts/pin_order.tcl`` and ``make views`` write from the final
+database of run r22; revisions 2 and 3 keep them.
 
 .. list-table::
    :header-rows: 1
@@ -36,23 +38,23 @@ the edge.
      - M4
      - ``in_data[0]`` to ``[47]``, ``in_valid``, ``in_ready``,
        ``in_data[48]`` to ``[95]``, upwards
-     - y = 88.716 to 192.108
+     - y = 88.716 to 194.268
    * - south
      - M5
      - ``fab_clk``, ``core_clk``, then ``core_rst_n``, ``fab_rst_n``,
        ``test_mode``, ``scan_en`` and ``scan_in[i]``, ``scan_out[i]`` for
        i = 0 to 15, eastwards
-     - x = 24.3, 98.844, then 199.644 to 352.38
+     - x = 24.3, 98.844, then 199.692 to 354.828
    * - notch, facing east
      - M4
      - ``res_valid``, ``res_data[0]`` to ``[47]``, upwards from the inner
        corner
-     - x = 215.244, y = 156.732 to 184.38
+     - x = 216.702, y = 157.788 to 185.436
    * - notch, facing north
      - M5
      - ``res_ready``, ``res_data[48]`` to ``[95]``, eastwards from the
        inner corner
-     - y = 154.44, x = 217.548 to 245.196
+     - y = 155.52, x = 218.988 to 246.636
 
 The residual pins are 0.576 um apart, so each notch edge carries its 49 pins
 within 30 um of the inner corner. The accumulator sees the lower
@@ -393,7 +395,12 @@ move little. The views of revision 2 (run r23) are committed under
 ``views/eco1``: its LEF and pin order equal the base's, and its Liberty
 differs from the base's in the cell area and in port arcs and pin
 capacitances that the new route moved by a few ps and a fraction of a fF.
-Revision 3 has no layout and no views yet.
+The views of revision 3 (run r26) are committed under ``views/eco2``: its
+LEF and pin order equal revision 2's, and its Liberty differs from revision
+2's in the cell area (38,229 against 38,208 um2) and in port arcs and pin
+capacitances moved by about 1 ps and 0.1 fF. Revision 3 misses setup inside
+the block by 12.8 ps at SS on one read-answer register (run r26), which the
+Liberty's port arcs do not show.
 
 The fabric
 ==========

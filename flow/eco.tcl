@@ -613,7 +613,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
-repair_design -verbose
+# A revision may ask for a slew margin (percent, eco.mk): placement
+# parasitics read the net into r26's u_regs.drop_held D pin at 293 ps, and
+# the route gave 327.1 ps against 320 ps.
+if {[info exists ::env(PAE_ECO_SLEW_MARGIN)] && $::env(PAE_ECO_SLEW_MARGIN) ne ""} {
+  repair_design -verbose -slew_margin $::env(PAE_ECO_SLEW_MARGIN)
+} else {
+  repair_design -verbose
+}
 
 # Pin swaps, cloning and buffer removal change pins of held nets, which
 # stops the session (ODB-0372), so timing repair sizes and buffers only.

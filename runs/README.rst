@@ -246,7 +246,7 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - 39,008 (routed, ``make check-final``)
      - ``r23_eco1.rst``
    * - r24
-     - ECO2 netlist patch against r23, not found
+     - ECO2 netlist patch against r23, not found (found in r26)
      - not reached
      - not reached
      - not reached
@@ -263,6 +263,24 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - not routed
      - not measured
      - ``r25_clock_layers.rst``
+   * - r26
+     - ECO2 on r23: patch, edit, route, trim, views, sign-off
+     - -12.8 at ``u_regs.rsp_data[0]`` (sign-off)
+     - -12.8 (sign-off)
+     - -1.7 at FF on ``res_ready`` (sign-off)
+     - not read
+     - 0 router violations; 1 M3 corner spacing in sign-off
+     - not measured
+     - ``r26_eco2.rst``
+   * - r27
+     - ECO2's edit again with a 20% slew margin, edit only
+     - -46.1 (edit, placement parasitics; r26's edit -50.7)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not measured
+     - ``r26_eco2.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's

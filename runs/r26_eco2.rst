@@ -129,3 +129,70 @@ the AND4 before it, or joining the term on the register side of the read
 mux, would take the 24 ps off this path; neither is built. ``res_ready``'s
 pin register (row D14) now reads -3.2 ps of hold at FF and -2.6 ps of setup
 at SS after the trim's hold pass.
+
+Views and sign-off
+------------------
+
+``make views FLOW_VARIANT=eco2`` wrote revision 3's views, and their
+read-back check passed; the LEF and pin order equal revision 2's
+(``views/eco2``). ``signoff run signoff/pae_slice_eco2.toml --record``
+(``runs/signoff.rst``) gave SIGNOFF FAIL with 26 checks passing:
+
+* ``slack``: setup at SS -12.8 ps on ``u_regs.rsp_data[0]`` (above), and
+  hold at FF -1.7 ps on ``res_ready`` (row D14).
+* ``electrical``: slew 327.1 ps against 320 ps at ``u_regs.drop_held``'s D
+  pin, driven by the patch gate ``eco2_g24`` without a buffer. The edit's
+  repair judged it on placement parasitics, which read 293 ps.
+* ``routing`` and ``drc``: one M3 corner-to-corner spacing at
+  (203.21, 132.24) um between a lane clock net and ``net15551``, which the
+  router did not report.
+
+``frozen``, ``equiv``, ``rtl``, ``gatesim``, ``lvs``, ``ir`` and ``goals``
+pass; the ECO size is 198 cells added and moved. The fixes (a join that
+keeps off the late side of the read answer, a buffer on the drop event's
+net, and a routed repair stage for the revisions like the base's) are not
+built; each needs another route of about 54 minutes.
+
+Own checks
+----------
+
+``scripts/check_targets.tcl`` on r26's final database passes: 48.2% of the
+L core, 0.7% SLVT (768 of 106,629 cells), chains of 1,205 to 1,219 flops on
+``core_clk``. ``make netlist-checks`` on r26's netlist:
+
+::
+
+   SCAN SHIFT PASS: 16 chains over 1315 shift cycles
+   SCAN SHIFT FAIL: 5 of 16 chains            (the damaged copy: chains 3, 6, 9, 12 and 15, as required)
+   FOUR STATE PASS: no control output unknown in 3789 samples
+   FOUR STATE FAIL: 10 unknown samples of control outputs   (the damaged copy)
+
+The damaged copy's generator (``tests/cases/scan_swap.py``) first stopped on
+this netlist, because the scan input it moved was an escaped name
+(``\g_lane[0]...``): Python read its backslash in the replacement as a group
+reference, and the name lost the space that ends it. Both are fixed, and the
+bad case then failed the five chains it damages.
+
+Edit with a slew margin (r27)
+-----------------------------
+
+``make eco2``'s edit now runs the design repair with ``-slew_margin 20`` for
+revision 3 (``eco2_SLEW_MARGIN`` in ``eco.mk``; ECO1 keeps none). The edit
+alone was rerun on r26's patch into a scratch variant and timed on
+placement parasitics at SS (OpenSTA, ``report_slews``):
+
+::
+
+   r26 edit:  u_regs.drop_held$_SDFF_PP0_/D ^ 276.21:293.25, driven by eco2_g24
+   r27 edit:  u_regs.drop_held$_SDFF_PP0_/D ^ 28.10:28.58, driven by the buffer wire21173
+   [INFO FLW-0975] Cells added 212, removed 39, moved 3, resized 9; 3 spares reused; wires cleared on 178 nets.
+
+The edit's worst setup read -46.1 ps against r26's -50.7 ps (both on
+``u_regs.rsp_data[0]``, placement parasitics). r27 was not routed. A search
+option that took, among joins of equal cost, the net with the fewest gates
+behind it was tried on the patch (164 gates, cec passing) and left the AND2
+of ``rsp_data[0]`` where it was, with ``dropped`` and ``drop_count[0]``
+worse at the edit; it was not kept.
+
+.. image:: r26_final.png
+   :width: 600

@@ -56,3 +56,62 @@ same path +4.0 ps at SS (row D14). The power on the workload run at TT is
      - n/a
      - no frozen table, no antenna rules in the kit, one level, no listed
        fault; 15 figures written to ``runs/signoff.csv``
+
+Sign-off of r26 (ECO2)
+======================
+
+``signoff run signoff/pae_slice_eco2.toml --record --out build/signoff/r26``
+on r26's final database, GDS and netlist, with revision 3's views rebuilt
+from it, in a clean clone at ``8e92b45`` with the views of ``481acb4``. The
+verdict was FAIL: 26 checks passed, and four failed. The revision is not
+signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 60
+
+   * - Check
+     - Result
+     - Detail
+   * - lock, rebuilt, size, design, bench, coverage, mutants
+     - pass
+     - LEF, Liberty at SS and FF and pin order equal a fresh build
+   * - equiv, rtl, gatesim, frozen, goals
+     - pass
+     - ECO size 198 (cells added and moved against r23, limit 300);
+       ``gatesim`` 24 of 24 items
+   * - structure, crossings, sdc, constrained, exceptions, corners,
+       parasitics, clocks, placement, macros, grid, lvs, ir, power
+     - pass
+     - 104.5 mW at TT
+   * - slack
+     - fail
+     - setup func SS -12.8 ps, 1 of 40,314 endpoints:
+       ``u_ingest.dec_data[86]`` to ``u_regs.rsp_data[0]``; hold FF
+       -1.7 ps in both modes on ``res_ready`` into its pin register
+       (row D14)
+   * - electrical
+     - fail
+     - slew at SS in both modes, 1 pin: ``u_regs.drop_held`` D, 327.1 ps
+       against 320 ps
+   * - routing, drc
+     - fail
+     - one M3 corner-to-corner spacing (M3.S.6) at (203.21, 132.24) um,
+       between ``clknet_4_3__leaf_g_lane[0].u_lane.u_normal_late.gated_clk``
+       and ``net15551``; the router reported 0 violations
+   * - antenna, levels, faults, record
+     - n/a
+     - 16 figures written to ``runs/signoff.csv``
+
+Release runs
+============
+
+A release run admits no pending row, so each level's open items fail it.
+
+* ``signoff run signoff/pae_slice.toml --release --out build/signoff/rel_base``
+  on r22, in a clean clone at ``481acb4``: SIGNOFF FAIL, 29 checks passed,
+  slack failed (hold FF -3.3 ps on ``res_ready`` in both modes). ``rebuilt``
+  and ``record`` pass.
+* ``signoff run signoff/pae_slice_eco1.toml --release --out
+  build/signoff/rel_eco1`` on r23, in a clean clone at ``82bcd29``: SIGNOFF
+  FAIL, 30 checks passed, slack failed (hold FF -3.0 ps on ``res_ready``).

@@ -35,7 +35,12 @@ def pin_net(text, name, pin):
 
 def connect(text, name, pin, net):
     start, end = statement(text, name)
-    body = re.sub(r"\." + pin + r"\([^()]*\)", f".{pin}({net})", text[start:end], count=1)
+    # An escaped net name (\g_lane...) ends at white space, so it keeps one
+    # before the parenthesis, and the replacement is a function, so that its
+    # backslash is not read as a group reference.
+    if net.startswith("\\"):
+        net += " "
+    body = re.sub(r"\." + pin + r"\([^()]*\)", lambda _: f".{pin}({net})", text[start:end], count=1)
     return text[:start] + body + text[end:]
 
 
@@ -63,7 +68,7 @@ def main():
     inverted_net = pin_net(text, victim, "SI")
     text = connect(text, victim, "SI", "scan_case_inverted")
     text = text.replace("\n wire ", "\n wire scan_case_inverted;\n wire ", 1)
-    text = text.replace("\nendmodule", f"\n INVx1_ASAP7_75t_R scan_case_inverter (.A({inverted_net}),\n"
+    text = text.replace("\nendmodule", f"\n INVx1_ASAP7_75t_R scan_case_inverter (.A({inverted_net} ),\n"
                         "    .Y(scan_case_inverted));\nendmodule", 1)
 
     # SHORTENED
