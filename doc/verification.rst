@@ -688,6 +688,17 @@ check was run again (``--only design,bench -j 4``) and passed 16 of 16 items
 with fold 1.0, lane 8.0 and 14.2 s of simulation. Coverage and mutants were
 not run again on that bench.
 
+In run r26 the revision's count was rewritten to form the count with the
+drop first and select the clear last, so that the command decode no longer
+leads the carry chain. Yosys (``equiv_make``, ``equiv_simple -seq 2``,
+``equiv_induct -seq 2``) proved the register unit equal to the former form
+(618 cells proven), and a copy that loads 1 on a clear failed that proof.
+The whole sign-off of r26 ran the revision's bench, coverage and mutants on
+the new form: bench 16 of 16 items, 99.8% of lines (960 of 962) and 99.1%
+of branches (336 of 339), mutants 26 of 30 and 19 of 20, with the survivors
+of the base. The faulty copies below were built on the former form and not
+run again.
+
 The bench item on the design instance passed (``pae_slice must stand once,
 as dut; found: pae_slice_tb.dut``), so the second ``pae_regs`` of the drops
 run needs no change. The five survivors are those of the base and revision

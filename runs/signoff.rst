@@ -115,3 +115,7 @@ A release run admits no pending row, so each level's open items fail it.
 * ``signoff run signoff/pae_slice_eco1.toml --release --out
   build/signoff/rel_eco1`` on r23, in a clean clone at ``82bcd29``: SIGNOFF
   FAIL, 30 checks passed, slack failed (hold FF -3.0 ps on ``res_ready``).
+* ``signoff run signoff/pae_slice_eco2.toml --release --out
+  build/signoff/rel_eco2`` on r26, in a clean clone at ``481acb4``: SIGNOFF
+  FAIL, 27 checks passed (``record`` now compares with r26's figures), and
+  routing, drc, slack and electrical failed as in r26's sign-off.

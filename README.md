@@ -60,7 +60,7 @@ Open:
 - The fold loop keeps +2.2 ps at SS in the base (+0.9 ps in ECO1, +0.8 ps in ECO2), not the 60 ps of the plan's budget. With the flag form ECO1's term no longer needs it.
 - ECO2 fails sign-off on three items besides `res_ready` (r26, row E11), after one layout attempt. Setup is 12.8 ps short at `u_regs.rsp_data[0]`, because the search joined the 0x16 term with an AND2 on the late side of revision 2's read-answer gates; it chooses joins by cell count and has no timing. The net into `u_regs.drop_held`'s D pin has 327.1 ps of slew against 320 ps (293 ps on placement parasitics at the edit). One M3 corner-to-corner spacing that the router did not report breaks the deck. `make eco2` now repairs the edit with a 20% slew margin, which buffers that net (28 ps at the edit, r27), but has not been routed since. A join off the late side, or a routed repair stage for the revisions, is not built; each layout fix needs another route of about 54 minutes.
 - The clock nets of gated branches detour round the SRAMs in the route stage (row D16). Clock nets on M5 to M7 gave 21.9 ps more setup before repair and 385 fewer hold buffers at global routing (r25), but are not carried through routing, repair and the ECOs.
-- `make signoff` has not run end to end over the three levels. The figures of each level come from its stages run one by one in a clean clone, as named above. No release has been made. `signoff run --release`, which admits no pending row, gave SIGNOFF FAIL on the base (29 checks pass, slack fails on `res_ready`) and on ECO1 (30 pass, the same); ECO2's result is in `runs/signoff.rst`.
+- `make signoff` has not run end to end over the three levels. The figures of each level come from its stages run one by one in a clean clone, as named above. No release has been made. `signoff run --release`, which admits no pending row, gave SIGNOFF FAIL on the base (29 checks pass, slack fails on `res_ready`), on ECO1 (30 pass, the same) and on ECO2 (27 pass; routing, drc, slack and electrical fail as in r26's sign-off), as recorded in `runs/signoff.rst`.
 - Detailed routing of this block needs about 40 GB, so only one runs at a time on this machine.
 
 The design is flat, so flat timing across levels does not apply. The SDC sets no clock-path transition limit, so there is no own clock-slew script; the sign-off clocks check judges clock pins.
