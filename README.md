@@ -53,7 +53,7 @@ Closed:
 - ECO2's netlist patch (row E10, r26). The search pairs renamed pipeline stages to any depth, joins the held drop into the base's pending-event logic at one net proved by z3, keeps its counterexamples, and builds read-answer and count bits on their base twins. The patch is 160 gates and 19 registers, and ABC cec proves it against the resynthesized RTL. The RTL forms the drop count with the drop first and the clear last, which Yosys proves equal to the reviewed form.
 - ECO2's edit, route (0 router violations) and trim, and its views, committed with `[[rebuilt]]` entries, which pass (r26).
 - Hand-off views (`make views`) of the base, ECO1 and ECO2, and the integration notes (`doc/integration.rst`, whose outline and pin spans now follow the committed pin order).
-- CI stops at global placement; `.ci/run` from a fresh clone with an empty HOME passed in 1,057 s on this machine (commit `481acb4`).
+- CI stops at global placement; `.ci/run` from a fresh clone with an empty HOME passed in 877 s on this machine (commit `f7f90d7`).
 
 Open:
 - Hold at FF on `res_ready`, base -3.3 ps, ECO1 -3.0 ps and ECO2 -1.7 ps (`signoff/pending` for the base and ECO1, row D14). Four attempts: the pin register with leaf and buffer counts (r18), an SLVT chain with a leaf search (r20), and threshold-voltage twins on the extracted view (r22). The twins that add delay at FF add more at SS, so the best point is -3.3 ps of hold against +4.0 ps of setup. A shorter tree or a pin register on a leaf that shares its path with the mean arrival would widen the window; neither is built.
@@ -67,7 +67,7 @@ The design is flat, so flat timing across levels does not apply. The SDC sets no
 
 ## Tools
 
-The project needs the machine's `signoff` command (the sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, and, for `make model`, Debian's `rumur`.
+The project needs the machine's `signoff` command (the sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang` and `yosys-abc`, Verilator, Icarus Verilog, KLayout, z3 (the ECO patch search), and, for `make model`, Debian's `rumur`.
 
 ## Commands
 
