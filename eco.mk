@@ -70,10 +70,14 @@ ECO_PATCH_ARGS ?= --cec-rounds 60
 # Its counterexample rounds keep the last 16 counterexamples in the words,
 # since with only the latest one two rounds undid each other's fix, and
 # build a read-answer bit or a count bit as a gate on its base twin and a
-# small new term where that is cheaper than a copy of the new cone. ECO1's
-# search keeps its settings, so that its patch stays that of r23.
+# small new term where that is cheaper than a copy of the new cone. Each
+# such gate is then merged into the one gate that reads it where one cell
+# has the merged function (--absorb-joins): in r26 the AND2 of the 0x16
+# term sat between revision 2's AND4 and AOI21 on u_regs.rsp_data[0], which
+# missed setup by 12.8 ps, and AND2 into AOI21 is one AOI22. ECO1's search
+# keeps its settings, so that its patch stays that of r23.
 eco1_PATCH_EXTRA =
-eco2_PATCH_EXTRA = --rectify-register u_regs.drop_held --cec-keep 16 --join-endpoints
+eco2_PATCH_EXTRA = --rectify-register u_regs.drop_held --cec-keep 16 --join-endpoints --absorb-joins
 
 # Slew margin (percent) of the edit's design repair. Placement parasitics
 # read the net into u_regs.drop_held's D pin at 293 ps in r26's edit, and the

@@ -5,6 +5,7 @@ import collections
 import fnmatch
 import gzip
 import heapq
+import itertools
 import json
 import os
 import random
@@ -805,6 +806,7 @@ class Patcher:
         self.inverted = {}
         self.ties = {}
         self.dont_use = args.dont_use
+        self.join_gates = []
 
     def say(self, text):
         print(text, flush=True)
@@ -906,6 +908,8 @@ def main():
     parser.add_argument('--verbose', action='store_true', help='name the differing endpoints of each iteration')
     parser.add_argument('--join-endpoints', action='store_true',
                         help='in counterexample rounds, join an endpoint at one net of its own cone where cheaper than a copy')
+    parser.add_argument('--absorb-joins', action='store_true',
+                        help='merge each join gate into the one gate that reads it where one allowed cell has the merged function')
     parser.add_argument('--join-limit', type=int, default=400, help='most gates counted for a copy')
     parser.add_argument('--join-cone', type=int, default=400, help='most gates of an endpoint\'s own cone searched')
     parser.add_argument('--join-members', type=int, default=64, help='most nets of the new cone tried')
@@ -1858,6 +1862,90 @@ def rectify(args, patcher, base_netlist, new, alias, new_keys, new_regs, flop_ou
         register, operation.upper(), net, '!' if inverted else '', register_net, len(moves), len(left), len(wrong)))
 
 
+def truth_words(count):
+    """Bit-parallel words of count variables over all 2**count rows, and their mask."""
+    rows = 1 << count
+    words = [sum(1 << row for row in range(rows) if (row >> bit) & 1) for bit in range(count)]
+    return words, (1 << rows) - 1
+
+
+def absorb_joins(args, patcher, base_netlist, masters):
+    """Merge join gates into their reader.
+
+    A join gate (an AND or OR of a base net and a new term) that drives one
+    pin of one single-output gate adds a stage in front of that gate. Where
+    one allowed cell computes the reader's function with the join folded in
+    (an AOI21 reading an AND2 is an AOI22), that cell takes the reader's
+    loads, and the join gate and the reader are left without load for the
+    clean-up to remove. The equivalence check after the search covers the
+    result.
+    """
+    merged = 0
+    for name in list(patcher.join_gates):
+        base = Model(base_netlist, masters, args.hold_low, args.skip_port)
+        join_index = base_netlist.inst_index.get(name)
+        if join_index is None or base_netlist.inst_masters[join_index] == '$removed':
+            continue
+        join_master = base.master(join_index)
+        join_out = output_nets(base, join_index)
+        if join_master is None or len(join_out) != 1:
+            continue
+        sinks = base.sinks.get(join_out[0], [])
+        if len(sinks) != 1 or sinks[0][0] == 'port':
+            continue
+        reader, read_pin = sinks[0]
+        reader_master = base.master(reader)
+        if base.kind[reader] != 'comb' or reader_master is None or len(reader_master.outputs()) != 1:
+            continue
+        reader_conns = base_netlist.inst_conns[reader]
+        reader_out = reader_conns.get(reader_master.outputs()[0])
+        if reader_out is None or any(sink == 'port' for sink, _ in base.sinks.get(reader_out, [])):
+            continue
+        others = [reader_conns.get(p) for p in reader_master.inputs() if p != read_pin]
+        join_inputs = input_nets(base, join_index)
+        inputs = others + join_inputs
+        if len(inputs) > 5 or len(set(inputs)) != len(inputs) or any(n in (None, CONST0, CONST1) for n in inputs):
+            continue
+        words, mask = truth_words(len(inputs))
+        word = dict(zip(inputs, words))
+        join_function, join_names = join_master.evaluators[join_master.outputs()[0]]
+        joined = join_function([word[base_netlist.inst_conns[join_index][n]] for n in join_names], mask)
+        reader_function, reader_names = reader_master.evaluators[reader_master.outputs()[0]]
+        target = reader_function([joined if n == read_pin else word[reader_conns[n]] for n in reader_names], mask)
+        suffix = reader_master.name.rsplit('_', 1)[-1]
+        drive = re.search(r'x(\d+)', reader_master.name)
+        drive = int(drive.group(1)) if drive else 1
+        best = None
+        for master in masters.values():
+            prepare_master(master)
+            if master.kind != 'comb' or len(master.outputs()) != 1 or len(master.inputs()) != len(inputs) \
+                    or not patcher.allowed(master.name) or master.outputs()[0] not in master.evaluators:
+                continue
+            function, names = master.evaluators[master.outputs()[0]]
+            for order in itertools.permutations(inputs):
+                if function([word[n] for n in order], mask) != target:
+                    continue
+                own = re.search(r'x(\d+)', master.name)
+                rank = (master.name.rsplit('_', 1)[-1] != suffix, abs((int(own.group(1)) if own else 1) - drive), master.name)
+                if best is None or rank < best[0]:
+                    best = (rank, master.name, dict(zip(names, order)))
+                break
+        if best is None:
+            continue
+        output = patcher.new_net()
+        pins = dict(best[2])
+        pins[masters[best[1]].outputs()[0]] = output
+        cell = patcher.add_cell(best[1], pins)
+        for sink, pin in list(base.sinks.get(reader_out, [])):
+            base_netlist.inst_conns[sink][pin] = output
+            patcher.rewires.append({'inst': base_netlist.inst_names[sink], 'pin': pin, 'from': reader_out, 'to': output})
+        merged += 1
+        patcher.say('absorb %s (%s) into %s (%s): %s' % (
+            name, join_master.name, base_netlist.inst_names[reader], reader_master.name, best[1]))
+    patcher.say('join gates merged into their reader: %d of %d' % (merged, len(patcher.join_gates)))
+    patcher.absorbed = merged
+
+
 def iterate(args, patcher, base_netlist, new, alias, new_keys, new_regs, seed):
     masters = patcher.masters
     # NEW REGISTERS
@@ -2203,6 +2291,7 @@ def iterate(args, patcher, base_netlist, new, alias, new_keys, new_regs, seed):
                 built_member = build(member)
                 output = add_gate(patcher, operation, patcher.invert(twin) if relation else twin,
                                   patcher.invert(built_member) if inverted else built_member)
+                patcher.join_gates.append(patcher.cells[-1]['name'])
                 built[net] = output
                 patcher.say('  %s: %s of %s%s with %s%s, %d gates against %d for a copy' % (
                     net, operation.upper(), '!' if relation else '', twin, '!' if inverted else '', member, total, whole))
@@ -2300,6 +2389,7 @@ def iterate(args, patcher, base_netlist, new, alias, new_keys, new_regs, seed):
                 total, member, net, operation, inverted = best
                 built_member = build(member)
                 output = add_gate(patcher, operation, net, patcher.invert(built_member) if inverted else built_member)
+                patcher.join_gates.append(patcher.cells[-1]['name'])
                 patcher.say('  %s: %s of %s with %s%s, %d gates against %d for a copy' % (
                     key, operation.upper(), net, '!' if inverted else '', member, total, whole))
                 if net == old:
@@ -2402,6 +2492,9 @@ def iterate(args, patcher, base_netlist, new, alias, new_keys, new_regs, seed):
             converged = build_round(cec_number, args.seed + 40000 + cec_number, pattern_focus, 'cec')
             if not converged:
                 break
+
+    if converged and args.absorb_joins:
+        absorb_joins(args, patcher, base_netlist, masters)
 
     # CLEAN UP
     base = Model(base_netlist, masters, args.hold_low, args.skip_port)
@@ -2564,6 +2657,8 @@ def write_outputs(args, result):
     lines += ['', 'cells added: %d gates and %d registers (limit %d)' % (
         len(result['cells']), len(result['flops']), args.limit)]
     lines += ['  %-28s %d' % (m, n) for m, n in sorted(masters.items())]
+    if getattr(result.get('patcher'), 'absorbed', None) is not None:
+        lines.append('join gates merged into their reader: %d' % result['patcher'].absorbed)
     lines.append('pins rewired: %d' % len(result['rewire']))
     lines.append('base cells left without load, to remove: %d' % len(result['removed']))
     lines.append('patch gates built and dropped again: %d' % result['dropped'])
