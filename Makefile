@@ -61,35 +61,50 @@ check-final: $(FINAL_ODB)
 # Builds the base to GDS with its views, signs it off in both modes and runs
 # the own checks on its final database and netlist, then does the same for
 # ECO1 on the base's database and ECO2 on ECO1's. A failing step does not
-# stop the later ones. Each step's result goes to the summary, and the
-# target fails at the end if any step failed. The command's verdict is OPEN
-# while items stand in signoff/pending, which still exits 0.
-SIGNOFF_SUMMARY = build/signoff/summary.txt
+# stop the later ones. Each step's result goes to the level's summary, and
+# the target fails at the end if any step failed. The command's verdict is
+# OPEN while items stand in signoff/pending, which still exits 0.
+# Each level is a target of its own (signoff-base, signoff-eco1,
+# signoff-eco2), since the three take about nine hours of this machine
+# together: the base routes twice, each revision once, at about 55 minutes
+# and 40 GB a route. The flow stages are keyed on their inputs' content, so
+# a level started again in the same checkout goes on from its last finished
+# stage; its views, sign-off run and own checks run again whole.
 LEVEL_RESULTS = $(FLOW_WORK)/results/asap7/pae_slice
+LEVEL_SUMMARY = build/signoff/summary-$(1).txt
+SIGNOFF_SUMMARY = build/signoff/summary.txt
 
 define signoff_step
-	if $(2); then echo "PASS  $(1)" >> $(SIGNOFF_SUMMARY); else echo "FAIL  $(1)" >> $(SIGNOFF_SUMMARY); fi
+	if $(3); then echo "PASS  $(2)" >> $(call LEVEL_SUMMARY,$(1)); else echo "FAIL  $(2)" >> $(call LEVEL_SUMMARY,$(1)); fi
 endef
 
 define signoff_level
-	$(call signoff_step,$(1) views,$(MAKE) views FLOW_VARIANT=$(1))
-	$(call signoff_step,$(1) signoff run,signoff run signoff/$(2).toml --out build/signoff/$(1))
-	$(call signoff_step,$(1) target check,PAE_ODB=$(LEVEL_RESULTS)/$(1)/6_final.odb PAE_FLOW_CONFIG=flow/config.mk \
+.PHONY: signoff-$(1)
+signoff-$(1):
+	mkdir -p build/signoff
+	rm -f $(call LEVEL_SUMMARY,$(1))
+	date -u '+started %F %T UTC at commit '"$$$$(git rev-parse --short HEAD)" >> $(call LEVEL_SUMMARY,$(1))
+	$(call signoff_step,$(1),$(1) layout,$(MAKE) $(3))
+	$(call signoff_step,$(1),$(1) views,$(MAKE) views FLOW_VARIANT=$(1))
+	$(call signoff_step,$(1),$(1) signoff run,signoff run signoff/$(2).toml --out build/signoff/$(1))
+	$(call signoff_step,$(1),$(1) target check,PAE_ODB=$(LEVEL_RESULTS)/$(1)/6_final.odb PAE_FLOW_CONFIG=flow/config.mk \
 	  openroad -exit -no_init -threads 4 scripts/check_targets.tcl)
-	$(call signoff_step,$(1) netlist checks,$(MAKE) netlist-checks NETLIST=$(LEVEL_RESULTS)/$(1)/6_final.v \
+	$(call signoff_step,$(1),$(1) netlist checks,$(MAKE) netlist-checks NETLIST=$(LEVEL_RESULTS)/$(1)/6_final.v \
 	  SCAN_CHAINS=$(LEVEL_RESULTS)/$(1)/scan_chains.txt NETLIST_WORK=build/netlist_checks/$(1))
+	date -u '+ended %F %T UTC' >> $(call LEVEL_SUMMARY,$(1))
+	cat $(call LEVEL_SUMMARY,$(1))
+	! grep -q '^FAIL' $(call LEVEL_SUMMARY,$(1))
 endef
 
+$(eval $(call signoff_level,base,pae_slice,gds))
+$(eval $(call signoff_level,eco1,pae_slice_eco1,eco1))
+$(eval $(call signoff_level,eco2,pae_slice_eco2,eco2))
+
 signoff:
-	mkdir -p build/signoff
-	rm -f $(SIGNOFF_SUMMARY)
-	$(call signoff_step,base layout,$(MAKE) gds)
-	$(call signoff_level,base,pae_slice)
-	$(call signoff_step,eco1 layout,$(MAKE) eco1)
-	$(call signoff_level,eco1,pae_slice_eco1)
-	$(call signoff_step,eco2 layout,$(MAKE) eco2)
-	$(call signoff_level,eco2,pae_slice_eco2)
-	cat $(SIGNOFF_SUMMARY)
+	-$(MAKE) signoff-base
+	-$(MAKE) signoff-eco1
+	-$(MAKE) signoff-eco2
+	cat $(call LEVEL_SUMMARY,base) $(call LEVEL_SUMMARY,eco1) $(call LEVEL_SUMMARY,eco2) | tee $(SIGNOFF_SUMMARY)
 	! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
 # CONTINUOUS INTEGRATION

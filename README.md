@@ -81,7 +81,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD and O
 | `make early`, `make check-targets`, `make check-final` | Early sign-off and the target check on the placed and on the final database |
 | `make netlist-checks` | Scan shift and four-state simulations of the final netlist, with their bad cases |
 | `make eco1`, `make eco2` | Patch a copy of the RTL and bench (`eco/`), synthesize it, find the netlist patch against the start's final netlist, edit and route the start's database, trim it, and write the revision's GDS |
-| `make signoff` | The base, ECO1 and ECO2 in turn: layout, views, `signoff run` in both modes and the own checks, with a summary of every step (outside CI) |
+| `make signoff` | The base, ECO1 and ECO2 in turn (`make signoff-base`, `signoff-eco1`, `signoff-eco2`): layout, views, `signoff run` in both modes and the own checks, with a summary of every step in `build/signoff/` (outside CI; about nine hours of this machine in all) |
 | `make model` | Both Murphi models (outside CI, a few minutes each) |
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`), and every result is rebuilt from the committed files.
