@@ -86,7 +86,7 @@ signoff-$(1):
 	date -u '+started %F %T UTC at commit '"$$$$(git rev-parse --short HEAD)" >> $(call LEVEL_SUMMARY,$(1))
 	$(call signoff_step,$(1),$(1) layout,$(MAKE) $(3))
 	$(call signoff_step,$(1),$(1) views,$(MAKE) views FLOW_VARIANT=$(1))
-	$(call signoff_step,$(1),$(1) signoff run,signoff run signoff/$(2).toml --out build/signoff/$(1))
+	$(call signoff_step,$(1),$(1) signoff run,$(LOCKED) signoff run signoff/$(2).toml --out build/signoff/$(1))
 	$(call signoff_step,$(1),$(1) target check,PAE_ODB=$(LEVEL_RESULTS)/$(1)/6_final.odb PAE_FLOW_CONFIG=flow/config.mk \
 	  openroad -exit -no_init -threads 4 scripts/check_targets.tcl)
 	$(call signoff_step,$(1),$(1) netlist checks,$(MAKE) netlist-checks NETLIST=$(LEVEL_RESULTS)/$(1)/6_final.v \

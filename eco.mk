@@ -117,7 +117,7 @@ $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb: $(3) $(ECO_RESULTS_ROOT)/$(2)/6_final.odb 
 
 $(ECO_RESULTS_ROOT)/$(1)/6_0_eco_route.odb: $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb flow/eco_route.tcl \
   flow/detail_route_args.tcl flow/route_clear.tcl
-	/usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' env \
+	/usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' $(LOCKED) \
 	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_route
 	test -s $$@

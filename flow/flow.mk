@@ -19,6 +19,13 @@ ORFS = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
+# A detailed route peaks at about 40 GB and a sign-off run at about 20 GB.
+# Where several builds share a machine, FLOW_LOCK names a lock file that
+# each of these steps holds while it runs (flock), so that no two of them
+# meet. Empty by default: the steps then run as they are.
+FLOW_LOCK ?=
+LOCKED = $(if $(FLOW_LOCK),flock $(FLOW_LOCK)) env
+
 # Each stage is keyed on a hash of the files it reads and of the settings
 # that this file gives it. A file that is only touched reruns nothing, and a
 # changed one reruns its stage and the later ones, each from the database
@@ -109,8 +116,10 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha1
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha1
 	$(ORFS) $(FLOW_ROUTE_SETTINGS) do-grt
 
+# Detailed routing runs on FLOW_ROUTE_CORES threads, as in r18; its result
+# depends on the thread count.
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LOCKED) $(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ROUTED REPAIR
 # Slew and timing are repaired once more on extracted parasitics, and the
@@ -123,7 +132,7 @@ $(FLOW_RESULTS)/5_4_route_repair.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)
 	test -s $(FLOW_RESULTS)/5_4_route_repair.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_1_route_repair
 	test -s $(FLOW_RESULTS)/5_4_1_route_repair.odb
-	$(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_detail.tcl \
+	$(LOCKED) $(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_repair_detail.tcl \
 	  RUN_LOG_NAME_STEM=5_4_2_route_repair
 	test -s $@
 
