@@ -474,9 +474,13 @@ of architecture changes are added as rows.
        buffer, has 327.1 ps of slew against 320 ps (293 ps at the edit). One
        M3 corner-to-corner spacing that the router did not report.
      - high
-     - Open. The search chooses joins by cell count and has no timing; a
-       join on the register side of the read mux, or the AND2 folded into
-       the AND4 before it, takes the 24 ps off the path; not built. The
-       edit's design repair of revision 3 now has a 20% slew margin, which
-       buffers the net at the edit (r27); not yet routed.
-     - Sign-off of r26 (``runs/signoff.rst``).
+     - Fixed (r28). The patch search now merges each join gate into the
+       one gate that reads it where one allowed cell has the merged function
+       (``--absorb-joins``): 15 of 32 joins, among them the AND2 into
+       revision 2's AOI21 on ``rsp_data[0]``, which became one AOI22. The
+       edit's design repair has a 20% slew margin and buffers the drop
+       event's net. The route of r28 left 0 violations; its sign-off passes
+       setup (+0.7 ps), slew, routing and DRC. The corner spacing of r26 did
+       not recur; no change aimed at it, so a like marker in a later route
+       would show in the routing and DRC checks again.
+     - Sign-off of r26 (fails) and r28 (``runs/signoff.rst``).

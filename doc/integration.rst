@@ -14,7 +14,7 @@ Each figure below names the run that measured it. Run r18 is the base
 design built from a clean checkout. Run r10 had the frozen RTL before the
 registered ``res_ready``, so its port arcs for ``res_ready`` and
 ``res_valid`` are not the base design's. Revision 2 is run r23, and revision 3
-is run r26.
+is run r28.
 
 Outline and pins
 ================
@@ -209,43 +209,18 @@ Every rising edge of ``core_clk`` at which ``res_valid`` is high is a
 transfer. After the accumulator drops ``res_ready``, one more record can
 arrive in the next cycle, and the accumulator must take it. The r10 database
 still has the earlier handshake, in which ``res_ready`` reached the output
-pin gate directly, so its views are not those of the base design here.
+pin gate directly, so its views are not those of the base design.
 
 The Liberty views give the arcs at the pins, relative to an ideal edge at
-the block's clock pin, so they contain the insertion delay. At 10 fF:
+the block's clock pin, so they contain the insertion delay. The tables
+below are generated from the committed views of the base (run r22) and of
+revisions 2 (run r23) and 3 (run r28) by ``make port-arcs``; each range
+spans the bits of a port and its rise and fall arcs, and the outputs are
+taken at 10 fF. The clock pins' rows are the views' insertion-delay arcs,
+which include the rise and fall of the clock at the pin. A setup arc below
+zero means that the data may arrive after the clock edge at the pin.
 
-.. list-table:: Port arcs of the Liberty views, r10
-   :header-rows: 1
-   :widths: 24 20 18 18
-
-   * - Pins
-     - Arc
-     - SS
-     - FF
-   * - ``in_valid``, ``in_data``
-     - setup
-     - -81 to -16 ps
-     - -71 to -43 ps
-   * - ``in_valid``, ``in_data``
-     - hold
-     - 50 to 113 ps
-     - 58 to 91 ps
-   * - ``in_ready``
-     - clock to output
-     - 530 to 581 ps
-     - 299 to 317 ps
-   * - ``res_ready``
-     - setup
-     - -343 to -334 ps
-     - -229 to -228 ps
-   * - ``res_ready``
-     - hold
-     - 483 to 498 ps
-     - 317 to 327 ps
-   * - ``res_valid``, ``res_data``
-     - clock to output
-     - 658 to 769 ps
-     - 413 to 469 ps
+.. include:: port_arcs.rst
 
 None of these arcs passes through an SRAM, so none rests on the SRAM's
 typical-only view.
@@ -395,12 +370,14 @@ move little. The views of revision 2 (run r23) are committed under
 ``views/eco1``: its LEF and pin order equal the base's, and its Liberty
 differs from the base's in the cell area and in port arcs and pin
 capacitances that the new route moved by a few ps and a fraction of a fF.
-The views of revision 3 (run r26) are committed under ``views/eco2``: its
+The views of revision 3 (run r28) are committed under ``views/eco2``: its
 LEF and pin order equal revision 2's, and its Liberty differs from revision
-2's in the cell area (38,229 against 38,208 um2) and in port arcs and pin
-capacitances moved by about 1 ps and 0.1 fF. Revision 3 misses setup inside
-the block by 12.8 ps at SS on one read-answer register (run r26), which the
-Liberty's port arcs do not show.
+2's in the cell area (38,230 against 38,208 um2) and in port arcs and pin
+capacitances moved by a few ps and a fraction of a fF. Inside the block,
+revision 3 keeps +0.7 ps of setup at SS (run r28), and hold at FF from
+``res_ready`` into its pin register misses by 3.4 ps, as in the base (3.3
+ps, run r22) and revision 2 (3.0 ps, run r23). That miss is inside the
+block's input path and is open in sign-off.
 
 The fabric
 ==========

@@ -696,7 +696,8 @@ leads the carry chain. Yosys (``equiv_make``, ``equiv_simple -seq 2``,
 The whole sign-off of r26 ran the revision's bench, coverage and mutants on
 the new form: bench 16 of 16 items, 99.8% of lines (960 of 962) and 99.1%
 of branches (336 of 339), mutants 26 of 30 and 19 of 20, with the survivors
-of the base. The faulty copies below were built on the former form and not
+of the base. The sign-off of r28, on the same RTL and bench, passed bench,
+coverage and mutants again, with the same five survivors. The faulty copies below were built on the former form and not
 run again.
 
 The bench item on the design instance passed (``pae_slice must stand once,

@@ -62,3 +62,12 @@ $(VIEWS_PINS): $(VIEWS_ODB) scripts/pin_order.tcl
 # registers are those of the views' clock-tree arcs.
 views-clock-report: $(VIEWS_LAYOUT) $(VIEWS_DIR)/pae_slice_model.sdc
 	$(call clock_report,$(VIEWS_ODB),$(VIEWS_DIR)/clock,$(VIEWS_DIR)/pae_slice_CORNER.spef,$(VIEWS_DIR)/pae_slice_model.sdc)
+
+# The port-arc tables of the integration notes, from the committed Liberty
+# views of the base and both revisions.
+.PHONY: port-arcs
+port-arcs: views/pae_slice_SS.lib views/pae_slice_FF.lib views/eco1/pae_slice_SS.lib views/eco1/pae_slice_FF.lib \
+  views/eco2/pae_slice_SS.lib views/eco2/pae_slice_FF.lib scripts/port_arcs.py
+	python3 scripts/port_arcs.py --level base views/pae_slice_SS.lib views/pae_slice_FF.lib \
+	  --level 'revision 2' views/eco1/pae_slice_SS.lib views/eco1/pae_slice_FF.lib \
+	  --level 'revision 3' views/eco2/pae_slice_SS.lib views/eco2/pae_slice_FF.lib --out doc/port_arcs.rst

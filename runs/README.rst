@@ -281,6 +281,16 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - not routed
      - not measured
      - ``r26_eco2.rst``
+   * - r28
+     - ECO2 on r23 again: join gates merged into their readers, 20% slew
+       margin at the edit; patch, edit, route, trim, views, sign-off
+     - +0.7 (sign-off; edit -29.5 on placement parasitics)
+     - 0 (sign-off)
+     - -3.4 at FF on ``res_ready`` (sign-off)
+     - not read
+     - 0 router violations; routing and DRC pass in sign-off
+     - not measured
+     - ``r28_eco2.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's

@@ -103,6 +103,51 @@ signed off.
      - n/a
      - 16 figures written to ``runs/signoff.csv``
 
+Sign-off of r28 (ECO2)
+======================
+
+``signoff run signoff/pae_slice_eco2.toml --record --out build/signoff/r28``
+on r28's final database, GDS and netlist, with revision 3's views rebuilt
+from it and copied to ``views/eco2``, in the clean clone at ``680e46b`` with
+the patch search and ``eco.mk`` of ``4fbd2f5``. The run started before
+revision 3 had a pending row, so its verdict was FAIL: 29 checks passed, and
+slack failed on ``res_ready``'s hold alone. Setup, slew, routing and DRC,
+which failed in r26, pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 60
+
+   * - Check
+     - Result
+     - Detail
+   * - lock, rebuilt, size, design, bench, coverage, mutants
+     - pass
+     - LEF, Liberty at SS and FF and pin order equal a fresh build; the
+       mutants check lists five survivors, those of the base (verification
+       document)
+   * - equiv, rtl, gatesim, frozen, goals
+     - pass
+     - ECO size 215 (cells added and moved against r23, limit 300);
+       ``gatesim`` 24 of 24 items
+   * - structure, crossings, sdc, constrained, exceptions, corners,
+       parasitics, clocks, placement, macros, grid, lvs, ir, power,
+       electrical
+     - pass
+     - 104.5 mW at TT; no pin over the slew limit
+   * - routing, drc
+     - pass
+     - 0 routing markers; the deck ran on 215 of the die's 1,073 windows
+   * - slack
+     - fail
+     - setup passes, worst +0.7 ps at SS; hold FF -3.4 ps in both modes
+       on ``res_ready`` into its pin register, 1 endpoint (row D14)
+   * - antenna, levels, faults, record
+     - n/a
+     - 16 figures written to ``runs/signoff.csv``
+
+A second run with the pending row in place, and the release run, follow below when done.
+
 Release runs
 ============
 

@@ -8,35 +8,35 @@ The design is **not signed off**, and release 1.0 has not been made. Every level
 
 - **Base (r22).** Every check passes except hold at FF on `res_ready` into its pin register, 3.3 ps short (`signoff/pending`, four attempts). `rebuilt` passes with r22's Liberty committed (`signoff run --only rebuilt`, commit `be10401`).
 - **ECO1 (r23).** SIGNOFF OPEN: 29 checks pass, and slack is open on the same endpoint, 3.0 ps short (`signoff/pending`).
-- **ECO2 (r26).** SIGNOFF FAIL: 26 checks pass. Setup is 12.8 ps short on one read-answer register, one net has 327 ps of slew against 320 ps, one M3 corner spacing breaks the deck, and `res_ready` hold is 1.7 ps short. The patch is 160 gates and 19 registers, proved by ABC cec, and the ECO adds or moves 198 cells.
+- **ECO2 (r28).** 29 checks pass; slack fails only on the same `res_ready` hold, 3.4 ps short, now under a pending row like the base and ECO1. Setup (+0.7 ps), slew, routing and DRC, which failed in r26, pass. The patch is 160 gates and 19 registers, proved by ABC cec, and the ECO adds or moves 215 cells.
 
-The base figures come from run r22 (`runs/r22_trim.rst`, `runs/signoff.rst`): r18's layout up to detailed routing (commit `c4aa58b`), r20's repair stage (commit `2dcb03b`), and the threshold-voltage trim, final stage, views and sign-off of commits `409e146` to `c8f9c0c`. The ECO1 figures come from run r23 (`runs/r23_eco1.rst`), made on r22's database with the scripts of `e306703`. The ECO2 figures come from run r26 (`runs/r26_eco2.rst`), made on r23's database with the scripts of `8e92b45`, and its sign-off with the views of `481acb4`. Each figure below names its run.
+The base figures come from run r22 (`runs/r22_trim.rst`, `runs/signoff.rst`): r18's layout up to detailed routing (commit `c4aa58b`), r20's repair stage (commit `2dcb03b`), and the threshold-voltage trim, final stage, views and sign-off of commits `409e146` to `c8f9c0c`. The ECO1 figures come from run r23 (`runs/r23_eco1.rst`), made on r22's database with the scripts of `e306703`. The ECO2 figures come from run r28 (`runs/r28_eco2.rst`), made on r23's database with the scripts of `4fbd2f5`, and its sign-off with r28's views, committed here. Each figure below names its run.
 
 ## Targets and results
 
-Times are at SS unless marked. "Sign-off" means the whole `signoff run` of the level; r22's and r26's are recorded in `runs/signoff.rst`, r23's in `runs/r23_eco1.rst`, and the figures of all three in `runs/signoff.csv`.
+Times are at SS unless marked. "Sign-off" means the whole `signoff run` of the level; r22's, r26's and r28's are recorded in `runs/signoff.rst`, r23's in `runs/r23_eco1.rst`, and the figures of all three in `runs/signoff.csv`.
 
-| Target | Specification | Base (r22) | ECO1 (r23) | ECO2 |
+| Target | Specification | Base (r22) | ECO1 (r23) | ECO2 (r28) |
 |---|---|---|---|---|
-| Setup, func | 937.5 ps, 28 ps uncertainty, 5% OCV | passes, +2.2 ps (sign-off) | passes, +0.9 ps (sign-off; r21 with the direct compare: -47.9 ps) | fails, -12.8 ps at `u_regs.rsp_data[0]`, 1 endpoint (sign-off) |
-| Hold, both modes | 8 ps uncertainty, SS and FF | -3.3 ps at FF on `res_ready` into its pin register (setup +4.0 ps on the same path); every other endpoint passes (sign-off) | -3.0 ps at FF on `res_ready`, 1 endpoint; every other endpoint passes (sign-off) | -1.7 ps at FF on `res_ready`, 1 endpoint; every other endpoint passes (sign-off) |
+| Setup, func | 937.5 ps, 28 ps uncertainty, 5% OCV | passes, +2.2 ps (sign-off) | passes, +0.9 ps (sign-off; r21 with the direct compare: -47.9 ps) | passes, +0.7 ps (sign-off; r26: -12.8 ps) |
+| Hold, both modes | 8 ps uncertainty, SS and FF | -3.3 ps at FF on `res_ready` into its pin register (setup +4.0 ps on the same path); every other endpoint passes (sign-off) | -3.0 ps at FF on `res_ready`, 1 endpoint; every other endpoint passes (sign-off) | -3.4 ps at FF on `res_ready`, 1 endpoint; every other endpoint passes (sign-off) |
 | Setup, shift | 10 ns | passes | passes | passes |
-| Fold loop slack at SS | 60 ps kept for ECO1's term (plan, section Budgets) | +2.2 ps (`u_fold.select_copy` to `u_fold.job`) | +0.9 ps on the base's accumulate path; the term itself adds one input on the decision | +0.8 ps (`u_fold.job[207]`) |
-| Slew, capacitance | 320 ps | passes | passes | fails on 1 pin: `u_regs.drop_held` D, 327.1 ps (sign-off) |
+| Fold loop slack at SS | 60 ps kept for ECO1's term (plan, section Budgets) | +2.2 ps (`u_fold.select_copy` to `u_fold.job`) | +0.9 ps on the base's accumulate path; the term itself adds one input on the decision | +0.7 ps (`u_fold.job[168]`, the block's worst endpoint) |
+| Slew, capacitance | 320 ps | passes | passes | passes (r26 failed on 1 pin, 327.1 ps) |
 | Clocks | port registers within 46.9 ps of the mean, 60 ps clock slew at TT | passes | passes | passes |
-| Routing, DRC, LVS | no violation, M1 to M7 | 0 router violations; routing, DRC and LVS pass | 0 router violations; routing and LVS pass, DRC see `runs/r23_eco1.rst` | 0 router violations; routing and DRC fail on one M3 corner spacing; LVS passes |
+| Routing, DRC, LVS | no violation, M1 to M7 | 0 router violations; routing, DRC and LVS pass | 0 router violations; routing and LVS pass, DRC see `runs/r23_eco1.rst` | 0 router violations; routing, DRC and LVS pass |
 | Static IR drop | 3% per rail | 1.42% VDD, 0.75% VSS | passes | passes |
 | Power at TT | SRAMs and logic, estimate | 103.8 mW | passes (`power`) | 104.5 mW |
 | Die area | 101,600 to 102,600 um2 | 102,207 um2 (361.206 x 282.96 um) | frozen, passes | frozen, passes |
 | Utilization over the L | near 46% at the start | 46.2% at global placement (r18); 48.1% routed | 48.1% routed | 48.2% routed |
 | SLVT share | at most 32% | 0.4% | 0.6% | 0.7% |
-| Cells | about 120,000 with one lane (ceiling 240,000) | 120,762 synthesized | patch of 189 gates and 13 flops against r22, proved by ABC cec | patch of 160 gates and 19 flops against r23, proved by ABC cec (r26; r24's search had failed at 702 gates) |
-| ECO size | at most 300 cells added or moved | | 246 (243 added, 3 moved; 104 removed, 51 resized in the edit, 103 twins in the trim) | 198 (sign-off; 194 added, 4 moved, 39 removed, 11 resized in the edit, 85 twins in the trim) |
+| Cells | about 120,000 with one lane (ceiling 240,000) | 120,762 synthesized | patch of 189 gates and 13 flops against r22, proved by ABC cec | patch of 160 gates and 19 flops against r23, 15 join gates merged into their readers, proved by ABC cec (r28; r24's search had failed at 702 gates) |
+| ECO size | at most 300 cells added or moved | | 246 (243 added, 3 moved; 104 removed, 51 resized in the edit, 103 twins in the trim) | 215 (sign-off; 212 added, 3 moved, 53 removed, 10 resized in the edit, 33 twins in the trim) |
 | Frozen layout, equivalence | pins, order, outline, clock tree; ECO netlist equals its RTL | | `frozen` and `equiv` pass | `frozen`, `equiv` and `rtl` pass |
-| Coverage, mutants | 90% lines and branches; mutants | 99.8% / 99.1%; mutants 26 of 30 and 19 of 20 | 99.8% / 99.1%; mutants 26 of 30 and 19 of 20 | pass (r26 sign-off, revision 3 bench) |
+| Coverage, mutants | 90% lines and branches; mutants | 99.8% / 99.1%; mutants 26 of 30 and 19 of 20 | 99.8% / 99.1%; mutants 26 of 30 and 19 of 20 | pass (r28 sign-off, revision 3 bench) |
 | Fold and lane throughput | 1.0 and 8.0 cycles a point | 1.0 and 8.0 | 1.0 and 8.0 | 1.0 and 8.0 |
-| Scan | 16 chains, core chains within 10% | 1,205 to 1,206 flops; shift simulation passes (r22) | 1,205 to 1,212 flops; shift simulation passes (r23) | 1,205 to 1,219 flops; shift simulation passes (r26) |
-| Control outputs after reset | never unknown | four-state simulation passes (r22) | passes (r23) | passes (r26) |
+| Scan | 16 chains, core chains within 10% | 1,205 to 1,206 flops; shift simulation passes (r22) | 1,205 to 1,212 flops; shift simulation passes (r23) | 1,205 to 1,219 flops; shift simulation passes (r28) |
+| Control outputs after reset | never unknown | four-state simulation passes (r22) | passes (r23) | passes (r28) |
 
 ## Closed and open
 
@@ -51,14 +51,13 @@ Closed:
 - Threshold-voltage trim on the routed database (`make trim`, r22): setup and hold misses are trimmed by swapping cells to twins of the same footprint on the extracted view, so no wire changes. It closed the merge-row and SI hold misses of the base and a 54.4 ps setup miss of ECO1's routed fold register.
 - ECO1 in the flag form (rows E1, E3, E8, E9): specification, review, fold model, bench cases at distances 1 to 8, patch, edit, route, trim, views and sign-off. It passes everything but the base's `res_ready` hold (r23).
 - ECO2's netlist patch (row E10, r26). The search pairs renamed pipeline stages to any depth, joins the held drop into the base's pending-event logic at one net proved by z3, keeps its counterexamples, and builds read-answer and count bits on their base twins. The patch is 160 gates and 19 registers, and ABC cec proves it against the resynthesized RTL. The RTL forms the drop count with the drop first and the clear last, which Yosys proves equal to the reviewed form.
-- ECO2's edit, route (0 router violations) and trim, and its views, committed with `[[rebuilt]]` entries, which pass (r26).
+- ECO2's layout (r28, row E11): the patch search merges 15 join gates into the gates that read them, which took a stage off the read-answer path that missed setup in r26, and the edit repairs slew with a 20% margin. Route with 0 router violations, trim, views (committed, `[[rebuilt]]` passes) and sign-off: setup, slew, routing and DRC pass. Only the base's `res_ready` hold is open.
 - Hand-off views (`make views`) of the base, ECO1 and ECO2, and the integration notes (`doc/integration.rst`, whose outline and pin spans now follow the committed pin order).
 - CI stops at global placement; `.ci/run` from a fresh clone with an empty HOME passed in 877 s on this machine (commit `f7f90d7`).
 
 Open:
-- Hold at FF on `res_ready`, base -3.3 ps, ECO1 -3.0 ps and ECO2 -1.7 ps (`signoff/pending` for the base and ECO1, row D14). Four attempts: the pin register with leaf and buffer counts (r18), an SLVT chain with a leaf search (r20), and threshold-voltage twins on the extracted view (r22). The twins that add delay at FF add more at SS, so the best point is -3.3 ps of hold against +4.0 ps of setup. A shorter tree or a pin register on a leaf that shares its path with the mean arrival would widen the window; neither is built.
-- The fold loop keeps +2.2 ps at SS in the base (+0.9 ps in ECO1, +0.8 ps in ECO2), not the 60 ps of the plan's budget. With the flag form ECO1's term no longer needs it.
-- ECO2 fails sign-off on three items besides `res_ready` (r26, row E11), after one layout attempt. Setup is 12.8 ps short at `u_regs.rsp_data[0]`, because the search joined the 0x16 term with an AND2 on the late side of revision 2's read-answer gates; it chooses joins by cell count and has no timing. The net into `u_regs.drop_held`'s D pin has 327.1 ps of slew against 320 ps (293 ps on placement parasitics at the edit). One M3 corner-to-corner spacing that the router did not report breaks the deck. `make eco2` now repairs the edit with a 20% slew margin, which buffers that net (28 ps at the edit, r27), but has not been routed since. A join off the late side, or a routed repair stage for the revisions, is not built; each layout fix needs another route of about 54 minutes.
+- Hold at FF on `res_ready`, base -3.3 ps, ECO1 -3.0 ps and ECO2 -3.4 ps (`signoff/pending` for all three levels, row D14). Four attempts: the pin register with leaf and buffer counts (r18), an SLVT chain with a leaf search (r20), and threshold-voltage twins on the extracted view (r22). The twins that add delay at FF add more at SS, so the best point is -3.3 ps of hold against +4.0 ps of setup. A shorter tree or a pin register on a leaf that shares its path with the mean arrival would widen the window; neither is built.
+- The fold loop keeps +2.2 ps at SS in the base (+0.9 ps in ECO1, +0.7 ps in ECO2), not the 60 ps of the plan's budget. With the flag form ECO1's term no longer needs it.
 - The clock nets of gated branches detour round the SRAMs in the route stage (row D16). Clock nets on M5 to M7 gave 21.9 ps more setup before repair and 385 fewer hold buffers at global routing (r25), but are not carried through routing, repair and the ECOs.
 - `make signoff` has not run end to end over the three levels. The figures of each level come from its stages run one by one in a clean clone, as named above. No release has been made. `signoff run --release`, which admits no pending row, gave SIGNOFF FAIL on the base (29 checks pass, slack fails on `res_ready`), on ECO1 (30 pass, the same) and on ECO2 (27 pass; routing, drc, slack and electrical fail as in r26's sign-off), as recorded in `runs/signoff.rst`.
 - Detailed routing of this block needs about 40 GB, so only one runs at a time on this machine.
