@@ -291,6 +291,16 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - 0 router violations; routing and DRC pass in sign-off
      - not measured
      - ``r28_eco2.rst``
+   * - r29
+     - the base level of ``make signoff`` from a clean checkout at
+       ``e6ff86c``, in progress
+     - +0.6 after the repair stage's timing repair, as r20 (flow)
+     - not read
+     - -10.4 before the ``res_ready`` window, as r20 (flow)
+     - 0, as r18
+     - detailed route: 0 router violations, 847,061 um, as r18
+     - not measured
+     - ``r29_base_clean.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's

@@ -128,7 +128,20 @@ pending row when the run started; the row is now in ``signoff/pending``
 like those of the base and revision 2. The ECO adds or moves 215 cells
 (sign-off's frozen figures; 212 added and 3 moved in the edit, limit 300).
 
-A second run with the pending row in place, and the release run, follow below when done.
+With the row in place, ``signoff run signoff/pae_slice_eco2.toml --out
+build/signoff/r28b`` on the same files gave:
+
+::
+
+   OPEN  slack        43 of 45 items passed, 358 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN pae_slice_eco2 (not signed off): 30 passed; open: slack; not applicable: antenna, levels, faults
+
+``record`` compares the figures with those that r28's first run wrote to
+``runs/signoff.csv``, and all 18 agree.
+``signoff run signoff/pae_slice_eco2.toml --release --out
+build/signoff/rel_r28``, which admits no pending row, gave SIGNOFF FAIL: 30
+checks passed, and slack failed on the same hold miss.
 
 An unrelated ``make final-image FLOW_VARIANT=eco2`` in the same clone, after
 its sources had been brought to ``680e46b``, found revision 2's edit older

@@ -146,7 +146,11 @@ which failed in r26, pass.
      - n/a
      - 16 figures written to ``runs/signoff.csv``
 
-A second run with the pending row in place, and the release run, follow below when done.
+With that row added to ``signoff/pending``, ``signoff run
+signoff/pae_slice_eco2.toml --out build/signoff/r28b`` on the same files
+gave SIGNOFF OPEN: 30 checks passed (``record`` compared 18 figures with
+r28's and all agree), and slack is open under the row. Revision 3 is not
+signed off.
 
 Release runs
 ============
@@ -164,3 +168,7 @@ A release run admits no pending row, so each level's open items fail it.
   build/signoff/rel_eco2`` on r26, in a clean clone at ``481acb4``: SIGNOFF
   FAIL, 27 checks passed (``record`` now compares with r26's figures), and
   routing, drc, slack and electrical failed as in r26's sign-off.
+* ``signoff run signoff/pae_slice_eco2.toml --release --out
+  build/signoff/rel_r28`` on r28, in the clean clone at ``680e46b`` with the
+  patch search of ``4fbd2f5`` and r28's views: SIGNOFF FAIL, 30 checks
+  passed, slack failed (hold FF -3.4 ps on ``res_ready`` in both modes).

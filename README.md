@@ -4,11 +4,11 @@
 
 ![routed layout of r22](runs/r22_final.png)
 
-The design is **not signed off**, and release 1.0 has not been made. Every level fails or stays open in sign-off on a few items, listed under "Closed and open":
+The design is **not signed off**, and release 1.0 has not been made. Every level stays open in sign-off on one item, the hold at FF from `res_ready` into its pin register, and `make signoff` has not yet run end to end; both are listed under "Closed and open":
 
 - **Base (r22).** Every check passes except hold at FF on `res_ready` into its pin register, 3.3 ps short (`signoff/pending`, four attempts). `rebuilt` passes with r22's Liberty committed (`signoff run --only rebuilt`, commit `be10401`).
 - **ECO1 (r23).** SIGNOFF OPEN: 29 checks pass, and slack is open on the same endpoint, 3.0 ps short (`signoff/pending`).
-- **ECO2 (r28).** 29 checks pass; slack fails only on the same `res_ready` hold, 3.4 ps short, now under a pending row like the base and ECO1. Setup (+0.7 ps), slew, routing and DRC, which failed in r26, pass. The patch is 160 gates and 19 registers, proved by ABC cec, and the ECO adds or moves 215 cells.
+- **ECO2 (r28).** SIGNOFF OPEN: 30 checks pass, and slack is open on the same endpoint, 3.4 ps short (`signoff/pending`). Setup (+0.7 ps), slew, routing and DRC, which failed in r26, pass. The patch is 160 gates and 19 registers, proved by ABC cec, and the ECO adds or moves 215 cells.
 
 The base figures come from run r22 (`runs/r22_trim.rst`, `runs/signoff.rst`): r18's layout up to detailed routing (commit `c4aa58b`), r20's repair stage (commit `2dcb03b`), and the threshold-voltage trim, final stage, views and sign-off of commits `409e146` to `c8f9c0c`. The ECO1 figures come from run r23 (`runs/r23_eco1.rst`), made on r22's database with the scripts of `e306703`. The ECO2 figures come from run r28 (`runs/r28_eco2.rst`), made on r23's database with the scripts of `4fbd2f5`, and its sign-off with r28's views, committed here. Each figure below names its run.
 
@@ -53,13 +53,13 @@ Closed:
 - ECO2's netlist patch (row E10, r26). The search pairs renamed pipeline stages to any depth, joins the held drop into the base's pending-event logic at one net proved by z3, keeps its counterexamples, and builds read-answer and count bits on their base twins. The patch is 160 gates and 19 registers, and ABC cec proves it against the resynthesized RTL. The RTL forms the drop count with the drop first and the clear last, which Yosys proves equal to the reviewed form.
 - ECO2's layout (r28, row E11): the patch search merges 15 join gates into the gates that read them, which took a stage off the read-answer path that missed setup in r26, and the edit repairs slew with a 20% margin. Route with 0 router violations, trim, views (committed, `[[rebuilt]]` passes) and sign-off: setup, slew, routing and DRC pass. Only the base's `res_ready` hold is open.
 - Hand-off views (`make views`) of the base, ECO1 and ECO2, and the integration notes (`doc/integration.rst`, whose outline and pin spans now follow the committed pin order).
-- CI stops at global placement; `.ci/run` from a fresh clone with an empty HOME passed in 877 s on this machine (commit `f7f90d7`).
+- CI stops at global placement; `.ci/run` from a fresh clone with an empty HOME passed in 1,219 s on this machine at commit `5c01107`, with a sign-off run beside it (877 s alone at `f7f90d7`).
 
 Open:
 - Hold at FF on `res_ready`, base -3.3 ps, ECO1 -3.0 ps and ECO2 -3.4 ps (`signoff/pending` for all three levels, row D14). Four attempts: the pin register with leaf and buffer counts (r18), an SLVT chain with a leaf search (r20), and threshold-voltage twins on the extracted view (r22). The twins that add delay at FF add more at SS, so the best point is -3.3 ps of hold against +4.0 ps of setup. A shorter tree or a pin register on a leaf that shares its path with the mean arrival would widen the window; neither is built.
 - The fold loop keeps +2.2 ps at SS in the base (+0.9 ps in ECO1, +0.7 ps in ECO2), not the 60 ps of the plan's budget. With the flag form ECO1's term no longer needs it.
 - The clock nets of gated branches detour round the SRAMs in the route stage (row D16). Clock nets on M5 to M7 gave 21.9 ps more setup before repair and 385 fewer hold buffers at global routing (r25), but are not carried through routing, repair and the ECOs.
-- `make signoff` has not run end to end over the three levels. The figures of each level come from its stages run one by one in a clean clone, as named above. No release has been made. `signoff run --release`, which admits no pending row, gave SIGNOFF FAIL on the base (29 checks pass, slack fails on `res_ready`), on ECO1 (30 pass, the same) and on ECO2 (27 pass; routing, drc, slack and electrical fail as in r26's sign-off), as recorded in `runs/signoff.rst`.
+- `make signoff` has not run end to end over the three levels. The three take about nine hours of this machine, more than one working window, so each level is now a target of its own (`make signoff-base`, `signoff-eco1`, `signoff-eco2`). The base level was started from a clean checkout at `e6ff86c` (run r29, `runs/r29_base_clean.rst`): its floorplan, placement and clock tree equal r18's byte for byte, and its global route, detailed route and repair stage give r18's and r20's figures line for line, but it had not finished when these figures were taken. The figures of each level come from its stages run one by one in a clean clone, as named above. No release has been made. `signoff run --release`, which admits no pending row, gave SIGNOFF FAIL on the base (29 checks pass, slack fails on `res_ready`), on ECO1 (30 pass, the same) and on ECO2 (r28: 30 pass, the same), as recorded in `runs/signoff.rst`.
 - Detailed routing of this block needs about 40 GB, so only one runs at a time on this machine.
 
 The design is flat, so flat timing across levels does not apply. The SDC sets no clock-path transition limit, so there is no own clock-slew script; the sign-off clocks check judges clock pins.
@@ -76,7 +76,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD and O
 | `make bench` | Lock, design and bench checks only |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `repair`, `trim`, `final`, `gds` | Flow stages in `build/flow`, each keyed on its inputs' content (variant `base` unless `FLOW_VARIANT` is given). `repair` mends slew, clock pins and timing on the extracted routed database and routes the block again from its guides; `trim` swaps cells to threshold-voltage twins of the same footprint against the remaining setup and hold misses; `final` starts from the trimmed database unless `FLOW_ROUTE_REPAIR=0` |
 | `make cts-report`, `make final-image` | Clock tree report at SS and FF, and the routed-design picture |
-| `make views`, `make pin-order`, `make views-clock-report` | The hand-off views of the variant's final database (GDS, LEF, Liberty and SPEF at SS and FF, netlist, flat SDC of both modes, pin order) in `build/views/VARIANT` with their read-back check, the pin order alone, and the insertion delay under the views' constraints; `views/` holds the committed LEF, Liberty and pin order (see `doc/integration.rst`) |
+| `make views`, `make pin-order`, `make views-clock-report`, `make port-arcs` | The hand-off views of the variant's final database (GDS, LEF, Liberty and SPEF at SS and FF, netlist, flat SDC of both modes, pin order) in `build/views/VARIANT` with their read-back check, the pin order alone, the insertion delay under the views' constraints, and the port-arc tables of the integration notes from the committed Liberty views; `views/` holds the committed LEF, Liberty and pin order (see `doc/integration.rst`) |
 | `make early`, `make check-targets`, `make check-final` | Early sign-off and the target check on the placed and on the final database |
 | `make netlist-checks` | Scan shift and four-state simulations of the final netlist, with their bad cases |
 | `make eco1`, `make eco2` | Patch a copy of the RTL and bench (`eco/`), synthesize it, find the netlist patch against the start's final netlist, edit and route the start's database, trim it, and write the revision's GDS |
