@@ -55,7 +55,7 @@ Status
 When this record was written, the repair stage's detailed route (a full
 route from the guides, on 12 threads) was running; it had waited for the
 lock while r28's two sign-off runs ran. Its first two passes left 35,685
-and 4,182 violations, as r20's did (``r20_route_repair.rst``). The trim, final stage, GDS, views,
+and 4,182 violations, as r20's did (run record of r20). The trim, final stage, GDS, views,
 the level's ``signoff run`` and the own checks follow it, about 1.5 hours
 more. None of them has run in r29, so r29 gives no sign-off figure yet, and
 the base's figures in the README remain those of r22. The build folder of
