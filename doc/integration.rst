@@ -10,8 +10,11 @@ returns residual records to the accumulator on ``core_clk``. The ports,
 packets and registers are given in the interface document, and the outline
 in the plan.
 
-Each figure below names the run that measured it. Run r18 is the base
-design built from a clean checkout. Run r10 had the frozen RTL before the
+Each figure below names the run that measured it. Run r29 is the base
+design built by ``make signoff-base`` from a clean checkout; its layout,
+views and sign-off figures equal those of run r22, which was made stage by
+stage (r18's layout, r20's repair stage and r22's threshold-voltage trim).
+Run r10 had the frozen RTL before the
 registered ``res_ready``, so its port arcs for ``res_ready`` and
 ``res_valid`` are not the base design's. Revision 2 is run r23, and revision 3
 is run r28.
@@ -96,13 +99,13 @@ The two clocks are asynchronous to each other, and the block needs no phase
 relation between them. The block has its own trees, so the SoC delivers each
 clock to its pin only.
 
-The insertion delay from each clock pin to the block's registers (r18) is
+The insertion delay from each clock pin to the block's registers (r29) is
 given below, with an ideal edge at the pin and without derate, from the
 flow's clock report on the extracted layout under the views' constraints
 (``make views-clock-report``). The SRAMs' clock pins are among the earliest
 sinks.
 
-.. list-table:: Insertion delay, r18
+.. list-table:: Insertion delay, r29
    :header-rows: 1
    :widths: 16 10 14 14 14
 
@@ -113,38 +116,38 @@ sinks.
      - Maximum
    * - ``core_clk``
      - SS
-     - 464.4 ps
-     - 533.9 ps
-     - 641.2 ps
+     - 463.6 ps
+     - 533.1 ps
+     - 641.1 ps
    * - ``core_clk``
      - FF
-     - 296.4 ps
-     - 348.4 ps
+     - 295.6 ps
+     - 347.7 ps
      - 440.7 ps
    * - ``fab_clk``
      - SS
-     - 166.6 ps
-     - 177.6 ps
-     - 185.5 ps
+     - 166.9 ps
+     - 177.7 ps
+     - 185.0 ps
    * - ``fab_clk``
      - FF
-     - 113.9 ps
-     - 118.3 ps
-     - 124.0 ps
+     - 114.1 ps
+     - 118.5 ps
+     - 123.9 ps
 
 The port budgets below count from the block's mean arrival. The top must
 therefore deliver each clock to the block's pin earlier than to its own
 registers on the same interface by the block's mean insertion delay, so that
 the registers on both sides of the port are clocked together. For
-``core_clk`` this is about 534 ps at SS and 348 ps at FF, a ratio of 0.65. A
+``core_clk`` this is about 533 ps at SS and 348 ps at FF, a ratio of 0.65. A
 top balanced at one corner keeps the budgets at the other only if its own
 tree scales alike, so both corners must be checked.
 
 OpenROAD's clock tree builder takes the ``max_clock_tree_path`` arc of the
 Liberty view as the macro's insertion delay, unless it is run with
-``-no_insertion_delay``. That arc is the latest register (641.2 ps at SS in r18),
-110 ps later than the mean. A top built that way clocks its own registers
-about 110 ps late against the block's, which its port timing must absorb, or
+``-no_insertion_delay``. That arc is the latest register (641.1 ps at SS in r29),
+108 ps later than the mean. A top built that way clocks its own registers
+about 108 ps late against the block's, which its port timing must absorb, or
 the block's pin must be balanced to the mean by hand.
 
 Resets
@@ -238,25 +241,25 @@ database as it stands and does not run the flow.
 
    * - File
      - Contents
-     - Size, r10
+     - Size, r29
    * - ``pae_slice.gds``
      - the full layout
-     - 158.8 MB
+     - 157.6 MB
    * - ``pae_slice.lef``
      - abstract with pins and obstructions
      - 38.9 kB
    * - ``pae_slice_SS.lib``, ``pae_slice_FF.lib``
      - timing model of the functional mode, one for each corner
-     - 183.6 kB, 183.2 kB
+     - 183.0 kB, 182.5 kB
    * - ``pae_slice.v``
      - final netlist with scan, without taps, fill and decap
-     - 15.3 MB
+     - 15.1 MB
    * - ``pae_slice_SS.spef``, ``pae_slice_FF.spef``
      - extracted parasitics
-     - 177.9 MB each
+     - 174.8 MB each
    * - ``pae_slice_func.sdc``, ``pae_slice_shift.sdc``
      - the block's constraints of each mode, flat
-     - 204 kB each
+     - 207 kB, 206 kB
    * - ``pae_slice_pins.csv``
      - pin order
      - 11.1 kB
@@ -266,9 +269,10 @@ committed under ``views/``, and sign-off checks that they equal a fresh
 build. The copies committed now are those of run r22, r18's routed base
 after the repair stage (r20) and the threshold-voltage trim (r22). Neither
 changed the pins or the outline of r18, so the LEF and pin order are
-unchanged, and the insertion delays and port timing quoted below are still
-r18's. The trim moved the ``res_ready`` and ``res_valid`` arcs of the
-Liberty by a few ps.
+r18's; the trim moved the ``res_ready`` and ``res_valid`` arcs of the
+Liberty by a few ps. Run r29 built the base again from a clean checkout,
+and sign-off's ``rebuilt`` check found its LEF, Liberty and pin order equal
+to the committed copies.
 
 * LEF. ``SIZE`` is the bounding box, because the kit's technology LEF defines
   no OVERLAP layer for a rectilinear outline. The obstructions cover the L
@@ -301,8 +305,11 @@ Liberty by a few ps.
 
 ``make views`` ends with a check that reads the LEF and both Liberty files
 back. It fails unless all three have the same signal pins and every clock to
-output at FF is below 90% of the one at SS. In r10 the FF view reads 0.52 to 0.72 of SS over the load table. A view
-written with both corners loaded read 0.80 to 1.01 of SS and failed.
+output at FF is below 90% of the one at SS. In r10 the FF view read 0.52
+to 0.72 of SS over the load table, and a view written with both corners
+loaded read 0.80 to 1.01 of SS and failed. In r29 the ``core_clk`` clock to
+output spans 389.0 to 592.2 ps at FF against 615.3 to 931.0 ps at SS, and
+the check passes.
 
 Scan
 ====
@@ -319,17 +326,20 @@ Power
 =====
 
 The block's supply pins are on M8, above an M7 and M8 strap grid. Signals
-use M1 to M7 only, and M8 carries nothing but the block's supply. The r18
-sign-off took 103.8 mW on the workload run at TT (r10: 103.6 mW, of which
-72.0 mW in the SRAMs).
+use M1 to M7 only, and M8 carries nothing but the block's supply. The r29
+sign-off took 103.8 mW on the workload run at TT, of which 72.1 mW in the
+SRAMs, as r18's (r10: 103.6 mW).
 
 The static IR drop limit is 3% of each rail, and the drops of the SoC's grid
 and of the block's own grid add. In the r10 sign-off the block's own grid
-dropped 1.18% (8.3 mV), and in the r18 sign-off 1.42% on VDD and 0.75% on
-VSS, with every M8 supply pin held at the rail. The SoC's grid up to the
-block's M8 pins may therefore take 1.5%, and it must reach every M8 strap
-of both rails. These drops are estimates, because the SRAMs
-count in it with a fixed 1.5 mW each rather than a characterized figure.
+dropped 1.18% (8.3 mV), and in the r29 sign-off 1.42% (9.9 mV) on VDD and
+0.75% (5.2 mV) on VSS, as in r18's, with every M8 supply pin held at the
+rail. The SoC's grid up to the block's M8 pins may therefore take 1.5%, and
+it must reach every M8 strap of both rails. These drops are estimates,
+because the SRAMs' share of the current (72.1 of the 103.8 mW) comes from
+their typical-only Liberty view rather than from a characterized figure.
+An earlier text of these notes gave a fixed 1.5 mW for each SRAM; that is
+the plan's budget figure, not what sign-off used.
 
 Revisions
 =========

@@ -293,12 +293,13 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - ``r28_eco2.rst``
    * - r29
      - the base level of ``make signoff`` from a clean checkout at
-       ``e6ff86c``, in progress
-     - +0.6 after the repair stage's timing repair, as r20 (flow)
-     - not read
-     - -10.4 before the ``res_ready`` window, as r20 (flow)
+       ``e6ff86c``: layout, views, sign-off, own checks
+     - +2.2 (sign-off, as r22)
+     - 0 (sign-off)
+     - -3.3 at FF on ``res_ready`` (sign-off, as r22)
      - 0, as r18
-     - detailed route: 0 router violations, 847,061 um, as r18
+     - 0 router violations, 846,418 um; routing, DRC and LVS pass in
+       sign-off
      - not measured
      - ``r29_base_clean.rst``
 

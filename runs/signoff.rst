@@ -1,3 +1,20 @@
+Sign-off of r29 (make signoff-base)
+===================================
+
+``make signoff-base FLOW_LOCK=/var/cache/drt.lock`` in a clean clone at
+``e6ff86c`` built the base from an empty build folder and ran
+``signoff run signoff/pae_slice.toml --out build/signoff/base`` on its final
+database, GDS, netlists and views (run record of r29). The verdict was
+SIGNOFF OPEN: 29 checks pass, and slack is open only on its pending row,
+hold at FF on ``res_ready`` by 3.3 ps in both modes (row D14). Every figure
+equals r22's below, and ``record`` passed 17 of 17 items against the
+committed figures. ``rebuilt`` passed 4 of 4 items, so the clean build
+gives the committed LEF, Liberty and pin order.
+
+``signoff run signoff/pae_slice.toml --release --out build/signoff/base-release``
+on r29's build gave SIGNOFF FAIL: 29 checks pass, and slack fails on that
+hold, since the release bars admit no pending row.
+
 Sign-off of r22
 ===============
 
