@@ -336,10 +336,8 @@ dropped 1.18% (8.3 mV), and in the r29 sign-off 1.42% (9.9 mV) on VDD and
 0.75% (5.2 mV) on VSS, as in r18's, with every M8 supply pin held at the
 rail. The SoC's grid up to the block's M8 pins may therefore take 1.5%, and
 it must reach every M8 strap of both rails. These drops are estimates,
-because the SRAMs' share of the current (72.1 of the 103.8 mW) comes from
-their typical-only Liberty view rather than from a characterized figure.
-An earlier text of these notes gave a fixed 1.5 mW for each SRAM; that is
-the plan's budget figure, not what sign-off used.
+because each SRAM counts in them with the fixed 1.5 mW that the
+specification gives for static IR, not with a characterized figure.
 
 Revisions
 =========
