@@ -16,8 +16,9 @@ views and sign-off figures equal those of run r22, which was made stage by
 stage (r18's layout, r20's repair stage and r22's threshold-voltage trim).
 Run r10 had the frozen RTL before the
 registered ``res_ready``, so its port arcs for ``res_ready`` and
-``res_valid`` are not the base design's. Revision 2 is run r23, and revision 3
-is run r28.
+``res_valid`` are not the base design's. Revision 2 is run r23, built again
+by ``make signoff-eco1`` in run r30 with equal views, and revision 3 is run
+r28.
 
 Outline and pins
 ================

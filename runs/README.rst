@@ -302,6 +302,17 @@ um2, and the area is that of the placed cells, taps and SRAMs.
        sign-off
      - not measured
      - ``r29_base_clean.rst``
+   * - r30
+     - the ECO1 level of ``make signoff`` on r29, at ``38c7847``: patch,
+       edit, route, trim, views, sign-off, own checks
+     - +0.9 (sign-off, as r23)
+     - 0 (sign-off)
+     - -3.0 at FF on ``res_ready`` (sign-off, as r23)
+     - not read
+     - 0 router violations, 855,199 um; routing, DRC and LVS pass in
+       sign-off
+     - not measured
+     - ``r30_eco1_clean.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's
