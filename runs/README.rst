@@ -313,6 +313,16 @@ um2, and the area is that of the placed cells, taps and SRAMs.
        sign-off
      - not measured
      - ``r30_eco1_clean.rst``
+   * - r31
+     - the ECO2 level of ``make signoff`` on r30, at ``38c7847``, in
+       progress (route done)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 router violations, 861,987 um, as r28
+     - not measured
+     - ``r31_eco2_clean.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's

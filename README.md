@@ -59,7 +59,7 @@ Open:
 - Hold at FF on `res_ready`, base -3.3 ps, ECO1 -3.0 ps and ECO2 -3.4 ps (`signoff/pending` for all three levels, row D14). Four attempts: the pin register with leaf and buffer counts (r18), an SLVT chain with a leaf search (r20), and threshold-voltage twins on the extracted view (r22). The twins that add delay at FF add more at SS, so the best point is -3.3 ps of hold against +4.0 ps of setup. A shorter tree or a pin register on a leaf that shares its path with the mean arrival would widen the window; neither is built.
 - The fold loop keeps +2.2 ps at SS in the base (+0.9 ps in ECO1, +0.7 ps in ECO2), not the 60 ps of the plan's budget. With the flag form ECO1's term no longer needs it.
 - The clock nets of gated branches detour round the SRAMs in the route stage (row D16). Clock nets on M5 to M7 gave 21.9 ps more setup before repair and 385 fewer hold buffers at global routing (r25), but are not carried through routing, repair and the ECOs.
-- `make signoff` has not yet run end to end over the three levels. The three take about nine hours of this machine, more than one working window, so each level is a target of its own (`make signoff-base`, `signoff-eco1`, `signoff-eco2`), run in turn in one clean clone. The base level has run from an empty build folder at `e6ff86c` (run r29) and the ECO1 level on its database at `38c7847` (run r30), and both gave SIGNOFF OPEN with every own check passing. The ECO2 level was running when these figures were taken, so the ECO2 figures still come from r28, built stage by stage. No release has been made. `signoff run --release`, which admits no pending row, gave SIGNOFF FAIL on the base (r29: 29 checks pass, slack fails on `res_ready`), on ECO1 (r23: 30 pass, the same) and on ECO2 (r28: 30 pass, the same), as recorded in `runs/signoff.rst`.
+- `make signoff` has not yet run end to end over the three levels. The three take about nine hours of this machine, more than one working window, so each level is a target of its own (`make signoff-base`, `signoff-eco1`, `signoff-eco2`), run in turn in one clean clone. The base level has run from an empty build folder at `e6ff86c` (run r29) and the ECO1 level on its database at `38c7847` (run r30), and both gave SIGNOFF OPEN with every own check passing. The ECO2 level (run r31, `runs/r31_eco2_clean.rst`) was running when these figures were taken; its patch, edit and route had repeated r28's figures, but it had no sign-off yet, so the ECO2 figures still come from r28, built stage by stage. No release has been made. `signoff run --release`, which admits no pending row, gave SIGNOFF FAIL on the base (r29: 29 checks pass, slack fails on `res_ready`), on ECO1 (r23: 30 pass, the same) and on ECO2 (r28: 30 pass, the same), as recorded in `runs/signoff.rst`.
 - Detailed routing of this block needs about 40 GB, so only one runs at a time on this machine.
 
 The design is flat, so flat timing across levels does not apply. The SDC sets no clock-path transition limit, so there is no own clock-slew script; the sign-off clocks check judges clock pins.
