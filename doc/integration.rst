@@ -18,7 +18,7 @@ Run r10 had the frozen RTL before the
 registered ``res_ready``, so its port arcs for ``res_ready`` and
 ``res_valid`` are not the base design's. Revision 2 is run r23, built again
 by ``make signoff-eco1`` in run r30 with equal views, and revision 3 is run
-r28.
+r28, built again by ``make signoff-eco2`` in run r31 with equal views.
 
 Outline and pins
 ================

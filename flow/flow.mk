@@ -208,9 +208,13 @@ cts-report: $(FLOW_RESULTS)/4_cts.odb
 	$(call clock_report,$<,$(FLOW_REPORTS)/cts_clock)
 
 # PICTURE OF THE ROUTED DESIGN
+# The picture of the routed block at 1,400 pixels, and a copy at 700 pixels
+# and 128 colours (ImageMagick) small enough to commit with the run records.
 final-image: $(FLOW_RESULTS)/6_final.odb
 	PAE_ODB=$< PAE_IMAGE=$(FLOW_REPORTS)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init flow/final_image.tcl > $(FLOW_REPORTS)/final_image.log 2>&1
 	test -s $(FLOW_REPORTS)/final.png
+	convert $(FLOW_REPORTS)/final.png -resize 700x -strip -colors 128 PNG8:$(FLOW_REPORTS)/final_small.png
+	test -s $(FLOW_REPORTS)/final_small.png
 
 include flow/views.mk

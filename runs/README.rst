@@ -314,13 +314,14 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - not measured
      - ``r30_eco1_clean.rst``
    * - r31
-     - the ECO2 level of ``make signoff`` on r30, at ``38c7847``, in
-       progress (route done)
+     - the ECO2 level of ``make signoff`` on r30, at ``38c7847``: patch,
+       edit, route, trim, views, sign-off, own checks
+     - +0.7 (sign-off, as r28)
+     - 0 (sign-off)
+     - -3.4 at FF on ``res_ready`` (sign-off, as r28)
      - not read
-     - not read
-     - not read
-     - not read
-     - 0 router violations, 861,987 um, as r28
+     - 0 router violations, 861,987 um; routing, DRC and LVS pass in
+       sign-off
      - not measured
      - ``r31_eco2_clean.rst``
 

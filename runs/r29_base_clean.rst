@@ -151,3 +151,10 @@ filled up with the sign-off folders of earlier runs. The ECO1 level and the
 release run that had just started both died on it within two minutes, and
 were started again once the old folders were removed. r29's own files were
 complete before that and were not touched.
+
+Picture
+-------
+
+``runs/r29_final.png`` is the routed layout of r29, drawn by
+``flow/final_image.tcl`` from its final database and reduced to 700 pixels
+and 128 colours as ``make final-image`` does. The README shows it.

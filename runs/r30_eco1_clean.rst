@@ -73,6 +73,25 @@ Own checks on r30's final database and netlist::
    FOUR STATE PASS: no control output unknown in 3789 samples
    FOUR STATE FAIL: 10 unknown samples of control outputs       (planted bad netlist)
 
-No release run (``--release``) was made on r30; r23's gave SIGNOFF FAIL on
-the same hold (``runs/signoff.rst``). The layout equals r23's in every
-figure, so no new picture was drawn.
+Release run
+-----------
+
+``signoff run signoff/pae_slice_eco1.toml --release --out build/signoff/eco1-release``
+on r30's build, under the same lock, gave SIGNOFF FAIL, since the release
+bars admit no pending row::
+
+   fail hold/func/FF: -0.002987 ns (at least 0), res_ready to u_output.ready_pin$_DFF_P_/D; 1 of 40265 endpoints miss, by 0.002987 ns in all
+   fail hold/shift/FF: -0.002987 ns (at least 0), res_ready to u_output.ready_pin$_DFF_P_/D; 1 of 59370 endpoints miss, by 0.002987 ns in all
+   SIGNOFF FAIL pae_slice_eco1 (not signed off): 30 passed; failed: slack; not applicable: antenna, levels, faults
+
+Every other check passed as in the level's own run, ``record`` with 18 of
+18 items. The ``rtl`` check notes that one of 59,458 compare points
+(``g_lane[0].u_lane.u_normal.seed[15]``) rests on 20,000 random cycles and
+not on a proof, as in every run since r16.
+
+Picture
+-------
+
+``runs/r30_final.png`` is the routed layout of r30, drawn by
+``flow/final_image.tcl`` from its final database and reduced to 700 pixels
+and 128 colours as ``make final-image`` does.

@@ -1,19 +1,81 @@
-Sign-off of r29 (make signoff-base)
-===================================
+=============
+Sign-off runs
+=============
 
-``make signoff-base FLOW_LOCK=/var/cache/drt.lock`` in a clean clone at
-``e6ff86c`` built the base from an empty build folder and ran
-``signoff run signoff/pae_slice.toml --out build/signoff/base`` on its final
-database, GDS, netlists and views (run record of r29). The verdict was
-SIGNOFF OPEN: 29 checks pass, and slack is open only on its pending row,
-hold at FF on ``res_ready`` by 3.3 ps in both modes (row D14). Every figure
-equals r22's below, and ``record`` passed 17 of 17 items against the
-committed figures. ``rebuilt`` passed 4 of 4 items, so the clean build
-gives the committed LEF, Liberty and pin order.
+Sign-off of make signoff (r29 to r31)
+=====================================
 
-``signoff run signoff/pae_slice.toml --release --out build/signoff/base-release``
-on r29's build gave SIGNOFF FAIL: 29 checks pass, and slack fails on that
-hold, since the release bars admit no pending row.
+``make signoff`` ran its three levels in turn in one clean clone:
+``make signoff-base`` from an empty build folder at ``e6ff86c`` (r29), then
+``make signoff-eco1`` (r30) and ``make signoff-eco2`` (r31) at ``38c7847``,
+which changes no input of the base. Each level ran ``signoff run`` on its
+final database, GDS, netlists and views, into ``build/signoff/LEVEL``, and
+each level's release run followed on the same build under the same lock
+(``--release --out build/signoff/LEVEL-release``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Figure
+     - Base (r29)
+     - ECO1 (r30)
+     - ECO2 (r31)
+   * - verdict
+     - SIGNOFF OPEN, 29 pass
+     - SIGNOFF OPEN, 30 pass
+     - SIGNOFF OPEN, 30 pass
+   * - release verdict
+     - SIGNOFF FAIL, 29 pass, slack fails
+     - SIGNOFF FAIL, 30 pass, slack fails
+     - SIGNOFF FAIL, 30 pass, slack fails
+   * - setup at SS
+     - +2.2 ps, ``u_fold.select_copy[4]`` to ``u_fold.job[195]``
+     - +0.9 ps, ``u_fold.select_copy[0]`` to ``u_fold.job[119]``
+     - +0.7 ps, ``u_fold.select_copy[4]`` to ``u_fold.job[168]``
+   * - hold at FF (pending)
+     - -3.3 ps, ``res_ready`` to ``u_output.ready_pin``
+     - -3.0 ps, the same endpoint
+     - -3.4 ps, the same endpoint
+   * - worst slew at SS
+     - 311.5 ps
+     - 314.5 ps
+     - 314.8 ps
+   * - port skew, clock slew at TT
+     - 30.4 ps, 41.6 ps
+     - 30.0 ps, 41.2 ps
+     - 29.1 ps, 57.3 ps
+   * - wire, router violations
+     - 846,418 um, 0
+     - 855,199 um, 0
+     - 861,987 um, 0
+   * - IR drop VDD, VSS
+     - 1.42%, 0.75%
+     - 1.41%, 0.75%
+     - 1.41%, 0.75%
+   * - power at TT
+     - 103.8 mW
+     - 104.4 mW
+     - 104.5 mW
+   * - coverage, mutants
+     - 99.8% and 99.1%; 26 of 30, 19 of 20
+     - 99.8% and 99.1%; 26 of 30, 19 of 20
+     - 99.8% and 99.1%; 26 of 30, 19 of 20
+   * - ``eco_cells``
+     - none (no frozen table)
+     - 246
+     - 215
+   * - ``rebuilt``, ``record``
+     - pass, 17 of 17
+     - pass, 18 of 18
+     - pass, 18 of 18
+
+Every figure equals that of the run that built the level stage by stage
+before (r22, r23 and r28). The ``rtl`` check of every level proves all
+registers but one, ``g_lane[0].u_lane.u_normal.seed[15]``, whose next state
+rests on 20,000 random cycles, as in every run since r16. The run records
+of r29, r30 and r31 hold the command lines, the own checks and the
+incidents.
 
 Sign-off of r22
 ===============
