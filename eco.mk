@@ -11,7 +11,7 @@ ECO_ROUTE_CORES ?= 12
 ECO1_START ?= base
 ECO2_START ?= eco1
 ECO_RESULTS_ROOT = $(FLOW_WORK)/results/asap7/pae_slice
-ECO_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard model/*)) design.json \
+ECO_SOURCE_INPUTS = $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard model/*)) design.json \
   scripts/eco_design.py flow/flow.sdc flow/config.mk
 
 .PHONY: eco1 eco2
@@ -22,7 +22,7 @@ ECO_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard mo
 define eco_sources
 $(ECO_BUILD)/$(1)/sources.sha1: FORCE
 	@mkdir -p $(ECO_BUILD)/$(1)
-	@(cat $(ECO_SYNTH_INPUTS) $(2); echo '$(FLOW_DONT_USE)') | sha1sum > $$@.new
+	@(cat $(ECO_SOURCE_INPUTS) $(2); echo '$(FLOW_DONT_USE)') | sha1sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(ECO_BUILD)/$(1)/rtl/pae_slice.sv: $(ECO_BUILD)/$(1)/sources.sha1
@@ -36,11 +36,33 @@ endef
 $(eval $(call eco_sources,eco1,eco/eco1_rtl.patch eco/eco1_bench.patch))
 $(eval $(call eco_sources,eco2,eco/eco1_rtl.patch eco/eco1_bench.patch eco/eco2_rtl.patch eco/eco2_bench.patch))
 
+# STAGE KEYS
+# As in the base flow, each stage is keyed on a hash of what it reads, so a
+# change to the bench or the model alone renews the copy for sign-off and
+# reruns no layout stage.
+define eco_hash
+$(ECO_BUILD)/$(1)/$(2).sha1: $(3)
+	@mkdir -p $(ECO_BUILD)/$(1)
+	@(cat $(4); echo '$(5)') | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+ECO_EDIT_INPUTS = flow/eco.tcl flow/supplies.tcl
+ECO_ROUTE_INPUTS = flow/eco_route.tcl flow/detail_route_args.tcl flow/route_clear.tcl
+
+define eco_keys
+$(call eco_hash,$(1),synth,$(ECO_BUILD)/$(1)/rtl/pae_slice.sv,$(ECO_BUILD)/$(1)/rtl/*.sv flow/flow.sdc flow/config.mk,$(FLOW_DONT_USE))
+$(call eco_hash,$(1),patch,FORCE,scripts/eco_patch.py,$(ECO_PATCH_ARGS) $($(1)_PATCH_EXTRA))
+$(call eco_hash,$(1),edit,FORCE,$(ECO_EDIT_INPUTS),$($(1)_SLEW_MARGIN))
+$(call eco_hash,$(1),route,FORCE,$(ECO_ROUTE_INPUTS),$(ECO_ROUTE_CORES))
+$(call eco_hash,$(1),trim,FORCE,$(FLOW_TRIM_INPUTS))
+endef
+
 # SYNTHESIS OF THE PATCHED RTL
 # The base's synthesis settings, on the copy's file list in the order that
 # flow/config.mk gives.
 define eco_synth
-$(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v: $(ECO_BUILD)/$(1)/rtl/pae_slice.sv
+$(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v: $(ECO_BUILD)/$(1)/synth.sha1
 	$(ORFS) FLOW_VARIANT=$(1) ASAP7_USE_VT="LVT RVT" \
 	  VERILOG_FILES="$(CURDIR)/$(ECO_BUILD)/$(1)/rtl/pae_pkg.sv $$$$(ls $(CURDIR)/$(ECO_BUILD)/$(1)/rtl/*.sv | grep -v /pae_pkg.sv | xargs)" \
 	  do-yosys-canonicalize do-yosys
@@ -91,7 +113,8 @@ ECO1_PATCH ?= $(ECO_BUILD)/eco1/PATCH.json
 ECO2_PATCH ?= $(ECO_BUILD)/eco2/PATCH.json
 
 define eco_patch
-$(ECO_BUILD)/$(1)/PATCH.json: $(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v $(ECO_RESULTS_ROOT)/$(2)/6_final.v scripts/eco_patch.py
+$(ECO_BUILD)/$(1)/PATCH.json: $(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v $(ECO_RESULTS_ROOT)/$(2)/6_final.v \
+  $(ECO_BUILD)/$(1)/patch.sha1
 	python3 scripts/eco_patch.py --base $(ECO_RESULTS_ROOT)/$(2)/6_final.v --new $(ECO_RESULTS_ROOT)/$(1)/1_2_yosys.v \
 	  $(ECO_PATCH_LIBERTY) $(foreach cell,$(FLOW_DONT_USE),--dont-use '$(cell)') \
 	  $(ECO_PATCH_ARGS) $($(1)_PATCH_EXTRA) --out $$@.new --report $(ECO_BUILD)/$(1)/patch_report.txt --prefix $(1)_
@@ -106,7 +129,7 @@ $(eval $(call eco_patch,eco2,$(ECO2_START)))
 # of its own on ECO_ROUTE_CORES threads. The final report and the GDS are the
 # flow's own stages on the revision's variant.
 define eco_layout
-$(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb: $(3) $(ECO_RESULTS_ROOT)/$(2)/6_final.odb flow/eco.tcl flow/supplies.tcl
+$(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb: $(3) $(ECO_RESULTS_ROOT)/$(2)/6_final.odb $(ECO_BUILD)/$(1)/edit.sha1
 	mkdir -p $(ECO_RESULTS_ROOT)/$(1)
 	cp $(ECO_RESULTS_ROOT)/$(2)/6_final.sdc $(ECO_RESULTS_ROOT)/$(1)/6_1_fill.sdc
 	PAE_ECO_START=$(CURDIR)/$(ECO_RESULTS_ROOT)/$(2)/6_final.odb \
@@ -115,14 +138,13 @@ $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb: $(3) $(ECO_RESULTS_ROOT)/$(2)/6_final.odb 
 	PAE_ECO_PATCH=$(CURDIR)/$(3) PAE_ECO_SLEW_MARGIN=$($(1)_SLEW_MARGIN) \
 	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
-$(ECO_RESULTS_ROOT)/$(1)/6_0_eco_route.odb: $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb flow/eco_route.tcl \
-  flow/detail_route_args.tcl flow/route_clear.tcl
+$(ECO_RESULTS_ROOT)/$(1)/6_0_eco_route.odb: $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb $(ECO_BUILD)/$(1)/route.sha1
 	/usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' $(LOCKED) \
 	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_route
 	test -s $$@
 # The base's threshold-voltage trim, on the routed revision.
-$(ECO_RESULTS_ROOT)/$(1)/6_1_fill.odb: $(ECO_RESULTS_ROOT)/$(1)/6_0_eco_route.odb $(FLOW_TRIM_INPUTS)
+$(ECO_RESULTS_ROOT)/$(1)/6_1_fill.odb: $(ECO_RESULTS_ROOT)/$(1)/6_0_eco_route.odb $(ECO_BUILD)/$(1)/trim.sha1
 	rm -f $(ECO_RESULTS_ROOT)/$(1)/6_0_eco_trim.spef $$@
 	PAE_EXTRACT_ODB=6_0_eco_route.odb PAE_EXTRACT_SDC=6_1_fill.sdc PAE_EXTRACT_SPEF=6_0_eco_trim.spef \
 	  $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
@@ -143,6 +165,8 @@ $(ECO_RESULTS_ROOT)/$(1)/6_final.gds: $(ECO_RESULTS_ROOT)/$(1)/6_final.odb
 	$(ORFS) FLOW_VARIANT=$(1) do-gds
 endef
 
+$(eval $(call eco_keys,eco1))
+$(eval $(call eco_keys,eco2))
 $(eval $(call eco_layout,eco1,$(ECO1_START),$(ECO1_PATCH)))
 $(eval $(call eco_layout,eco2,$(ECO2_START),$(ECO2_PATCH)))
 

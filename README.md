@@ -6,7 +6,7 @@
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section, tagged `v1.0`. It is a hand-off with one open sign-off item, and it is **not signed off**: the machine's `signoff` command gives SIGNOFF OPEN on every level, and `signoff run --release` gives SIGNOFF FAIL on every level, both for the same endpoint.
+Release 1.0 is commit `8f91ef7`, tagged `v1.0`. The commits after it are listed under "After release 1.0". It is a hand-off with one open sign-off item, and it is **not signed off**: the machine's `signoff` command gives SIGNOFF OPEN on every level, and `signoff run --release` gives SIGNOFF FAIL on every level, both for the same endpoint.
 
 | Level | Run | `signoff run` | `signoff run --release` | Own checks |
 |---|---|---|---|---|
@@ -17,6 +17,10 @@ Release 1.0 is the commit that carries this section, tagged `v1.0`. It is a hand
 The three levels are the three steps of `make signoff`, run in turn in one clean clone. The commit moved from `e6ff86c` to `38c7847` between the base and ECO1 levels. That change touches no input of the base (it adds the port-arc tables of the integration notes, ECO2's committed views and pending row, and records), and the ECO levels found every base stage current by its content key. Later commits up to the release change documents, run records, the reason text of the pending rows and the picture step of `make final-image`, none of which is read by a layout stage or changes a check's verdict. The run records of r29, r30 and r31 and the sign-off runs are under `runs/`, with the layout runs' table.
 
 The one open item is hold at FF from the `res_ready` input into its pin register: 3.3 ps short in the base, 3.0 ps in ECO1 and 3.4 ps in ECO2. It stands in `signoff/pending` for each level (review row D14) after four attempts, described under "Closed and open". Every other check of the command passes on every level.
+
+## After release 1.0
+
+- The ECO stages are keyed on their inputs' content, as the base stages are. Synthesis of a revision reads only the patched RTL and the synthesis settings, so a change to the bench or the model renews the revision's patched copy for sign-off and reruns no layout stage, and a script that is only touched reruns nothing. This was tried on a scratch clone with stand-in stage files (a bench edit, an RTL edit, a route-script edit and touched scripts); no layout was built with it.
 
 ## Targets and results
 
