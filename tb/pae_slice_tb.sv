@@ -1508,7 +1508,11 @@ module pae_slice_tb;
   task automatic test_maint();
     key_t first;
     key_t second;
+    key_t aged;
+    key_t young;
+    key_t intruder;
     voxel_t v;
+    logic [31:0] replaced;
 
     make_pool(8);
     fill_pool(12);
@@ -1559,6 +1563,32 @@ module pae_slice_tb;
     send_point(second, 70, 70, 70, 1, 0);
     if (plan.replaced == 0)
       fail("model: no replacement counted");
+
+    // AGED ENTRY SEEN WITHOUT A WRITE, THEN A MISS ON A YOUNG ENTRY
+    // The miss must be dropped although an aged copy is still in the shadows. The read between the two points
+    // keeps them apart at fold.
+    aged = find_key();
+    young = find_key();
+    v = voxel_of(young);
+    intruder = find_key(int'(v.bank), int'(v.index));
+    write_reg(REG_AGE_LIMIT, 5);
+    fill_voxel(aged, random_plane(), 8);
+    for (int i = 0; i < 3; i++)
+      write_reg(REG_COMMAND, 32'h2);
+    fill_voxel(young, random_plane(), 8);
+    write_reg(REG_AGE_LIMIT, 1);
+    replaced = plan.replaced;
+    send_point(aged, 60, 70, 80, 0, 1);
+    read_reg(REG_REPLACED);
+    send_point(intruder, 90, 90, 90, 1, 0);
+    read_reg(REG_REPLACED);
+    send_point(young, 100, 110, 120, 0, 1);
+    read_reg(REG_RECORDS);
+    if (plan.replaced != replaced || plan.map[v.bank][v.index].tag != v.tag)
+      fail("model: the miss on a young entry was not dropped");
+    v = voxel_of(aged);
+    if (!plan.map[v.bank][v.index].valid || plan.age_of(plan.map[v.bank][v.index]) <= plan.age_limit)
+      fail("model: the associate-only point did not find an aged entry");
 
     // EPOCH ADVANCE WITH CLEAR
     write_reg(REG_COMMAND, 32'h3);
@@ -1645,6 +1675,39 @@ module pae_slice_tb;
                      idle, busy));
   endtask
 
+  // An idle lane takes a job in the first cycle that one is offered, and every stage after the held read has a
+  // fixed length. A point queued behind the read must therefore give its record the same number of cycles after
+  // res_ready rises, at whichever cycle of eight it rises.
+  task automatic idle_start();
+    longint rise;
+    longint latency [8];
+
+    for (int trial = 0; trial < 8; trial++) begin
+      hold_output();
+      passing_points(1);
+      wait_queue(0);
+      wait_core(30);
+      while (core_cycle % 8 != trial)
+        @(posedge core_clk);
+      record_cycle = {};
+      capture_records = 1;
+      out_mode = 0;
+      rise = core_cycle;
+      sync();
+      capture_records = 0;
+      if (record_cycle.size() != 1) begin
+        fail($sformatf("idle lane start: %0d records for one point", record_cycle.size()));
+        return;
+      end
+      latency[trial] = record_cycle[0] - rise;
+    end
+    $display("NOTE a point behind a held read gave its record %0d cycles after the release", latency[0]);
+    foreach (latency[trial])
+      if (latency[trial] != latency[0])
+        fail($sformatf("idle lane start: record %0d cycles after the release in trial %0d, %0d in trial 0",
+                       latency[trial], trial, latency[0]));
+  endtask
+
   // Long res_ready stalls behind associate bursts
   task automatic test_stalls();
     longint taken;
@@ -1652,6 +1715,7 @@ module pae_slice_tb;
     fill_pool(10);
     sync();
     held_capacity();
+    idle_start();
     out_mode = 3;
     for (int i = 0; i < 200; i++)
       pool_point(i % 16, 1, 1);
@@ -1895,6 +1959,33 @@ module pae_slice_tb;
     end
   endtask
 
+  // Issue one group back to back behind the held output. ISSUE_WAIT then rises by one cycle a point plus the
+  // cycles of the bank stalls that the group meets.
+  task automatic timed_group(int stalls, string name);
+    int points;
+    logic [31:0] waited;
+    logic [31:0] issued;
+
+    points = 0;
+    foreach (pattern[i])
+      if (pattern[i][95:94] == KIND_POINT)
+        points++;
+    read_reg(REG_ISSUE_WAIT);
+    read_reg(REG_ISSUED);
+    send_bursts(8);
+    read_reg(REG_ISSUE_WAIT);
+    read_reg(REG_ISSUED);
+    drain();
+
+    waited = answer_log[REG_ISSUE_WAIT][$] - answer_log[REG_ISSUE_WAIT][$ - 1];
+    issued = answer_log[REG_ISSUED][$] - answer_log[REG_ISSUED][$ - 1];
+    if (issued != 32'(points))
+      fail($sformatf("%s: %0d of a group of %0d points issued", name, issued, points));
+    if (waited != 32'(points + stalls))
+      fail($sformatf("%s: a group of %0d points waited %0d cycles at fold issue, %0d expected", name, points, waited,
+                     points + stalls));
+  endtask
+
   // Counterexamples of the fold-loop model
   task automatic fold_cases();
     key_t set_key [3];
@@ -1967,7 +2058,7 @@ module pae_slice_tb;
         add_point(find_key(1 + i), $urandom_range(255), $urandom_range(255), $urandom_range(255), 1, 0);
       add_point(set_key[1], 20, 20, 20, 1, 0);
       add_point(set_key[2], 30, 30, 30, 1, round == 1);
-      send_bursts(8);
+      timed_group(1, "held write");
 
       pattern = {};
       add_point(set_key[0], 11, 12, 13, 1, 0);
@@ -1975,7 +2066,7 @@ module pae_slice_tb;
       for (int i = 0; i < 4; i++)
         add_point(find_key(1 + i), $urandom_range(255), $urandom_range(255), $urandom_range(255), 1, 0);
       add_point(set_key[2], 31, 32, 33, round == 0, 1);
-      send_bursts(8);
+      timed_group(1, "second write");
 
       pattern = {};
       add_point(set_key[0], 14, 15, 16, 1, 0);
@@ -1983,7 +2074,7 @@ module pae_slice_tb;
         add_point(find_key(1 + i), $urandom_range(255), $urandom_range(255), $urandom_range(255), 1, 0);
       add_point(set_key[1], 24, 25, 26, 1, 0);
       add_point(set_key[0], 17, 18, 19, 1, 1);
-      send_bursts(8);
+      timed_group(0, "supersede");
     end
     for (int i = 0; i < 3; i++)
       send_point(set_key[i], 200, 100 + 40 * i, 50, 1, 1);
@@ -2000,6 +2091,7 @@ module pae_slice_tb;
     lane_stress();
     shift_boundaries();
     small_voxels(120);
+    square_shifts(3);
     drain();
   endtask
 
@@ -2275,32 +2367,41 @@ module pae_slice_tb;
     sync();
   endtask
 
+  // Three to six points and a probe within a random spread of a centre, all inside the voxel, and whether the
+  // model passes the job at the open gates
+  function automatic bit close_voxel(int widest, output int points [$][3], output int probe [3],
+                                     output lane_trace_t info);
+    int centre [3];
+    int spread;
+    int margin;
+    lane_result_t result;
+    spread = $urandom_range(widest, 1);
+    margin = spread < 5 ? 5 : spread;
+    foreach (centre[i])
+      centre[i] = $urandom_range(255 - margin, margin);
+    points = {};
+    repeat ($urandom_range(6, 3))
+      points.push_back('{centre[0] + $urandom_range(2 * spread) - spread, centre[1] + $urandom_range(2 * spread) - spread,
+                         centre[2] + $urandom_range(2 * spread) - spread});
+    foreach (probe[i])
+      probe[i] = centre[i] + $urandom_range(2 * spread) - spread;
+    result = lane_solve(offsets_job(points, probe), plan.min_points, plan.plane_gate, plan.dist_gate, info);
+    return result.outcome == LANE_PASS;
+  endfunction
+
   // Voxels of a few close points, kept only when no shift drops a bit before the second squaring, so every low
   // bit of the adjugate and of the first squaring reaches the normal
   task automatic small_voxels(int count);
     int points [$][3];
-    int centre [3];
     int probe [3];
-    int spread;
     int made;
-    lane_result_t result;
     lane_trace_t info;
 
     write_reg(REG_COMMAND, 32'h1);
     open_gates();
     made = 0;
     for (int tries = 0; tries < 50 * count && made < count; tries++) begin
-      spread = $urandom_range(4, 1);
-      foreach (centre[i])
-        centre[i] = $urandom_range(250, 5);
-      points = {};
-      repeat ($urandom_range(6, 3))
-        points.push_back('{centre[0] + $urandom_range(2 * spread) - spread, centre[1] + $urandom_range(2 * spread) - spread,
-                           centre[2] + $urandom_range(2 * spread) - spread});
-      foreach (probe[i])
-        probe[i] = centre[i] + $urandom_range(2 * spread) - spread;
-      result = lane_solve(offsets_job(points, probe), plan.min_points, plan.plane_gate, plan.dist_gate, info);
-      if (result.outcome != LANE_PASS || info.shifts[0] != 0 || info.shifts[1] != 0)
+      if (!close_voxel(4, points, probe, info) || info.shifts[0] != 0 || info.shifts[1] != 0)
         continue;
       send_job(points, probe);
       made++;
@@ -2308,6 +2409,30 @@ module pae_slice_tb;
     $display("NOTE %0d small voxels keep every bit up to the second squaring", made);
     if (made < count)
       fail($sformatf("bench: only %0d small voxels found", made));
+    sync();
+  endtask
+
+  // The first squaring shifts by 1 to 17 in turn, so that each bit of its NORM is the highest set bit in a
+  // passing job. Shifts of 14 and more need wider voxels.
+  task automatic square_shifts(int count);
+    lane_trace_t info;
+    int points [$][3];
+    int probe [3];
+    int found;
+
+    write_reg(REG_COMMAND, 32'h1);
+    open_gates();
+    for (int shift = 1; shift <= 17; shift++) begin
+      found = 0;
+      for (int tries = 0; tries < 40000 && found < count; tries++) begin
+        if (close_voxel(shift < 14 ? 4 : 32, points, probe, info) && info.shifts[1] == shift) begin
+          send_job(points, probe);
+          found++;
+        end
+      end
+      if (found < count)
+        fail($sformatf("bench: only %0d voxels found with a first squaring shift of %0d", found, shift));
+    end
     sync();
   endtask
 
