@@ -175,11 +175,12 @@ RTL: ``tb/pae_ref_model.sv``, ``tb/pae_slice_tb.sv``.
        10 to 11.
    * - ``+test=maint``
      - Point, clear, point in the same voxel. Sweep, miss, replace. A lowered
-       age limit that acts without a sweep. An epoch advance with a clear.
-       Sweeps between points of a running stream.
+       age limit that acts without a sweep, and a miss on a young entry
+       behind an associate-only point on an aged one. An epoch advance with
+       a clear. Sweeps between points of a running stream.
    * - ``+test=stalls``
-     - The held output capacity below, then associating bursts with
-       ``res_ready`` held low for 3,500 cycles and long random stalls with
+     - The held output capacity and the idle lane start below, then
+       associating bursts with ``res_ready`` held low for 3,500 cycles and long random stalls with
        reads behind the records, then the residual port patterns below.
    * - ``+test=resets +seed=3``
      - Three rounds of a core reset alone, a fab reset alone and both
@@ -196,7 +197,7 @@ RTL: ``tb/pae_ref_model.sv``, ``tb/pae_slice_tb.sv``.
    * - ``+test=cases``
      - The cases of the fold document below, points with neither bit
        between folds of one voxel, the lane stress, the block shift
-       boundaries and the small voxels below.
+       boundaries, the small voxels and the first squaring shifts below.
 
 Lane stress, boundaries, full map and test mode
 ===============================================
@@ -234,6 +235,18 @@ compared bit for bit with the model as usual.
   to four offsets of a centre and keep the first 120 that pass the open
   gates with no NORM shift before the second squaring, so every low bit of
   the adjugate and of the first squaring reaches the normal.
+* First squaring shifts (cases run). The NORM of the first squaring takes
+  its shift from the highest set bit of the six products. For each shift
+  from 1 to 17 we draw voxels of three to six points, within one to four
+  offsets of a centre for shifts up to 13 and within up to 32 above, and
+  send the first three whose job passes the open gates with that shift in
+  the model. Every bit that can lead the shift then leads it in a record.
+* Idle lane start (stalls run). An idle lane takes a job in the first cycle
+  that one is offered, and every unit behind decode has a fixed latency. With
+  the output held by four reads we queue one associating point that passes
+  the gates and release ``res_ready`` once at each of the eight values of
+  the core cycle count modulo 8. The record must follow the release by the
+  same number of cycles every time (116 with one lane).
 * Held output capacity (stalls run). A lane pauses only when a point would
   finish with both record slots full, and an idle lane takes a job in the
   first cycle that one is offered. With ``res_ready`` held low we count the
@@ -292,12 +305,15 @@ Directed cases
    * - held write
      - cases
      - Sets 0:0, five points on banks 1 to 5, 0:1, then 0:2, in one group.
+       ISSUE_WAIT must rise by 9 and ISSUED by 8 across the group.
    * - second write
      - cases
      - 0:0 and 0:1 back to back, four points on other banks, then 0:2.
+       ISSUE_WAIT must rise by 8 and ISSUED by 7.
    * - supersede
      - cases
      - 0:0, four points on other banks, then 0:1 and 0:0 back to back.
+       ISSUE_WAIT and ISSUED must both rise by 7.
    * - distinct banks
      - workload
      - The fold figure, 600 points on banks 0 to 7 in turn.
@@ -319,6 +335,11 @@ Directed cases
    * - lowered limit
      - maint
      - ``AGE_LIMIT`` lowered from 5 to 1 on an entry of age 3, then a miss.
+   * - aged copy ahead of a miss
+     - maint
+     - ``AGE_LIMIT`` lowered from 5 to 1 on an entry of age 3, an
+       associate-only point on it, a read, then a folding miss on a young
+       entry of another voxel, which must be dropped.
    * - clear in mid-stream
      - maint
      - Point, clear, point in the same voxel, inside a running stream.
@@ -558,7 +579,7 @@ Each survivor left changes no output that any stimulus can reach:
   writes the word of its last write to the same index in every cycle
   without a read. The write register loads only with a new write and a read
   always takes the port first, so the SRAM contents stay those of the
-  design.
+  design. The bank port proof under the second draw below covers it.
 
 A second draw (``--seed 2``, ``--only lock,design,bench,mutants``) was run
 on the bench with the new handshake checks. Its four mutants in the output
@@ -567,13 +588,106 @@ in the all draw and 18 of 20 in control. One survivor, bit 18 of
 ``u_hash.shift_tag`` stuck at 0, lived because point tags counted up from 0
 and never set their high bits in a run. The bench now steps the tags by an
 odd stride, so every tag bit toggles, and the maint run catches it (27 of 30
-in the all draw). These survivors are not yet analysed:
+in the all draw).
 
-* ``slot_valid[6] && slot_writes[6]`` stuck at 0 in ``u_fold.stall_held``
-* ``write_pending`` of bank 0 stuck at 1 in ``write_pending & addr_valid``
-* bit 21 of ``magnitude`` stuck at 0 in the NORM of the first squaring
-* ``select_copy[1]`` inverted in ``u_fold.found_aged`` (control draw)
-* ``!active`` stuck at 0 in the phase counter of the lane (control draw)
+Five survivors were left. Four of them can change the ports, and the bench
+now has a check for each, taken from the fold, lane and register documents:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Mutant
+     - Why it lived
+     - Check that catches it
+   * - ``slot_valid[6] && slot_writes[6]`` stuck at 0 in
+       ``u_fold.stall_held``
+     - The held-write stall is lost, so 0:2 of the held write group issues
+       one cycle early. Its read holds the write of 0:0 a second time, which
+       then reaches the SRAM one cycle later, before any later read of set
+       0:0. Every record and entry stays right, and only the timing changes.
+     - The held write group must wait 9 cycles at issue for 8 points. The
+       mutant waits 8 (cases run).
+   * - ``select_copy[1]`` inverted in ``u_fold.found_aged`` (control draw)
+     - Every point that does not select shadow 1 then takes the aged flag
+       of shadow 1, and a point that selects it loses it. The flag is set
+       only behind a point that found an aged entry and wrote nothing, which
+       is an associate-only point on an entry older than a lowered
+       ``AGE_LIMIT``. No run sent one as the last access ahead of a miss on
+       a young entry.
+     - Aged copy ahead of a miss (maint run). The mutant replaces the young
+       entry, and ``REPLACED`` reads one more than the model.
+   * - ``!active`` stuck at 0 in the phase counter of the lane (control
+       draw)
+     - The counter of an idle lane keeps running instead of waiting at
+       phase 7, so a job for an idle lane waits up to seven cycles. Records
+       and counters keep their values, and no check measured a latency.
+     - Idle lane start (stalls run). The mutant gives 116 to 123 cycles,
+       one value for each phase of the release.
+   * - bit 21 of ``magnitude`` stuck at 0 in the NORM of the first squaring
+     - The bit matters only when it is the highest set bit of the first
+       square, a shift of 7, and no job of the runs showed it in a record.
+     - First squaring shifts (cases run).
+
+The fifth, ``write_pending`` of bank 0 stuck at 1 in ``write_pending &
+addr_valid``, changes no output that a legal stimulus can reach. With it,
+the bank's write register turns pending after every read and writes its word
+again in the next cycle without a read. The write register loads only with a
+new write, and a pending write always reaches the SRAM before the register
+falls idle, so the SRAM already holds that word at that index and the second
+write changes nothing. This holds once the register has been loaded once.
+After a core reset the map clear writes every index of every bank before
+fold can issue a read, whatever the flops held at power-up.
+
+The sign-off tool cuts the SRAM instances out of its proof, so it could not
+decide this mutant. We proved it on the bank port with Yosys (``sat
+-tempinduct -prove-asserts -set-init-zero``) in a scratch copy outside the
+repository. The original and the mutated bank port run side by side on the
+same inputs, with the two clock gates replaced by load enables (``scan_en``
+at 0). Each SRAM is reduced to one word at a free constant address, because
+the write path of the bank port does not depend on read data. Reads of
+other addresses return one free value shared by both copies, and a cycle
+in which a macro is not enabled returns a free value of each copy's own. From an all-zero
+start, ``rd_data`` of the two copies and the tracked words are equal in every
+cycle for every input sequence (induction of length 4, 36 s). A copy that
+drops a held write (``write_pending <= wr_valid``) failed the base case, as
+it should. The proof covers the bank port alone from a zero start. That the
+map clear comes before the first read after a core reset is argued from the
+fold and register documents above, not proved. The same proof on a copy with
+``write_pending`` itself held at 1 passed too (29 s), which covers the bank
+5 survivor of the default draw in the same way.
+
+.. list-table:: Second draw, the seed-2 draw on the bench of commit 54be0cb
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - Before
+     - Now
+   * - all (26 of 30 needed)
+     - 27 caught
+     - 29 caught
+   * - control (14 of 20 needed)
+     - 18 caught
+     - 20 caught
+
+The run (``--seed 2 --only lock,design,bench,coverage,mutants -j 3``) also
+proved one mutant equivalent and set one aside in each draw, and its only
+survivor is the bank 0 mutant above. Its mutants report names the runs that
+caught the four: cases for the held-write stall and for bit 21, maint for
+the aged flag and stalls for the lane phase. Bit 21 failed first in the tight
+clusters, because the reads of the timed groups moved the random values of
+the later cases. The first squaring shifts catch it on their own as well.
+A copy with the fault applied by hand, outside the repository and on the
+bench before the draw was moved into a function, failed in their segment too
+(one record of a job with shift 7 differed and another was missing).
+
+The default draw on the same bench (``--only
+lock,design,bench,coverage,mutants -j 3``) still caught 26 of 30 and 19 of
+20, with the same five survivors and two mutants proved equivalent in each
+draw. Both runs gave 99.8% of lines (921 of 923) and 99.1% of branches (315
+of 318) in the coverage check, and 6.9 s and 7.4 s of simulation for the
+twelve runs.
 
 Netlist simulations
 ===================
@@ -779,7 +893,8 @@ expected values failing.
 Not checked
 ===========
 
-* The exact value of ``ISSUE_WAIT``, which only has a lower bound.
+* The exact value of ``ISSUE_WAIT``, which only has a lower bound outside
+  the held write, second write and supersede groups.
 * An epoch that wraps past 2\ :sup:`15`, which needs 32,768 sweeps.
 * Which prefix a fab reset keeps, except in the directed case above.
 * Scan shift in the RTL bench. Test mode is used there only for the reset
