@@ -890,6 +890,14 @@ Verilator build did not finish under our 4 GB budget, and it was dropped,
 because a fault in the model cannot show the directed reads with fixed
 expected values failing.
 
+After the checks of the Mutants section were added to the base bench, the
+four patches still applied to a copy in the order of ``eco.mk`` without fuzz.
+The last three hunks of the revision 2 bench moved by 125 lines and the
+later bench hunks of revision 3 by 127 to 146 lines, against 2 to 21 before. The
+twelve runs of revision 3 then passed in our own Verilator build of that
+copy, with the flags of the sign-off bench check. Revision 2 and the
+sign-off checks of both revisions were not run again on that bench.
+
 Not checked
 ===========
 
