@@ -324,6 +324,17 @@ um2, and the area is that of the placed cells, taps and SRAMs.
        sign-off
      - not measured
      - ``r31_eco2_clean.rst``
+   * - r32
+     - ``make signoff`` as one command at release 1.0 (``8f91ef7``) in the
+       clone of r29 to r31: no layout stage to rebuild; views, sign-off
+       and own checks of all three levels again
+     - +2.2, +0.9, +0.7 (sign-off)
+     - 0 (sign-off)
+     - -3.3, -3.0, -3.4 at FF on ``res_ready`` (sign-off)
+     - not read
+     - as r29 to r31
+     - not measured
+     - ``r32_signoff_release.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's

@@ -14,12 +14,13 @@ Release 1.0 is commit `8f91ef7`, tagged `v1.0`. The commits after it are listed 
 | ECO1 | r30, `make signoff-eco1` on r29's database at `38c7847` | SIGNOFF OPEN, 30 checks pass, slack open under its pending row | SIGNOFF FAIL, 30 checks pass, slack fails | pass |
 | ECO2 | r31, `make signoff-eco2` on r30's database at `38c7847` | SIGNOFF OPEN, 30 checks pass, slack open under its pending row | SIGNOFF FAIL, 30 checks pass, slack fails | pass |
 
-The three levels are the three steps of `make signoff`, run in turn in one clean clone. The commit moved from `e6ff86c` to `38c7847` between the base and ECO1 levels. That change touches no input of the base (it adds the port-arc tables of the integration notes, ECO2's committed views and pending row, and records), and the ECO levels found every base stage current by its content key. Later commits up to the release change documents, run records, the reason text of the pending rows and the picture step of `make final-image`, none of which is read by a layout stage or changes a check's verdict. The run records of r29, r30 and r31 and the sign-off runs are under `runs/`, with the layout runs' table.
+The three levels are the three steps of `make signoff`, run in turn in one clean clone. The commit moved from `e6ff86c` to `38c7847` between the base and ECO1 levels. That change touches no input of the base (it adds the port-arc tables of the integration notes, ECO2's committed views and pending row, and records), and the ECO levels found every base stage current by its content key. Later commits up to the release change documents, run records, the reason text of the pending rows and the picture step of `make final-image`, none of which is read by a layout stage or changes a check's verdict. `make signoff` then ran once more, as one command, at `8f91ef7` itself in the same clone (r32, 1 h 50 min). Every layout stage was current, so it built no layout, and the views, sign-off runs and own checks of all three levels gave the same verdicts and figures, with `rebuilt` passing on each. The run records of r29 to r32 and the sign-off runs are under `runs/`, with the layout runs' table.
 
 The one open item is hold at FF from the `res_ready` input into its pin register: 3.3 ps short in the base, 3.0 ps in ECO1 and 3.4 ps in ECO2. It stands in `signoff/pending` for each level (review row D14) after four attempts, described under "Closed and open". Every other check of the command passes on every level.
 
 ## After release 1.0
 
+- The bench checks four more behaviours from the specification: the issue wait of the held-write, second-write and supersede groups, a fixed record latency from an idle lane at every release phase of `res_ready`, a folding miss on a young entry behind an associate-only point on an aged one, and the first squaring's NORM at each shift from 1 to 17. They catch four of the five survivors that a second draw of mutants (`--seed 2`) had left, which now catches 29 of 30 and 20 of 20. The fifth, `write_pending` of bank 0 held at 1, is proved harmless on the bank port alone with Yosys, from a zero start and with each SRAM reduced to one tracked word (Verification, section Mutants). The second draw was run on the base only. The default draw still catches 26 of 30 and 19 of 20, and coverage stays at 99.8% of lines and 99.1% of branches on the base, ECO1 and ECO2 (`signoff run --only lock,design,bench,coverage,mutants` on each configuration, with the bench of `54be0cb`, which `bc3f42b` merged). `gatesim` passes 24 of 24 items on each level with that bench (`signoff run --only lock,design,gatesim` on r32's netlists). The full sign-off runs of the levels were not repeated with it.
 - The ECO stages are keyed on their inputs' content, as the base stages are. Synthesis of a revision reads only the patched RTL and the synthesis settings, so a change to the bench or the model renews the revision's patched copy for sign-off and reruns no layout stage, and a script that is only touched reruns nothing. This was tried on a scratch clone with stand-in stage files (a bench edit, an RTL edit, a route-script edit and touched scripts); no layout was built with it.
 
 ## Targets and results
@@ -64,15 +65,15 @@ Closed:
 - ECO2 (rows E10 and E11): the netlist patch search pairs renamed pipeline stages, joins the held drop into the base's pending-event logic at one net proved by z3, and merges join gates into their readers; the edit repairs slew with a 20% margin. Route with 0 router violations, trim, views and sign-off (r28, and r31 in `make signoff`).
 - `make signoff` over the three levels from a clean checkout (r29 to r31), with every own check passing, and `signoff run --release` on each level.
 - Hand-off views (`make views`) of the base, ECO1 and ECO2, rebuilt equal to the committed LEF, Liberty and pin order, and the Integration notes.
-- CI stops at global placement. `.ci/run` from a fresh clone with an empty HOME passed in 859 s on this machine at `4e5730d`, the last commit before the release, whose changes CI does not read.
+- CI stops at global placement. `.ci/run` from a fresh clone with an empty HOME passed on this machine at the release `8f91ef7` (1,430 s) and at `bc3f42b`, which adds the bench checks (1,102 s), each with the r32 sign-off running beside it. CI on a fresh machine passed in 859 s at `4e5730d`.
 
 Open:
 - Hold at FF on `res_ready` into its pin register: base -3.3 ps, ECO1 -3.0 ps, ECO2 -3.4 ps (`signoff/pending` for all three levels, review row D14). The input delay counts from the mean clock arrival through a reference pin, and the 5% derate takes about a tenth of the tree's latency off each side of the port window, with no common path credited. Four attempts were made: the pin register itself (row D9, r18), its leaf and hold-buffer count on r18's tree, an SLVT chain with a leaf search in the repair stage (r20), and threshold-voltage twins on the extracted view (r22, and the trim stage of every level since). A cell that adds delay at FF adds about 1.6 times as much at SS, and setup on the same path has +4.0 ps at SS, so the best point is -3.3 ps of hold against +4.0 ps of setup. A shorter clock tree, or a pin register on a leaf whose path to the root is shared with the reference pin's, would widen the window. Neither is built, since both change the base's clock tree, which the ECOs keep frozen.
 - The fold loop keeps +2.2 ps at SS in the base (+0.9 ps in ECO1, +0.7 ps in ECO2), not the 60 ps of the plan's budget. In its flag form ECO1's term no longer needs that margin, and it closed at the same clock.
 - The clock nets of gated branches detour round the SRAMs in the route stage (row D16). Clock nets on M5 to M7 gave 21.9 ps more setup before repair and 385 fewer hold buffers at global routing (r25), but are not carried through routing, repair and the ECOs.
 - The `rtl` check of every level proves the next state of every register but one (`g_lane[0].u_lane.u_normal.seed[15]`), which rests on 20,000 random cycles and is not proved.
-- A second draw of mutants (`--seed 2`) left five survivors that are not yet analysed or killed (Verification, section Mutants). The default draw's survivors are each argued unreachable there.
-- `make signoff` takes about nine hours of this machine in all, so its three levels are targets of their own and ran in turn, the base at `e6ff86c` and both ECOs at `38c7847`, with no change to any base input in between.
+- Of the default draw's five surviving mutants, four are argued unreachable and not proved (Verification, section Mutants). The fifth, `write_pending` of bank 5 held at 1, is proved harmless on the bank port alone, and that the map clear comes before the first read after a core reset is argued, not proved.
+- `make signoff` from an empty build folder takes about nine hours of this machine, more than one working window, so its three levels are targets of their own. From empty they ran in turn, the base at `e6ff86c` and both ECOs at `38c7847`, with no change to any base input in between. The one-command run at the release (r32) rebuilt no layout.
 - Detailed routing of this block needs about 40 GB, so only one runs at a time on this machine.
 
 The design is flat, so flat timing across levels does not apply. The SDC sets no clock-path transition limit, so there is no own clock-slew script; the sign-off clocks check judges clock pins.
