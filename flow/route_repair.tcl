@@ -53,6 +53,10 @@ global_route -start_incremental
 # whose leaf wire is over 15 ps moves to the nearest leaf of its branch, and
 # a port register more than 30 ps from the mean arrival of its clock moves
 # to the leaf of its branch, within 60 um, whose output is nearest the mean.
+# A port register takes only a leaf whose output lies within 30 ps of the
+# mean: on r36 the nearest leaf of g_bank[1].u_port.rd_data[2], the end of
+# chain 1, clocked it 69.3 ps after the mean at SS in sign-off, where the
+# port registers must stay within 46.9 ps.
 proc arrival {pin} {
   set time [sta::pin_property $pin arrival_max_rise]
   if {$time eq ""} {
@@ -138,16 +142,20 @@ foreach pin $core_clock_pins {
   set wire [expr {[arrival $pin] - [arrival [sta_pin $driver]]}]
   set skew [expr {[arrival $pin] - $mean_arrival}]
   set best NULL
+  set port [dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]
   if {$wire > 15} {
     set best_distance [distance $place [[$driver getInst] getLocation]]
     foreach other [dict get $leaves $branch] {
+      if {$port && abs([arrival [sta_pin [leaf_driver $other]]] + 3 - $mean_arrival) > 30} {
+        continue
+      }
       set other_distance [distance $place [[[leaf_driver $other] getInst] getLocation]]
       if {$other_distance < $best_distance - [ord::microns_to_dbu 5]} {
         set best $other
         set best_distance $other_distance
       }
     }
-  } elseif {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]] && abs($skew) > 30} {
+  } elseif {$port && abs($skew) > 30} {
     set best_skew [expr {abs($skew) - 10}]
     foreach other [dict get $leaves $branch] {
       set other_driver [leaf_driver $other]
@@ -182,7 +190,10 @@ report_repair "After repair_design"
 
 # repair_design leaves some long wires from weak drivers (BUFx2, INVx2 and
 # scan flop outputs) across the bank rows over the limit. Each such net
-# gets a BUFx4 beside its driver.
+# gets a BUFx12f beside its driver. A BUFx4 served on release 1.0's layout,
+# but on r36 one drove 59 scan-enable pins of banks 0 and 1 and the fold's
+# merge row at 274 ps, and sign-off read 339 ps at the farthest pin against
+# the 320 ps limit.
 set slew_nets [dict create]
 foreach pin [slew_violators] {
   set net [get_nets -of_objects [get_pins $pin]]
@@ -192,7 +203,7 @@ foreach pin [slew_violators] {
   }
 }
 dict for {name location} $slew_nets {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] \
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $name] \
     -location [lmap coordinate $location {ord::dbu_to_microns $coordinate}] \
     -buffer_name slew_buffer -net_name slew_net
 }
