@@ -305,8 +305,11 @@ of architecture changes are added as rows.
        leaf whose path to the root is shared with the mean, would widen it.
        The shorter tree of r33 was routed in r35, where the same window step
        left hold at 12.3 ps and setup at 12.1 ps in the repair session's
-       view. Its sign-off has not been run.
-     - Sign-off slack of r18, r20, r22 and r23; repair stage of r35.
+       view. Sign-off of that layout (r36) reads +12.1 ps of hold at FF and
+       +10.6 ps of setup at SS: the shorter tree and the window step
+       together close the window. Closed for the base; the ECO levels on
+       the new base are still to be signed off.
+     - Sign-off slack of r18, r20, r22, r23 and r36; repair stage of r35.
    * - D15
      - The repair stage saved its database after ``extract_parasitics``,
        which orders every wire again. The router that read it found 13,534
@@ -508,7 +511,8 @@ of architecture changes are added as rows.
        pin (``flow/load_database.tcl``). The constraints do not change.
      - The five-flop case under valgrind (old order one invalid read, new
        order none), and ``make repair-start-check`` on r35's routed
-       database: ten starts on 8 threads without a fault (r34).
+       database: ten starts on 8 threads without a fault (r34). The repair
+       and trim stages of r36 ran through with the loader.
    * - T1
      - The SRAM clock buffer must be fed from the net that clocks the bank's
        write gate and stand beside that gate (row D7). Fed from the level
@@ -522,7 +526,8 @@ of architecture changes are added as rows.
        hold buffers (r33, trial v3), and a write gate moved to the pins was
        pushed back by legalization (trial v4).
      - Hold at FF at the SRAM inputs after global routing, at least +11.8 ps
-       on every bank (r33); sign-off of release 1.1 not yet run.
+       on every bank (r33); sign-off of the base on the new tree (r36)
+       passes hold at every endpoint, the SRAM inputs among them.
    * - T2
      - With the 5% derate on the unshared clock paths, an SRAM needs an
        early clock of at least about 25 ps at FF (about 38 ps at SS) against
@@ -547,8 +552,9 @@ of architecture changes are added as rows.
        taken, the clock layer range is set in the database at the tree stage,
        and the ECO session, which sources the platform's routing-layer
        script, must set it again.
-     - The ``res_ready`` window at global routing (r33) and in the repair
-       stage (r35); sign-off not yet run.
+     - The ``res_ready`` window at global routing (r33), in the repair
+       stage (r35) and in sign-off of the base (r36: +12.1 ps of hold at FF,
+       +10.6 ps of setup at SS, clocks on M4 to M7).
    * - T4
      - ECO2 raised the worst clock-pin slew at TT from 41.6 to 57.3 ps on a
        frozen tree, so a base leaf above about 44 ps that an ECO loads the
@@ -586,9 +592,12 @@ of architecture changes are added as rows.
        away, and nothing compares the result with 46.9 ps or checks FF. The
        scan-in first flops and the ``res_*`` registers are not looked at.
      - medium
-     - Open. Refuse a leaf more than 30 ps off the mean at SS or FF, treat
-       every port register alike, and stop the stage on a miss.
-     - Sign-off port skew at SS and FF.
+     - Open in the tree stage. The case happened in the repair stage
+       instead: on r36 its clock-pin step moved the end of chain 1 to the
+       nearest leaf of its branch, 69.3 ps after the mean at SS, and
+       sign-off failed port skew. That step now gives a port register only
+       a leaf whose output lies within 30 ps of the mean (run r37).
+     - Sign-off port skew at SS, TT and FF (r36 fails, r37).
    * - C4
      - With the pin register and the reference register diverging near the
        root, the derate takes a tenth of the unshared path out of the

@@ -369,6 +369,17 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - 0 router violations in detailed routing, 849,925 um
      - not measured
      - ``r35_base.rst``
+   * - r36
+     - The base on r33's tree through the repair stage, trim, final stage,
+       GDS and views, and ``signoff run --record``: SIGNOFF FAIL on the
+       chain-1 end's port skew and 26 scan-enable pins over slew
+     - +1.2 (sign-off)
+     - 0
+     - +1.3 (sign-off); ``res_ready`` +12.1 at FF, setup +10.6 at SS
+     - none
+     - 0 router violations, 0 DRC markers judged, 848,995 um
+     - 38,894 (target check)
+     - ``r36_base.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's
