@@ -10,8 +10,13 @@ returns residual records to the accumulator on ``core_clk``. The ports,
 packets and registers are given in the interface document, and the outline
 in the plan.
 
-Each figure below names the run that measured it. Run r29 is the base
-design built by ``make signoff-base`` from a clean checkout; its layout,
+Each figure below names the run that measured it. Run r37 is the base
+design on the release 1.1 clock tree, built stage by stage from r33's tree
+(r35's routes, r37's repair stage and trim) and signed off with the
+committed views of ``views/``; the port-arc tables and the revisions below
+are still those of release 1.0 until both revisions are remade on it. Run
+r29 is release 1.0's base, built by ``make signoff-base`` from a clean
+checkout; its layout,
 views and sign-off figures equal those of run r22, which was made stage by
 stage (r18's layout, r20's repair stage and r22's threshold-voltage trim).
 Run r10 had the frozen RTL before the
@@ -100,13 +105,14 @@ The two clocks are asynchronous to each other, and the block needs no phase
 relation between them. The block has its own trees, so the SoC delivers each
 clock to its pin only.
 
-The insertion delay from each clock pin to the block's registers (r29) is
-given below, with an ideal edge at the pin and without derate, from the
+The insertion delay from each clock pin to the block's registers is
+given below for the base on the release 1.1 clock tree (run r37) and for
+release 1.0's base (run r29), with an ideal edge at the pin and without derate, from the
 flow's clock report on the extracted layout under the views' constraints
 (``make views-clock-report``). The SRAMs' clock pins are among the earliest
 sinks.
 
-.. list-table:: Insertion delay, r29
+.. list-table:: Insertion delay, r37 (release 1.0's base r29 in brackets)
    :header-rows: 1
    :widths: 16 10 14 14 14
 
@@ -117,38 +123,48 @@ sinks.
      - Maximum
    * - ``core_clk``
      - SS
-     - 463.6 ps
-     - 533.1 ps
-     - 641.1 ps
+     - 381.8 ps (463.6)
+     - 433.7 ps (533.1)
+     - 505.4 ps (641.1)
    * - ``core_clk``
      - FF
-     - 295.6 ps
-     - 347.7 ps
-     - 440.7 ps
+     - 268.9 ps (295.6)
+     - 310.8 ps (347.7)
+     - 383.4 ps (440.7)
    * - ``fab_clk``
      - SS
-     - 166.9 ps
-     - 177.7 ps
-     - 185.0 ps
+     - 129.5 ps (166.9)
+     - 150.7 ps (177.7)
+     - 158.3 ps (185.0)
    * - ``fab_clk``
      - FF
-     - 114.1 ps
-     - 118.5 ps
-     - 123.9 ps
+     - 98.2 ps (114.1)
+     - 111.8 ps (118.5)
+     - 117.8 ps (123.9)
+
+What changed from release 1.0: every clock gate of the block stands at the
+centre of its loads and is an SLVT ICGx3, and the tree is built from SLVT
+buffers, so the mean insertion of ``core_clk`` is about 100 ps shorter at
+SS and 37 ps shorter at FF, and its spread 54 ps smaller at SS. The pins,
+the outline and the LEF are those of release 1.0. The revisions' views
+committed under ``views/eco1`` and ``views/eco2`` are still release 1.0's,
+built on r29's base; they are remade on the new base for release 1.1.
 
 The port budgets below count from the block's mean arrival. The top must
 therefore deliver each clock to the block's pin earlier than to its own
 registers on the same interface by the block's mean insertion delay, so that
 the registers on both sides of the port are clocked together. For
-``core_clk`` this is about 533 ps at SS and 348 ps at FF, a ratio of 0.65. A
+``core_clk`` this is about 434 ps at SS and 311 ps at FF on the new base
+(r37), a ratio of 0.72; release 1.0's base needed 533 and 348 ps. A
 top balanced at one corner keeps the budgets at the other only if its own
 tree scales alike, so both corners must be checked.
 
 OpenROAD's clock tree builder takes the ``max_clock_tree_path`` arc of the
 Liberty view as the macro's insertion delay, unless it is run with
-``-no_insertion_delay``. That arc is the latest register (641.1 ps at SS in r29),
-108 ps later than the mean. A top built that way clocks its own registers
-about 108 ps late against the block's, which its port timing must absorb, or
+``-no_insertion_delay``. That arc is the latest register: 505.4 ps at SS on
+the new base (r37), 72 ps later than the mean (release 1.0's base r29:
+641.1 ps, 108 ps later). A top built that way clocks its own registers
+about 72 ps late against the block's, which its port timing must absorb, or
 the block's pin must be balanced to the mean by hand.
 
 Resets
@@ -217,8 +233,9 @@ pin gate directly, so its views are not those of the base design.
 
 The Liberty views give the arcs at the pins, relative to an ideal edge at
 the block's clock pin, so they contain the insertion delay. The tables
-below are generated from the committed views of the base (run r22) and of
-revisions 2 (run r23) and 3 (run r28) by ``make port-arcs``; each range
+below are generated from the committed views of the base (run r37, on the
+release 1.1 tree) and of release 1.0's revisions 2 (run r23) and 3 (run
+r28, both on release 1.0's base) by ``make port-arcs``; each range
 spans the bits of a port and its rise and fall arcs, and the outputs are
 taken at 10 fF. The clock pins' rows are the views' insertion-delay arcs,
 which include the rise and fall of the clock at the pin. A setup arc below
@@ -267,7 +284,10 @@ database as it stands and does not run the flow.
 
 The LEF, both Liberty files and the pin order of the base design are
 committed under ``views/``, and sign-off checks that they equal a fresh
-build. The copies committed now are those of run r22, r18's routed base
+build. The Liberty files committed now are those of run r37, the base on
+the release 1.1 tree; its LEF and pin order equal release 1.0's byte for
+byte, since the pins and the outline did not change. Release 1.0's copies
+were those of run r22, r18's routed base
 after the repair stage (r20) and the threshold-voltage trim (r22). Neither
 changed the pins or the outline of r18, so the LEF and pin order are
 r18's; the trim moved the ``res_ready`` and ``res_valid`` arcs of the

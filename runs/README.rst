@@ -380,6 +380,16 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - 0 router violations, 0 DRC markers judged, 848,995 um
      - 38,894 (target check)
      - ``r36_base.rst``
+   * - r37
+     - r36's layout with the mended repair session: repair stage, trim,
+       final stage, GDS, views and ``signoff run --record``: SIGNOFF PASS
+     - +4.8 (sign-off)
+     - 0
+     - +1.7 (sign-off); ``res_ready`` +12.5 at FF, setup +10.7 at SS
+     - none
+     - 0 router violations, 0 DRC markers judged, 848,805 um
+     - 38,895 (target check)
+     - ``r37_base.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's

@@ -2,7 +2,7 @@
 
 `pae_slice` is the voxel-map plane-association slice of a lidar odometry SoC. Points arrive from the fabric over an asynchronous FIFO, are hashed into a 2,048-entry voxel map held in sixteen 256x128 SRAMs, and are folded into their voxel's moment sums by read-modify-write. A solver lane fits a plane to the voxel, gates it by planarity and distance, and sends a 96-bit residual record to the ICP accumulator. The block is implemented flat in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks, for a 1,066.7 MHz core clock, in an L outline whose notch holds the accumulator. Three revisions are delivered: the base, ECO1 (replace threshold) and ECO2 (dropped-point flag and counter), each made on the routed database of the one before.
 
-![routed layout of the base, run r29](runs/r29_final.png)
+![routed layout of the base on the new clock tree, run r37](runs/r37_final.png)
 
 ## Release 1.0
 
@@ -25,48 +25,49 @@ The one open item is hold at FF from the `res_ready` input into its pin register
 
 ## Towards release 1.1
 
-Release 1.1 is to close the `res_ready` window with a shorter `core_clk` tree, carried through the base and both ECOs to SIGNOFF PASS. It is not made yet, and every figure in the table below is still release 1.0's. What has landed on main since `874ffbc`, with the runs that made its figures:
+Release 1.1 is to close the `res_ready` window with a shorter `core_clk` tree, carried through the base and both ECOs to SIGNOFF PASS. It is **not made yet**. The base on the new tree is signed off: `signoff run signoff/pae_slice.toml --record` at `d7495a7` gave **SIGNOFF PASS** (29 checks passed; run r37), and `runs/signoff.csv` holds its figures. Still open for the release: ECO1 and ECO2 remade on this base with their sign-off, `make signoff` over the three levels from a clean checkout, `signoff run --release` on each level, and the views and integration notes of both revisions. Until then the revisions delivered are release 1.0's, and their pending rows stand as they were. What has landed on main since `874ffbc`, with the runs that made its figures:
 
-- The routed-repair stage died with signal 11 in one session of three. The cause is a freed port delay that OpenSTA keeps in its index of reference pins after the flow's SDC is sourced over the SDC that ORFS wrote with the routed database (review row D19, run record r34; shown under valgrind on a five-flop netlist outside the repository). The repair and trim stages now load their database without the written SDC and read ours once; the constraints do not change. `make repair-start-check` ran the repair session's start ten times on 8 threads on r35's routed database with no fault (r34), and fails on a cut-off extraction.
-- The tree (r33, commit `66a41df`): every clock gate is placed at the centre of its loads and sized to an SLVT ICGx3, and the tree is built from SLVT buffers. At placement the mean insertion at SS falls from 615 to 503 ps and the tree stage's hold buffers from 3,149 to 2,434. On the global route the mean is 519.8 ps at SS against 642.7 ps for release 1.0's tree, with no overflow and 849 hold buffers against 1,619, and each bank's SRAMs are clocked 37 to 62 ps ahead of their write-data registers at FF.
-- The base on that tree (r35): detailed routing with 0 violations (849,925 um), and a repair session whose `res_ready` window step left hold 12.3 ps and setup 12.1 ps in its view, against 1.4 and 2.3 ps on release 1.0's tree (r20). The repair stage's own route was stopped by hand, so the trim, the final database, the views and the sign-off of the new base have not been run, and neither ECO has been made on it.
-- Review rows T1 to T4 of the tree plan, and rows C1 to C6 from a review of the rewritten Clock tree section of the plan. T2 is met and the cause of T3 found at global routing (r33). T1 is met in the SRAM buffer's feed but not in its place, for the reason its row gives. C6 is fixed in the plan's text. T3's choice of clock layers, T4 and C1 to C5 are open.
+- The base on the new tree (r37): setup +4.8 ps at SS, hold +1.7 ps at FF, and `res_ready` into its pin register +12.5 ps of hold at FF and +10.7 ps of setup at SS (release 1.0: -3.3 and +4.0 ps). The window is closed by the shorter tree with the repair stage's window step (review row D14), and the base's pending row is gone. Port skew is 23.1 ps at worst (at most 46.9) and register clock-pin slew 41.6 ps at TT; 0 router violations, 848,805 um of wire, 106.5 mW at TT, IR drop 1.93% on VDD.
+- The first sign-off of that layout (r36) failed on two items, both made in the repair session: it had moved the end of scan chain 1 to a leaf 69.3 ps after the mean, and its last slew step had put a BUFx4 on a 59-pin scan-enable net (339 ps at the far pin). The session now gives a port register only a leaf within 30 ps of the mean and buffers with a BUFx12f (commit `34de223`).
+- The routed-repair stage died with signal 11 in one session of three. The cause is a freed port delay that OpenSTA keeps in its index of reference pins after the flow's SDC is sourced over the SDC that ORFS wrote with the routed database (review row D19, run record r34; shown under valgrind on a five-flop netlist outside the repository). The repair and trim stages now load their database without the written SDC and read ours once; the constraints do not change. `make repair-start-check` ran the repair session's start ten times on 8 threads on r35's routed database with no fault (r34), and fails on a cut-off extraction. The repair and trim stages of r36 and r37 ran through.
+- The tree (r33, commit `66a41df`): every clock gate is placed at the centre of its loads and sized to an SLVT ICGx3, and the tree is built from SLVT buffers. On the extracted layout of r37 the mean insertion at SS is 433.7 ps against 533.1 ps in r29, the spread 123.7 ps against 177.5 ps, and the hold buffers 3,306 against 4,768.
+- Review rows T1 to T4 of the tree plan, and rows C1 to C6 from a review of the rewritten Clock tree section of the plan. T1, T2 and T3 are covered by r36's and r37's sign-off on the base. C6 is fixed in the plan's text, and C3's case was mended in the repair stage (not in the tree stage). T3's choice of clock layers, T4 and C1, C2, C4 and C5 are open.
 - The testbench is locked (`signoff run --only lock` passes), and nothing under `tb/` changed.
-- `.ci/run` from a fresh clone of `8a75610` with an empty HOME passed on this machine in 998 s, with no other run beside it.
+- `.ci/run` from a fresh clone of `8a75610` with an empty HOME passed on this machine in 998 s, with no other run beside it. It has not been run on the later commits, which change the repair stage (outside CI), records and documents.
 
-The aims of the tree from extracted parasitics (mean at most 440 ps and spread at most 110 ps at SS, at most 3,000 hold buffers, clock-pin slew at most 45 ps at TT) are not measured yet, since `make views-clock-report` needs the final layout. On the global route the spread is 139.9 ps at SS and the worst clock-pin slew 150.8 ps at SS, on the level net that feeds the write gates of banks 4 to 7 across the north SRAMs (row C2).
+The tree's aims from the extracted layout of r37 (`make views-clock-report`): mean at SS 433.7 ps (aim at most 440: met), register spread at SS 123.7 ps (aim at most 110: missed), hold buffers 3,306 (aim at most 3,000: missed), register clock-pin slew at TT 41.6 ps (aim at most 45: met). The spread and the hold buffers are limited by the capture branches of the bank ports and the fold's merge rows, whose level nets the router takes round the SRAMs (row C2): their latest leaves are about 70 ps after the mean at SS, and the gate and buffer pins on those level nets see up to 145 ps of slew at SS (the write gates of banks 6 and 7), which the sign-off clocks check does not read.
 
 ## Targets and results
 
-Times are at SS unless marked. "Sign-off" is the level's whole `signoff run` in its `make signoff` step. The figures of every level are in `runs/signoff.csv`.
+Times are at SS unless marked. "Sign-off" is the level's whole `signoff run`: in its `make signoff` step for release 1.0, and the `--record` run at `d7495a7` for the base on the new tree (r37). `runs/signoff.csv` holds r37's figures for the base and release 1.0's for ECO1 and ECO2.
 
-| Target | Specification | Base (r29) | ECO1 (r30) | ECO2 (r31) |
-|---|---|---|---|---|
-| Setup, func | 937.5 ps, 28 ps uncertainty, 5% OCV | passes, +2.2 ps | passes, +0.9 ps | passes, +0.7 ps |
-| Hold, both modes | 8 ps uncertainty, SS and FF | -3.3 ps at FF on `res_ready` into its pin register (setup +4.0 ps on the same path), 1 endpoint; every other endpoint passes | -3.0 ps at FF on `res_ready`, 1 endpoint; every other endpoint passes | -3.4 ps at FF on `res_ready`, 1 endpoint; every other endpoint passes |
-| Setup, shift | 10 ns | passes | passes | passes |
-| Fold loop slack at SS | 60 ps kept for ECO1's term (plan, section Budgets) | +2.2 ps (`u_fold.select_copy` to `u_fold.job`) | +0.9 ps (`u_fold.select_copy` to `u_fold.job`); the term adds one input on the decision | +0.7 ps (`u_fold.job[168]`, the block's worst endpoint) |
-| Slew, capacitance | 320 ps | passes, worst 311.5 ps | passes, worst 314.5 ps | passes, worst 314.8 ps |
-| Clocks | port registers within 46.9 ps of the mean, 60 ps clock slew at TT | passes, 30.4 ps and 41.6 ps | passes, 30.0 ps and 41.2 ps | passes, 29.1 ps and 57.3 ps |
-| Routing, DRC, LVS | no violation, M1 to M7 | pass, 0 router violations, 846,418 um | pass, 0 router violations, 855,199 um | pass, 0 router violations, 861,987 um |
-| Static IR drop | 3% per rail | 1.42% VDD, 0.75% VSS | 1.41% VDD, 0.75% VSS | 1.41% VDD, 0.75% VSS |
-| Power at TT | SRAMs and logic, estimate | 103.8 mW | 104.4 mW | 104.5 mW |
-| Die area | 101,600 to 102,600 um2 | 102,207 um2 (361.206 x 282.96 um) | frozen, passes | frozen, passes |
-| Utilization over the L | near 46% at the start | 46.2% at global placement (r18's database, which r29 repeated byte for byte), 48.1% routed | 48.1% routed | 48.2% routed |
-| SLVT share | at most 32% | 0.4% | 0.6% | 0.7% |
-| Cells | about 120,000 with one lane (ceiling 240,000) | 120,762 synthesized | patch of 189 gates and 13 flops against r29, proved by ABC cec | patch of 160 gates and 19 flops against r30, proved by ABC cec |
-| ECO size | at most 300 cells added or moved | | 246 (243 added, 3 moved; 104 removed and 51 resized in the edit, 103 twins in the trim) | 215 (212 added, 3 moved; 53 removed and 10 resized in the edit, 33 twins in the trim) |
-| Frozen layout, equivalence | pins, order, outline, clock tree; ECO netlist equals its RTL | | `frozen`, `equiv` and `rtl` pass | `frozen`, `equiv` and `rtl` pass |
-| Coverage, mutants | 90% of lines and branches; mutants | 99.8% and 99.1%; mutants 26 of 30 and 19 of 20 | 99.8% and 99.1%; mutants 26 of 30 and 19 of 20 | 99.8% and 99.1%; mutants 26 of 30 and 19 of 20 |
-| Fold and lane throughput | 1.0 and 8.0 cycles a point | 1.0 and 8.0 | 1.0 and 8.0 | 1.0 and 8.0 |
-| Scan | 16 chains, core chains within 10% | 1,205 to 1,206 flops; shift simulation passes | 1,205 to 1,212 flops; shift simulation passes | 1,205 to 1,219 flops; shift simulation passes |
-| Control outputs after reset | never unknown | four-state simulation passes | passes | passes |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written; LEF, Liberty and pin order equal the committed ones (`rebuilt`) | the same | the same |
+| Target | Specification | Base 1.1 (r37) | Base 1.0 (r29) | ECO1 1.0 (r30) | ECO2 1.0 (r31) |
+|---|---|---|---|---|---|
+| Setup, func | 937.5 ps, 28 ps uncertainty, 5% OCV | passes, +4.8 ps | passes, +2.2 ps | passes, +0.9 ps | passes, +0.7 ps |
+| Hold, both modes | 8 ps uncertainty, SS and FF | passes, +1.7 ps at FF (`in_data[91]`); `res_ready` +12.5 ps at FF with +10.7 ps of setup at SS | -3.3 ps at FF on `res_ready` into its pin register (setup +4.0 ps on the same path), 1 endpoint; every other endpoint passes | -3.0 ps at FF on `res_ready`, 1 endpoint; every other endpoint passes | -3.4 ps at FF on `res_ready`, 1 endpoint; every other endpoint passes |
+| Setup, shift | 10 ns | passes | passes | passes | passes |
+| Fold loop slack at SS | 60 ps kept for ECO1's term (plan, section Budgets) | +10.6 ps (`u_fold.select_copy[4]` to `u_fold.job[41]`) | +2.2 ps (`u_fold.select_copy` to `u_fold.job`) | +0.9 ps (`u_fold.select_copy` to `u_fold.job`); the term adds one input on the decision | +0.7 ps (`u_fold.job[168]`, the block's worst endpoint) |
+| Slew, capacitance | 320 ps | passes, worst 317.9 ps | passes, worst 311.5 ps | passes, worst 314.5 ps | passes, worst 314.8 ps |
+| Clocks | port registers within 46.9 ps of the mean, 60 ps clock slew at TT | passes, 23.1 ps and 41.6 ps | passes, 30.4 ps and 41.6 ps | passes, 30.0 ps and 41.2 ps | passes, 29.1 ps and 57.3 ps |
+| Routing, DRC, LVS | no violation, M1 to M7 | pass, 0 router violations, 848,805 um | pass, 0 router violations, 846,418 um | pass, 0 router violations, 855,199 um | pass, 0 router violations, 861,987 um |
+| Static IR drop | 3% per rail | 1.93% VDD, 0.80% VSS | 1.42% VDD, 0.75% VSS | 1.41% VDD, 0.75% VSS | 1.41% VDD, 0.75% VSS |
+| Power at TT | SRAMs and logic, estimate | 106.5 mW (13.6 mW in the clock network) | 103.8 mW | 104.4 mW | 104.5 mW |
+| Die area | 101,600 to 102,600 um2 | 102,207 um2 | 102,207 um2 (361.206 x 282.96 um) | frozen, passes | frozen, passes |
+| Utilization over the L | near 46% at the start | 48.0% routed | 46.2% at global placement (r18's database, which r29 repeated byte for byte), 48.1% routed | 48.1% routed | 48.2% routed |
+| SLVT share | at most 32% | 2.3% | 0.4% | 0.6% | 0.7% |
+| Cells | about 120,000 with one lane (ceiling 240,000) | 120,762 synthesized | 120,762 synthesized | patch of 189 gates and 13 flops against r29, proved by ABC cec | patch of 160 gates and 19 flops against r30, proved by ABC cec |
+| ECO size | at most 300 cells added or moved | | | 246 (243 added, 3 moved; 104 removed and 51 resized in the edit, 103 twins in the trim) | 215 (212 added, 3 moved; 53 removed and 10 resized in the edit, 33 twins in the trim) |
+| Frozen layout, equivalence | pins, order, outline, clock tree; ECO netlist equals its RTL | | | `frozen`, `equiv` and `rtl` pass | `frozen`, `equiv` and `rtl` pass |
+| Coverage, mutants | 90% of lines and branches; mutants | 99.8% and 99.1%; mutants 26 of 30 and 19 of 20 | 99.8% and 99.1%; mutants 26 of 30 and 19 of 20 | 99.8% and 99.1%; mutants 26 of 30 and 19 of 20 | 99.8% and 99.1%; mutants 26 of 30 and 19 of 20 |
+| Fold and lane throughput | 1.0 and 8.0 cycles a point | 1.0 and 8.0 | 1.0 and 8.0 | 1.0 and 8.0 | 1.0 and 8.0 |
+| Scan | 16 chains, core chains within 10% | 1,205 to 1,206 flops; shift simulation passes | 1,205 to 1,206 flops; shift simulation passes | 1,205 to 1,212 flops; shift simulation passes | 1,205 to 1,219 flops; shift simulation passes |
+| Control outputs after reset | never unknown | four-state simulation passes | four-state simulation passes | passes | passes |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written; LEF and pin order equal the committed ones, Liberty committed (`rebuilt` passes) | written; LEF, Liberty and pin order equal the committed ones (`rebuilt`) | the same | the same |
 
 ## Closed and open
 
 Closed:
-- Specification and review table (Design review, rows R1 to R12, S1 to S3, D1 to D18 and E1 to E11). The planned size is about 120,000 cells with one lane (row D1).
+- Specification and review table (Design review, rows R1 to R12, S1 to S3, D1 to D19, E1 to E11, T1 to T4 and C1 to C6; the rows still open are listed below). The planned size is about 120,000 cells with one lane (row D1).
 - The one RTL change after the freeze: `res_ready` is registered at the pin and the residual port has a ready latency of one cycle (plan, section RTL freeze; row D9).
 - Flop names are kept through synthesis, and `rtl` and `equiv` pass (row D11). `gatesim` passes (row D12).
 - Outline re-derived at 46% (plan, section Outline; r11). The lane fenced into the east arm was tried and was worse (r12).
@@ -78,18 +79,21 @@ Closed:
 - ECO2 (rows E10 and E11): the netlist patch search pairs renamed pipeline stages, joins the held drop into the base's pending-event logic at one net proved by z3, and merges join gates into their readers; the edit repairs slew with a 20% margin. Route with 0 router violations, trim, views and sign-off (r28, and r31 in `make signoff`).
 - `make signoff` over the three levels from a clean checkout (r29 to r31), with every own check passing, and `signoff run --release` on each level.
 - Hand-off views (`make views`) of the base, ECO1 and ECO2, rebuilt equal to the committed LEF, Liberty and pin order, and the Integration notes.
+- The base on the new `core_clk` tree (r33 to r37): SIGNOFF PASS in both modes at SS, TT and FF, with `res_ready` closed (row D14), the repair stage's signal 11 found and mended (row D19), and its records under `runs/`.
 - CI stops at global placement. `.ci/run` from a fresh clone with an empty HOME passed on this machine at the release `8f91ef7` (1,430 s) and at `bc3f42b`, which adds the bench checks (1,102 s), each with the r32 sign-off running beside it. CI on a fresh machine passed in 859 s at `4e5730d`.
 
 Open:
-- Hold at FF on `res_ready` into its pin register: base -3.3 ps, ECO1 -3.0 ps, ECO2 -3.4 ps (`signoff/pending` for all three levels, review row D14). The input delay counts from the mean clock arrival through a reference pin, and the 5% derate takes about a tenth of the tree's latency off each side of the port window, with no common path credited. Four attempts were made: the pin register itself (row D9, r18), its leaf and hold-buffer count on r18's tree, an SLVT chain with a leaf search in the repair stage (r20), and threshold-voltage twins on the extracted view (r22, and the trim stage of every level since). A cell that adds delay at FF adds about 1.6 times as much at SS, and setup on the same path has +4.0 ps at SS, so the best point is -3.3 ps of hold against +4.0 ps of setup. A shorter clock tree, or a pin register on a leaf whose path to the root is shared with the reference pin's, would widen the window. The shorter tree is now built for release 1.1 (r33) and routed (r35), where the repair session's window step leaves hold 12.3 ps and setup 12.1 ps in its view; its sign-off and both ECOs on it are still to run.
-- The fold loop keeps +2.2 ps at SS in the base (+0.9 ps in ECO1, +0.7 ps in ECO2), not the 60 ps of the plan's budget. In its flag form ECO1's term no longer needs that margin, and it closed at the same clock.
-- The clock nets of gated branches detour round the SRAMs in the route stage (row D16). Clock nets on M5 to M7 gave 21.9 ps more setup before repair and 385 fewer hold buffers at global routing on release 1.0's tree (r25). On the new tree they widen the `res_ready` window from 5.8 to 11.1 ps at global routing but cost 765 more hold buffers (r33). They are not carried through routing, repair and the ECOs.
+- Release 1.1 is not made: ECO1 and ECO2 are still to be remade on the new base (`make signoff-eco1`, `make signoff-eco2`), `make signoff` is still to run over the three levels from a clean checkout, and `signoff run --release` on each level. The new base (r37) has not had a `--release` run. Until the revisions are remade, hold at FF on `res_ready` stays open in release 1.0's ECO1 (-3.0 ps) and ECO2 (-3.4 ps), whose pending rows stand (review row D14); on the new base it passes with +12.5 ps.
+- The tree's aims from the extracted layout (r37): the register spread at SS is 123.7 ps against an aim of 110 ps, and the hold buffers 3,306 against 3,000. The level nets of the bank ports' capture branches and of the fold's merge rows are routed round the SRAMs (row C2), which leaves their latest leaves about 70 ps after the mean at SS and their gate and buffer clock pins at up to 145 ps of slew at SS (the write gates of banks 6 and 7). The sign-off clocks check reads register clock pins only (41.6 ps at TT), so these pins are not judged by it. Review rows C1, C2, C4, C5, T4 and T3's layer choice are open.
+- The fold loop keeps +10.6 ps at SS on the new base (r37; release 1.0: +2.2 ps in the base, +0.9 ps in ECO1, +0.7 ps in ECO2), not the 60 ps of the plan's budget. In its flag form ECO1's term no longer needs that margin, and it closed at the same clock.
+- The clock nets of gated branches detour round the SRAMs in the route stage (row D16). Clock nets on M5 to M7 gave 21.9 ps more setup before repair and 385 fewer hold buffers at global routing on release 1.0's tree (r25). On the new tree they widen the `res_ready` window from 5.8 to 11.1 ps at global routing but cost 765 more hold buffers (r33). They are not carried through routing, repair and the ECOs; the new base closed without them (r37).
 - The `rtl` check of every level proves the next state of every register but one (`g_lane[0].u_lane.u_normal.seed[15]`), which rests on 20,000 random cycles and is not proved.
 - Of the default draw's five surviving mutants, four are argued unreachable and not proved (Verification, section Mutants). The fifth, `write_pending` of bank 5 held at 1, is proved harmless on the bank port alone, and that the map clear comes before the first read after a core reset is argued, not proved.
 - `make signoff` from an empty build folder takes about nine hours of this machine, more than one working window, so its three levels are targets of their own. From empty they ran in turn, the base at `e6ff86c` and both ECOs at `38c7847`, with no change to any base input in between. The one-command run at the release (r32) rebuilt no layout.
 - Detailed routing of this block needs about 40 GB, so only one runs at a time on this machine.
 
-The design is flat, so flat timing across levels does not apply. The SDC sets no clock-path transition limit, so there is no own clock-slew script; the sign-off clocks check judges clock pins.
+The design is flat, so flat timing across levels does not apply. The SDC sets no clock-path transition limit, so there is no own clock-slew script; the sign-off clocks check judges register clock pins.
+
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang` and `yosys-abc`, Verilator, Icarus Verilog, KLayout, z3 (the ECO patch search), ImageMagick's `convert` (the small layout picture), and, for `make model`, Debian's `rumur`.
