@@ -560,8 +560,13 @@ of architecture changes are added as rows.
        frozen tree, so a base leaf above about 44 ps that an ECO loads the
        same way fails ``clocks`` at 60 ps.
      - medium
-     - The cause of the rise is found, and the leaves that take ECO flops
-       are kept below 45 ps at TT.
+     - Open: the cause of release 1.0's rise is not found yet. On the new
+       base (r37) the register leaves of ``core_clk_regs`` read about 15 ps
+       at TT; the six leaves that ECO1's edit gives its 13 flops read 14.9
+       to 17.2 ps before the edit. The worst register leaf is a capture leaf
+       of bank 1 at 41.6 ps, and the SRAM clock nets read 51.4 to 52.9 ps,
+       which the clocks check does not read (a timing session at TT on
+       r37's final database and extraction, run by hand).
      - The ``clocks`` check of both ECO levels on the new base.
    * - C1
      - The balance pass can only take a branch off a delay buffer or add a

@@ -208,6 +208,15 @@ come from the tree stage and 849 from global routing (r33). The sign-off
 clocks check reads the register clock pins, which stay at or below the
 aim of 45 ps at TT.
 
+A timing session at TT on r37's final database, with its SS extraction
+(sign-off uses one set of RC rules for every corner) and the views'
+constraints, run by hand and not committed, gave the worst clock slew of
+each register leaf: 41.6 ps on ``clknet_leaf_7`` of bank 1's capture
+branch (sign-off: 41.643 ps), 37.2 ps and less on every other leaf, and
+about 15 ps on the leaves of ``core_clk_regs``. The six leaves that ECO1's
+edit on this base gives its 13 flops read 14.9 to 17.2 ps before the edit
+(rows T4 and C5). The eight SRAM clock nets read 51.4 to 52.9 ps at TT.
+
 Own checks
 ----------
 
