@@ -198,8 +198,12 @@ figures of the clocks and power checks:
      - -22.7
      -
 
-The mean insertion meets its aim. The spread misses it by 14 ps and the
-hold buffers by 306. The latest registers at SS sit on the leaves of the
+The mean insertion meets its aim. The spread of the report, which counts
+the SRAM clock pins as r29's did, misses it by 14 ps; over the 18,098
+register clock pins alone it is 100.8 ps at SS (404.6 to 505.4 ps, mean
+433.8 ps) and 96.8 ps at FF (286.5 to 383.4 ps), from a timing session of
+one corner each on the same extraction and constraints, run by hand and
+not committed. The hold buffers miss their aim by 306. The latest registers at SS sit on the leaves of the
 bank ports' capture branches and of the fold's merge rows whose feeds are
 routed round the SRAMs (row C2), and the level nets of those branches give
 their gate and buffer pins up to 145 ps of slew at SS (the write gates of

@@ -35,7 +35,7 @@ Release 1.1 is to close the `res_ready` window with a shorter `core_clk` tree, c
 - The testbench is locked (`signoff run --only lock` passes), and nothing under `tb/` changed.
 - `.ci/run` from a fresh clone of `8a75610` with an empty HOME passed on this machine in 998 s, with no other run beside it. It has not been run on the later commits, which change the repair stage (outside CI), records and documents.
 
-The tree's aims from the extracted layout of r37 (`make views-clock-report`): mean at SS 433.7 ps (aim at most 440: met), register spread at SS 123.7 ps (aim at most 110: missed), hold buffers 3,306 (aim at most 3,000: missed), register clock-pin slew at TT 41.6 ps (aim at most 45: met). The spread and the hold buffers are limited by the capture branches of the bank ports and the fold's merge rows, whose level nets the router takes round the SRAMs (row C2): their latest leaves are about 70 ps after the mean at SS, and the gate and buffer pins on those level nets see up to 145 ps of slew at SS (the write gates of banks 6 and 7), which the sign-off clocks check does not read.
+The tree's aims from the extracted layout of r37 (`make views-clock-report`): mean at SS 433.7 ps (aim at most 440: met); spread at SS 123.7 ps over the registers and the SRAM clock pins, as the report counts it and as r29's 177.5 ps was counted (aim at most 110: missed), and 100.8 ps over the 18,098 register clock pins alone (404.6 to 505.4 ps, from a timing session run by hand on the same extraction; 96.8 ps at FF); hold buffers 3,306 (aim at most 3,000: missed); register clock-pin slew at TT 41.6 ps (aim at most 45: met). The spread and the hold buffers are limited by the capture branches of the bank ports and the fold's merge rows, whose level nets the router takes round the SRAMs (row C2): their latest leaves are about 70 ps after the mean at SS, and the gate and buffer pins on those level nets see up to 145 ps of slew at SS (the write gates of banks 6 and 7), which the sign-off clocks check does not read.
 
 ## Targets and results
 
@@ -84,7 +84,7 @@ Closed:
 
 Open:
 - Release 1.1 is not made: ECO1 and ECO2 are still to be remade on the new base (`make signoff-eco1`, `make signoff-eco2`), `make signoff` is still to run over the three levels from a clean checkout, and `signoff run --release` on each level. The new base (r37) has not had a `--release` run. Until the revisions are remade, hold at FF on `res_ready` stays open in release 1.0's ECO1 (-3.0 ps) and ECO2 (-3.4 ps), whose pending rows stand (review row D14); on the new base it passes with +12.5 ps.
-- The tree's aims from the extracted layout (r37): the register spread at SS is 123.7 ps against an aim of 110 ps, and the hold buffers 3,306 against 3,000. The level nets of the bank ports' capture branches and of the fold's merge rows are routed round the SRAMs (row C2), which leaves their latest leaves about 70 ps after the mean at SS and their gate and buffer clock pins at up to 145 ps of slew at SS (the write gates of banks 6 and 7). The sign-off clocks check reads register clock pins only (41.6 ps at TT), so these pins are not judged by it. Review rows C1, C2, C4, C5, T4 and T3's layer choice are open.
+- The tree's aims from the extracted layout (r37): the spread at SS is 123.7 ps with the SRAM clock pins (100.8 ps over the registers alone) against an aim of 110 ps, and the hold buffers 3,306 against 3,000. The level nets of the bank ports' capture branches and of the fold's merge rows are routed round the SRAMs (row C2), which leaves their latest leaves about 70 ps after the mean at SS and their gate and buffer clock pins at up to 145 ps of slew at SS (the write gates of banks 6 and 7). The sign-off clocks check reads register clock pins only (41.6 ps at TT), so these pins are not judged by it. Review rows C1, C2, C4, C5, T4 and T3's layer choice are open.
 - The fold loop keeps +10.6 ps at SS on the new base (r37; release 1.0: +2.2 ps in the base, +0.9 ps in ECO1, +0.7 ps in ECO2), not the 60 ps of the plan's budget. In its flag form ECO1's term no longer needs that margin, and it closed at the same clock.
 - The clock nets of gated branches detour round the SRAMs in the route stage (row D16). Clock nets on M5 to M7 gave 21.9 ps more setup before repair and 385 fewer hold buffers at global routing on release 1.0's tree (r25). On the new tree they widen the `res_ready` window from 5.8 to 11.1 ps at global routing but cost 765 more hold buffers (r33). They are not carried through routing, repair and the ECOs; the new base closed without them (r37).
 - The `rtl` check of every level proves the next state of every register but one (`g_lane[0].u_lane.u_normal.seed[15]`), which rests on 20,000 random cycles and is not proved.
