@@ -612,11 +612,13 @@ of architecture changes are added as rows.
        but only about 4 ps of hold at FF. The plan's Ports section says the
        insertion delay cancels, which the derate does not allow.
      - high
-     - Open. Put the pin register on a leaf within a few ps of the mean at
-       both corners, require 4 ps on each side of the window at global
-       routing, and budget the derate loss in the Ports section.
+     - Open for the ECO levels. The 4 ps on each side were required at
+       global routing before the base was routed (r33). On the base the
+       window step of the repair stage leaves the pin register with +12.5 ps
+       of hold at FF and +10.7 ps of setup at SS in sign-off (r37). The
+       derate loss is not yet budgeted in the Ports section.
      - Setup at SS and hold at FF on ``res_ready`` at global routing and in
-       sign-off on all three levels.
+       sign-off on all three levels (base: r36 and r37).
    * - C5
      - ECO2 raised one leaf by 15.7 ps at TT (row T4). A base leaf at 45 ps
        would reach 60.7 ps, over the 60 ps limit, and chain-end moves add
