@@ -104,9 +104,12 @@ eco2_PATCH_EXTRA = --rectify-register u_regs.drop_held --cec-keep 16 --join-endp
 # Slew margin (percent) of the edit's design repair. Placement parasitics
 # read the net into u_regs.drop_held's D pin at 293 ps in r26's edit, and the
 # route gave 327.1 ps, 12% more, against the 320 ps limit. With 20% the edit
-# buffers that net (28 ps at the edit, r27). ECO1 keeps none, so that its
-# edit stays that of r23.
-eco1_SLEW_MARGIN =
+# buffers that net (28 ps at the edit, r27). ECO1 had none up to release
+# 1.0. On the base of release 1.1 its edit placed the INVx1 eco1_g188
+# 93 um from its one load, eco1_g189/B2, and the route gave that pin
+# 327.8 ps at SS (sign-off of r39's first build), so ECO1 takes the same
+# margin.
+eco1_SLEW_MARGIN = 20
 eco2_SLEW_MARGIN = 20
 
 ECO1_PATCH ?= $(ECO_BUILD)/eco1/PATCH.json
