@@ -390,6 +390,16 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - 0 router violations, 0 DRC markers judged, 848,805 um
      - 38,895 (target check)
      - ``r37_base.rst``
+   * - r38
+     - ``make signoff-base`` from a clean checkout of ``545bc8e`` (no layout
+       stage ran again), then ``signoff run --release``: SIGNOFF PASS in both
+     - +4.8 (sign-off)
+     - 0
+     - +1.7 (sign-off); ``res_ready`` +12.5 at FF, setup +10.7 at SS
+     - none
+     - r37's layout, 848,806 um
+     - 38,895 (target check)
+     - ``r38_base_clean.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's
