@@ -490,6 +490,21 @@ of architecture changes are added as rows.
        not recur; no change aimed at it, so a like marker in a later route
        would show in the routing and DRC checks again.
      - Sign-off of r26 (fails) and r28 (``runs/signoff.rst``).
+   * - E12
+     - On the base of release 1.1, revision 2 misses slew twice. In its first
+       build an INVx1 of the patch sits 93 um from its one load, 303 ps at the
+       edit's estimate and 327.8 ps routed. In its second build, with the
+       edit's 20% margin, the 109-load ``net13888``, which no change touches,
+       reads 320.8 ps at SS and 338.6 ps at FF against 280.4 and 289.7 ps in
+       the base, with the same driver and loads: the ECO route clears and
+       routes every net again, and this one came out with a worse topology.
+       A faster or larger driver leaves it at 328.6 ps or more (r39).
+     - high
+     - Open. The margin mends the first case (``eco.mk``). The second needs
+       the nets that no change touches to keep their wires in the ECO route,
+       or a slew repair after it on the extracted revision with a route of
+       the repaired nets; neither is in the flow yet.
+     - Slew in sign-off of both revisions on the new base (r39: fails).
    * - D19
      - The routed-repair stage died with signal 11 in one session of three
        (r18, the first restart of r29, and a clean build of ``874ffbc``),
@@ -560,13 +575,20 @@ of architecture changes are added as rows.
        frozen tree, so a base leaf above about 44 ps that an ECO loads the
        same way fails ``clocks`` at 60 ps.
      - medium
-     - Open: the cause of release 1.0's rise is not found yet. On the new
-       base (r37) the register leaves of ``core_clk_regs`` read about 15 ps
-       at TT; the six leaves that ECO1's edit gives its 13 flops read 14.9
-       to 17.2 ps before the edit. The worst register leaf is a capture leaf
-       of bank 1 at 41.6 ps, and the SRAM clock nets read 51.4 to 52.9 ps,
-       which the clocks check does not read (a timing session at TT on
-       r37's final database and extraction, run by hand).
+     - Open. Cause found on ECO1 of the new base (r39): the ECO route
+       clears the wires of every signal net, clock nets included, and
+       routes the block again from its guides (``flow/route_clear.tcl``),
+       so each leaf gets new wires in each revision. Leaf 16 of
+       ``u_fold.g_merge[1]``, which takes no ECO flop, went from 11.60 to
+       13.02 fF of wire and to 38.6 ps at TT; bank 1's capture leaf 7 went
+       from 41.6 to 40.3 ps. The six leaves that take ECO1's 13 flops went
+       from 14.9 to 17.2 ps (r37) to 15.3 to 21.1 ps, below 45 ps, and the
+       worst register clock pin was 40.3 ps in sign-off. The same full
+       re-route put a data net over the slew limit on ECO1 (r39). Keeping
+       the wires of the nets that no change touches would bound both; an
+       incremental ECO route stopped with DRT-1231 on untouched pins in r17
+       and is to be tried again on this base. ECO2 has not been remade on
+       the new base.
      - The ``clocks`` check of both ECO levels on the new base.
    * - C1
      - The balance pass can only take a branch off a delay buffer or add a

@@ -400,6 +400,17 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - r37's layout, 848,806 um
      - 38,895 (target check)
      - ``r38_base_clean.rst``
+   * - r39
+     - ECO1 on r37 in two builds (the second with the edit's 20% slew
+       margin), views and ``signoff run --record``: SIGNOFF FAIL on slew
+       both times, the second on a net the edit did not touch; not committed
+     - +1.0 (sign-off)
+     - 0
+     - +1.3 (sign-off); ``res_ready`` +12.2 at FF, setup +9.5 at SS
+     - none
+     - 0 router violations, 0 DRC markers judged, 857,776 um
+     - not run
+     - ``r39_eco1.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's
