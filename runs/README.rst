@@ -411,6 +411,17 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - 0 router violations, 0 DRC markers judged, 857,776 um
      - not run
      - ``r39_eco1.rst``
+   * - r40
+     - Trial of an ECO route of only the nets that ECO1's edit cleared, on
+       r39's edited database: DRT-1231 on two untouched scan-enable pins in
+       the first pass, stopped; not kept
+     - not reached
+     - not reached
+     - not reached
+     - none
+     - 2,445 at 60% of the first pass
+     - not run
+     - ``r40_eco_route_trial.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's

@@ -84,7 +84,7 @@ Closed:
 
 Open:
 - Release 1.1 is not made: ECO1 and ECO2 are still to be remade on the new base (`make signoff-eco1`, `make signoff-eco2`) with `signoff run --release` on each. The base level of `make signoff` from a clean checkout and its `--release` run pass (r38).
-- ECO1 on the new base (r39) fails sign-off on slew, and nothing else. Its first build left one patch net at 327.8 ps (the edit now repairs slew with a 20% margin, as ECO2's does). Its second build left the 109-load `net13888`, which no change touches, at 320.8 ps at SS and 338.6 ps at FF (280.4 and 289.7 ps in the base): the ECO route clears every net and routes the block again from its guides, so a net near the limit in the base can come out over it (review row E12). Slack passes on it (setup +1.0 ps, hold +1.3 ps, `res_ready` +12.2 ps of hold at FF), as do clocks, `frozen`, `equiv`, `rtl`, routing, DRC, LVS and IR, with 269 ECO cells. The same full re-route is the cause found for review row T4: every clock leaf gets new wires in each revision. Neither build's figures or Liberty views are committed; `runs/signoff.csv` and `views/eco1/` hold release 1.0's ECO1. The pending row of ECO1's `res_ready` hold is removed, since nothing fails under it on the new base. Until the revisions are remade, hold at FF on `res_ready` stays open in release 1.0's ECO1 (-3.0 ps) and ECO2 (-3.4 ps) (review row D14); ECO2's pending row stands. On the new base it passes with +12.5 ps, and on ECO1 remade on it with +12.2 ps (r39), so ECO1's pending row is removed.
+- ECO1 on the new base (r39) fails sign-off on slew, and nothing else. Its first build left one patch net at 327.8 ps (the edit now repairs slew with a 20% margin, as ECO2's does). Its second build left the 109-load `net13888`, which no change touches, at 320.8 ps at SS and 338.6 ps at FF (280.4 and 289.7 ps in the base): the ECO route clears every net and routes the block again from its guides, so a net near the limit in the base can come out over it (review row E12). An ECO route of only the nets the edit cleared stopped with DRT-1231 on untouched pins (r40), as in r17, and the base has 38 nets above 280 ps at SS, too many to buffer within ECO1's 300 cells. Slack passes on it (setup +1.0 ps, hold +1.3 ps, `res_ready` +12.2 ps of hold at FF), as do clocks, `frozen`, `equiv`, `rtl`, routing, DRC, LVS and IR, with 269 ECO cells. The same full re-route is the cause found for review row T4: every clock leaf gets new wires in each revision. Neither build's figures or Liberty views are committed; `runs/signoff.csv` and `views/eco1/` hold release 1.0's ECO1. The pending row of ECO1's `res_ready` hold is removed, since nothing fails under it on the new base. Until the revisions are remade, hold at FF on `res_ready` stays open in release 1.0's ECO1 (-3.0 ps) and ECO2 (-3.4 ps) (review row D14); ECO2's pending row stands. On the new base it passes with +12.5 ps, and on ECO1 remade on it with +12.2 ps (r39), so ECO1's pending row is removed.
 - The tree's aims from the extracted layout (r37): the spread at SS is 123.7 ps with the SRAM clock pins (100.8 ps over the registers alone) against an aim of 110 ps, and the hold buffers 3,306 against 3,000. The level nets of the bank ports' capture branches and of the fold's merge rows are routed round the SRAMs (row C2), which leaves their latest leaves about 70 ps after the mean at SS and their gate and buffer clock pins at up to 145 ps of slew at SS (the write gates of banks 6 and 7). The sign-off clocks check reads register clock pins only (41.6 ps at TT), so these pins are not judged by it. Review rows C1, C2, C4, C5, T4 and T3's layer choice are open.
 - The fold loop keeps +10.6 ps at SS on the new base (r37; release 1.0: +2.2 ps in the base, +0.9 ps in ECO1, +0.7 ps in ECO2), not the 60 ps of the plan's budget. In its flag form ECO1's term no longer needs that margin, and it closed at the same clock.
 - The clock nets of gated branches detour round the SRAMs in the route stage (row D16). Clock nets on M5 to M7 gave 21.9 ps more setup before repair and 385 fewer hold buffers at global routing on release 1.0's tree (r25). On the new tree they widen the `res_ready` window from 5.8 to 11.1 ps at global routing but cost 765 more hold buffers (r33). They are not carried through routing, repair and the ECOs; the new base closed without them (r37).
