@@ -33,7 +33,7 @@ Release 1.1 is to close the `res_ready` window with a shorter `core_clk` tree, c
 - The tree (r33, commit `66a41df`): every clock gate is placed at the centre of its loads and sized to an SLVT ICGx3, and the tree is built from SLVT buffers. On the extracted layout of r37 the mean insertion at SS is 433.7 ps against 533.1 ps in r29, the spread 123.7 ps against 177.5 ps, and the hold buffers 3,306 against 4,768.
 - Review rows T1 to T4 of the tree plan, and rows C1 to C6 from a review of the rewritten Clock tree section of the plan. T1, T2 and T3 are covered by r36's and r37's sign-off on the base. C6 is fixed in the plan's text, and C3's case was mended in the repair stage (not in the tree stage). T3's choice of clock layers, T4 and C1, C2, C4 and C5 are open.
 - The testbench is locked (`signoff run --only lock` passes), and nothing under `tb/` changed.
-- `.ci/run` from a fresh clone of `8a75610` with an empty HOME passed on this machine in 998 s, with no other run beside it. It has not been run on the later commits, which change the repair stage (outside CI), records and documents.
+- `.ci/run` from a fresh clone of `b51e880` with an empty HOME and an empty environment passed on this machine in 763 s, with no other run beside it (the commits after it change records and documents only).
 
 The tree's aims from the extracted layout of r37 (`make views-clock-report`): mean at SS 433.7 ps (aim at most 440: met); spread at SS 123.7 ps over the registers and the SRAM clock pins, as the report counts it and as r29's 177.5 ps was counted (aim at most 110: missed), and 100.8 ps over the 18,098 register clock pins alone (404.6 to 505.4 ps, from a timing session run by hand on the same extraction; 96.8 ps at FF); hold buffers 3,306 (aim at most 3,000: missed); register clock-pin slew at TT 41.6 ps (aim at most 45: met). The spread and the hold buffers are limited by the capture branches of the bank ports and the fold's merge rows, whose level nets the router takes round the SRAMs (row C2): their latest leaves are about 70 ps after the mean at SS, and the gate and buffer pins on those level nets see up to 145 ps of slew at SS (the write gates of banks 6 and 7), which the sign-off clocks check does not read.
 
@@ -79,7 +79,7 @@ Closed:
 - ECO2 (rows E10 and E11): the netlist patch search pairs renamed pipeline stages, joins the held drop into the base's pending-event logic at one net proved by z3, and merges join gates into their readers; the edit repairs slew with a 20% margin. Route with 0 router violations, trim, views and sign-off (r28, and r31 in `make signoff`).
 - `make signoff` over the three levels from a clean checkout (r29 to r31), with every own check passing, and `signoff run --release` on each level.
 - Hand-off views (`make views`) of the base, ECO1 and ECO2, rebuilt equal to the committed LEF, Liberty and pin order, and the Integration notes.
-- The base on the new `core_clk` tree (r33 to r37): SIGNOFF PASS in both modes at SS, TT and FF, with `res_ready` closed (row D14), the repair stage's signal 11 found and mended (row D19), and its records under `runs/`.
+- The base on the new `core_clk` tree (r33 to r38): SIGNOFF PASS in both modes at SS, TT and FF, with `res_ready` closed (row D14), the repair stage's signal 11 found and mended (row D19), `make signoff-base` from a clean checkout passing every step and `signoff run --release` passing (r38), and its records under `runs/`.
 - CI stops at global placement. `.ci/run` from a fresh clone with an empty HOME passed on this machine at the release `8f91ef7` (1,430 s) and at `bc3f42b`, which adds the bench checks (1,102 s), each with the r32 sign-off running beside it. CI on a fresh machine passed in 859 s at `4e5730d`.
 
 Open:
