@@ -504,7 +504,8 @@ of architecture changes are added as rows.
        the nets that no change touches to keep their wires in the ECO route,
        or a slew repair after it on the extracted revision with a route of
        the repaired nets; neither is in the flow yet. An ECO route of only
-       the cleared nets stopped with DRT-1231 on two untouched pins (r40),
+       the cleared nets stopped with DRT-1231 on untouched scan-enable pins
+       in two attempts (r40),
        and the base has 38 nets above 280 ps at SS (r40), too many to
        buffer within ECO1's 300 cells.
      - Slew in sign-off of both revisions on the new base (r39: fails).

@@ -414,12 +414,13 @@ um2, and the area is that of the placed cells, taps and SRAMs.
    * - r40
      - Trial of an ECO route of only the nets that ECO1's edit cleared, on
        r39's edited database: DRT-1231 on two untouched scan-enable pins in
-       the first pass, stopped; not kept
+       the first pass; with their nets cleared too, on a third in the third
+       pass; not kept
      - not reached
      - not reached
      - not reached
      - none
-     - 2,445 at 60% of the first pass
+     - 4,132 and 1,088 in the second attempt's first two passes
      - not run
      - ``r40_eco_route_trial.rst``
 

@@ -28,10 +28,22 @@ The router stopped in its first pass, as in r17 (there in the third), on
 two scan-enable pins of flops that no change touched. Neither pin's net
 lost its wires in the edit: ``net15342`` (61 pins, the pin at
 (71.6, 154.4) um) and ``net15441`` (41 pins, at (122.5, 88.8) um) both
-still had their wires in the edited database. So the incremental route
-is not available as it stands, and the full re-route stays in the flow.
-What keeps the router from an access point on an untouched pin whose net
-keeps its wires was not found here.
+still had their wires in the edited database. A second attempt, the same session with
+the wires of those two nets cleared as well (r17's cure), got further::
+
+   [INFO DRT-0199]   Number of violations = 4132.
+   [INFO DRT-0199]   Number of violations = 1088.
+   [ERROR DRT-1231] Pin g_lane\[0\].u_lane.u_normal.u_m1.a_held\[3\]$_DFF_P_/SE does not have access point
+   Elapsed time: 29:04.68. Peak memory: 39804600KB.
+
+It stopped in its third pass on a third scan-enable pin that no change
+touched. Clearing each named net and routing again moves the stop to
+another pin at about half an hour a round, and the route-clearing notes
+of ``flow/route_clear.tcl`` record that clearing every net that reaches
+an SE pin (on r18's repair stage) moved it to a D pin. So the
+incremental route is not available as it stands, and the full re-route
+stays in the flow. What keeps the router from an access point on an
+untouched pin whose net keeps its wires was not found here.
 
 The detailed router's pin access is computed for the whole design and has
 no incremental update in the installed version (upstream OpenROAD says so
