@@ -48,12 +48,14 @@ $(ECO_BUILD)/$(1)/$(2).sha1: $(3)
 endef
 
 ECO_EDIT_INPUTS = flow/eco.tcl flow/supplies.tcl
+ECO_GUARD_INPUTS = flow/eco_slew_guard.tcl flow/corner_design.tcl flow/corner_libraries.tcl
 ECO_ROUTE_INPUTS = flow/eco_route.tcl flow/detail_route_args.tcl flow/route_clear.tcl
 
 define eco_keys
 $(call eco_hash,$(1),synth,$(ECO_BUILD)/$(1)/rtl/pae_slice.sv,$(ECO_BUILD)/$(1)/rtl/*.sv flow/flow.sdc flow/config.mk,$(FLOW_DONT_USE))
 $(call eco_hash,$(1),patch,FORCE,scripts/eco_patch.py,$(ECO_PATCH_ARGS) $($(1)_PATCH_EXTRA))
-$(call eco_hash,$(1),edit,FORCE,$(ECO_EDIT_INPUTS),$($(1)_SLEW_MARGIN))
+$(call eco_hash,$(1),guard,FORCE,$(ECO_GUARD_INPUTS),$($(1)_SLEW_GUARD))
+$(call eco_hash,$(1),edit,FORCE,$(ECO_EDIT_INPUTS),$($(1)_SLEW_MARGIN) $(ECO_CELL_LIMIT) $(ECO_CELL_RESERVE) $(ECO_GUARD_BUFFER))
 $(call eco_hash,$(1),route,FORCE,$(ECO_ROUTE_INPUTS),$(ECO_ROUTE_CORES))
 $(call eco_hash,$(1),trim,FORCE,$(FLOW_TRIM_INPUTS))
 endef
@@ -112,6 +114,21 @@ eco2_PATCH_EXTRA = --rectify-register u_regs.drop_held --cec-keep 16 --join-endp
 eco1_SLEW_MARGIN = 20
 eco2_SLEW_MARGIN = 20
 
+# Slew guard (flow/eco_slew_guard.tcl, and SLEW GUARD in flow/eco.tcl). The
+# ECO route gives every signal net new wires, and between the base of r37
+# and ECO1's second build of r39 the worst pin slew of nets that no change
+# touched rose by up to 14.4% (net13888, 280.4 to 320.8 ps at SS, over the
+# 320 ps limit), with a 99th percentile of 12.9%. The edit splits the
+# start's nets above the limit less 12% at SS or FF on the start's own
+# extraction, the nearest to the limit first, within the specification's
+# 300 cells added or moved per revision, less a reserve of 10 for cells
+# that legalization moves (ECO2 moved 5 in r39's trial edit).
+eco1_SLEW_GUARD = 12
+eco2_SLEW_GUARD = 12
+ECO_CELL_LIMIT = 300
+ECO_CELL_RESERVE = 10
+ECO_GUARD_BUFFER = BUFx12f_ASAP7_75t_L
+
 ECO1_PATCH ?= $(ECO_BUILD)/eco1/PATCH.json
 ECO2_PATCH ?= $(ECO_BUILD)/eco2/PATCH.json
 
@@ -132,13 +149,24 @@ $(eval $(call eco_patch,eco2,$(ECO2_START)))
 # of its own on ECO_ROUTE_CORES threads. The final report and the GDS are the
 # flow's own stages on the revision's variant.
 define eco_layout
-$(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb: $(3) $(ECO_RESULTS_ROOT)/$(2)/6_final.odb $(ECO_BUILD)/$(1)/edit.sha1
+$(ECO_BUILD)/$(1)/slew_guard_%.txt: $(ECO_RESULTS_ROOT)/$(2)/6_final.odb $(ECO_BUILD)/$(1)/guard.sha1
+	test -s $(ECO_RESULTS_ROOT)/$(2)/6_final.spef
+	PAE_CORNER=$$* PAE_ODB=$(ECO_RESULTS_ROOT)/$(2)/6_final.odb PAE_SPEF=$(ECO_RESULTS_ROOT)/$(2)/6_final.spef \
+	PAE_SDC=$(ECO_RESULTS_ROOT)/$(2)/6_final.sdc PAE_GUARD_MARGIN=$($(1)_SLEW_GUARD) PAE_GUARD_OUT=$$@ \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -exit -no_init -threads $(ECO_CORES) flow/eco_slew_guard.tcl > $(ECO_BUILD)/$(1)/slew_guard_$$*.log 2>&1
+	test -s $$@
+
+$(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb: $(3) $(ECO_RESULTS_ROOT)/$(2)/6_final.odb $(ECO_BUILD)/$(1)/edit.sha1 \
+  $(ECO_BUILD)/$(1)/slew_guard_SS.txt $(ECO_BUILD)/$(1)/slew_guard_FF.txt
 	mkdir -p $(ECO_RESULTS_ROOT)/$(1)
 	cp $(ECO_RESULTS_ROOT)/$(2)/6_final.sdc $(ECO_RESULTS_ROOT)/$(1)/6_1_fill.sdc
 	PAE_ECO_START=$(CURDIR)/$(ECO_RESULTS_ROOT)/$(2)/6_final.odb \
 	PAE_ECO_SDC=$(CURDIR)/$(ECO_RESULTS_ROOT)/$(2)/6_final.sdc \
 	PAE_ECO_START_CHAINS=$(CURDIR)/$(ECO_RESULTS_ROOT)/$(2)/scan_chains.txt \
 	PAE_ECO_PATCH=$(CURDIR)/$(3) PAE_ECO_SLEW_MARGIN=$($(1)_SLEW_MARGIN) \
+	PAE_ECO_GUARD_FILES="$(CURDIR)/$(ECO_BUILD)/$(1)/slew_guard_SS.txt $(CURDIR)/$(ECO_BUILD)/$(1)/slew_guard_FF.txt" \
+	PAE_ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) PAE_ECO_CELL_RESERVE=$(ECO_CELL_RESERVE) PAE_ECO_GUARD_BUFFER=$(ECO_GUARD_BUFFER) \
 	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 $(ECO_RESULTS_ROOT)/$(1)/6_0_eco_route.odb: $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb $(ECO_BUILD)/$(1)/route.sha1

@@ -633,6 +633,132 @@ foreach inst $held_insts {
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
+
+# SLEW GUARD
+# The ECO route gives every signal net new wires from its guides
+# (flow/route_clear.tcl), so a net that no change touches can come out
+# longer. Between the base of r37 and ECO1's second build of r39, the worst
+# pin slew of the 2,464 nets above 150 ps at SS on both extractions moved by
+# a median 0.05% and a 99th percentile of 12.9%, and net13888 (109 loads)
+# rose 14.4%, from 280.4 to 320.8 ps, over the 320 ps limit. The start's
+# nets above the limit less the guard margin (eco.mk) at SS or FF on its own
+# extraction (flow/eco_slew_guard.tcl) are split here, the nearest to the
+# limit first, as far as the revision's cell limit allows after the patch
+# and a reserve for cells that legalization moves. The loads fall into two
+# groups by place (two-means from the farthest and the nearest load), and a
+# buffer at the mean place of the group that holds the farthest load drives
+# that group.
+proc pae::pin_place {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    return [pae::center [$iterm getInst]]
+  }
+  return [list $x $y]
+}
+
+proc pae::far_loads {driver loads} {
+  set origin [pae::pin_place $driver]
+  set places [dict create]
+  foreach pin $loads {
+    dict set places $pin [pae::pin_place $pin]
+  }
+  set by_distance [lsort -integer -index 1 [lmap pin $loads {list $pin [pae::distance $origin [dict get $places $pin]]}]]
+  set farthest [lindex $by_distance end 0]
+  if {[llength $loads] < 2} {
+    return [list $farthest]
+  }
+  set centres [list [dict get $places $farthest] [dict get $places [lindex $by_distance 0 0]]]
+  for {set round 0} {$round < 20} {incr round} {
+    set groups {{} {}}
+    foreach pin $loads {
+      set place [dict get $places $pin]
+      set side [expr {[pae::distance $place [lindex $centres 0]] <= [pae::distance $place [lindex $centres 1]] ? 0 : 1}]
+      lset groups $side [concat [lindex $groups $side] [list $pin]]
+    }
+    set next [lmap group $groups {
+      if {[llength $group] == 0} { continue }
+      pae::mean [lmap pin $group {dict get $places $pin}]
+    }]
+    if {[llength $next] < 2 || $next eq $centres} {
+      break
+    }
+    set centres $next
+  }
+  foreach group $groups {
+    if {$farthest in $group} {
+      return $group
+    }
+  }
+}
+
+set guard_rows [dict create]
+foreach file $::env(PAE_ECO_GUARD_FILES) {
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {![regexp {^(\S+) ([0-9.]+) ([0-9.]+) (\S+)$} $line -> name slew limit pin]} {
+      utl::error FLW 986 "Slew guard line not understood in [file tail $file]: $line"
+    }
+    set ratio [expr {$slew / $limit}]
+    if {![dict exists $guard_rows $name] || [lindex [dict get $guard_rows $name] 0] < $ratio} {
+      dict set guard_rows $name [list $ratio $slew [file tail $file]]
+    }
+  }
+  close $channel
+}
+set added_now 0
+foreach inst [$pae::block getInsts] {
+  if {![pae::is_fill $inst] && ![dict exists $start_cells [$inst getName]]} {
+    incr added_now
+  }
+}
+set guard_budget [expr {$::env(PAE_ECO_CELL_LIMIT) - $::env(PAE_ECO_CELL_RESERVE) - $added_now}]
+set guarded 0
+set guard_skipped [dict create]
+foreach entry [lsort -real -decreasing -index 1 [lmap {name row} $guard_rows {list $name {*}$row}]] {
+  lassign $entry name ratio slew source
+  set reason ""
+  set dbnet [$pae::block findNet $name]
+  if {$dbnet eq "NULL"} {
+    set dbnet [pae::find Net $name]
+  }
+  if {$dbnet eq "NULL"} {
+    set reason "not in the patched database"
+  } elseif {[dict exists $touched_nets [$dbnet getName]]} {
+    set reason "a patch net, repaired above"
+  } elseif {[$dbnet getSigType] ne "SIGNAL" || [$dbnet isSpecial]} {
+    set reason "not a signal net"
+  } elseif {[llength [$dbnet getBTerms]] > 0} {
+    set reason "a port net"
+  } elseif {$guarded >= $guard_budget} {
+    set reason "over the cell budget"
+  }
+  set net [get_nets [$dbnet getName]]
+  set drivers [get_pins -of_objects $net -filter "direction == output"]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {$reason eq "" && ([llength $drivers] != 1 || [llength $loads] == 0)} {
+    set reason "[llength $drivers] drivers and [llength $loads] loads"
+  }
+  if {$reason ne ""} {
+    dict set guard_skipped $name $reason
+    utl::info FLW 987 [format "Slew guard: %s (%.1f ps, %s) left alone: %s." $name $slew $source $reason]
+    continue
+  }
+  set group [pae::far_loads [lindex $drivers 0] $loads]
+  set place [pae::mean [lmap pin $group {pae::pin_place $pin}]]
+  incr guarded
+  insert_buffer -buffer_cell $::env(PAE_ECO_GUARD_BUFFER) -net $net -load_pins $group \
+    -location [lmap coordinate $place {ord::dbu_to_microns $coordinate}] \
+    -buffer_name slew_guard -net_name slew_guard_net
+  utl::info FLW 988 [format "Slew guard: %s (%.1f ps at %s, %d loads) split, %d loads to a buffer at (%.1f, %.1f) um." \
+    $name $slew $source [llength $loads] [llength $group] \
+    [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]]
+}
+utl::info FLW 989 "Slew guard: $guarded of [dict size $guard_rows] listed nets split;\
+ $added_now cells added before it, a budget of $guard_budget."
 source $::env(PAE_FLOW)/supplies.tcl
 pae::legalize
 
