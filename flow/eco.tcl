@@ -646,8 +646,10 @@ foreach net $held_nets {
 # limit first, as far as the revision's cell limit allows after the patch
 # and a reserve for cells that legalization moves. The loads fall into two
 # groups by place (two-means from the farthest and the nearest load), and a
-# buffer at the mean place of the group that holds the farthest load drives
-# that group.
+# buffer drives the group that holds the farthest load. It stands halfway
+# from the driver to that group's mean place, so that it also halves a long
+# wire to one or two loads, which most of these nets are: at the group's
+# own place it would only take the load's pin and leave the wire whole.
 proc pae::pin_place {pin} {
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
@@ -717,6 +719,7 @@ foreach inst [$pae::block getInsts] {
 }
 set guard_budget [expr {$::env(PAE_ECO_CELL_LIMIT) - $::env(PAE_ECO_CELL_RESERVE) - $added_now}]
 set guarded 0
+set guard_splits {}
 set guard_skipped [dict create]
 foreach entry [lsort -real -decreasing -index 1 [lmap {name row} $guard_rows {list $name {*}$row}]] {
   lassign $entry name ratio slew source
@@ -748,8 +751,9 @@ foreach entry [lsort -real -decreasing -index 1 [lmap {name row} $guard_rows {li
     continue
   }
   set group [pae::far_loads [lindex $drivers 0] $loads]
-  set place [pae::mean [lmap pin $group {pae::pin_place $pin}]]
+  set place [pae::mean [list [pae::pin_place [lindex $drivers 0]] [pae::mean [lmap pin $group {pae::pin_place $pin}]]]]
   incr guarded
+  lappend guard_splits [$dbnet getName] [get_full_name [lindex $group 0]]
   insert_buffer -buffer_cell $::env(PAE_ECO_GUARD_BUFFER) -net $net -load_pins $group \
     -location [lmap coordinate $place {ord::dbu_to_microns $coordinate}] \
     -buffer_name slew_guard -net_name slew_guard_net
@@ -759,6 +763,24 @@ foreach entry [lsort -real -decreasing -index 1 [lmap {name row} $guard_rows {li
 }
 utl::info FLW 989 "Slew guard: $guarded of [dict size $guard_rows] listed nets split;\
  $added_now cells added before it, a budget of $guard_budget."
+# The worst load slew of each split net and of its buffer's net, on the
+# placement estimate, which read 303 ps for a pin that routed at 327.8 ps
+# (r39): a guide to the split, not its proof.
+estimate_parasitics -placement
+proc pae::worst_load_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+foreach {name first} $guard_splits {
+  utl::info FLW 984 [format "Slew guard: %s now %.1f ps, its buffer's net %.1f ps at the placement estimate." \
+    $name [pae::worst_load_slew [get_nets $name]] [pae::worst_load_slew [get_nets -of_objects [get_pins $first]]]]
+}
 source $::env(PAE_FLOW)/supplies.tcl
 pae::legalize
 
