@@ -55,7 +55,7 @@ define eco_keys
 $(call eco_hash,$(1),synth,$(ECO_BUILD)/$(1)/rtl/pae_slice.sv,$(ECO_BUILD)/$(1)/rtl/*.sv flow/flow.sdc flow/config.mk,$(FLOW_DONT_USE))
 $(call eco_hash,$(1),patch,FORCE,scripts/eco_patch.py,$(ECO_PATCH_ARGS) $($(1)_PATCH_EXTRA))
 $(call eco_hash,$(1),guard,FORCE,$(ECO_GUARD_INPUTS),$($(1)_SLEW_GUARD))
-$(call eco_hash,$(1),edit,FORCE,$(ECO_EDIT_INPUTS),$($(1)_SLEW_MARGIN) $(ECO_CELL_LIMIT) $(ECO_CELL_RESERVE) $(ECO_GUARD_BUFFER))
+$(call eco_hash,$(1),edit,FORCE,$(ECO_EDIT_INPUTS),$($(1)_SLEW_MARGIN) $(ECO_CELL_LIMIT) $(ECO_CELL_RESERVE) $(ECO_GUARD_BUFFER) $(ECO_GUARD_HOLD))
 $(call eco_hash,$(1),route,FORCE,$(ECO_ROUTE_INPUTS),$(ECO_ROUTE_CORES))
 $(call eco_hash,$(1),trim,FORCE,$(FLOW_TRIM_INPUTS))
 endef
@@ -128,6 +128,13 @@ eco2_SLEW_GUARD = 12
 ECO_CELL_LIMIT = 300
 ECO_CELL_RESERVE = 10
 ECO_GUARD_BUFFER = BUFx12f_ASAP7_75t_L
+# Loads of a guarded net below this hold slack (ps, on the start's
+# extraction at SS or FF) go behind the buffer with the far loads. On r41's
+# first guarded build, g_bank[2].u_port.write_data[199], left beside the
+# driver of the split net bank_wr_data[199], went from +32.7 ps of hold at
+# FF in the base to -0.61 ps in the revision's trim: the split took 33 ps
+# off its arrival.
+ECO_GUARD_HOLD = 60
 
 ECO1_PATCH ?= $(ECO_BUILD)/eco1/PATCH.json
 ECO2_PATCH ?= $(ECO_BUILD)/eco2/PATCH.json
@@ -148,14 +155,23 @@ $(eval $(call eco_patch,eco2,$(ECO2_START)))
 # The edit session runs on ECO_CORES threads. Detailed routing has a session
 # of its own on ECO_ROUTE_CORES threads. The final report and the GDS are the
 # flow's own stages on the revision's variant.
+# The slew guard's list of one corner: revision, start, corner, the other
+# corner's list.
+define eco_guard_list
+test -s $(ECO_RESULTS_ROOT)/$(2)/6_final.spef
+	PAE_CORNER=$(3) PAE_ODB=$(ECO_RESULTS_ROOT)/$(2)/6_final.odb PAE_SPEF=$(ECO_RESULTS_ROOT)/$(2)/6_final.spef \
+	PAE_SDC=$(ECO_RESULTS_ROOT)/$(2)/6_final.sdc PAE_GUARD_MARGIN=$($(1)_SLEW_GUARD) PAE_GUARD_ALSO=$(4) \
+	PAE_GUARD_OUT=$(ECO_BUILD)/$(1)/slew_guard_$(3).txt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -exit -no_init -threads $(ECO_CORES) flow/eco_slew_guard.tcl > $(ECO_BUILD)/$(1)/slew_guard_$(3).log 2>&1
+	test -s $(ECO_BUILD)/$(1)/slew_guard_$(3).txt
+endef
+
 define eco_layout
-$(ECO_BUILD)/$(1)/slew_guard_%.txt: $(ECO_RESULTS_ROOT)/$(2)/6_final.odb $(ECO_BUILD)/$(1)/guard.sha1
-	test -s $(ECO_RESULTS_ROOT)/$(2)/6_final.spef
-	PAE_CORNER=$$* PAE_ODB=$(ECO_RESULTS_ROOT)/$(2)/6_final.odb PAE_SPEF=$(ECO_RESULTS_ROOT)/$(2)/6_final.spef \
-	PAE_SDC=$(ECO_RESULTS_ROOT)/$(2)/6_final.sdc PAE_GUARD_MARGIN=$($(1)_SLEW_GUARD) PAE_GUARD_OUT=$$@ \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  openroad -exit -no_init -threads $(ECO_CORES) flow/eco_slew_guard.tcl > $(ECO_BUILD)/$(1)/slew_guard_$$*.log 2>&1
-	test -s $$@
+$(ECO_BUILD)/$(1)/slew_guard_SS.txt: $(ECO_RESULTS_ROOT)/$(2)/6_final.odb $(ECO_BUILD)/$(1)/guard.sha1
+	$(call eco_guard_list,$(1),$(2),SS,)
+
+$(ECO_BUILD)/$(1)/slew_guard_FF.txt: $(ECO_BUILD)/$(1)/slew_guard_SS.txt
+	$(call eco_guard_list,$(1),$(2),FF,$(ECO_BUILD)/$(1)/slew_guard_SS.txt)
 
 $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb: $(3) $(ECO_RESULTS_ROOT)/$(2)/6_final.odb $(ECO_BUILD)/$(1)/edit.sha1 \
   $(ECO_BUILD)/$(1)/slew_guard_SS.txt $(ECO_BUILD)/$(1)/slew_guard_FF.txt
@@ -166,7 +182,7 @@ $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb: $(3) $(ECO_RESULTS_ROOT)/$(2)/6_final.odb 
 	PAE_ECO_START_CHAINS=$(CURDIR)/$(ECO_RESULTS_ROOT)/$(2)/scan_chains.txt \
 	PAE_ECO_PATCH=$(CURDIR)/$(3) PAE_ECO_SLEW_MARGIN=$($(1)_SLEW_MARGIN) \
 	PAE_ECO_GUARD_FILES="$(CURDIR)/$(ECO_BUILD)/$(1)/slew_guard_SS.txt $(CURDIR)/$(ECO_BUILD)/$(1)/slew_guard_FF.txt" \
-	PAE_ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) PAE_ECO_CELL_RESERVE=$(ECO_CELL_RESERVE) PAE_ECO_GUARD_BUFFER=$(ECO_GUARD_BUFFER) \
+	PAE_ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) PAE_ECO_CELL_RESERVE=$(ECO_CELL_RESERVE) PAE_ECO_GUARD_BUFFER=$(ECO_GUARD_BUFFER) PAE_ECO_GUARD_HOLD=$(ECO_GUARD_HOLD) \
 	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 $(ECO_RESULTS_ROOT)/$(1)/6_0_eco_route.odb: $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb $(ECO_BUILD)/$(1)/route.sha1

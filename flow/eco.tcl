@@ -646,7 +646,10 @@ foreach net $held_nets {
 # limit first, as far as the revision's cell limit allows after the patch
 # and a reserve for cells that legalization moves. The loads fall into two
 # groups by place (two-means from the farthest and the nearest load), and a
-# buffer drives the group that holds the farthest load. It stands halfway
+# buffer drives the group that holds the farthest load, and every load
+# whose hold slack on the start's extraction is below the guard's hold
+# floor (eco.mk) or that is a scan input, since the split speeds up the
+# loads left on the driver (eco.mk). The buffer stands halfway
 # from the driver to that group's mean place, so that it also halves a long
 # wire to one or two loads, which most of these nets are: at the group's
 # own place it would only take the load's pin and leave the wire whole.
@@ -695,10 +698,17 @@ proc pae::far_loads {driver loads} {
 }
 
 set guard_rows [dict create]
+set guard_hold [dict create]
 foreach file $::env(PAE_ECO_GUARD_FILES) {
   set channel [open $file]
   foreach line [split [read $channel] "\n"] {
     if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[regexp {^load (\S+) (\S+) (untimed|-?[0-9.]+)$} $line -> name pin slack]} {
+      if {$slack ne "untimed" && (![dict exists $guard_hold $pin] || [dict get $guard_hold $pin] > $slack)} {
+        dict set guard_hold $pin $slack
+      }
       continue
     }
     if {![regexp {^(\S+) ([0-9.]+) ([0-9.]+) (\S+)$} $line -> name slew limit pin]} {
@@ -751,14 +761,23 @@ foreach entry [lsort -real -decreasing -index 1 [lmap {name row} $guard_rows {li
     continue
   }
   set group [pae::far_loads [lindex $drivers 0] $loads]
+  set for_hold 0
+  foreach pin $loads {
+    set full [get_full_name $pin]
+    if {$pin ni $group && ([get_property $pin lib_pin_name] eq "SI"
+        || ([dict exists $guard_hold $full] && [dict get $guard_hold $full] < $::env(PAE_ECO_GUARD_HOLD)))} {
+      lappend group $pin
+      incr for_hold
+    }
+  }
   set place [pae::mean [list [pae::pin_place [lindex $drivers 0]] [pae::mean [lmap pin $group {pae::pin_place $pin}]]]]
   incr guarded
   lappend guard_splits [$dbnet getName] [get_full_name [lindex $group 0]]
   insert_buffer -buffer_cell $::env(PAE_ECO_GUARD_BUFFER) -net $net -load_pins $group \
     -location [lmap coordinate $place {ord::dbu_to_microns $coordinate}] \
     -buffer_name slew_guard -net_name slew_guard_net
-  utl::info FLW 988 [format "Slew guard: %s (%.1f ps at %s, %d loads) split, %d loads to a buffer at (%.1f, %.1f) um." \
-    $name $slew $source [llength $loads] [llength $group] \
+  utl::info FLW 988 [format "Slew guard: %s (%.1f ps at %s, %d loads) split, %d loads (%d for hold) to a buffer at (%.1f, %.1f) um." \
+    $name $slew $source [llength $loads] [llength $group] $for_hold \
     [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]]
 }
 utl::info FLW 989 "Slew guard: $guarded of [dict size $guard_rows] listed nets split;\

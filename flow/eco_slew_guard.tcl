@@ -4,7 +4,8 @@
 # splits these nets before the ECO route, since that route gives every
 # signal net new wires and can lift an untouched net over the limit.
 #
-# Output, one line per net: net name, worst slew (ps), limit (ps), pin.
+# Output, one line per net: net name, worst slew (ps), limit (ps), pin;
+# then one line per load of those nets: 'load', net, pin, hold slack (ps).
 source [file join [file dirname [info script]] corner_design.tcl]
 read_spef $::env(PAE_SPEF)
 set ::clock_tree_built 1
@@ -58,6 +59,34 @@ puts $out "# [file tail $::env(PAE_ODB)], corner $corner: nets with a pin over [
 dict for {net entry} $nets {
   lassign $entry slew pin
   puts $out [format "%s %.1f %.1f %s" $net $slew $library_limit $pin]
+}
+# The hold slack of every load of a listed net. Splitting a net speeds up
+# the loads left on its driver, and on ECO1 of r41 a register left beside
+# the driver of bank_wr_data[199] went from hold slack to -0.61 ps at FF;
+# the edit puts the loads with little hold slack behind the buffer. An
+# untimed load is written as such. The nets listed at another corner
+# (PAE_GUARD_ALSO, the SS list for the FF session) get their loads' slack
+# here too, since hold binds at FF.
+set load_nets [dict keys $nets]
+if {[info exists ::env(PAE_GUARD_ALSO)] && $::env(PAE_GUARD_ALSO) ne ""} {
+  set channel [open $::env(PAE_GUARD_ALSO)]
+  foreach line [split [read $channel] "\n"] {
+    if {$line ne "" && [string index $line 0] ne "#" && [lindex $line 0] ne "load" && [lindex $line 0] ni $load_nets} {
+      lappend load_nets [lindex $line 0]
+    }
+  }
+  close $channel
+}
+foreach net $load_nets {
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || abs($slack) > 1e6} {
+      set slack untimed
+    } else {
+      set slack [format %.2f $slack]
+    }
+    puts $out "load $net [get_full_name $pin] $slack"
+  }
 }
 close $out
 file rename -force $::env(PAE_GUARD_OUT).new $::env(PAE_GUARD_OUT)
