@@ -423,6 +423,18 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - 4,132 and 1,088 in the second attempt's first two passes
      - not run
      - ``r40_eco_route_trial.rst``
+   * - r41
+     - ECO1 on r37 with the edit's slew guard, in two builds: the first
+       failed hold at FF by 0.61 ps on a load that a split left beside its
+       driver; the second, with hold-critical loads behind the buffer, gave
+       SIGNOFF PASS with ``--record``
+     - +1.8 (sign-off)
+     - 0
+     - +1.1 (sign-off); ``res_ready`` +13.3 at FF, setup +9.0 at SS
+     - none
+     - 0 router violations, 0 DRC markers judged, 856,560 um
+     - not run
+     - ``r41_eco1.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's
