@@ -500,15 +500,23 @@ of architecture changes are added as rows.
        routes every net again, and this one came out with a worse topology.
        A faster or larger driver leaves it at 328.6 ps or more (r39).
      - high
-     - Open. The margin mends the first case (``eco.mk``). The second needs
-       the nets that no change touches to keep their wires in the ECO route,
-       or a slew repair after it on the extracted revision with a route of
-       the repaired nets; neither is in the flow yet. An ECO route of only
-       the cleared nets stopped with DRT-1231 on untouched scan-enable pins
-       in two attempts (r40),
-       and the base has 38 nets above 280 ps at SS (r40), too many to
-       buffer within ECO1's 300 cells.
-     - Slew in sign-off of both revisions on the new base (r39: fails).
+     - The margin mends the first case (``eco.mk``). For the second, the edit
+       now splits the start's nets that lie within 12% of the limit at SS or
+       FF on the start's own extraction, the nearest first, within the
+       revision's 300 cells less a reserve of 10, with a buffer halfway to
+       the group of the farthest loads and every load of under 60 ps of hold
+       slack behind it (``flow/eco_slew_guard.tcl``, SLEW GUARD in
+       ``flow/eco.tcl``). The 12% is the 99th percentile of the rise in a
+       net's worst slew from the base to r39's ECO1 (+12.9%; ``net13888``
+       rose 14.4%). On ECO1 (r41) it split 23 of 35 listed nets, and slew
+       passed with 314.7 ps at worst, on a net that the budget left out
+       (282.4 ps at SS in the base). Within 300 cells the guard reaches only
+       the nets from about 288 ps up, so a net just below that is still left
+       to the route. An ECO route of only the cleared nets stopped with
+       DRT-1231 on untouched scan-enable pins in two attempts (r40), so the
+       route still clears every net.
+     - Slew in sign-off of both revisions on the new base (r39: fails; r41:
+       ECO1 passes; ECO2 to follow).
    * - D19
      - The routed-repair stage died with signal 11 in one session of three
        (r18, the first restart of r29, and a clean build of ``874ffbc``),
