@@ -599,8 +599,10 @@ of architecture changes are added as rows.
        re-route put a data net over the slew limit on ECO1 (r39). Keeping
        the wires of the nets that no change touches would bound both; an
        incremental ECO route stopped with DRT-1231 on untouched pins in r17
-       and is to be tried again on this base. ECO2 has not been remade on
-       the new base.
+       and twice more on this base (r40). On ECO1 with the slew guard (r41)
+       the six leaves that take its flops read 15.4 to 21.1 ps at TT and the
+       worst register clock pin 40.1 ps. ECO2 on the new base is still to
+       be judged.
      - The ``clocks`` check of both ECO levels on the new base.
    * - C1
      - The balance pass can only take a branch off a delay buffer or add a
