@@ -13,17 +13,18 @@ in the plan.
 Each figure below names the run that measured it. Run r37 is the base
 design on the release 1.1 clock tree, built stage by stage from r33's tree
 (r35's routes, r37's repair stage and trim) and signed off with the
-committed views of ``views/``; the port-arc tables and the revisions below
-are still those of release 1.0 until both revisions are remade on it. Run
+committed views of ``views/``. Revision 2 is run r41 and revision 3 run
+r42, remade on r37 in turn, each signed off with its committed views. Run
 r29 is release 1.0's base, built by ``make signoff-base`` from a clean
 checkout; its layout,
 views and sign-off figures equal those of run r22, which was made stage by
 stage (r18's layout, r20's repair stage and r22's threshold-voltage trim).
 Run r10 had the frozen RTL before the
 registered ``res_ready``, so its port arcs for ``res_ready`` and
-``res_valid`` are not the base design's. Revision 2 is run r23, built again
-by ``make signoff-eco1`` in run r30 with equal views, and revision 3 is run
-r28, built again by ``make signoff-eco2`` in run r31 with equal views.
+``res_valid`` are not the base design's. In release 1.0, revision 2 was run
+r23, built again by ``make signoff-eco1`` in run r30 with equal views, and
+revision 3 was run r28, built again by ``make signoff-eco2`` in run r31
+with equal views.
 
 Outline and pins
 ================
@@ -146,9 +147,11 @@ What changed from release 1.0: every clock gate of the block stands at the
 centre of its loads and is an SLVT ICGx3, and the tree is built from SLVT
 buffers, so the mean insertion of ``core_clk`` is about 100 ps shorter at
 SS and 37 ps shorter at FF, and its spread 54 ps smaller at SS. The pins,
-the outline and the LEF are those of release 1.0. The revisions' views
-committed under ``views/eco1`` and ``views/eco2`` are still release 1.0's,
-built on r29's base; they are remade on the new base for release 1.1.
+the outline and the LEF are those of release 1.0. The revisions keep the
+base's tree, and their reports read within 5 ps of it: revision 2 (r41)
+384.7 / 435.3 / 509.7 ps at SS and 271.8 / 312.2 / 387.4 ps at FF
+(minimum / mean / maximum), revision 3 (r42) 383.8 / 435.9 / 508.6 ps and
+270.9 / 312.7 / 386.5 ps.
 
 The port budgets below count from the block's mean arrival. The top must
 therefore deliver each clock to the block's pin earlier than to its own
@@ -234,8 +237,8 @@ pin gate directly, so its views are not those of the base design.
 The Liberty views give the arcs at the pins, relative to an ideal edge at
 the block's clock pin, so they contain the insertion delay. The tables
 below are generated from the committed views of the base (run r37, on the
-release 1.1 tree) and of release 1.0's revisions 2 (run r23) and 3 (run
-r28, both on release 1.0's base) by ``make port-arcs``; each range
+release 1.1 tree) and of revisions 2 (run r41) and 3 (run r42), both
+remade on it, by ``make port-arcs``; each range
 spans the bits of a port and its rise and fall arcs, and the outputs are
 taken at 10 fF. The clock pins' rows are the views' insertion-delay arcs,
 which include the rise and fall of the clock at the pin. A setup arc below
@@ -395,18 +398,15 @@ The ECOs keep the outline, pins, macros, power grid and clock tree, so the
 LEF and the pin order are those of the base. The netlist, SPEF, GDS and
 Liberty views change. The new flops sit in fold and regs on ungated
 ``core_clk`` leaves, away from the port registers, so the port arcs should
-move little. The views of revision 2 (run r23) are committed under
-``views/eco1``: its LEF and pin order equal the base's, and its Liberty
-differs from the base's in the cell area and in port arcs and pin
-capacitances that the new route moved by a few ps and a fraction of a fF.
-The views of revision 3 (run r28) are committed under ``views/eco2``: its
-LEF and pin order equal revision 2's, and its Liberty differs from revision
-2's in the cell area (38,230 against 38,208 um2) and in port arcs and pin
-capacitances moved by a few ps and a fraction of a fF. Inside the block,
-revision 3 keeps +0.7 ps of setup at SS (run r28), and hold at FF from
-``res_ready`` into its pin register misses by 3.4 ps, as in the base (3.3
-ps, run r22) and revision 2 (3.0 ps, run r23). That miss is inside the
-block's input path and is open in sign-off.
+move little. The views of revision 2 (run r41) are committed under
+``views/eco1`` and those of revision 3 (run r42) under ``views/eco2``:
+their LEF and pin order equal the base's, and their Liberty differs from
+the base's in the cell area and in port arcs and pin capacitances that each
+revision's route moved, by at most 6.0 ps at SS and 4.9 ps at FF in
+revision 2 and 9.1 and 5.6 ps in revision 3 (table above). Inside the
+block, hold at FF from ``res_ready`` into its pin register has +13.3 ps in
+revision 2 (run r41), against +12.5 ps in the base (run r37); release 1.0
+missed it by 3.3, 3.0 and 3.4 ps.
 
 The fabric
 ==========

@@ -435,6 +435,16 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - 0 router violations, 0 DRC markers judged, 856,560 um
      - not run
      - ``r41_eco1.rst``
+   * - r42
+     - ECO2 on r41 with the slew guard, views and ``signoff run --record``:
+       SIGNOFF PASS; ECO2's pending row removed before the run
+     - +1.0 (sign-off)
+     - 0
+     - +1.3 (sign-off); ``res_ready`` +14.7 at FF, setup +6.3 at SS
+     - none
+     - 0 router violations, 0 DRC markers judged, 864,240 um
+     - not run
+     - ``r42_eco2.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's

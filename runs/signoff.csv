@@ -32,17 +32,17 @@ pae_slice_eco1,timed_endpoints,99927
 pae_slice_eco1,wire_length_um,856557
 pae_slice_eco2,bench_fold_cycles_per_point,1
 pae_slice_eco2,bench_lane_cycles_per_point,8
-pae_slice_eco2,cell_area_um2,16231.7
+pae_slice_eco2,cell_area_um2,16148
 pae_slice_eco2,core_area_um2,99442.7
 pae_slice_eco2,die_area_um2,102207
-pae_slice_eco2,eco_cells,215
+pae_slice_eco2,eco_cells,275
 pae_slice_eco2,excepted_endpoints,504
 pae_slice_eco2,exceptions,12
-pae_slice_eco2,hold_slack_ns,-0.003352
+pae_slice_eco2,hold_slack_ns,0.001278
 pae_slice_eco2,max_delays_ns,0.9375
 pae_slice_eco2,period_ns,0.9375
-pae_slice_eco2,power_mw,104.493
-pae_slice_eco2,setup_slack_ns,0.00067
+pae_slice_eco2,power_mw,107.232
+pae_slice_eco2,setup_slack_ns,0.001008
 pae_slice_eco2,synth_cells,120796
 pae_slice_eco2,timed_endpoints,100022
-pae_slice_eco2,wire_length_um,861987
+pae_slice_eco2,wire_length_um,864236
