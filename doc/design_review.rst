@@ -587,7 +587,7 @@ of architecture changes are added as rows.
        frozen tree, so a base leaf above about 44 ps that an ECO loads the
        same way fails ``clocks`` at 60 ps.
      - medium
-     - Open. Cause found on ECO1 of the new base (r39): the ECO route
+     - Closed. Cause found on ECO1 of the new base (r39): the ECO route
        clears the wires of every signal net, clock nets included, and
        routes the block again from its guides (``flow/route_clear.tcl``),
        so each leaf gets new wires in each revision. Leaf 16 of
@@ -601,9 +601,12 @@ of architecture changes are added as rows.
        incremental ECO route stopped with DRT-1231 on untouched pins in r17
        and twice more on this base (r40). On ECO1 with the slew guard (r41)
        the six leaves that take its flops read 15.4 to 21.1 ps at TT and the
-       worst register clock pin 40.1 ps. ECO2 on the new base is still to
-       be judged.
-     - The ``clocks`` check of both ECO levels on the new base.
+       worst register clock pin 40.1 ps. On ECO2 (r42) its three leaves
+       read 22.8, 31.7 and 23.1 ps and the worst register clock pin 40.4 ps
+       (release 1.0: 57.3 ps). Which leaf of release 1.0's ECO2 rose is not
+       shown, since that database no longer exists.
+     - The ``clocks`` check of both ECO levels on the new base (r41: 40.1 ps,
+       r42: 40.4 ps at TT).
    * - C1
      - The balance pass can only take a branch off a delay buffer or add a
        BUFx4f ahead of it. The lane gate hangs from the trunk with no delay
@@ -648,11 +651,12 @@ of architecture changes are added as rows.
        but only about 4 ps of hold at FF. The plan's Ports section says the
        insertion delay cancels, which the derate does not allow.
      - high
-     - Open for the ECO levels. The 4 ps on each side were required at
-       global routing before the base was routed (r33). On the base the
-       window step of the repair stage leaves the pin register with +12.5 ps
-       of hold at FF and +10.7 ps of setup at SS in sign-off (r37). The
-       derate loss is not yet budgeted in the Ports section.
+     - Closed. The 4 ps on each side were required at global routing
+       before the base was routed (r33). On the base the window step of the
+       repair stage leaves the pin register with +12.5 ps of hold at FF and
+       +10.7 ps of setup at SS in sign-off (r37), ECO1 +13.3 and +9.0 ps
+       (r41) and ECO2 +14.7 and +6.3 ps (r42). The plan's Ports section
+       budgets the derate loss (about 50 ps at SS and 35 ps at FF).
      - Setup at SS and hold at FF on ``res_ready`` at global routing and in
        sign-off on all three levels (base: r36 and r37).
    * - C5
@@ -660,9 +664,11 @@ of architecture changes are added as rows.
        would reach 60.7 ps, over the 60 ps limit, and chain-end moves add
        load to leaves after they were sized.
      - medium
-     - Open. Keep the leaves near the fold and the registers, where ECO flops
-       land, at 42 ps or less at TT, and spread ECO flops over several leaves
-       away from port registers.
+     - Closed by the runs named. The edit joins each ECO flop to the leaf of
+       a chained flop beside it, away from the port registers; on the new
+       base the leaves that take ECO flops read 15.4 to 21.1 ps at TT before
+       and after ECO1 and up to 31.7 ps after ECO2, and the worst register
+       clock pin 40.1 and 40.4 ps (r41, r42).
      - The ``clocks`` check of both ECO levels.
    * - C6
      - The plan's SRAM paths section still asks for an early clock above

@@ -25,14 +25,15 @@ The one open item is hold at FF from the `res_ready` input into its pin register
 
 ## Towards release 1.1
 
-Release 1.1 is to close the `res_ready` window with a shorter `core_clk` tree, carried through the base and both ECOs to SIGNOFF PASS. It is **not made yet**. The base on the new tree is signed off: `signoff run signoff/pae_slice.toml --record` at `d7495a7` gave **SIGNOFF PASS** (29 checks passed; run r37), and `runs/signoff.csv` holds its figures. `make signoff-base` from a clean checkout of `545bc8e` then gave PASS on every step with SIGNOFF PASS (30 checks passed), and `signoff run --release` on the same build gave **SIGNOFF PASS** (run r38). ECO1 remade on this base failed sign-off on slew twice (run r39), since the ECO route routes every net again; with the edit's new slew guard it gives **SIGNOFF PASS** with `--record` (run r41), and `runs/signoff.csv` and `views/eco1/` hold its figures and Liberty views. Still open for the release: ECO1's level of `make signoff` from a clean checkout and its `--release` run, ECO2 remade on ECO1 with its sign-off, level and `--release` run, and the integration notes of both revisions. Until then the ECO2 delivered is release 1.0's. ECO2's pending row stands as it was; ECO1's is removed, since its `res_ready` hold passes on the new base (r39, r41). What has landed on main since `874ffbc`, with the runs that made its figures:
+Release 1.1 is to close the `res_ready` window with a shorter `core_clk` tree, carried through the base and both ECOs to SIGNOFF PASS. It is **not made yet**. The base on the new tree is signed off: `signoff run signoff/pae_slice.toml --record` at `d7495a7` gave **SIGNOFF PASS** (29 checks passed; run r37), and `runs/signoff.csv` holds its figures. `make signoff-base` from a clean checkout of `545bc8e` then gave PASS on every step with SIGNOFF PASS (30 checks passed), and `signoff run --release` on the same build gave **SIGNOFF PASS** (run r38). ECO1 remade on this base failed sign-off on slew twice (run r39), since the ECO route routes every net again; with the edit's new slew guard it gives **SIGNOFF PASS** with `--record` (run r41), and ECO2 remade on it gives **SIGNOFF PASS** with `--record` (run r42). `runs/signoff.csv` and `views/` hold the three levels' figures and Liberty views, the integration notes and port-arc tables are those of the three new levels, and `signoff/pending` is empty: `res_ready` passes on every level. Still open for the release: the ECO1 and ECO2 levels of `make signoff` from a clean checkout and `signoff run --release` on each revision; then the tag `v1.1`. What has landed on main since `874ffbc`, with the runs that made its figures:
 
+- ECO2 on r41 (r42, commit `4dea36d`): SIGNOFF PASS with `--record`. Setup +1.0 ps at SS, the fold loop +1.6 ps, hold +1.3 ps at FF, `res_ready` +14.7 ps of hold at FF and +6.3 ps of setup at SS, worst data slew 288.2 ps, register clock-pin slew 40.4 ps at TT (release 1.0's ECO2: 57.3 ps, review row T4), port skew 22.4 ps at worst, 275 cells added or moved, 0 router violations, 864,240 um of wire, 107.2 mW at TT, IR drop 1.94% on VDD. Its pending row was removed before the run, since a timing session by hand read +13.9 ps on the path.
 - ECO1 on the new base with the slew guard (r41, commit `4dea36d`): SIGNOFF PASS with `--record`. Setup +1.8 ps at SS (the fold loop), hold +1.1 ps at FF, `res_ready` +13.3 ps of hold at FF and +9.0 ps of setup at SS, worst data slew 314.7 ps (at most 320), register clock-pin slew 40.1 ps at TT, port skew 22.8 ps at worst, 292 cells added or moved (at most 300), 0 router violations, 856,560 um of wire, 107.2 mW at TT, IR drop 1.92% on VDD. The guard (`flow/eco_slew_guard.tcl`, review row E12) splits the start's nets within 12% of the slew limit on the start's own extraction, within the revision's cell limit; its first build failed hold at FF by 0.61 ps on a load that a split left beside its driver, and hold-critical loads now go behind the buffer.
 - The base on the new tree (r37): setup +4.8 ps at SS, hold +1.7 ps at FF, and `res_ready` into its pin register +12.5 ps of hold at FF and +10.7 ps of setup at SS (release 1.0: -3.3 and +4.0 ps). The window is closed by the shorter tree with the repair stage's window step (review row D14), and the base's pending row is gone. Port skew is 23.1 ps at worst (at most 46.9) and register clock-pin slew 41.6 ps at TT; 0 router violations, 848,805 um of wire, 106.5 mW at TT, IR drop 1.93% on VDD.
 - The first sign-off of that layout (r36) failed on two items, both made in the repair session: it had moved the end of scan chain 1 to a leaf 69.3 ps after the mean, and its last slew step had put a BUFx4 on a 59-pin scan-enable net (339 ps at the far pin). The session now gives a port register only a leaf within 30 ps of the mean and buffers with a BUFx12f (commit `34de223`).
 - The routed-repair stage died with signal 11 in one session of three. The cause is a freed port delay that OpenSTA keeps in its index of reference pins after the flow's SDC is sourced over the SDC that ORFS wrote with the routed database (review row D19, run record r34; shown under valgrind on a five-flop netlist outside the repository). The repair and trim stages now load their database without the written SDC and read ours once; the constraints do not change. `make repair-start-check` ran the repair session's start ten times on 8 threads on r35's routed database with no fault (r34), and fails on a cut-off extraction. The repair and trim stages of r36 and r37 ran through.
 - The tree (r33, commit `66a41df`): every clock gate is placed at the centre of its loads and sized to an SLVT ICGx3, and the tree is built from SLVT buffers. On the extracted layout of r37 the mean insertion at SS is 433.7 ps against 533.1 ps in r29, the spread 123.7 ps against 177.5 ps, and the hold buffers 3,306 against 4,768.
-- Review rows T1 to T4 of the tree plan, and rows C1 to C6 from a review of the rewritten Clock tree section of the plan. T1, T2 and T3 are covered by r36's and r37's sign-off on the base. C6 is fixed in the plan's text, and C3's case was mended in the repair stage (not in the tree stage). T3's choice of clock layers, T4 and C1, C2, C4 and C5 are open.
+- Review rows T1 to T4 of the tree plan, and rows C1 to C6 from a review of the rewritten Clock tree section of the plan. T1, T2 and T3 are covered by r36's and r37's sign-off on the base. C6 is fixed in the plan's text, and C3's case was mended in the repair stage (not in the tree stage). T4, C4 and C5 are covered by the sign-off of ECO1 and ECO2 on the new base (r41, r42). T3's choice of clock layers, C1 and C2 are open.
 - The testbench is locked (`signoff run --only lock` passes), and nothing under `tb/` changed.
 - `.ci/run` from a fresh clone of `b51e880` with an empty HOME and an empty environment passed on this machine in 763 s, with no other run beside it (the commits after it change records and documents only).
 
@@ -40,30 +41,30 @@ The tree's aims from the extracted layout of r37 (`make views-clock-report`): me
 
 ## Targets and results
 
-Times are at SS unless marked. "Sign-off" is the level's whole `signoff run`: in its `make signoff` step for release 1.0, and the `--record` runs at `d7495a7` for the base on the new tree (r37) and at `4dea36d` for ECO1 on it (r41). `runs/signoff.csv` holds r37's figures for the base, r41's for ECO1 and release 1.0's for ECO2.
+Times are at SS unless marked. "Sign-off" is the level's whole `signoff run`: in its `make signoff` step for release 1.0, and the `--record` runs at `d7495a7` for the base on the new tree (r37) and at `4dea36d` for ECO1 (r41) and ECO2 (r42) on it. `runs/signoff.csv` holds r37's figures for the base, r41's for ECO1 and r42's for ECO2.
 
-| Target | Specification | Base 1.1 (r37) | ECO1 1.1 (r41) | Base 1.0 (r29) | ECO1 1.0 (r30) | ECO2 1.0 (r31) |
-|---|---|---|---|---|---|---|
-| Setup, func | 937.5 ps, 28 ps uncertainty, 5% OCV | passes, +4.8 ps | passes, +1.8 ps | passes, +2.2 ps | passes, +0.9 ps | passes, +0.7 ps |
-| Hold, both modes | 8 ps uncertainty, SS and FF | passes, +1.7 ps at FF (`in_data[91]`); `res_ready` +12.5 ps at FF with +10.7 ps of setup at SS | passes, +1.1 ps at FF; `res_ready` +13.3 ps at FF with +9.0 ps of setup at SS | -3.3 ps at FF on `res_ready` into its pin register (setup +4.0 ps on the same path), 1 endpoint; every other endpoint passes | -3.0 ps at FF on `res_ready`, 1 endpoint; every other endpoint passes | -3.4 ps at FF on `res_ready`, 1 endpoint; every other endpoint passes |
-| Setup, shift | 10 ns | passes | passes | passes | passes | passes |
-| Fold loop slack at SS | 60 ps kept for ECO1's term (plan, section Budgets) | +10.6 ps (`u_fold.select_copy[4]` to `u_fold.job[41]`) | +1.8 ps (`u_fold.select_copy[4]` to `u_fold.job[188]`, the block's worst endpoint) | +2.2 ps (`u_fold.select_copy` to `u_fold.job`) | +0.9 ps (`u_fold.select_copy` to `u_fold.job`); the term adds one input on the decision | +0.7 ps (`u_fold.job[168]`, the block's worst endpoint) |
-| Slew, capacitance | 320 ps | passes, worst 317.9 ps | passes, worst 314.7 ps at FF | passes, worst 311.5 ps | passes, worst 314.5 ps | passes, worst 314.8 ps |
-| Clocks | port registers within 46.9 ps of the mean, 60 ps clock slew at TT | passes, 23.1 ps and 41.6 ps | passes, 22.8 ps and 40.1 ps | passes, 30.4 ps and 41.6 ps | passes, 30.0 ps and 41.2 ps | passes, 29.1 ps and 57.3 ps |
-| Routing, DRC, LVS | no violation, M1 to M7 | pass, 0 router violations, 848,805 um | pass, 0 router violations, 856,560 um | pass, 0 router violations, 846,418 um | pass, 0 router violations, 855,199 um | pass, 0 router violations, 861,987 um |
-| Static IR drop | 3% per rail | 1.93% VDD, 0.80% VSS | 1.92% VDD, 0.80% VSS | 1.42% VDD, 0.75% VSS | 1.41% VDD, 0.75% VSS | 1.41% VDD, 0.75% VSS |
-| Power at TT | SRAMs and logic, estimate | 106.5 mW (13.6 mW in the clock network) | 107.2 mW | 103.8 mW | 104.4 mW | 104.5 mW |
-| Die area | 101,600 to 102,600 um2 | 102,207 um2 | frozen, passes | 102,207 um2 (361.206 x 282.96 um) | frozen, passes | frozen, passes |
-| Utilization over the L | near 46% at the start | 48.0% routed | not read | 46.2% at global placement (r18's database, which r29 repeated byte for byte), 48.1% routed | 48.1% routed | 48.2% routed |
-| SLVT share | at most 32% | 2.3% | not read | 0.4% | 0.6% | 0.7% |
-| Cells | about 120,000 with one lane (ceiling 240,000) | 120,762 synthesized | patch of 189 gates and 13 flops against r37, proved by ABC cec | 120,762 synthesized | patch of 189 gates and 13 flops against r29, proved by ABC cec | patch of 160 gates and 19 flops against r30, proved by ABC cec |
-| ECO size | at most 300 cells added or moved | | 292 (290 added, 2 moved; 105 removed and 38 resized in the edit, 72 twins in the trim) | | 246 (243 added, 3 moved; 104 removed and 51 resized in the edit, 103 twins in the trim) | 215 (212 added, 3 moved; 53 removed and 10 resized in the edit, 33 twins in the trim) |
-| Frozen layout, equivalence | pins, order, outline, clock tree; ECO netlist equals its RTL | | `frozen`, `equiv` and `rtl` pass | | `frozen`, `equiv` and `rtl` pass | `frozen`, `equiv` and `rtl` pass |
-| Coverage, mutants | 90% of lines and branches; mutants | 99.8% and 99.1%; mutants 26 of 30 and 19 of 20 | 99.8% of lines; `coverage` and `mutants` pass | 99.8% and 99.1%; mutants 26 of 30 and 19 of 20 | 99.8% and 99.1%; mutants 26 of 30 and 19 of 20 | 99.8% and 99.1%; mutants 26 of 30 and 19 of 20 |
-| Fold and lane throughput | 1.0 and 8.0 cycles a point | 1.0 and 8.0 | 1.0 and 8.0 | 1.0 and 8.0 | 1.0 and 8.0 | 1.0 and 8.0 |
-| Scan | 16 chains, core chains within 10% | 1,205 to 1,206 flops; shift simulation passes | not yet run on it (own checks of its level) | 1,205 to 1,206 flops; shift simulation passes | 1,205 to 1,212 flops; shift simulation passes | 1,205 to 1,219 flops; shift simulation passes |
-| Control outputs after reset | never unknown | four-state simulation passes | not yet run on it (own checks of its level) | four-state simulation passes | passes | passes |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written; LEF and pin order equal the committed ones, Liberty committed (`rebuilt` passes) | written; LEF and pin order equal the committed ones, Liberty committed (`rebuilt` passes) | written; LEF, Liberty and pin order equal the committed ones (`rebuilt`) | the same | the same |
+| Target | Specification | Base 1.1 (r37) | ECO1 1.1 (r41) | ECO2 1.1 (r42) | Base 1.0 (r29) | ECO1 1.0 (r30) | ECO2 1.0 (r31) |
+|---|---|---|---|---|---|---|---|
+| Setup, func | 937.5 ps, 28 ps uncertainty, 5% OCV | passes, +4.8 ps | passes, +1.8 ps | passes, +1.0 ps | passes, +2.2 ps | passes, +0.9 ps | passes, +0.7 ps |
+| Hold, both modes | 8 ps uncertainty, SS and FF | passes, +1.7 ps at FF (`in_data[91]`); `res_ready` +12.5 ps at FF with +10.7 ps of setup at SS | passes, +1.1 ps at FF; `res_ready` +13.3 ps at FF with +9.0 ps of setup at SS | passes, +1.3 ps at FF; `res_ready` +14.7 ps at FF with +6.3 ps of setup at SS | -3.3 ps at FF on `res_ready` into its pin register (setup +4.0 ps on the same path), 1 endpoint; every other endpoint passes | -3.0 ps at FF on `res_ready`, 1 endpoint; every other endpoint passes | -3.4 ps at FF on `res_ready`, 1 endpoint; every other endpoint passes |
+| Setup, shift | 10 ns | passes | passes | passes | passes | passes | passes |
+| Fold loop slack at SS | 60 ps kept for ECO1's term (plan, section Budgets) | +10.6 ps (`u_fold.select_copy[4]` to `u_fold.job[41]`) | +1.8 ps (`u_fold.select_copy[4]` to `u_fold.job[188]`, the block's worst endpoint) | +1.6 ps (`u_fold.select_copy[6]` to `u_fold.job[39]`) | +2.2 ps (`u_fold.select_copy` to `u_fold.job`) | +0.9 ps (`u_fold.select_copy` to `u_fold.job`); the term adds one input on the decision | +0.7 ps (`u_fold.job[168]`, the block's worst endpoint) |
+| Slew, capacitance | 320 ps | passes, worst 317.9 ps | passes, worst 314.7 ps at FF | passes, worst 288.2 ps at FF | passes, worst 311.5 ps | passes, worst 314.5 ps | passes, worst 314.8 ps |
+| Clocks | port registers within 46.9 ps of the mean, 60 ps clock slew at TT | passes, 23.1 ps and 41.6 ps | passes, 22.8 ps and 40.1 ps | passes, 22.4 ps and 40.4 ps | passes, 30.4 ps and 41.6 ps | passes, 30.0 ps and 41.2 ps | passes, 29.1 ps and 57.3 ps |
+| Routing, DRC, LVS | no violation, M1 to M7 | pass, 0 router violations, 848,805 um | pass, 0 router violations, 856,560 um | pass, 0 router violations, 864,240 um | pass, 0 router violations, 846,418 um | pass, 0 router violations, 855,199 um | pass, 0 router violations, 861,987 um |
+| Static IR drop | 3% per rail | 1.93% VDD, 0.80% VSS | 1.92% VDD, 0.80% VSS | 1.94% VDD, 0.80% VSS | 1.42% VDD, 0.75% VSS | 1.41% VDD, 0.75% VSS | 1.41% VDD, 0.75% VSS |
+| Power at TT | SRAMs and logic, estimate | 106.5 mW (13.6 mW in the clock network) | 107.2 mW | 107.2 mW | 103.8 mW | 104.4 mW | 104.5 mW |
+| Die area | 101,600 to 102,600 um2 | 102,207 um2 | frozen, passes | frozen, passes | 102,207 um2 (361.206 x 282.96 um) | frozen, passes | frozen, passes |
+| Utilization over the L | near 46% at the start | 48.0% routed | not read | not read | 46.2% at global placement (r18's database, which r29 repeated byte for byte), 48.1% routed | 48.1% routed | 48.2% routed |
+| SLVT share | at most 32% | 2.3% | not read | not read | 0.4% | 0.6% | 0.7% |
+| Cells | about 120,000 with one lane (ceiling 240,000) | 120,762 synthesized | patch of 189 gates and 13 flops against r37, proved by ABC cec | patch of 190 gates and 19 flops against r41, proved by ABC cec | 120,762 synthesized | patch of 189 gates and 13 flops against r29, proved by ABC cec | patch of 160 gates and 19 flops against r30, proved by ABC cec |
+| ECO size | at most 300 cells added or moved | | 292 (290 added, 2 moved; 105 removed and 38 resized in the edit, 72 twins in the trim) | 275 (271 added, 4 moved; 105 removed and 11 resized in the edit, 14 twins in the trim) | | 246 (243 added, 3 moved; 104 removed and 51 resized in the edit, 103 twins in the trim) | 215 (212 added, 3 moved; 53 removed and 10 resized in the edit, 33 twins in the trim) |
+| Frozen layout, equivalence | pins, order, outline, clock tree; ECO netlist equals its RTL | | `frozen`, `equiv` and `rtl` pass | `frozen`, `equiv` and `rtl` pass | | `frozen`, `equiv` and `rtl` pass | `frozen`, `equiv` and `rtl` pass |
+| Coverage, mutants | 90% of lines and branches; mutants | 99.8% and 99.1%; mutants 26 of 30 and 19 of 20 | 99.8% of lines; `coverage` and `mutants` pass | `coverage` and `mutants` pass | 99.8% and 99.1%; mutants 26 of 30 and 19 of 20 | 99.8% and 99.1%; mutants 26 of 30 and 19 of 20 | 99.8% and 99.1%; mutants 26 of 30 and 19 of 20 |
+| Fold and lane throughput | 1.0 and 8.0 cycles a point | 1.0 and 8.0 | 1.0 and 8.0 | 1.0 and 8.0 | 1.0 and 8.0 | 1.0 and 8.0 | 1.0 and 8.0 |
+| Scan | 16 chains, core chains within 10% | 1,205 to 1,206 flops; shift simulation passes | not yet run on it (own checks of its level) | not yet run on it (own checks of its level) | 1,205 to 1,206 flops; shift simulation passes | 1,205 to 1,212 flops; shift simulation passes | 1,205 to 1,219 flops; shift simulation passes |
+| Control outputs after reset | never unknown | four-state simulation passes | not yet run on it (own checks of its level) | not yet run on it (own checks of its level) | four-state simulation passes | passes | passes |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written; LEF and pin order equal the committed ones, Liberty committed (`rebuilt` passes) | written; LEF and pin order equal the committed ones, Liberty committed (`rebuilt` passes) | written; LEF and pin order equal the committed ones, Liberty committed (`rebuilt` passes) | written; LEF, Liberty and pin order equal the committed ones (`rebuilt`) | the same | the same |
 
 ## Closed and open
 
@@ -84,10 +85,10 @@ Closed:
 - CI stops at global placement. `.ci/run` from a fresh clone with an empty HOME passed on this machine at the release `8f91ef7` (1,430 s) and at `bc3f42b`, which adds the bench checks (1,102 s), each with the r32 sign-off running beside it. CI on a fresh machine passed in 859 s at `4e5730d`.
 
 Open:
-- Release 1.1 is not made: ECO1's level of `make signoff` from a clean checkout and its `--release` run, and ECO2 remade on ECO1 (`make signoff-eco2`) with its `--release` run, are still to come. The base level of `make signoff` from a clean checkout and its `--release` run pass (r38), and ECO1's sign-off with `--record` passes (r41).
-- The ECO route clears every net and routes the block again from its guides, so a net near the slew limit in the start can come out over it (review row E12): ECO1 on the new base failed slew that way (r39, `net13888`, 280.4 ps in the base, 320.8 ps at SS and 338.6 ps at FF in the revision). An ECO route of only the nets the edit cleared stopped with DRT-1231 on untouched pins (r40), as in r17. The edit's slew guard now splits the start's nets within 12% of the limit, and ECO1 passes slew with it (r41, 314.7 ps at worst), but within the 300-cell limit it reaches only the nets from about 288 ps up, so the nets just below are still left to the route; on r41 the worst pin is on such a net (282.4 ps at SS in the base). The same full re-route is the cause found for review row T4: every clock leaf gets new wires in each revision. Until ECO2 is remade, hold at FF on `res_ready` stays open in release 1.0's ECO2 (-3.4 ps, review row D14) and its pending row stands.
-- The tree's aims from the extracted layout (r37): the spread at SS is 123.7 ps with the SRAM clock pins (100.8 ps over the registers alone) against an aim of 110 ps, and the hold buffers 3,306 against 3,000. The level nets of the bank ports' capture branches and of the fold's merge rows are routed round the SRAMs (row C2), which leaves their latest leaves about 70 ps after the mean at SS and their gate and buffer clock pins at up to 145 ps of slew at SS (the write gates of banks 6 and 7). The sign-off clocks check reads register clock pins only (41.6 ps at TT), so these pins are not judged by it. Review rows C1, C2, C4, C5, T4 and T3's layer choice are open.
-- The fold loop keeps +10.6 ps at SS on the new base (r37; release 1.0: +2.2 ps in the base, +0.9 ps in ECO1, +0.7 ps in ECO2), not the 60 ps of the plan's budget. In its flag form ECO1's term no longer needs that margin, and it closed at the same clock.
+- Release 1.1 is not made: the ECO1 and ECO2 levels of `make signoff` from a clean checkout and `signoff run --release` on each revision are still to come. The base level of `make signoff` from a clean checkout and its `--release` run pass (r38), and the sign-off of ECO1 and ECO2 with `--record` passes (r41, r42).
+- The ECO route clears every net and routes the block again from its guides, so a net near the slew limit in the start can come out over it (review row E12): ECO1 on the new base failed slew that way (r39, `net13888`, 280.4 ps in the base, 320.8 ps at SS and 338.6 ps at FF in the revision). An ECO route of only the nets the edit cleared stopped with DRT-1231 on untouched pins (r40), as in r17. The edit's slew guard now splits the start's nets within 12% of the limit, and ECO1 passes slew with it (r41, 314.7 ps at worst), but within the 300-cell limit it reaches only the nets from about 288 ps up, so the nets just below are still left to the route; on r41 the worst pin is on such a net (282.4 ps at SS in the base). The same full re-route is the cause found for review row T4: every clock leaf gets new wires in each revision; on the new base the worst register clock pin is 40.1 ps at TT on ECO1 and 40.4 ps on ECO2 (r41, r42), and the leaves that take ECO flops read 15.4 to 31.7 ps.
+- The tree's aims from the extracted layout (r37): the spread at SS is 123.7 ps with the SRAM clock pins (100.8 ps over the registers alone) against an aim of 110 ps, and the hold buffers 3,306 against 3,000. The level nets of the bank ports' capture branches and of the fold's merge rows are routed round the SRAMs (row C2), which leaves their latest leaves about 70 ps after the mean at SS and their gate and buffer clock pins at up to 145 ps of slew at SS (the write gates of banks 6 and 7). The sign-off clocks check reads register clock pins only (41.6 ps at TT), so these pins are not judged by it. Review rows C1, C2 and T3's layer choice are open.
+- The fold loop keeps +10.6 ps at SS on the new base (r37), +1.8 ps on ECO1 (r41) and +1.6 ps on ECO2 (r42) (release 1.0: +2.2, +0.9 and +0.7 ps), not the 60 ps of the plan's budget. In its flag form ECO1's term no longer needs that margin, and it closed at the same clock.
 - The clock nets of gated branches detour round the SRAMs in the route stage (row D16). Clock nets on M5 to M7 gave 21.9 ps more setup before repair and 385 fewer hold buffers at global routing on release 1.0's tree (r25). On the new tree they widen the `res_ready` window from 5.8 to 11.1 ps at global routing but cost 765 more hold buffers (r33). They are not carried through routing, repair and the ECOs; the new base closed without them (r37).
 - The `rtl` check of every level proves the next state of every register but one (`g_lane[0].u_lane.u_normal.seed[15]`), which rests on 20,000 random cycles and is not proved.
 - Of the default draw's five surviving mutants, four are argued unreachable and not proved (Verification, section Mutants). The fifth, `write_pending` of bank 5 held at 1, is proved harmless on the bank port alone, and that the map clear comes before the first read after a core reset is argued, not proved.
