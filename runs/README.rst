@@ -445,6 +445,16 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - 0 router violations, 0 DRC markers judged, 864,240 um
      - not run
      - ``r42_eco2.rst``
+   * - r43
+     - ``make signoff-eco1`` from a clean checkout of ``fbad39e`` (no layout
+       stage ran again): PASS on every step, SIGNOFF PASS with 31 checks
+     - +1.8 (sign-off)
+     - 0
+     - +1.1 (sign-off); ``res_ready`` +13.3 at FF, setup +9.0 at SS
+     - none
+     - r41's layout, 856,560 um
+     - 38,922 (target check)
+     - ``r43_eco1_clean.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's
