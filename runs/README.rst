@@ -447,7 +447,8 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - ``r42_eco2.rst``
    * - r43
      - ``make signoff-eco1`` from a clean checkout of ``fbad39e`` (no layout
-       stage ran again): PASS on every step, SIGNOFF PASS with 31 checks
+       stage ran again): PASS on every step, SIGNOFF PASS with 31 checks;
+       then ``signoff run --release``: SIGNOFF PASS
      - +1.8 (sign-off)
      - 0
      - +1.1 (sign-off); ``res_ready`` +13.3 at FF, setup +9.0 at SS

@@ -37,4 +37,13 @@ The own checks, with their planted bad cases::
 empty environment passed in 1,053 s on this machine, with this level's
 sign-off run beside it.
 
-``signoff run --release`` on the same build follows as a run of its own.
+
+
+Release run
+-----------
+
+``signoff run signoff/pae_slice_eco1.toml --release --out
+build/signoff/eco1-release`` in the same clone at ``fbad39e``, on the same
+build, under the lock (02:37 to 03:03 UTC)::
+
+   SIGNOFF PASS pae_slice_eco1: 31 passed; not applicable: antenna, levels, faults
