@@ -456,6 +456,16 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - r41's layout, 856,560 um
      - 38,922 (target check)
      - ``r43_eco1_clean.rst``
+   * - r44
+     - ``make signoff-eco2`` from a clean checkout of ``cc07346`` (no layout
+       stage ran again): PASS on every step, SIGNOFF PASS with 31 checks
+     - +1.0 (sign-off)
+     - 0
+     - +1.3 (sign-off); ``res_ready`` +14.7 at FF, setup +6.3 at SS
+     - none
+     - r42's layout, 864,240 um
+     - 38,947 (target check)
+     - ``r44_eco2_clean.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's

@@ -25,7 +25,7 @@ The one open item is hold at FF from the `res_ready` input into its pin register
 
 ## Towards release 1.1
 
-Release 1.1 is to close the `res_ready` window with a shorter `core_clk` tree, carried through the base and both ECOs to SIGNOFF PASS. It is **not made yet**. The base on the new tree is signed off: `signoff run signoff/pae_slice.toml --record` at `d7495a7` gave **SIGNOFF PASS** (29 checks passed; run r37), and `runs/signoff.csv` holds its figures. `make signoff-base` from a clean checkout of `545bc8e` then gave PASS on every step with SIGNOFF PASS (30 checks passed), and `signoff run --release` on the same build gave **SIGNOFF PASS** (run r38). ECO1 remade on this base failed sign-off on slew twice (run r39), since the ECO route routes every net again; with the edit's new slew guard it gives **SIGNOFF PASS** with `--record` (run r41), and ECO2 remade on it gives **SIGNOFF PASS** with `--record` (run r42). `runs/signoff.csv` and `views/` hold the three levels' figures and Liberty views, the integration notes and port-arc tables are those of the three new levels, and `signoff/pending` is empty: `res_ready` passes on every level. `make signoff-eco1` from a clean checkout of `fbad39e` then gave PASS on every step with SIGNOFF PASS (31 checks passed), and `signoff run --release` on the same build gave **SIGNOFF PASS** (run r43). Still open for the release: the ECO2 level of `make signoff` from a clean checkout and its `--release` run; then the tag `v1.1`. What has landed on main since `874ffbc`, with the runs that made its figures:
+Release 1.1 is to close the `res_ready` window with a shorter `core_clk` tree, carried through the base and both ECOs to SIGNOFF PASS. It is **not made yet**. The base on the new tree is signed off: `signoff run signoff/pae_slice.toml --record` at `d7495a7` gave **SIGNOFF PASS** (29 checks passed; run r37), and `runs/signoff.csv` holds its figures. `make signoff-base` from a clean checkout of `545bc8e` then gave PASS on every step with SIGNOFF PASS (30 checks passed), and `signoff run --release` on the same build gave **SIGNOFF PASS** (run r38). ECO1 remade on this base failed sign-off on slew twice (run r39), since the ECO route routes every net again; with the edit's new slew guard it gives **SIGNOFF PASS** with `--record` (run r41), and ECO2 remade on it gives **SIGNOFF PASS** with `--record` (run r42). `runs/signoff.csv` and `views/` hold the three levels' figures and Liberty views, the integration notes and port-arc tables are those of the three new levels, and `signoff/pending` is empty: `res_ready` passes on every level. `make signoff-eco1` from a clean checkout of `fbad39e` then gave PASS on every step with SIGNOFF PASS (31 checks passed), and `signoff run --release` on the same build gave **SIGNOFF PASS** (run r43). `make signoff-eco2` from a clean checkout of `cc07346` gave PASS on every step with SIGNOFF PASS (31 checks passed; run r44). Still open for the release: `signoff run --release` on ECO2; then the tag `v1.1`. What has landed on main since `874ffbc`, with the runs that made its figures:
 
 - ECO2 on r41 (r42, commit `4dea36d`): SIGNOFF PASS with `--record`. Setup +1.0 ps at SS, the fold loop +1.6 ps, hold +1.3 ps at FF, `res_ready` +14.7 ps of hold at FF and +6.3 ps of setup at SS, worst data slew 288.2 ps, register clock-pin slew 40.4 ps at TT (release 1.0's ECO2: 57.3 ps, review row T4), port skew 22.4 ps at worst, 275 cells added or moved, 0 router violations, 864,240 um of wire, 107.2 mW at TT, IR drop 1.94% on VDD. Its pending row was removed before the run, since a timing session by hand read +13.9 ps on the path.
 - ECO1 on the new base with the slew guard (r41, commit `4dea36d`): SIGNOFF PASS with `--record`. Setup +1.8 ps at SS (the fold loop), hold +1.1 ps at FF, `res_ready` +13.3 ps of hold at FF and +9.0 ps of setup at SS, worst data slew 314.7 ps (at most 320), register clock-pin slew 40.1 ps at TT, port skew 22.8 ps at worst, 292 cells added or moved (at most 300), 0 router violations, 856,560 um of wire, 107.2 mW at TT, IR drop 1.92% on VDD. The guard (`flow/eco_slew_guard.tcl`, review row E12) splits the start's nets within 12% of the slew limit on the start's own extraction, within the revision's cell limit; its first build failed hold at FF by 0.61 ps on a load that a split left beside its driver, and hold-critical loads now go behind the buffer.
@@ -85,7 +85,7 @@ Closed:
 - CI stops at global placement. `.ci/run` from a fresh clone with an empty HOME passed on this machine at the release `8f91ef7` (1,430 s) and at `bc3f42b`, which adds the bench checks (1,102 s), each with the r32 sign-off running beside it. CI on a fresh machine passed in 859 s at `4e5730d`.
 
 Open:
-- Release 1.1 is not made: the ECO2 level of `make signoff` from a clean checkout and its `--release` run are still to come. The base and ECO1 levels of `make signoff` from a clean checkout and their `--release` runs pass (r38, r43), and the sign-off of ECO2 with `--record` passes (r42).
+- Release 1.1 is not made: `signoff run --release` on ECO2 is still to come. The three levels of `make signoff` from a clean checkout pass (r38, r43, r44), and so do the `--release` runs of the base and ECO1.
 - The ECO route clears every net and routes the block again from its guides, so a net near the slew limit in the start can come out over it (review row E12): ECO1 on the new base failed slew that way (r39, `net13888`, 280.4 ps in the base, 320.8 ps at SS and 338.6 ps at FF in the revision). An ECO route of only the nets the edit cleared stopped with DRT-1231 on untouched pins (r40), as in r17. The edit's slew guard now splits the start's nets within 12% of the limit, and ECO1 passes slew with it (r41, 314.7 ps at worst), but within the 300-cell limit it reaches only the nets from about 288 ps up, so the nets just below are still left to the route; on r41 the worst pin is on such a net (282.4 ps at SS in the base). The same full re-route is the cause found for review row T4: every clock leaf gets new wires in each revision; on the new base the worst register clock pin is 40.1 ps at TT on ECO1 and 40.4 ps on ECO2 (r41, r42), and the leaves that take ECO flops read 15.4 to 31.7 ps.
 - The tree's aims from the extracted layout (r37): the spread at SS is 123.7 ps with the SRAM clock pins (100.8 ps over the registers alone) against an aim of 110 ps, and the hold buffers 3,306 against 3,000. The level nets of the bank ports' capture branches and of the fold's merge rows are routed round the SRAMs (row C2), which leaves their latest leaves about 70 ps after the mean at SS and their gate and buffer clock pins at up to 145 ps of slew at SS (the write gates of banks 6 and 7). The sign-off clocks check reads register clock pins only (41.6 ps at TT), so these pins are not judged by it. Review rows C1, C2 and T3's layer choice are open.
 - The fold loop keeps +10.6 ps at SS on the new base (r37), +1.8 ps on ECO1 (r41) and +1.6 ps on ECO2 (r42) (release 1.0: +2.2, +0.9 and +0.7 ps), not the 60 ps of the plan's budget. In its flag form ECO1's term no longer needs that margin, and it closed at the same clock.
