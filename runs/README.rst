@@ -458,7 +458,8 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - ``r43_eco1_clean.rst``
    * - r44
      - ``make signoff-eco2`` from a clean checkout of ``cc07346`` (no layout
-       stage ran again): PASS on every step, SIGNOFF PASS with 31 checks
+       stage ran again): PASS on every step, SIGNOFF PASS with 31 checks;
+       then ``signoff run --release``: SIGNOFF PASS
      - +1.0 (sign-off)
      - 0
      - +1.3 (sign-off); ``res_ready`` +14.7 at FF, setup +6.3 at SS

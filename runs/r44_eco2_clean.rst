@@ -31,3 +31,12 @@ The own checks, with their planted bad cases::
    scan-shift-bad: chains 3, 6, 9, 12 and 15 failed as planted
    FOUR STATE PASS: no control output unknown in 3789 samples
    four-state-bad: res_valid was unknown behind the planted flop
+
+Release run
+-----------
+
+``signoff run signoff/pae_slice_eco2.toml --release --out
+build/signoff/eco2-release`` in the same clone at ``cc07346``, on the same
+build, under the lock (03:36 to 04:09 UTC)::
+
+   SIGNOFF PASS pae_slice_eco2: 31 passed; not applicable: antenna, levels, faults

@@ -2,6 +2,80 @@
 Sign-off runs
 =============
 
+Release 1.1: make signoff and release runs (r38, r43, r44)
+===========================================================
+
+The three levels of ``make signoff`` ran in turn in one clean clone, on
+the build folder that the layout runs had made: ``make signoff-base`` at
+``545bc8e`` (r38; r37's layout), ``make signoff-eco1`` at ``fbad39e``
+(r43; r41's layout) and ``make signoff-eco2`` at ``cc07346`` (r44; r42's
+layout). No layout stage ran again in any level, since each was current by
+its content key; the commits between the levels change the ECO stages
+(the slew guard, before ECO1's and ECO2's layouts were made), committed
+figures and views, records and documents, and no input of the base.
+``signoff run --release`` followed each level on the same build under the
+same lock (``--release --out build/signoff/LEVEL-release``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Figure
+     - Base (r37, r38)
+     - ECO1 (r41, r43)
+     - ECO2 (r42, r44)
+   * - verdict
+     - SIGNOFF PASS, 30 pass
+     - SIGNOFF PASS, 31 pass
+     - SIGNOFF PASS, 31 pass
+   * - release verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup at SS
+     - +4.8 ps
+     - +1.8 ps, ``u_fold.select_copy[4]`` to ``u_fold.job[188]``
+     - +1.0 ps, ``u_ingest.dec_data[87]`` to ``u_regs.rsp_data[14]``
+   * - hold at FF
+     - +1.7 ps
+     - +1.1 ps
+     - +1.3 ps
+   * - ``res_ready``: hold at FF, setup at SS
+     - +12.5 ps, +10.7 ps
+     - +13.3 ps, +9.0 ps
+     - +14.7 ps, +6.3 ps
+   * - worst data slew
+     - 317.9 ps at SS
+     - 314.7 ps at FF
+     - 288.2 ps at FF
+   * - port skew, clock slew at TT
+     - 23.1 ps, 41.6 ps
+     - 22.8 ps, 40.1 ps
+     - 22.4 ps, 40.4 ps
+   * - wire, router violations
+     - 848,806 um, 0
+     - 856,560 um, 0
+     - 864,240 um, 0
+   * - IR drop VDD, VSS
+     - 1.93%, 0.80%
+     - 1.92%, 0.80%
+     - 1.94%, 0.80%
+   * - power at TT
+     - 106.5 mW
+     - 107.2 mW
+     - 107.2 mW
+   * - ``eco_cells``
+     - none (no frozen table)
+     - 292
+     - 275
+   * - ``rebuilt``, ``record``
+     - pass
+     - pass
+     - pass
+
+The run records r38, r43 and r44 hold the command lines, the level
+summaries and the own checks.
+
 Sign-off of make signoff (r29 to r31)
 =====================================
 

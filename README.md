@@ -2,7 +2,31 @@
 
 `pae_slice` is the voxel-map plane-association slice of a lidar odometry SoC. Points arrive from the fabric over an asynchronous FIFO, are hashed into a 2,048-entry voxel map held in sixteen 256x128 SRAMs, and are folded into their voxel's moment sums by read-modify-write. A solver lane fits a plane to the voxel, gates it by planarity and distance, and sends a 96-bit residual record to the ICP accumulator. The block is implemented flat in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks, for a 1,066.7 MHz core clock, in an L outline whose notch holds the accumulator. Three revisions are delivered: the base, ECO1 (replace threshold) and ECO2 (dropped-point flag and counter), each made on the routed database of the one before.
 
-![routed layout of the base on the new clock tree, run r37](runs/r37_final.png)
+![routed layout of the base of release 1.1, run r37](runs/r37_final.png)
+
+## Release 1.1
+
+Release 1.1 is tagged `v1.1`, on the commit that first declares it here. It is **signed off**: on the base, ECO1 and ECO2, the machine's `signoff` command gives SIGNOFF PASS in each level of `make signoff` from a clean checkout, and `signoff run --release` gives SIGNOFF PASS on each level, with the own checks passing. `signoff/pending` is empty. Release 1.0's one open item, hold at FF from `res_ready` into its pin register, is closed on every level by a shorter `core_clk` tree carried through the base and both ECOs (review row D14).
+
+| Level | Layout run | `make signoff` level from a clean checkout | `signoff run --release` | Own checks |
+|---|---|---|---|---|
+| Base | r37 | r38 at `545bc8e`: SIGNOFF PASS, 30 checks pass | SIGNOFF PASS (r38) | pass |
+| ECO1 | r41, on r37 | r43 at `fbad39e`: SIGNOFF PASS, 31 checks pass | SIGNOFF PASS (r43) | pass |
+| ECO2 | r42, on r41 | r44 at `cc07346`: SIGNOFF PASS, 31 checks pass | SIGNOFF PASS (r44) | pass |
+
+The three levels ran in turn in one clean clone on one build folder, and no layout stage ran again in any of them, since each was current by its content key. The commits between the levels change the ECO stages (the slew guard, before ECO1's and ECO2's layouts were made), the committed figures and views, records and documents, and no input of the base. The figures below come from those runs; `runs/signoff.rst` compares them with release 1.0's. What changed from release 1.0 (`8f91ef7`), with the runs that made its figures:
+
+- ECO2 on r41 (r42, commit `4dea36d`): SIGNOFF PASS with `--record`. Setup +1.0 ps at SS, the fold loop +1.6 ps, hold +1.3 ps at FF, `res_ready` +14.7 ps of hold at FF and +6.3 ps of setup at SS, worst data slew 288.2 ps, register clock-pin slew 40.4 ps at TT (release 1.0's ECO2: 57.3 ps, review row T4), port skew 22.4 ps at worst, 275 cells added or moved, 0 router violations, 864,240 um of wire, 107.2 mW at TT, IR drop 1.94% on VDD. Its pending row was removed before the run, since a timing session by hand read +13.9 ps on the path.
+- ECO1 on the new base with the slew guard (r41, commit `4dea36d`): SIGNOFF PASS with `--record`. Setup +1.8 ps at SS (the fold loop), hold +1.1 ps at FF, `res_ready` +13.3 ps of hold at FF and +9.0 ps of setup at SS, worst data slew 314.7 ps (at most 320), register clock-pin slew 40.1 ps at TT, port skew 22.8 ps at worst, 292 cells added or moved (at most 300), 0 router violations, 856,560 um of wire, 107.2 mW at TT, IR drop 1.92% on VDD. The guard (`flow/eco_slew_guard.tcl`, review row E12) splits the start's nets within 12% of the slew limit on the start's own extraction, within the revision's cell limit; its first build failed hold at FF by 0.61 ps on a load that a split left beside its driver, and hold-critical loads now go behind the buffer.
+- The base on the new tree (r37): setup +4.8 ps at SS, hold +1.7 ps at FF, and `res_ready` into its pin register +12.5 ps of hold at FF and +10.7 ps of setup at SS (release 1.0: -3.3 and +4.0 ps). The window is closed by the shorter tree with the repair stage's window step (review row D14), and the base's pending row is gone. Port skew is 23.1 ps at worst (at most 46.9) and register clock-pin slew 41.6 ps at TT; 0 router violations, 848,805 um of wire, 106.5 mW at TT, IR drop 1.93% on VDD.
+- The first sign-off of that layout (r36) failed on two items, both made in the repair session: it had moved the end of scan chain 1 to a leaf 69.3 ps after the mean, and its last slew step had put a BUFx4 on a 59-pin scan-enable net (339 ps at the far pin). The session now gives a port register only a leaf within 30 ps of the mean and buffers with a BUFx12f (commit `34de223`).
+- The routed-repair stage died with signal 11 in one session of three. The cause is a freed port delay that OpenSTA keeps in its index of reference pins after the flow's SDC is sourced over the SDC that ORFS wrote with the routed database (review row D19, run record r34; shown under valgrind on a five-flop netlist outside the repository). The repair and trim stages now load their database without the written SDC and read ours once; the constraints do not change. `make repair-start-check` ran the repair session's start ten times on 8 threads on r35's routed database with no fault (r34), and fails on a cut-off extraction. The repair and trim stages of r36 and r37 ran through.
+- The tree (r33, commit `66a41df`): every clock gate is placed at the centre of its loads and sized to an SLVT ICGx3, and the tree is built from SLVT buffers. On the extracted layout of r37 the mean insertion at SS is 433.7 ps against 533.1 ps in r29, the spread 123.7 ps against 177.5 ps, and the hold buffers 3,306 against 4,768.
+- Review rows T1 to T4 of the tree plan, and rows C1 to C6 from a review of the rewritten Clock tree section of the plan. T1, T2 and T3 are covered by r36's and r37's sign-off on the base. C6 is fixed in the plan's text, and C3's case was mended in the repair stage (not in the tree stage). T4, C4 and C5 are covered by the sign-off of ECO1 and ECO2 on the new base (r41, r42). T3's choice of clock layers, C1 and C2 are open.
+- The testbench is locked (`signoff run --only lock` passes), and nothing under `tb/` changed.
+- `.ci/run` from a fresh clone of `6848456` with an empty HOME and an empty environment passed on this machine in 1,053 s, with ECO1's level sign-off beside it (r43); at `b51e880` it passed in 763 s alone.
+
+The tree's aims from the extracted layout of r37 (`make views-clock-report`): mean at SS 433.7 ps (aim at most 440: met); spread at SS 123.7 ps over the registers and the SRAM clock pins, as the report counts it and as r29's 177.5 ps was counted (aim at most 110: missed), and 100.8 ps over the 18,098 register clock pins alone (404.6 to 505.4 ps, from a timing session run by hand on the same extraction; 96.8 ps at FF); hold buffers 3,306 (aim at most 3,000: missed); register clock-pin slew at TT 41.6 ps (aim at most 45: met). The spread and the hold buffers are limited by the capture branches of the bank ports and the fold's merge rows, whose level nets the router takes round the SRAMs (row C2): their latest leaves are about 70 ps after the mean at SS, and the gate and buffer pins on those level nets see up to 145 ps of slew at SS (the write gates of banks 6 and 7), which the sign-off clocks check does not read.
 
 ## Release 1.0
 
@@ -22,22 +46,6 @@ The one open item is hold at FF from the `res_ready` input into its pin register
 
 - The bench checks four more behaviours from the specification: the issue wait of the held-write, second-write and supersede groups, a fixed record latency from an idle lane at every release phase of `res_ready`, a folding miss on a young entry behind an associate-only point on an aged one, and the first squaring's NORM at each shift from 1 to 17. They catch four of the five survivors that a second draw of mutants (`--seed 2`) had left, which now catches 29 of 30 and 20 of 20. The fifth, `write_pending` of bank 0 held at 1, is proved harmless on the bank port alone with Yosys, from a zero start and with each SRAM reduced to one tracked word (Verification, section Mutants). The second draw was run on the base only. The default draw still catches 26 of 30 and 19 of 20, and coverage stays at 99.8% of lines and 99.1% of branches on the base, ECO1 and ECO2 (`signoff run --only lock,design,bench,coverage,mutants` on each configuration, with the bench of `54be0cb`, which `bc3f42b` merged). `gatesim` passes 24 of 24 items on each level with that bench (`signoff run --only lock,design,gatesim` on r32's netlists). The full sign-off runs of the levels were not repeated with it.
 - The ECO stages are keyed on their inputs' content, as the base stages are. Synthesis of a revision reads only the patched RTL and the synthesis settings, so a change to the bench or the model renews the revision's patched copy for sign-off and reruns no layout stage, and a script that is only touched reruns nothing. This was tried on a scratch clone with stand-in stage files (a bench edit, an RTL edit, a route-script edit and touched scripts); no layout was built with it.
-
-## Towards release 1.1
-
-Release 1.1 is to close the `res_ready` window with a shorter `core_clk` tree, carried through the base and both ECOs to SIGNOFF PASS. It is **not made yet**. The base on the new tree is signed off: `signoff run signoff/pae_slice.toml --record` at `d7495a7` gave **SIGNOFF PASS** (29 checks passed; run r37), and `runs/signoff.csv` holds its figures. `make signoff-base` from a clean checkout of `545bc8e` then gave PASS on every step with SIGNOFF PASS (30 checks passed), and `signoff run --release` on the same build gave **SIGNOFF PASS** (run r38). ECO1 remade on this base failed sign-off on slew twice (run r39), since the ECO route routes every net again; with the edit's new slew guard it gives **SIGNOFF PASS** with `--record` (run r41), and ECO2 remade on it gives **SIGNOFF PASS** with `--record` (run r42). `runs/signoff.csv` and `views/` hold the three levels' figures and Liberty views, the integration notes and port-arc tables are those of the three new levels, and `signoff/pending` is empty: `res_ready` passes on every level. `make signoff-eco1` from a clean checkout of `fbad39e` then gave PASS on every step with SIGNOFF PASS (31 checks passed), and `signoff run --release` on the same build gave **SIGNOFF PASS** (run r43). `make signoff-eco2` from a clean checkout of `cc07346` gave PASS on every step with SIGNOFF PASS (31 checks passed; run r44). Still open for the release: `signoff run --release` on ECO2; then the tag `v1.1`. What has landed on main since `874ffbc`, with the runs that made its figures:
-
-- ECO2 on r41 (r42, commit `4dea36d`): SIGNOFF PASS with `--record`. Setup +1.0 ps at SS, the fold loop +1.6 ps, hold +1.3 ps at FF, `res_ready` +14.7 ps of hold at FF and +6.3 ps of setup at SS, worst data slew 288.2 ps, register clock-pin slew 40.4 ps at TT (release 1.0's ECO2: 57.3 ps, review row T4), port skew 22.4 ps at worst, 275 cells added or moved, 0 router violations, 864,240 um of wire, 107.2 mW at TT, IR drop 1.94% on VDD. Its pending row was removed before the run, since a timing session by hand read +13.9 ps on the path.
-- ECO1 on the new base with the slew guard (r41, commit `4dea36d`): SIGNOFF PASS with `--record`. Setup +1.8 ps at SS (the fold loop), hold +1.1 ps at FF, `res_ready` +13.3 ps of hold at FF and +9.0 ps of setup at SS, worst data slew 314.7 ps (at most 320), register clock-pin slew 40.1 ps at TT, port skew 22.8 ps at worst, 292 cells added or moved (at most 300), 0 router violations, 856,560 um of wire, 107.2 mW at TT, IR drop 1.92% on VDD. The guard (`flow/eco_slew_guard.tcl`, review row E12) splits the start's nets within 12% of the slew limit on the start's own extraction, within the revision's cell limit; its first build failed hold at FF by 0.61 ps on a load that a split left beside its driver, and hold-critical loads now go behind the buffer.
-- The base on the new tree (r37): setup +4.8 ps at SS, hold +1.7 ps at FF, and `res_ready` into its pin register +12.5 ps of hold at FF and +10.7 ps of setup at SS (release 1.0: -3.3 and +4.0 ps). The window is closed by the shorter tree with the repair stage's window step (review row D14), and the base's pending row is gone. Port skew is 23.1 ps at worst (at most 46.9) and register clock-pin slew 41.6 ps at TT; 0 router violations, 848,805 um of wire, 106.5 mW at TT, IR drop 1.93% on VDD.
-- The first sign-off of that layout (r36) failed on two items, both made in the repair session: it had moved the end of scan chain 1 to a leaf 69.3 ps after the mean, and its last slew step had put a BUFx4 on a 59-pin scan-enable net (339 ps at the far pin). The session now gives a port register only a leaf within 30 ps of the mean and buffers with a BUFx12f (commit `34de223`).
-- The routed-repair stage died with signal 11 in one session of three. The cause is a freed port delay that OpenSTA keeps in its index of reference pins after the flow's SDC is sourced over the SDC that ORFS wrote with the routed database (review row D19, run record r34; shown under valgrind on a five-flop netlist outside the repository). The repair and trim stages now load their database without the written SDC and read ours once; the constraints do not change. `make repair-start-check` ran the repair session's start ten times on 8 threads on r35's routed database with no fault (r34), and fails on a cut-off extraction. The repair and trim stages of r36 and r37 ran through.
-- The tree (r33, commit `66a41df`): every clock gate is placed at the centre of its loads and sized to an SLVT ICGx3, and the tree is built from SLVT buffers. On the extracted layout of r37 the mean insertion at SS is 433.7 ps against 533.1 ps in r29, the spread 123.7 ps against 177.5 ps, and the hold buffers 3,306 against 4,768.
-- Review rows T1 to T4 of the tree plan, and rows C1 to C6 from a review of the rewritten Clock tree section of the plan. T1, T2 and T3 are covered by r36's and r37's sign-off on the base. C6 is fixed in the plan's text, and C3's case was mended in the repair stage (not in the tree stage). T4, C4 and C5 are covered by the sign-off of ECO1 and ECO2 on the new base (r41, r42). T3's choice of clock layers, C1 and C2 are open.
-- The testbench is locked (`signoff run --only lock` passes), and nothing under `tb/` changed.
-- `.ci/run` from a fresh clone of `6848456` with an empty HOME and an empty environment passed on this machine in 1,053 s, with ECO1's level sign-off beside it (r43); at `b51e880` it passed in 763 s alone.
-
-The tree's aims from the extracted layout of r37 (`make views-clock-report`): mean at SS 433.7 ps (aim at most 440: met); spread at SS 123.7 ps over the registers and the SRAM clock pins, as the report counts it and as r29's 177.5 ps was counted (aim at most 110: missed), and 100.8 ps over the 18,098 register clock pins alone (404.6 to 505.4 ps, from a timing session run by hand on the same extraction; 96.8 ps at FF); hold buffers 3,306 (aim at most 3,000: missed); register clock-pin slew at TT 41.6 ps (aim at most 45: met). The spread and the hold buffers are limited by the capture branches of the bank ports and the fold's merge rows, whose level nets the router takes round the SRAMs (row C2): their latest leaves are about 70 ps after the mean at SS, and the gate and buffer pins on those level nets see up to 145 ps of slew at SS (the write gates of banks 6 and 7), which the sign-off clocks check does not read.
 
 ## Targets and results
 
@@ -81,11 +89,11 @@ Closed:
 - ECO2 (rows E10 and E11): the netlist patch search pairs renamed pipeline stages, joins the held drop into the base's pending-event logic at one net proved by z3, and merges join gates into their readers; the edit repairs slew with a 20% margin. Route with 0 router violations, trim, views and sign-off (r28, and r31 in `make signoff`).
 - `make signoff` over the three levels from a clean checkout (r29 to r31), with every own check passing, and `signoff run --release` on each level.
 - Hand-off views (`make views`) of the base, ECO1 and ECO2, rebuilt equal to the committed LEF, Liberty and pin order, and the Integration notes.
+- Release 1.1 (tag `v1.1`): the three levels of `make signoff` from a clean checkout and `signoff run --release` on each give SIGNOFF PASS (r38, r43, r44), with ECO1 and ECO2 remade on the new base (r41, r42).
 - The base on the new `core_clk` tree (r33 to r38): SIGNOFF PASS in both modes at SS, TT and FF, with `res_ready` closed (row D14), the repair stage's signal 11 found and mended (row D19), `make signoff-base` from a clean checkout passing every step and `signoff run --release` passing (r38), and its records under `runs/`.
 - CI stops at global placement. `.ci/run` from a fresh clone with an empty HOME passed on this machine at the release `8f91ef7` (1,430 s) and at `bc3f42b`, which adds the bench checks (1,102 s), each with the r32 sign-off running beside it. CI on a fresh machine passed in 859 s at `4e5730d`.
 
 Open:
-- Release 1.1 is not made: `signoff run --release` on ECO2 is still to come. The three levels of `make signoff` from a clean checkout pass (r38, r43, r44), and so do the `--release` runs of the base and ECO1.
 - The ECO route clears every net and routes the block again from its guides, so a net near the slew limit in the start can come out over it (review row E12): ECO1 on the new base failed slew that way (r39, `net13888`, 280.4 ps in the base, 320.8 ps at SS and 338.6 ps at FF in the revision). An ECO route of only the nets the edit cleared stopped with DRT-1231 on untouched pins (r40), as in r17. The edit's slew guard now splits the start's nets within 12% of the limit, and ECO1 passes slew with it (r41, 314.7 ps at worst), but within the 300-cell limit it reaches only the nets from about 288 ps up, so the nets just below are still left to the route; on r41 the worst pin is on such a net (282.4 ps at SS in the base). The same full re-route is the cause found for review row T4: every clock leaf gets new wires in each revision; on the new base the worst register clock pin is 40.1 ps at TT on ECO1 and 40.4 ps on ECO2 (r41, r42), and the leaves that take ECO flops read 15.4 to 31.7 ps.
 - The tree's aims from the extracted layout (r37): the spread at SS is 123.7 ps with the SRAM clock pins (100.8 ps over the registers alone) against an aim of 110 ps, and the hold buffers 3,306 against 3,000. The level nets of the bank ports' capture branches and of the fold's merge rows are routed round the SRAMs (row C2), which leaves their latest leaves about 70 ps after the mean at SS and their gate and buffer clock pins at up to 145 ps of slew at SS (the write gates of banks 6 and 7). The sign-off clocks check reads register clock pins only (41.6 ps at TT), so these pins are not judged by it. Review rows C1, C2 and T3's layer choice are open.
 - The fold loop keeps +10.6 ps at SS on the new base (r37), +1.8 ps on ECO1 (r41) and +1.6 ps on ECO2 (r42) (release 1.0: +2.2, +0.9 and +0.7 ps), not the 60 ps of the plan's budget. In its flag form ECO1's term no longer needs that margin, and it closed at the same clock.
