@@ -516,7 +516,7 @@ of architecture changes are added as rows.
        DRT-1231 on untouched scan-enable pins in two attempts (r40), so the
        route still clears every net.
      - Slew in sign-off of both revisions on the new base (r39: fails; r41:
-       ECO1 passes; ECO2 to follow).
+       ECO1 passes at 314.7 ps; r42: ECO2 passes at 288.2 ps).
    * - D19
      - The routed-repair stage died with signal 11 in one session of three
        (r18, the first restart of r29, and a clean build of ``874ffbc``),

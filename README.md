@@ -70,8 +70,8 @@ Times are at SS unless marked. "Sign-off" is the level's whole `signoff run`: in
 | Frozen layout, equivalence | pins, order, outline, clock tree; ECO netlist equals its RTL | | `frozen`, `equiv` and `rtl` pass | `frozen`, `equiv` and `rtl` pass | | `frozen`, `equiv` and `rtl` pass | `frozen`, `equiv` and `rtl` pass |
 | Coverage, mutants | 90% of lines and branches; mutants | 99.8% and 99.1%; mutants 26 of 30 and 19 of 20 | 99.8% of lines; `coverage` and `mutants` pass | `coverage` and `mutants` pass | 99.8% and 99.1%; mutants 26 of 30 and 19 of 20 | 99.8% and 99.1%; mutants 26 of 30 and 19 of 20 | 99.8% and 99.1%; mutants 26 of 30 and 19 of 20 |
 | Fold and lane throughput | 1.0 and 8.0 cycles a point | 1.0 and 8.0 | 1.0 and 8.0 | 1.0 and 8.0 | 1.0 and 8.0 | 1.0 and 8.0 | 1.0 and 8.0 |
-| Scan | 16 chains, core chains within 10% | 1,205 to 1,206 flops; shift simulation passes | not yet run on it (own checks of its level) | not yet run on it (own checks of its level) | 1,205 to 1,206 flops; shift simulation passes | 1,205 to 1,212 flops; shift simulation passes | 1,205 to 1,219 flops; shift simulation passes |
-| Control outputs after reset | never unknown | four-state simulation passes | not yet run on it (own checks of its level) | not yet run on it (own checks of its level) | four-state simulation passes | passes | passes |
+| Scan | 16 chains, core chains within 10% | 1,205 to 1,206 flops; shift simulation passes | 1,205 to 1,212 flops; shift simulation passes (r43) | 1,205 to 1,219 flops; shift simulation passes (r44) | 1,205 to 1,206 flops; shift simulation passes | 1,205 to 1,212 flops; shift simulation passes | 1,205 to 1,219 flops; shift simulation passes |
+| Control outputs after reset | never unknown | four-state simulation passes | four-state simulation passes (r43) | four-state simulation passes (r44) | four-state simulation passes | passes | passes |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | written; LEF and pin order equal the committed ones, Liberty committed (`rebuilt` passes) | written; LEF and pin order equal the committed ones, Liberty committed (`rebuilt` passes) | written; LEF and pin order equal the committed ones, Liberty committed (`rebuilt` passes) | written; LEF, Liberty and pin order equal the committed ones (`rebuilt`) | the same | the same |
 
 ## Closed and open
