@@ -6,7 +6,7 @@
 
 ## Release 1.1
 
-Release 1.1 is tagged `v1.1`, on the commit that first declares it here. It is **signed off**: on the base, ECO1 and ECO2, the machine's `signoff` command gives SIGNOFF PASS in each level of `make signoff` from a clean checkout, and `signoff run --release` gives SIGNOFF PASS on each level, with the own checks passing. `signoff/pending` is empty. Release 1.0's one open item, hold at FF from `res_ready` into its pin register, is closed on every level by a shorter `core_clk` tree carried through the base and both ECOs (review row D14).
+Release 1.1 is tagged `v1.1`. It is **signed off**: on the base, ECO1 and ECO2, the machine's `signoff` command gives SIGNOFF PASS in each level of `make signoff` from a clean checkout, and `signoff run --release` gives SIGNOFF PASS on each level, with the own checks passing. `signoff/pending` is empty. Release 1.0's one open item, hold at FF from `res_ready` into its pin register, is closed on every level by a shorter `core_clk` tree carried through the base and both ECOs (review row D14).
 
 | Level | Layout run | `make signoff` level from a clean checkout | `signoff run --release` | Own checks |
 |---|---|---|---|---|
