@@ -287,8 +287,10 @@ Start and order:
 - When both requests are pending the clear runs and the sweep request is
   dropped, since a cleared map has nothing to sweep. A request that arrives
   while an operation runs is kept and runs after it.
-- ``map_ready`` is low from reset. Reset requests the clear, and
-  ``map_ready`` rises when it ends.
+- ``map_ready`` is low from reset. Reset requests the clear: the clear
+  request is set during reset, and it is the only request for the clear
+  after reset, so the clear starts in the first cycle after ``rst`` falls
+  and ``map_ready`` rises when it ends.
 
 Lane credits
 ------------

@@ -194,8 +194,9 @@ A map clear writes every entry invalid in 256 cycles and a sweep takes about
 * a write to COMMAND with bit 0 set
 * a write to VOXEL_SHIFT or SLICE_ID, because entries made with the old
   values would hit for other places
-* the end of a core reset, with ``clear_start`` high in the second cycle
-  after ``rst`` falls
+* the end of a core reset: fold's clear request is set during reset, so
+  the clear starts in the first cycle after ``rst`` falls. The registers
+  send no ``clear_start`` pulse for it.
 
 The new epoch is in force in the cycle in which the sweep starts, so the
 sweep ages entries against it.

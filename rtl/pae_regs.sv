@@ -105,7 +105,7 @@ module pae_regs
       epoch <= '0;
     end else begin
       after_reset <= 1'b0;
-      clear_start <= after_reset || start_clear;
+      clear_start <= start_clear;
       sweep_start <= start_sweep;
       if (write_command && cmd_data[1]) begin
         epoch <= epoch + 1'b1;
