@@ -138,7 +138,7 @@ voxel tag. An entry is aged when it is valid and its age exceeds
      - yes
    * - 0, 1
      - miss
-     - unchanged, the point is dropped
+     - unchanged, no job
      - no
      - no
    * - 0, 0

@@ -78,8 +78,8 @@ A step of one key adds the constant to that product, which adds 34 or 35 (x),
 59 or 60 (y) and 48 or 49 (z) to ``h[33:28]`` modulo 64, and never 0. A
 constant that is odd is invertible modulo 2^34, so voxels that differ on one
 axis only never share a hash. Over the cube of keys from -48 to 47 on every
-axis no two voxels share a hash, and a ground plane of 256 by 256 voxels (z
-key 0) puts at most 9 voxels in one set.
+axis no two voxels share a hash, and a ground plane of 256 by 256 voxels (x
+and y keys -128 to 127, z key 0) puts at most 9 voxels in one set.
 
 Aliasing
 --------

@@ -144,7 +144,8 @@ between a response and the records of points after its read is free.
 Resets
 ------
 
-Both clocks must run during any reset. Every flop outside ``pae_reset_sync``
+Both clocks must run during any reset. Outside a reset either clock may stop
+and resume, and nothing is lost. Every flop outside ``pae_reset_sync``
 has a synchronous reset or none, and no reset reaches running logic in the
 other domain, or ``in_ready``, without passing a synchronizer of that domain.
 
@@ -230,8 +231,9 @@ Timing
 ~~~~~~
 
 With Tf = 1.25 ns and Tc = 0.9375 ns, and a synchronizer that shows a change
-after its second or third destination edge, the bounds are these. The port
-reset asserts at t0 and the later port reset releases at t1.
+after its second or third destination edge, the bounds are these. At other
+periods the sequence is the same, and its length in cycles is not specified.
+The port reset asserts at t0 and the later port reset releases at t1.
 
 .. list-table:: Reset timing
    :header-rows: 1
@@ -310,7 +312,8 @@ Ports during a reset
      - fab_rst_n alone
      - core_rst_n alone, or both
    * - in_ready
-     - falls within 3 fab cycles, rises within 15 fab cycles of the release
+     - falls within 3 fab cycles, rises by t1 + 11 Tf + 5 Tc at the nominal
+       periods (Reset timing)
      - falls within 3 fab cycles, rises after the map clear
    * - res_valid and res_data
      - unchanged, the core keeps working
@@ -330,8 +333,9 @@ A fab reset alone keeps every packet that the core read before its read side
 stopped and loses the rest, including the pin register and the FIFO. Which of
 the packets accepted in the last cycles before ``in_ready`` fell were read is
 free. The packets kept are always a prefix of the accepted stream, with no
-gap, repeat or reordering. A fabric that needs to know where the stream was
-cut can send a register read before the reset and count the responses.
+gap, repeat or reordering. A response shows that its read and every packet
+ahead of it were kept, and the counters and configuration read after the
+reset show the exact cut.
 
 A core reset, alone or with a fab reset, loses every packet accepted before
 ``in_ready`` fell, apart from records and responses that left ``res_*``

@@ -103,7 +103,8 @@ Clocks
      - 8 ps
 
 The two clocks are asynchronous to each other, and the block needs no phase
-relation between them. The block has its own trees, so the SoC delivers each
+relation between them. Either clock may run at its functional period or
+slower, at any ratio and phase to the other. The block has its own trees, so the SoC delivers each
 clock to its pin only.
 
 The insertion delay from each clock pin to the block's registers is

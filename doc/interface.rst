@@ -337,7 +337,8 @@ Reset against a FIFO transfer
 
 A packet is either processed whole or lost whole. Either reset loses a
 suffix of the packets taken before it, namely those still in the FIFO when
-its two sides are cleared, including any taken in the cycles before
+its two sides are cleared (at most eight, which the pin register and the
+FIFO hold together), including any taken in the cycles before
 ``in_ready`` falls. Every earlier packet is processed as if no reset had
 come, up to the point at which a core reset stops the core domain. The
 ingest document gives the cases cycle by cycle, including a transfer in the

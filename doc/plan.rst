@@ -122,7 +122,8 @@ The age of an entry is the epoch less its stamp, modulo 2\ :sup:`15`. On a tag
 hit the point is added and the stamp refreshed. On a miss the point replaces
 the entry when the entry is invalid or older than the age limit, and is
 dropped otherwise. Every epoch advance sweeps the map and invalidates entries
-older than the limit, so no valid entry lives long enough for its age to wrap.
+older than the limit, so, unless AGE_LIMIT is 0x7FFF, no valid entry lives
+long enough for its age to wrap.
 
 Fold loop
 =========
