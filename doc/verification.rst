@@ -99,6 +99,15 @@ take three answers, so the fourth read waits at decode and the points behind
 it fill the FIFO. A fab reset then must keep the read and lose the FIFO, and
 the bench fails if any other prefix is needed to explain the output.
 
+After a core reset alone, both resets and the power-up reset, the map clear
+has finished when ``in_ready`` rises, so the slice is idle. A read of
+``ISSUE_WAIT`` offered from before the release is taken in the first cycle
+that ``in_ready`` is high, and its answer must leave within 16 core cycles
+(an idle slice answers in 8 or 9). In a second case a lone point with only
+the fold bit set is the first packet, and ``ISSUE_WAIT`` read after it must
+be 1. The power-up reset happens once a run, so the resets run with seed 3
+makes the lone-point case and the one with seed 4 the read.
+
 Clocks and drive
 ================
 
@@ -186,9 +195,13 @@ RTL: ``tb/pae_ref_model.sv``, ``tb/pae_slice_tb.sv``.
      - Three rounds of a core reset alone, a fab reset alone and both
        together at a random time in mixed traffic, each followed by a read
        offered in the first cycle that ``in_ready`` is high, then the fab
-       reset behind a read held at decode, then the test mode check below.
+       reset behind a read held at decode, the first packet after a core
+       reset alone and after both resets, then the test mode check below.
+       The first packet after the power-up reset is a lone point.
    * - ``+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4``
-     - The same from random values in every flop and memory at power-up.
+     - The same from random values in every flop and memory at power-up,
+       with a read of ``ISSUE_WAIT`` as the first packet after the power-up
+       reset.
    * - ``+test=transfer``
      - A fab reset, a core reset and both, each asserted in turn from just
        before the transfer edge of one packet to 13 core cycles after it.
@@ -387,6 +400,11 @@ Directed cases
      - resets, transfer
      - A read of ``POINTS_IN`` is offered from the fourth fab edge of every
        reset and taken in the first cycle ``in_ready`` is high.
+   * - first packet after a core reset, both resets and the power-up reset
+     - resets
+     - A read of ``ISSUE_WAIT`` held from before the release is answered
+       within 16 core cycles of being taken, and a lone folding point as
+       the first packet reads ``ISSUE_WAIT`` 1.
    * - read behind a burst of associating points
      - stalls
      - Reads between associating points under long stalls. The answer must
@@ -902,7 +920,8 @@ Not checked
 ===========
 
 * The exact value of ``ISSUE_WAIT``, which only has a lower bound outside
-  the held write, second write and supersede groups.
+  the held write, second write and supersede groups and the lone point
+  after a reset.
 * An epoch that wraps past 2\ :sup:`15`, which needs 32,768 sweeps.
 * Which prefix a fab reset keeps, except in the directed case above.
 * Scan shift in the RTL bench. Test mode is used there only for the reset

@@ -11,9 +11,9 @@
    "spec": "doc/plan.rst",
 --- a/tb/pae_slice_tb.sv
 +++ b/tb/pae_slice_tb.sv
-@@ -14,6 +14,9 @@
-   localparam int CLEAR_CYCLES = 256;
-   localparam int CORE_RISE_CORE_CYCLES = 300;
+@@ -16,6 +16,9 @@
+   // An idle slice answers 8 or 9 core cycles after taking a read, far below the 256 of a map clear
+   localparam int FIRST_ANSWER_CORE_CYCLES = 16;
  
 +  // REVISION
 +  localparam logic [7:0] REVISION = 8'd2;
@@ -21,7 +21,7 @@
    // CLOCKS
    real    core_period;
    real    fab_period;
-@@ -135,8 +138,8 @@
+@@ -137,8 +140,8 @@
        REG_ISSUE_WAIT: return observed[31:0] >= state.issued;
        REG_IDENT: begin
          if (ident_seen)
@@ -32,7 +32,7 @@
        end
        default: return observed[31:0] == expected[31:0];
      endcase
-@@ -367,6 +370,8 @@
+@@ -369,6 +372,8 @@
    bit  core_reset_seen;
    int  reset_fab_edges;                         // fab edges since a reset asserted
    int  marker_pending;                          // 2 core reset, 1 fab reset
@@ -41,7 +41,7 @@
  
    function automatic logic [PACKET_W-1:0] junk();
      return {$urandom, $urandom, $urandom};
-@@ -565,9 +570,23 @@
+@@ -567,9 +572,23 @@
      if (core) begin
        core_release_cycle = core_cycle;
        core_reset_seen = 1;
@@ -65,7 +65,7 @@
    // in_ready must rise within its bound after a release
    task automatic check_rise(bit core);
      longint start;
-@@ -930,6 +949,14 @@
+@@ -932,6 +951,14 @@
      end
    endfunction
  
@@ -80,7 +80,7 @@
    task automatic test_workload();
      logic [31:0] wait_before;
      logic [31:0] issued_before;
-@@ -969,7 +996,7 @@
+@@ -971,7 +998,7 @@
      fold_figure = real'(last_answer[REG_ISSUE_WAIT] - wait_before) / real'(issued);
      if (issued != 600)
        fail($sformatf("%0d points issued in the fold stream of 600", issued));
@@ -89,7 +89,7 @@
  
      // LANE RATE
      make_pool(16);
-@@ -998,7 +1025,7 @@
+@@ -1000,7 +1027,7 @@
        fail($sformatf("lane burst gave %0d records of %0d", record_cycle.size(), burst));
      end else begin
        lane_figure = real'(lanes) * real'(record_cycle[first + span] - record_cycle[first]) / real'(span);
@@ -98,7 +98,7 @@
      end
  
      // SUSTAINED MIX
-@@ -2405,9 +2432,384 @@
+@@ -2616,10 +2643,385 @@
        fail("test mode did not shorten the core reset release");
    endtask
  
@@ -451,6 +451,7 @@
    string  test;
 +  string  tests[$];
    int     seed;
+   int     power_up_case;                        // -1 none, 0 read, 1 lone point
 +  int     base_tests;
 +
 +  function automatic bit revision_case(string name);
@@ -483,7 +484,7 @@
  
    task automatic finish();
      if (errors == 0 && (tx_queue.size() != 0 || accepted.size() != 0 || seen.size() != 0))
-@@ -2466,6 +2868,8 @@
+@@ -2678,6 +3080,8 @@
      ready_before = 1'b1;
      capture_port = 0;
      late_transfers = 0;
@@ -492,7 +493,7 @@
  
      test_mode = 1'b0;
      scan_en = 1'b0;
-@@ -2493,25 +2897,44 @@
+@@ -2713,25 +3117,44 @@
      plan.lanes = lanes;
      $display("NOTE LANES %0d", lanes);
  

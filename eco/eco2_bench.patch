@@ -109,8 +109,8 @@
            answer[95:94] = KIND_RESPONSE;
 --- a/tb/pae_slice_tb.sv
 +++ b/tb/pae_slice_tb.sv
-@@ -15,7 +15,7 @@
-   localparam int CORE_RISE_CORE_CYCLES = 300;
+@@ -17,7 +17,7 @@
+   localparam int FIRST_ANSWER_CORE_CYCLES = 16;
  
    // REVISION
 -  localparam logic [7:0] REVISION = 8'd2;
@@ -118,7 +118,7 @@
  
    // CLOCKS
    real    core_period;
-@@ -136,6 +136,7 @@
+@@ -138,6 +138,7 @@
        return 0;
      case (expected[87:80])
        REG_ISSUE_WAIT: return observed[31:0] >= state.issued;
@@ -126,7 +126,7 @@
        REG_IDENT: begin
          if (ident_seen)
            return observed[31:0] == {16'h50AE, REVISION, 8'(lanes)};
-@@ -331,6 +332,9 @@
+@@ -333,6 +334,9 @@
  
    function automatic void close_segment(logic [PACKET_W-1:0] answer);
      seen = {};
@@ -136,7 +136,7 @@
      last_answer[answer[87:80]] = answer[31:0];
      answer_log[answer[87:80]].push_back(answer[31:0]);
      if (answer[87:80] == REG_IDENT && !ident_seen) begin
-@@ -2539,6 +2543,8 @@
+@@ -2752,6 +2756,8 @@
      int  early;
      int  reached;
      bit  replace;
@@ -145,7 +145,7 @@
  
      set_pair(a, b);
      v = voxel_of(a);
-@@ -2550,6 +2556,7 @@
+@@ -2763,6 +2769,7 @@
        send_point(a, ox, oy, oz, 1, 0);
      end
      read_now(REG_REPLACED, earlier);
@@ -153,7 +153,7 @@
      if (distance == 0) begin
        send_point(b, 10, 20, 30, 1, 0);
      end else begin
-@@ -2579,6 +2586,10 @@
+@@ -2798,6 +2805,10 @@
        expect_entry(b, 1, $sformatf("B at threshold %0d on count %0d", threshold, count));
      else
        expect_entry(a, count, $sformatf("B at threshold %0d on count %0d", threshold, count));
@@ -164,7 +164,7 @@
  
      // The resident voxel answers an associating point, the other gives no job
      jobs_now(jobs[0]);
-@@ -2698,12 +2709,14 @@
+@@ -2930,12 +2941,14 @@
      write_reg(REG_REPLACE_THRESHOLD, 15);
      for (int i = 0; i < 3; i++)
        send_point(a, 50 + 60 * i, 80, 120, 1, 0);
@@ -179,7 +179,7 @@
      send_point(a, 70, 70, 70, 0, 1);
      jobs_now(jobs[2]);
      if (later != earlier || jobs[1] != jobs[0] || jobs[2] - jobs[1] != 32'd1)
-@@ -2756,6 +2769,442 @@
+@@ -2988,6 +3001,442 @@
      expect_register(REG_REPLACE_THRESHOLD, 32'd0, "threshold after a core reset");
    endtask
  
@@ -622,7 +622,7 @@
    // MAIN
    string  test;
    string  tests[$];
-@@ -2763,7 +3212,7 @@
+@@ -2996,7 +3445,7 @@
    int     base_tests;
  
    function automatic bit revision_case(string name);
@@ -631,7 +631,7 @@
    endfunction
  
    task automatic run_test(string name);
-@@ -2779,6 +3228,7 @@
+@@ -3012,6 +3461,7 @@
        "transfer": test_transfer();
        "cases": test_cases();
        "threshold": test_threshold();
@@ -639,7 +639,7 @@
        default: fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -2791,6 +3241,9 @@
+@@ -3024,6 +3474,9 @@
    endtask
  
    task automatic finish();

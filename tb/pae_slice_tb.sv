@@ -13,6 +13,8 @@ module pae_slice_tb;
   localparam int FAB_RISE_FAB_CYCLES = 15;
   localparam int CLEAR_CYCLES = 256;
   localparam int CORE_RISE_CORE_CYCLES = 300;
+  // An idle slice answers 8 or 9 core cycles after taking a read, far below the 256 of a map clear
+  localparam int FIRST_ANSWER_CORE_CYCLES = 16;
 
   // CLOCKS
   real    core_period;
@@ -1889,6 +1891,89 @@ module pae_slice_tb;
     plan = model.copy();
   endtask
 
+  // FIRST PACKET AFTER A CORE RESET
+
+  // Offer the read once in_ready has fallen, so it waits across the release and goes in the first cycle that
+  // in_ready is high
+  task automatic early_read();
+    wait_fab(READY_FALL_FAB_CYCLES + 1);
+    read_reg(REG_ISSUE_WAIT);
+  endtask
+
+  // The slice is idle with a cleared map when in_ready rises, so a read is answered at once and a lone folding
+  // point issues in the cycle it reaches fold
+  task automatic first_packet(string name, bit point_first);
+    longint start;
+    longint sent_before;
+    longint answers_before;
+    longint taken;
+    longint latency;
+
+    start = core_cycle;
+    sent_before = packets_sent;
+    answers_before = answers_seen;
+    if (point_first) begin
+      send_point(find_key(), 10, 20, 30, 1, 0);
+      read_reg(REG_ISSUE_WAIT);
+    end
+
+    while (packets_sent == sent_before && core_cycle - start < CORE_RISE_CORE_CYCLES)
+      @(posedge fab_clk);
+    if (packets_sent == sent_before) begin
+      fail($sformatf("%s: no packet taken %0d core cycles after the release", name, core_cycle - start));
+      finish();
+      return;
+    end
+    taken = core_cycle;
+
+    if (!point_first) begin
+      while (answers_seen == answers_before && core_cycle - taken < 4 * CLEAR_CYCLES)
+        @(posedge core_clk);
+      latency = core_cycle - taken;
+      if (answers_seen == answers_before) begin
+        fail($sformatf("%s: no answer %0d core cycles after the first read was taken", name, latency));
+        finish();
+        return;
+      end
+      $display("NOTE %s: read taken %0d core cycles after the release, answered %0d core cycles later", name,
+               taken - start, latency);
+      if (latency > FIRST_ANSWER_CORE_CYCLES)
+        fail($sformatf("%s: the first read was answered %0d core cycles after it was taken, %0d at most", name,
+                       latency, FIRST_ANSWER_CORE_CYCLES));
+    end
+
+    drain();
+    if (point_first) begin
+      $display("NOTE %s: first packet taken %0d core cycles after the release, ISSUE_WAIT %0d", name,
+               taken - start, last_answer[REG_ISSUE_WAIT]);
+      if (last_answer[REG_ISSUE_WAIT] != 32'd1)
+        fail($sformatf("%s: ISSUE_WAIT reads %0d for a lone point taken first, 1 expected", name,
+                       last_answer[REG_ISSUE_WAIT]));
+    end
+  endtask
+
+  // A core reset alone and both together at their minimum length, each with a read and with a lone point first
+  task automatic first_packets();
+    string kinds [2] = '{"core reset alone", "both resets"};
+    string name;
+
+    in_mode = 0;
+    out_mode = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int point_first = 0; point_first < 2; point_first++) begin
+        name = {kinds[kind], point_first ? ", lone point" : ", read"};
+        sync();
+        fork
+          pulse_reset(1, kind == 1);
+          if (!point_first)
+            early_read();
+        join
+        first_packet(name, point_first);
+        plan = model.copy();
+      end
+    end
+  endtask
+
   task automatic test_resets();
     for (int i = 0; i < 3; i++) begin
       reset_in_traffic(1, 0);
@@ -1896,6 +1981,7 @@ module pae_slice_tb;
       reset_in_traffic(1, 1);
     end
     fab_reset_at_barrier();
+    first_packets();
     test_mode_resets();
   endtask
 
@@ -2533,6 +2619,7 @@ module pae_slice_tb;
   // MAIN
   string  test;
   int     seed;
+  int     power_up_case;                        // -1 none, 0 read, 1 lone point
 
   task automatic finish();
     if (errors == 0 && (tx_queue.size() != 0 || accepted.size() != 0 || seen.size() != 0))
@@ -2601,9 +2688,15 @@ module pae_slice_tb;
     in_data = '0;
     res_ready = 1'b1;
 
-    // Power-up reset of both domains at the minimum length
+    // Power-up reset of both domains at the minimum length. A run has one power-up, so the resets runs take
+    // its two first-packet cases by seed.
+    power_up_case = test == "resets" ? seed % 2 : -1;
     $assertoff;
-    reset_hold(POWER_UP_FAB_CYCLES, POWER_UP_CORE_CYCLES);
+    fork
+      reset_hold(POWER_UP_FAB_CYCLES, POWER_UP_CORE_CYCLES);
+      if (power_up_case == 0)
+        early_read();
+    join
     off_edge();
     in_checks = 1;
     out_checks = 1;
@@ -2613,6 +2706,8 @@ module pae_slice_tb;
     core_reset_seen = 1;
     $asserton;
 
+    if (power_up_case >= 0)
+      first_packet(power_up_case == 0 ? "power-up reset, read" : "power-up reset, lone point", power_up_case == 1);
     read_reg(REG_IDENT);
     drain();
     plan.lanes = lanes;
