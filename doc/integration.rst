@@ -108,13 +108,13 @@ slower, at any ratio and phase to the other. The block has its own trees, so the
 clock to its pin only.
 
 The insertion delay from each clock pin to the block's registers is
-given below for the base on the release 1.1 clock tree (run r37) and for
-release 1.0's base (run r29), with an ideal edge at the pin and without derate, from the
+given below for the current base (run r45) and for release 1.1's base
+(run r37), with an ideal edge at the pin and without derate, from the
 flow's clock report on the extracted layout under the views' constraints
 (``make views-clock-report``). The SRAMs' clock pins are among the earliest
 sinks.
 
-.. list-table:: Insertion delay, r37 (release 1.0's base r29 in brackets)
+.. list-table:: Insertion delay, r45 (release 1.1's base r37 in brackets)
    :header-rows: 1
    :widths: 16 10 14 14 14
 
@@ -125,34 +125,35 @@ sinks.
      - Maximum
    * - ``core_clk``
      - SS
-     - 381.8 ps (463.6)
-     - 433.7 ps (533.1)
-     - 505.4 ps (641.1)
+     - 366.9 ps (381.8)
+     - 430.1 ps (433.7)
+     - 540.4 ps (505.4)
    * - ``core_clk``
      - FF
-     - 268.9 ps (295.6)
-     - 310.8 ps (347.7)
-     - 383.4 ps (440.7)
+     - 263.5 ps (268.9)
+     - 310.6 ps (310.8)
+     - 421.1 ps (383.4)
    * - ``fab_clk``
      - SS
-     - 129.5 ps (166.9)
-     - 150.7 ps (177.7)
-     - 158.3 ps (185.0)
+     - 127.1 ps (129.5)
+     - 149.4 ps (150.7)
+     - 157.4 ps (158.3)
    * - ``fab_clk``
      - FF
-     - 98.2 ps (114.1)
-     - 111.8 ps (118.5)
-     - 117.8 ps (123.9)
+     - 95.7 ps (98.2)
+     - 110.7 ps (111.8)
+     - 117.4 ps (117.8)
 
-What changed from release 1.0: every clock gate of the block stands at the
-centre of its loads and is an SLVT ICGx3, and the tree is built from SLVT
-buffers, so the mean insertion of ``core_clk`` is about 100 ps shorter at
-SS and 37 ps shorter at FF, and its spread 54 ps smaller at SS. The pins,
-the outline and the LEF are those of release 1.0. The revisions keep the
-base's tree, and their reports read within 5 ps of it: revision 2 (r41)
-384.7 / 435.3 / 509.7 ps at SS and 271.8 / 312.2 / 387.4 ps at FF
-(minimum / mean / maximum), revision 3 (r42) 383.8 / 435.9 / 508.6 ps and
-270.9 / 312.7 / 386.5 ps.
+Every clock gate of the block stands at the centre of its loads and is an
+SLVT ICGx3, and the tree is built from SLVT buffers. r45 is a new layout of
+the base with the same tree settings as r37, so its means equal r37's
+within 2 ps, but its latest ``core_clk`` registers are 35 ps later at SS.
+The pins, the outline and the LEF are those of release 1.0. The revisions
+of release 1.1 were made on r37, and their reports read within 5 ps of it:
+revision 2 (r41) 384.7 / 435.3 / 509.7 ps at SS and 271.8 / 312.2 /
+387.4 ps at FF (minimum / mean / maximum), revision 3 (r42) 383.8 / 435.9 /
+508.6 ps and 270.9 / 312.7 / 386.5 ps. The revisions have not yet been
+made on r45.
 
 The port budgets below count from the block's mean arrival. The top must
 therefore deliver each clock to the block's pin earlier than to its own

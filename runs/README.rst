@@ -467,6 +467,17 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - r42's layout, 864,240 um
      - 38,947 (target check)
      - ``r44_eco2_clean.rst``
+   * - r45
+     - the base on the mended registers from an empty build folder, to GDS
+       and sign-off: SIGNOFF FAIL on ``electrical`` alone (2 pins over the
+       slew limit at SS)
+     - +1.1 (sign-off)
+     - 0
+     - +1.1 (sign-off)
+     - 0 at global route
+     - 0 router violations, 861,318 um; slew 335.1 ps at SS
+     - 39,040 (target check)
+     - ``r45_base.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's
