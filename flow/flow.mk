@@ -32,7 +32,7 @@ LOCKED = $(if $(FLOW_LOCK),flock $(FLOW_LOCK)) env
 # that the stage before it saved.
 # Synthesis reads only the SDC wrapper, which the floorplan stage then runs,
 # so the constraints key the floorplan.
-FLOW_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/flow.sdc flow/config.mk flow/scan_replace.tcl flow/synth_names.tcl
+FLOW_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/flow.sdc flow/config.mk flow/scan_replace.tcl flow/synth_names.tcl flow/reset_gates.v
 FLOW_FLOORPLAN_INPUTS = flow/config.mk $(sort $(wildcard constraints/*.sdc)) flow/geometry.tcl flow/pins.tcl \
   flow/macros.tcl flow/pdn.tcl
 FLOW_PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/resize_pre.tcl flow/port_buffers.tcl \

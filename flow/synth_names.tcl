@@ -7,6 +7,21 @@
 memory_collect
 memory_map
 
+# Synchronous resets get a library gate of their own, last before the flop's
+# D input (flow/reset_gates.v gives the cells and the reason). opt_dff finds
+# here the resets that the RTL writes as such; the step stops synthesis if
+# it leaves any flop with a synchronous reset unmapped. Synthesis proper
+# later finds further constant loads that only its own optimization lays
+# bare, and merges those as before: for run r46 this step put in 692 gates,
+# and the netlist has 180 flop bits whose reset synthesis merged (lane
+# datapath registers such as normal, hot, lambda and shift, the
+# register-read data u_regs.rsp_data and three bits of u_fold.job).
+opt_expr
+opt_clean
+opt_dff
+techmap -map $::env(PAE_FLOW)/reset_gates.v t:\$sdff t:\$sdffe t:\$sdffce
+select -assert-none t:\$sdff t:\$sdffe t:\$sdffce
+
 # Registers that the RTL holds twice on purpose are kept apart, because
 # opt_merge would join them into one flop under either name.
 # Every bank port has its own address register in its channel. Merged, one
