@@ -194,25 +194,64 @@ report_repair "After repair_design"
 # but on r36 one drove 59 scan-enable pins of banks 0 and 1 and the fold's
 # merge row at 274 ps, and sign-off read 339 ps at the farthest pin against
 # the 320 ps limit.
-set slew_nets [dict create]
-foreach pin [slew_violators] {
-  set net [get_nets -of_objects [get_pins $pin]]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  if {[llength $driver] == 1} {
+# The nets are those with a pin above the limit less 15%, since this
+# session's extraction reads low: on r45, g_bank[0].u_port.write_data[221]/D
+# and the same pin of g_bank[1], on one net from a BUFx2, read 296.4 and
+# 291.4 ps here and 335.1 and 328.0 ps in sign-off (13% higher), and were
+# left as they were. A net that a buffer of this step drives, or whose only
+# load is one, is not buffered again: its driver already sits beside it.
+set slew_guard_margin 15
+proc slew_guard_violators {margin} {
+  sta::redirect_string_begin
+  report_check_types -max_slew
+  set worst [sta::redirect_string_end]
+  if {![regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+( \((VIOLATED|MET)\))?$} $worst -> limit]} {
+    utl::error FLW 965 "No slew limit in the slew report: $worst"
+  }
+  set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
+  set pins [slew_violators]
+  set_max_transition $limit [current_design]
+  return $pins
+}
+
+proc buffer_slew_nets {title margin} {
+  set slew_nets [dict create]
+  foreach pin [slew_guard_violators $margin] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [string match slew_buffer* [get_full_name [get_cells -of_objects $driver]]]} {
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 1 && [string match slew_buffer* [get_full_name [get_cells -of_objects $loads]]]} {
+      continue
+    }
     dict set slew_nets [get_full_name $net] [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
   }
+  dict for {name location} $slew_nets {
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $name] \
+      -location [lmap coordinate $location {ord::dbu_to_microns $coordinate}] \
+      -buffer_name slew_buffer -net_name slew_net
+  }
+  utl::info FLW 964 "$title: buffered [dict size $slew_nets] nets at their drivers."
 }
-dict for {name location} $slew_nets {
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $name] \
-    -location [lmap coordinate $location {ord::dbu_to_microns $coordinate}] \
-    -buffer_name slew_buffer -net_name slew_net
-}
-utl::info FLW 964 "Buffered [dict size $slew_nets] nets at their drivers."
+
+buffer_slew_nets "After repair_design" $slew_guard_margin
 
 # Hold is repaired to 2 ps, since the extracted view matches sign-off's
 # on every net that is not routed again.
 repair_timing -setup_margin 0 -hold_margin 2 -repair_tns 100 -verbose
 report_repair "After repair_timing"
+
+# repair_timing's buffers and resizes can lift other nets into the band
+# above the limit less 15%. Those nets get the same buffer, and timing is
+# repaired once more for what the buffers changed. The 4 pins over slew
+# that this session reported on r45 after repair_timing were the outputs of
+# two scan flops (SDFHx1) and the inputs of the buffers that this step had
+# put beside them (329.5 and 321.6 ps here); sign-off passed both nets.
+buffer_slew_nets "After repair_timing" $slew_guard_margin
+repair_timing -setup_margin 0 -hold_margin 2 -repair_tns 100 -verbose
+report_repair "After the second repair_timing"
 report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -group_path_count 5 -format end
 
