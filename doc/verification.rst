@@ -738,7 +738,19 @@ and their bad cases, and ``NETLIST=`` names another netlist.
   ``res_valid`` alone and name that flop.
 
 The four-state run found the unreset reset handshake of row D5 of the review
-table.
+table. It also failed on the placed netlist of the mended registers
+(``df32e00``): synthesis had merged the synchronous reset of the read
+pointer bit ``u_ingest.rbin[2]`` into D = ~Q & (Q | x), which reset drives
+to 0 for either value of Q but which a four-state simulator leaves unknown,
+so the pointer, and behind it ``in_ready`` and ``res_valid``, stayed X after
+reset. Synthesis now puts each synchronous reset that the RTL writes as a
+library gate last before its flop (``flow/reset_gates.v``), and the run
+passes on the globally placed netlist of the new synthesis (2,917 samples,
+commit ``a99cc46``). Synthesis still merges the resets of 180 flop bits
+whose constant loads it finds only after its own optimization (lane
+datapath registers, ``u_regs.rsp_data`` and three bits of ``u_fold.job``);
+the run watches only ``in_ready`` and ``res_valid``, so an unknown in those
+registers that does not reach the two outputs would not show.
 
 Revisions
 =========
