@@ -478,6 +478,17 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - 0 router violations, 861,318 um; slew 335.1 ps at SS
      - 39,040 (target check)
      - ``r45_base.rst``
+   * - r46
+     - the base with reset gates and the slew-guarded routed repair, from an
+       empty build folder, to GDS and sign-off: SIGNOFF FAIL on hold at FF
+       (1 endpoint, -2.1 ps) and on r45's pending slew row, slew passes
+     - +1.7 (sign-off)
+     - 0
+     - -2.1 (sign-off)
+     - -0.0 (1 endpoint)
+     - 0 router violations, 853,775 um
+     - 39,018 (target check)
+     - ``r46_base.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's

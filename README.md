@@ -2,15 +2,19 @@
 
 `pae_slice` is the voxel-map plane-association slice of a lidar odometry SoC. Points arrive from the fabric over an asynchronous FIFO, are hashed into a 2,048-entry voxel map held in sixteen 256x128 SRAMs, and are folded into their voxel's moment sums by read-modify-write. A solver lane fits a plane to the voxel, gates it by planarity and distance, and sends a 96-bit residual record to the ICP accumulator. The block is implemented flat in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks, for a 1,066.7 MHz core clock, in an L outline whose notch holds the accumulator. Three revisions are delivered: the base, ECO1 (replace threshold) and ECO2 (dropped-point flag and counter), each made on the routed database of the one before.
 
-![routed layout of the base of release 1.1, run r37](runs/r37_final.png)
+![routed layout of the base on the mended registers, run r46](runs/r46_final.png)
+
+Release 1.1's base layout (r37) is `runs/r37_final.png`.
 
 ## State of main after release 1.1
 
 Main is **not signed off**. After release 1.1 the registers stopped pulsing `clear_start` after a core reset, so that fold's own reset request is the one map clear after reset (`df32e00`). Before, the pulse asked for a second 260-cycle clear after `map_ready` had risen, and the first packets after every core reset waited about 255 core cycles more. The bench now checks that a read taken in the first cycle in which `in_ready` is high is answered within 16 core cycles, and that a lone point then reads `ISSUE_WAIT` 1, after a core reset alone, both resets and the power-up reset (`acdc369`). The new cases fail on the old registers (first read answered after 258 core cycles, `ISSUE_WAIT` 250) and pass on the mended ones, with the bench check at 16 of 16, coverage 3 of 3 and mutants 26 of 30 and 19 of 20 (`signoff run --only lock,design,bench,coverage,mutants`, at `acdc369`). The ECO bench patches were regenerated with the same changes, and both revisions' benches pass all 12 runs.
 
-The base was laid out again on the mended RTL from an empty build folder (r45, `make gds` at `df32e00`, sign-off at `b33101a` with the new Liberty views). `signoff run` gives **SIGNOFF FAIL** on `electrical` alone: 2 pins over the 320 ps slew limit at SS (`g_bank[0].u_port.write_data[221]` 335.1 ps, `g_bank[1]` 328.0 ps). Every other check passes, with setup +1.1 ps at SS, hold +1.1 ps at FF, port skew 37.3 ps at SS, register clock-pin slew 48.9 ps at TT, IR drop 1.11% on VDD, 107.4 mW and 861,318 um of wire. The cause is in the routed repair session: its slew steps run before its timing repair, which left 4 pins over (run record of r45). ECO1 and ECO2 have not been made again on r45. The project's own four-state simulation now fails, on the placed netlist in CI and on r45's final netlist: the read pointer bit `u_ingest.rbin[2]` stays unknown through reset in four-state simulation, because synthesis merged its synchronous reset into logic in which the flop's own output reaches both inputs of an AND (0 for either value, unknown in simulation; read by hand on the netlist, not proved). These three items stand in `signoff/pending`, and the levels of release 1.1 below, the targets table and ECO1's and ECO2's views rest on the registers before the mend. `views/` holds r45's base Liberty; release 1.1's base views are at `v1.1`. The documents were also corrected where a reader had to guess: clock periods and stops, reset bounds at other periods, the packets a reset loses, the ground-plane keys, how the cut is found, the associate-only miss and the wrap of an entry's age (`c03f2be`).
+The base was laid out twice on the mended RTL, each time from an empty build folder. The first layout (r45, `df32e00`) failed sign-off on slew at SS (2 pins, 335.1 ps), and the project's four-state simulation failed on its netlists: synthesis had merged the synchronous reset of the read pointer bit `u_ingest.rbin[2]` into D = ~Q & (Q | x), which reset drives to 0 for either value of Q but which four-state simulation leaves unknown. Two flow changes followed. Synthesis now puts each synchronous reset that the RTL writes as a library gate last before its flop (`a99cc46`, `flow/reset_gates.v`; 692 gates, and 180 flop bits whose constant loads synthesis finds later keep a merged reset). The routed repair session buffers every net with a pin above the slew limit less 15%, after `repair_design` and again after `repair_timing`, since its extraction read r45's two failing pins 13% below sign-off (`2f97d6a`).
 
-`.ci/run` from a fresh clone of `acdc369` with an empty HOME and environment fails, at the four-state simulation, after `signoff run` on lock, design, bench, coverage and mutants, the flow to global placement, `--early`, the target check and the scan shift simulation had passed (19:38 to 19:57 UTC on this machine).
+The second layout (r46, `make gds` at `2f97d6a`, sign-off at `5f40e76` with its Liberty views committed in `0a6f0c4`) gives **SIGNOFF FAIL** on hold alone: one endpoint at FF misses by 2.08 ps (`g_bank[2].u_port.rd_data[59]` to `u_fold.g_merge[0].word[59]`, both modes); the other failing item is r45's slew row in `signoff/pending`, which sign-off asks to remove, since slew now passes at every corner. Every other check passes, with setup +1.7 ps at SS, 107.3 mW and 853,775 um of wire. The own checks pass on r46: the target check, scan shift and four-state simulation on the final netlist (2,917 samples) with both bad cases failing as planted. The next step is a scripted hold ECO on r46's routed database; it was not started in this window. ECO1 and ECO2 have not been made again on the mended registers. These items stand in `signoff/pending`, and the levels of release 1.1 below, the targets table and ECO1's and ECO2's views rest on the registers before the mend. `views/` holds r46's base Liberty; release 1.1's base views are at `v1.1`. Run record: `runs/r46_base.rst`.
+
+`.ci/run` from a fresh clone of `2f97d6a` with an empty HOME and environment passed on this machine in 19 min 9 s, with the r46 layout running beside it; the four-state simulation of the placed netlist passes there (2,917 samples). The commits after it change views, documents and records only.
 
 ## Release 1.1
 
@@ -102,8 +106,9 @@ Closed:
 - CI stops at global placement. `.ci/run` from a fresh clone with an empty HOME passed on this machine at the release `8f91ef7` (1,430 s) and at `bc3f42b`, which adds the bench checks (1,102 s), each with the r32 sign-off running beside it. CI on a fresh machine passed in 859 s at `4e5730d`.
 
 Open:
-- The base on the mended registers (r45) fails sign-off on slew at SS (2 pins, 335.1 ps at worst), the first attempt; ECO1 and ECO2 are not yet made on it; the four-state simulation fails on its netlists (see "State of main after release 1.1"). r45's tree is longer at its latest leaves than r37's: spread 173.4 ps at SS, hold buffers 4,101.
-- The hold repair at global routing of r45 stalled for about 950 iterations on one scan input at -86.4 ps before it went on; the cause is not known (run record of r45).
+- The base on the mended registers (r46) fails sign-off on hold at FF by 2.08 ps at one endpoint, the second attempt (r45 failed on slew, now passing); ECO1 and ECO2 are not yet made on it (see "State of main after release 1.1"). r46's tree: 2,951 tree buffers and 4,013 hold buffers.
+- The hold repair at global routing stalled in r45 (about 950 iterations at -86.4 ps on one scan input) and again in r46 (from the 10th to the 1,220th iteration at -57.6 ps on `g_bank[1].u_port.rd_data[0]`'s scan input) before it went on; the cause is not known (run records of r45 and r46).
+- Synthesis keeps a merged synchronous reset on 180 flop bits (lane datapath registers, `u_regs.rsp_data`, three bits of `u_fold.job`); the four-state simulation watches only `in_ready` and `res_valid`, so an unknown in those registers that does not reach the two outputs would not show.
 - The ECO route clears every net and routes the block again from its guides, so a net near the slew limit in the start can come out over it (review row E12): ECO1 on the new base failed slew that way (r39, `net13888`, 280.4 ps in the base, 320.8 ps at SS and 338.6 ps at FF in the revision). An ECO route of only the nets the edit cleared stopped with DRT-1231 on untouched pins (r40), as in r17. The edit's slew guard now splits the start's nets within 12% of the limit, and ECO1 passes slew with it (r41, 314.7 ps at worst), but within the 300-cell limit it reaches only the nets from about 288 ps up, so the nets just below are still left to the route; on r41 the worst pin is on such a net (282.4 ps at SS in the base). The same full re-route is the cause found for review row T4: every clock leaf gets new wires in each revision; on the new base the worst register clock pin is 40.1 ps at TT on ECO1 and 40.4 ps on ECO2 (r41, r42), and the leaves that take ECO flops read 15.4 to 31.7 ps.
 - The tree's aims from the extracted layout (r37): the spread at SS is 123.7 ps with the SRAM clock pins (100.8 ps over the registers alone) against an aim of 110 ps, and the hold buffers 3,306 against 3,000. The level nets of the bank ports' capture branches and of the fold's merge rows are routed round the SRAMs (row C2), which leaves their latest leaves about 70 ps after the mean at SS and their gate and buffer clock pins at up to 145 ps of slew at SS (the write gates of banks 6 and 7). The sign-off clocks check reads register clock pins only (41.6 ps at TT), so these pins are not judged by it. Review rows C1, C2 and T3's layer choice are open.
 - The fold loop keeps +10.6 ps at SS on the new base (r37), +1.8 ps on ECO1 (r41) and +1.6 ps on ECO2 (r42) (release 1.0: +2.2, +0.9 and +0.7 ps), not the 60 ps of the plan's budget. In its flag form ECO1's term no longer needs that margin, and it closed at the same clock.
