@@ -57,7 +57,7 @@ $(call eco_hash,$(1),patch,FORCE,scripts/eco_patch.py,$(ECO_PATCH_ARGS) $($(1)_P
 $(call eco_hash,$(1),guard,FORCE,$(ECO_GUARD_INPUTS),$($(1)_SLEW_GUARD))
 $(call eco_hash,$(1),edit,FORCE,$(ECO_EDIT_INPUTS),$($(1)_SLEW_MARGIN) $(ECO_CELL_LIMIT) $(ECO_CELL_RESERVE) $(ECO_GUARD_BUFFER) $(ECO_GUARD_HOLD))
 $(call eco_hash,$(1),route,FORCE,$(ECO_ROUTE_INPUTS),$(ECO_ROUTE_CORES))
-$(call eco_hash,$(1),trim,FORCE,$(FLOW_TRIM_INPUTS))
+$(call eco_hash,$(1),trim,FORCE,$(FLOW_TRIM_INPUTS),PAE_TRIM_LAUNCH_CLOCK=0)
 endef
 
 # SYNTHESIS OF THE PATCHED RTL
@@ -190,14 +190,15 @@ $(ECO_RESULTS_ROOT)/$(1)/6_0_eco_route.odb: $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb
 	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_route
 	test -s $$@
-# The base's threshold-voltage trim, on the routed revision.
+# The base's threshold-voltage trim, on the routed revision. The revision
+# keeps its start's clock tree, so its leaf buffers keep their masters.
 $(ECO_RESULTS_ROOT)/$(1)/6_1_fill.odb: $(ECO_RESULTS_ROOT)/$(1)/6_0_eco_route.odb $(ECO_BUILD)/$(1)/trim.sha1
 	rm -f $(ECO_RESULTS_ROOT)/$(1)/6_0_eco_trim.spef $$@
 	PAE_EXTRACT_ODB=6_0_eco_route.odb PAE_EXTRACT_SDC=6_1_fill.sdc PAE_EXTRACT_SPEF=6_0_eco_trim.spef \
 	  $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
 	test -s $(ECO_RESULTS_ROOT)/$(1)/6_0_eco_trim.spef
 	PAE_TRIM_ODB=6_0_eco_route.odb \
-	  PAE_TRIM_SPEF=$(CURDIR)/$(ECO_RESULTS_ROOT)/$(1)/6_0_eco_trim.spef PAE_TRIM_OUT=6_1_fill.odb \
+	  PAE_TRIM_SPEF=$(CURDIR)/$(ECO_RESULTS_ROOT)/$(1)/6_0_eco_trim.spef PAE_TRIM_OUT=6_1_fill.odb PAE_TRIM_LAUNCH_CLOCK=0 \
 	  $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/route_trim.tcl RUN_LOG_NAME_STEM=6_0_eco_trim
 	test -s $$@
 

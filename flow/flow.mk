@@ -68,7 +68,7 @@ $(eval $(call flow_hash,place,$(FLOW_PLACE_INPUTS)))
 $(eval $(call flow_hash,cts,$(FLOW_CTS_INPUTS),$(FLOW_CTS_SETTINGS)))
 $(eval $(call flow_hash,route,$(FLOW_ROUTE_INPUTS),$(FLOW_ROUTE_SETTINGS)))
 $(eval $(call flow_hash,repair,$(FLOW_REPAIR_INPUTS)))
-$(eval $(call flow_hash,trim,$(FLOW_TRIM_INPUTS)))
+$(eval $(call flow_hash,trim,$(FLOW_TRIM_INPUTS),PAE_TRIM_LAUNCH_CLOCK=1))
 $(eval $(call flow_hash,final,$(FLOW_FINAL_INPUTS),FLOW_ROUTE_REPAIR=$(FLOW_ROUTE_REPAIR)))
 
 .PHONY: synth floorplan global-place place cts grt route repair trim final gds units place-report cts-report final-image FORCE
@@ -170,14 +170,16 @@ repair-start-check: $(FLOW_RESULTS)/5_route.odb
 # THRESHOLD-VOLTAGE TRIM
 # The hold misses that routing leaves are trimmed on the routed database by
 # swapping cells to threshold-voltage twins of the same footprint, so no
-# wire changes and no routing follows.
+# wire changes and no routing follows. On the base, a hold path whose own
+# cells cannot close it may also slow the leaf buffer that clocks its
+# launching register (LAUNCH CLOCK TRIM in flow/vt_trim.tcl).
 $(FLOW_RESULTS)/5_5_route_trim.odb: $(FLOW_RESULTS)/5_4_route_repair.odb $(FLOW_STAMPS)/trim.sha1
 	rm -f $(FLOW_RESULTS)/5_5_route_trim.spef $@
 	PAE_EXTRACT_ODB=5_4_route_repair.odb PAE_EXTRACT_SDC=5_route.sdc PAE_EXTRACT_SPEF=5_5_route_trim.spef \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_extract.tcl RUN_LOG_NAME_STEM=5_5_0_route_trim
 	test -s $(FLOW_RESULTS)/5_5_route_trim.spef
 	PAE_TRIM_ODB=5_4_route_repair.odb PAE_TRIM_SPEF=$(CURDIR)/$(FLOW_RESULTS)/5_5_route_trim.spef \
-	  PAE_TRIM_OUT=5_5_route_trim.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_trim.tcl RUN_LOG_NAME_STEM=5_5_1_route_trim
+	  PAE_TRIM_OUT=5_5_route_trim.odb PAE_TRIM_LAUNCH_CLOCK=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_trim.tcl RUN_LOG_NAME_STEM=5_5_1_route_trim
 	test -s $@
 
 # The final stage starts from the repaired and trimmed database, which takes

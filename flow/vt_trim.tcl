@@ -300,6 +300,123 @@ utl::info FLW 992 "[llength $functional_ends] functional endpoints below $hold_t
 foreach endpoint $functional_ends {
   trim $endpoint 0
 }
+
+# LAUNCH CLOCK TRIM
+# Where the cells of a hold path have taken their best twins and hold is
+# still short, the leaf buffer that clocks the launching register may take a
+# slower twin, which delays the clock of every register on that leaf and
+# needs no new wire. On r46 the path from g_bank[2].u_port.rd_data[59] to
+# u_fold.g_merge[0].word[59] ended the trim at -2.08 ps at FF with its
+# register, slew buffer, AND4 and inverter all in RVT, while its capture
+# clock came about 100 ps after its launch clock. The fastest twin that
+# brings the endpoint to the hold target is kept, and only where no data
+# input of the leaf's registers falls below the smaller of its old hold
+# slack and the target, no path that they launch falls below the smaller of
+# its old setup slack and the setup floor, and the slew at the leaf's clock
+# pins rises by less than a quarter. Both corners are loaded, so each slack
+# is the worse of SS and FF. A revision keeps its start's clock tree, so
+# PAE_TRIM_LAUNCH_CLOCK=0 leaves this step out there.
+proc launch_leaf {endpoint} {
+  set path [find_timing_paths -to [get_pins $endpoint] -path_delay min -group_path_count 1]
+  set start [get_property $path startpoint]
+  if {![string match */* [get_full_name $start]]} {
+    return ""
+  }
+  set launch [get_cells -of_objects $start]
+  if {![is_register $launch]} {
+    return ""
+  }
+  foreach pin [get_pins -of_objects $launch -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        return ""
+      }
+      set leaf [get_cells -of_objects $driver]
+      if {![string match clkbuf_leaf_* [get_full_name $leaf]]
+          || ![regexp {_ASAP7_75t_(SL|L|R)$} [get_property $leaf ref_name]]} {
+        return ""
+      }
+      return [get_full_name $leaf]
+    }
+  }
+  return ""
+}
+
+# Worst hold over the data inputs and worst setup over the outputs of the
+# registers on a leaf, and the largest slew at its clock pins.
+proc leaf_figures {leaf} {
+  set net [get_nets -of_objects [get_pins -of_objects [get_cells $leaf] -filter "direction == output"]]
+  set hold 1e6
+  set setup 1e6
+  set slew 0
+  foreach clock_pin [get_pins -of_objects $net -filter "direction == input"] {
+    set slew [expr {max($slew, [get_property $clock_pin slew_max])}]
+    set cell [get_cells -of_objects $clock_pin]
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_full_name $pin] eq [get_full_name $clock_pin]} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $hold} {
+        set hold $slack
+      }
+    }
+    set setup [expr {min($setup, [worst_slack $cell output slack_max])}]
+  }
+  return [list $hold $setup $slew]
+}
+
+proc trim_launch_clock {endpoint} {
+  upvar hold_target hold_target setup_floor setup_floor
+  set name [launch_leaf $endpoint]
+  if {$name eq ""} {
+    utl::info FLW 996 "[get_full_name [get_pins $endpoint]]: no leaf buffer of its own tree launches it."
+    return
+  }
+  set leaf [get_cells $name]
+  set master [get_property $leaf ref_name]
+  lassign [leaf_figures $name] hold_before setup_before slew_before
+  set hold_floor [expr {min($hold_before, $hold_target)}]
+  set setup_floor_here [expr {min($setup_before, $setup_floor)}]
+  set slower [dict get {SL {L R} L {R} R {}} [regsub {^.*_ASAP7_75t_} $master {}]]
+  set best $master
+  set best_hold [hold_slack $endpoint]
+  foreach vt $slower {
+    set twin [flavour $master $vt]
+    if {![same_footprint $master $twin]} {
+      continue
+    }
+    replace_cell $leaf $twin
+    set hold [hold_slack $endpoint]
+    lassign [leaf_figures $name] leaf_hold leaf_setup slew
+    utl::info FLW 997 [format "%s as %s: %s hold %.2f ps; leaf registers: hold %.2f ps, setup %.2f ps, clock slew %.1f ps." \
+      $name $twin [get_full_name [get_pins $endpoint]] $hold $leaf_hold $leaf_setup $slew]
+    if {$leaf_hold >= $hold_floor && $leaf_setup >= $setup_floor_here
+        && $slew < 1.25 * $slew_before && $hold > $best_hold + 0.05} {
+      set best $twin
+      set best_hold $hold
+      if {$hold >= $hold_target} {
+        break
+      }
+    }
+  }
+  if {[settle $leaf $master $best]} {
+    utl::info FLW 998 "$name: $master to $best, [get_full_name [get_pins $endpoint]] hold\
+      [format %.2f [hold_slack $endpoint]] ps."
+  }
+}
+
+if {![info exists ::env(PAE_TRIM_LAUNCH_CLOCK)] || $::env(PAE_TRIM_LAUNCH_CLOCK) ni {0 1}} {
+  utl::error FLW 999 "PAE_TRIM_LAUNCH_CLOCK must be 0 or 1."
+}
+if {$::env(PAE_TRIM_LAUNCH_CLOCK)} {
+  foreach endpoint $functional_ends {
+    if {[hold_slack $endpoint] < $hold_target} {
+      trim_launch_clock $endpoint
+    }
+  }
+}
 # The summary of worst slacks is stale after the swaps until the SDC is read
 # again (r22 printed -1,422 ps here), so it is printed at the end only.
 report_checks -path_delay min -group_path_count 5 -format end
