@@ -99,8 +99,11 @@ ECO_PATCH_ARGS ?= --cec-rounds 60
 # has the merged function (--absorb-joins): in r26 the AND2 of the 0x16
 # term sat between revision 2's AND4 and AOI21 on u_regs.rsp_data[0], which
 # missed setup by 12.8 ps, and AND2 into AOI21 is one AOI22. ECO1's search
-# keeps its settings, so that its patch stays that of r23.
-eco1_PATCH_EXTRA =
+# keeps the last 16 counterexamples too: against the base with reset gates
+# (r47), with only the latest one kept its rounds alternated between
+# u_regs.rsp_data[8] and [9] for 8 rounds without an end; with 16 kept it
+# ended at round 12 with 171 gates and 13 flops, proved by ABC cec.
+eco1_PATCH_EXTRA = --cec-keep 16
 eco2_PATCH_EXTRA = --rectify-register u_regs.drop_held --cec-keep 16 --join-endpoints --absorb-joins
 
 # Slew margin (percent) of the edit's design repair. Placement parasitics
