@@ -489,6 +489,17 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - 0 router violations, 853,775 um
      - 39,018 (target check)
      - ``r46_base.rst``
+   * - r47
+     - r46's repaired database with the trim run again with its launch-clock
+       step (one leaf buffer to RVT), final report, GDS, views and
+       ``signoff run --record``: SIGNOFF PASS
+     - +1.7 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - as r46
+     - 0 router violations, 853,776 um
+     - 39,018 (target check)
+     - ``r47_base.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's

@@ -1,19 +1,19 @@
 name,figure,value
 pae_slice,bench_fold_cycles_per_point,1
 pae_slice,bench_lane_cycles_per_point,8
-pae_slice,cell_area_um2,16096.3
+pae_slice,cell_area_um2,16219.3
 pae_slice,core_area_um2,99442.7
 pae_slice,die_area_um2,102207
 pae_slice,excepted_endpoints,504
 pae_slice,exceptions,12
-pae_slice,hold_slack_ns,0.001691
+pae_slice,hold_slack_ns,0.001788
 pae_slice,max_delays_ns,0.9375
 pae_slice,period_ns,0.9375
-pae_slice,power_mw,106.488
-pae_slice,setup_slack_ns,0.004788
-pae_slice,synth_cells,120762
-pae_slice,timed_endpoints,99862
-pae_slice,wire_length_um,848806
+pae_slice,power_mw,107.266
+pae_slice,setup_slack_ns,0.001678
+pae_slice,synth_cells,120295
+pae_slice,timed_endpoints,99872
+pae_slice,wire_length_um,853776
 pae_slice_eco1,bench_fold_cycles_per_point,1
 pae_slice_eco1,bench_lane_cycles_per_point,8
 pae_slice_eco1,cell_area_um2,16122.9

@@ -2,7 +2,7 @@
 
 `pae_slice` is the voxel-map plane-association slice of a lidar odometry SoC. Points arrive from the fabric over an asynchronous FIFO, are hashed into a 2,048-entry voxel map held in sixteen 256x128 SRAMs, and are folded into their voxel's moment sums by read-modify-write. A solver lane fits a plane to the voxel, gates it by planarity and distance, and sends a 96-bit residual record to the ICP accumulator. The block is implemented flat in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks, for a 1,066.7 MHz core clock, in an L outline whose notch holds the accumulator. Three revisions are delivered: the base, ECO1 (replace threshold) and ECO2 (dropped-point flag and counter), each made on the routed database of the one before.
 
-![routed layout of the base on the mended registers, run r46](runs/r46_final.png)
+![routed layout of the base on the mended registers, run r47](runs/r47_final.png)
 
 Release 1.1's base layout (r37) is `runs/r37_final.png`.
 
@@ -12,7 +12,9 @@ Main is **not signed off**. After release 1.1 the registers stopped pulsing `cle
 
 The base was laid out twice on the mended RTL, each time from an empty build folder. The first layout (r45, `df32e00`) failed sign-off on slew at SS (2 pins, 335.1 ps), and the project's four-state simulation failed on its netlists: synthesis had merged the synchronous reset of the read pointer bit `u_ingest.rbin[2]` into D = ~Q & (Q | x), which reset drives to 0 for either value of Q but which four-state simulation leaves unknown. Two flow changes followed. Synthesis now puts each synchronous reset that the RTL writes as a library gate last before its flop (`a99cc46`, `flow/reset_gates.v`; 692 gates, and 180 flop bits whose constant loads synthesis finds later keep a merged reset). The routed repair session buffers every net with a pin above the slew limit less 15%, after `repair_design` and again after `repair_timing`, since its extraction read r45's two failing pins 13% below sign-off (`2f97d6a`).
 
-The second layout (r46, `make gds` at `2f97d6a`, sign-off at `5f40e76` with its Liberty views committed in `0a6f0c4`) gives **SIGNOFF FAIL** on hold alone: one endpoint at FF misses by 2.08 ps (`g_bank[2].u_port.rd_data[59]` to `u_fold.g_merge[0].word[59]`, both modes); the other failing item is r45's slew row in `signoff/pending`, which sign-off asks to remove, since slew now passes at every corner. Every other check passes, with setup +1.7 ps at SS, 107.3 mW and 853,775 um of wire. The own checks pass on r46: the target check, scan shift and four-state simulation on the final netlist (2,917 samples) with both bad cases failing as planted. The next step is a scripted hold ECO on r46's routed database; it was not started in this window. ECO1 and ECO2 have not been made again on the mended registers. These items stand in `signoff/pending`, and the levels of release 1.1 below, the targets table and ECO1's and ECO2's views rest on the registers before the mend. `views/` holds r46's base Liberty; release 1.1's base views are at `v1.1`. Run record: `runs/r46_base.rst`.
+The second layout (r46, `make gds` at `2f97d6a`) failed sign-off on hold alone: one endpoint at FF missed by 2.08 ps (`g_bank[2].u_port.rd_data[59]` to `u_fold.g_merge[0].word[59]`, both modes), with every cell of the path already at its slowest threshold voltage. The trim stage may now slow the leaf buffer that clocks the launching register of such a path, where no register on that leaf loses its hold or setup floor (`e47715e`, LAUNCH CLOCK TRIM in `flow/vt_trim.tcl`; on the base only, since a revision keeps its start's clock tree). r47 is r46's repaired database with the trim run again: one leaf buffer went from SLVT to RVT, with no wire changed. **The base is signed off**: `signoff run signoff/pae_slice.toml --record` at `ebd9ca8` gives SIGNOFF PASS, with setup +1.7 ps at SS, hold +1.8 ps at FF, 107.3 mW and 853,776 um of wire (`runs/signoff.csv`). Its Liberty views are committed (`fec88ab`), and the own checks pass on it: the target check, scan shift and four-state simulation on the final netlist (2,917 samples), with both bad cases failing as planted. Run records: `runs/r46_base.rst`, `runs/r47_base.rst`.
+
+Still open: ECO1 and ECO2 have not yet been made again on r47. Their rows stand in `signoff/pending`, and the levels of release 1.1 below, the targets table and ECO1's and ECO2's views rest on the registers before the mend. The ECO1 patch search needs to keep its last 16 counterexamples against the new base, as ECO2's does (`eco.mk`).
 
 `.ci/run` from a fresh clone of `2f97d6a` with an empty HOME and environment passed on this machine in 19 min 9 s, with the r46 layout running beside it; the four-state simulation of the placed netlist passes there (2,917 samples). The commits after it change views, documents and records only.
 
@@ -96,7 +98,8 @@ Closed:
 - Clock tree: gated branches balanced and chain ends moved after the tree (r13), and registers moved to nearer leaves of their own branch in the repair stage (r20, row D16). Port skew and clock slew pass.
 - `scan_en` gets one delay at the root of its tree (r15), and every port that case analysis hid gets an input buffer.
 - Routed repair (`make repair`): extraction in a session of its own (row D15), slew repair with `test_mode`'s case lifted (row D17), timing repair, the `res_ready` window rebuilt from SLVT buffers, and a full detailed route from the guides (row D18).
-- Threshold-voltage trim on the routed database (`make trim`, r22): setup and hold misses are trimmed by swapping cells to twins of the same footprint on the extracted view, so no wire changes.
+- Threshold-voltage trim on the routed database (`make trim`, r22): setup and hold misses are trimmed by swapping cells to twins of the same footprint on the extracted view, so no wire changes. On the base, a hold path that its own cells cannot close may also slow the leaf buffer of its launching register (r47).
+- The base on the mended registers (r45 to r47): SIGNOFF PASS with `--record` on r47, the third attempt, with the own checks passing.
 - ECO1 in the flag form (rows E1, E3, E8, E9): specification, review, fold model, bench cases at distances 1 to 8, patch, edit, route, trim, views and sign-off (r23, and r30 in `make signoff`).
 - ECO2 (rows E10 and E11): the netlist patch search pairs renamed pipeline stages, joins the held drop into the base's pending-event logic at one net proved by z3, and merges join gates into their readers; the edit repairs slew with a 20% margin. Route with 0 router violations, trim, views and sign-off (r28, and r31 in `make signoff`).
 - `make signoff` over the three levels from a clean checkout (r29 to r31), with every own check passing, and `signoff run --release` on each level.
@@ -106,7 +109,7 @@ Closed:
 - CI stops at global placement. `.ci/run` from a fresh clone with an empty HOME passed on this machine at the release `8f91ef7` (1,430 s) and at `bc3f42b`, which adds the bench checks (1,102 s), each with the r32 sign-off running beside it. CI on a fresh machine passed in 859 s at `4e5730d`.
 
 Open:
-- The base on the mended registers (r46) fails sign-off on hold at FF by 2.08 ps at one endpoint, the second attempt (r45 failed on slew, now passing); ECO1 and ECO2 are not yet made on it (see "State of main after release 1.1"). r46's tree: 2,951 tree buffers and 4,013 hold buffers.
+- ECO1 and ECO2 are not yet made again on the signed-off base of the mended registers (r47); see "State of main after release 1.1". r47's tree: 2,951 tree buffers and 4,013 hold buffers.
 - The hold repair at global routing stalled in r45 (about 950 iterations at -86.4 ps on one scan input) and again in r46 (from the 10th to the 1,220th iteration at -57.6 ps on `g_bank[1].u_port.rd_data[0]`'s scan input) before it went on; the cause is not known (run records of r45 and r46).
 - Synthesis keeps a merged synchronous reset on 180 flop bits (lane datapath registers, `u_regs.rsp_data`, three bits of `u_fold.job`); the four-state simulation watches only `in_ready` and `res_valid`, so an unknown in those registers that does not reach the two outputs would not show.
 - The ECO route clears every net and routes the block again from its guides, so a net near the slew limit in the start can come out over it (review row E12): ECO1 on the new base failed slew that way (r39, `net13888`, 280.4 ps in the base, 320.8 ps at SS and 338.6 ps at FF in the revision). An ECO route of only the nets the edit cleared stopped with DRT-1231 on untouched pins (r40), as in r17. The edit's slew guard now splits the start's nets within 12% of the limit, and ECO1 passes slew with it (r41, 314.7 ps at worst), but within the 300-cell limit it reaches only the nets from about 288 ps up, so the nets just below are still left to the route; on r41 the worst pin is on such a net (282.4 ps at SS in the base). The same full re-route is the cause found for review row T4: every clock leaf gets new wires in each revision; on the new base the worst register clock pin is 40.1 ps at TT on ECO1 and 40.4 ps on ECO2 (r41, r42), and the leaves that take ECO flops read 15.4 to 31.7 ps.
