@@ -55,7 +55,7 @@ define eco_keys
 $(call eco_hash,$(1),synth,$(ECO_BUILD)/$(1)/rtl/pae_slice.sv,$(ECO_BUILD)/$(1)/rtl/*.sv flow/flow.sdc flow/config.mk,$(FLOW_DONT_USE))
 $(call eco_hash,$(1),patch,FORCE,scripts/eco_patch.py,$(ECO_PATCH_ARGS) $($(1)_PATCH_EXTRA))
 $(call eco_hash,$(1),guard,FORCE,$(ECO_GUARD_INPUTS),$($(1)_SLEW_GUARD))
-$(call eco_hash,$(1),edit,FORCE,$(ECO_EDIT_INPUTS),$($(1)_SLEW_MARGIN) $(ECO_CELL_LIMIT) $(ECO_CELL_RESERVE) $(ECO_GUARD_BUFFER) $(ECO_GUARD_HOLD))
+$(call eco_hash,$(1),edit,FORCE,$(ECO_EDIT_INPUTS),$($(1)_SLEW_MARGIN) $(ECO_CELL_LIMIT) $(ECO_CELL_RESERVE) $(ECO_GUARD_BUFFER) $(ECO_GUARD_HOLD) $($(1)_HOLD_MARGIN))
 $(call eco_hash,$(1),route,FORCE,$(ECO_ROUTE_INPUTS),$(ECO_ROUTE_CORES))
 $(call eco_hash,$(1),trim,FORCE,$(FLOW_TRIM_INPUTS),PAE_TRIM_LAUNCH_CLOCK=0)
 endef
@@ -138,6 +138,14 @@ ECO_GUARD_BUFFER = BUFx12f_ASAP7_75t_L
 # FF in the base to -0.61 ps in the revision's trim: the split took 33 ps
 # off its arrival.
 ECO_GUARD_HOLD = 60
+# Hold margin (ps) of the edit's hold repair, on placement parasitics. With
+# the tree stage's 10 ps, ECO1's first build on the base of the mended
+# registers (r48) left the new flop u_fold.row_low[1] at -17.2 ps of hold
+# after the route and -4.1 ps after the trim, on a path from
+# g_bank[6].u_port.rd_data[218] through an AND4, the revision's AND5 and the
+# edit's one hold buffer: the route took about 27 ps off the edit's view.
+eco1_HOLD_MARGIN = 30
+eco2_HOLD_MARGIN = 30
 
 ECO1_PATCH ?= $(ECO_BUILD)/eco1/PATCH.json
 ECO2_PATCH ?= $(ECO_BUILD)/eco2/PATCH.json
@@ -185,7 +193,7 @@ $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb: $(3) $(ECO_RESULTS_ROOT)/$(2)/6_final.odb 
 	PAE_ECO_START_CHAINS=$(CURDIR)/$(ECO_RESULTS_ROOT)/$(2)/scan_chains.txt \
 	PAE_ECO_PATCH=$(CURDIR)/$(3) PAE_ECO_SLEW_MARGIN=$($(1)_SLEW_MARGIN) \
 	PAE_ECO_GUARD_FILES="$(CURDIR)/$(ECO_BUILD)/$(1)/slew_guard_SS.txt $(CURDIR)/$(ECO_BUILD)/$(1)/slew_guard_FF.txt" \
-	PAE_ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) PAE_ECO_CELL_RESERVE=$(ECO_CELL_RESERVE) PAE_ECO_GUARD_BUFFER=$(ECO_GUARD_BUFFER) PAE_ECO_GUARD_HOLD=$(ECO_GUARD_HOLD) \
+	PAE_ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) PAE_ECO_CELL_RESERVE=$(ECO_CELL_RESERVE) PAE_ECO_GUARD_BUFFER=$(ECO_GUARD_BUFFER) PAE_ECO_GUARD_HOLD=$(ECO_GUARD_HOLD) PAE_ECO_HOLD_MARGIN=$($(1)_HOLD_MARGIN) \
 	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 $(ECO_RESULTS_ROOT)/$(1)/6_0_eco_route.odb: $(ECO_RESULTS_ROOT)/$(1)/6_0_eco.odb $(ECO_BUILD)/$(1)/route.sha1

@@ -626,7 +626,10 @@ if {[info exists ::env(PAE_ECO_SLEW_MARGIN)] && $::env(PAE_ECO_SLEW_MARGIN) ne "
 # stops the session (ODB-0372), so timing repair sizes and buffers only.
 set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 repair_timing -setup {*}$moves -max_passes 10 -verbose
-repair_timing -hold {*}$moves -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 10 -verbose
+# The hold margin is the revision's own (PAE_ECO_HOLD_MARGIN, ps, eco.mk),
+# since the ECO route moves hold further than the tree stage's margin
+# allows for.
+repair_timing -hold {*}$moves -hold_margin $::env(PAE_ECO_HOLD_MARGIN) -max_passes 10 -verbose
 foreach inst $held_insts {
   $inst setDoNotTouch 0
 }
