@@ -10,12 +10,15 @@ returns residual records to the accumulator on ``core_clk``. The ports,
 packets and registers are given in the interface document, and the outline
 in the plan.
 
-Each figure below names the run that measured it. Run r37 is the base
-design on the release 1.1 clock tree, built stage by stage from r33's tree
-(r35's routes, r37's repair stage and trim) and signed off with the
-committed views of ``views/``. Revision 2 is run r41 and revision 3 run
-r42, remade on r37 in turn, each signed off with its committed views. Run
-r29 is release 1.0's base, built by ``make signoff-base`` from a clean
+Each figure below names the run that measured it. Run r47 is the current
+base design, on the registers that clear the map once after a core reset,
+laid out from an empty build folder (r46) and trimmed again (r47), and
+signed off with the committed views of ``views/``. Run r37 is release
+1.1's base, on the same clock tree settings, built stage by stage from
+r33's tree (r35's routes, r37's repair stage and trim). Revision 2 is run
+r41 and revision 3 run r42, both of release 1.1, remade on r37 in turn,
+each signed off with its committed views; they have not yet been remade
+on r47. Run r29 is release 1.0's base, built by ``make signoff-base`` from a clean
 checkout; its layout,
 views and sign-off figures equal those of run r22, which was made stage by
 stage (r18's layout, r20's repair stage and r22's threshold-voltage trim).
@@ -108,13 +111,13 @@ slower, at any ratio and phase to the other. The block has its own trees, so the
 clock to its pin only.
 
 The insertion delay from each clock pin to the block's registers is
-given below for the current base (run r45) and for release 1.1's base
+given below for the current base (run r47) and for release 1.1's base
 (run r37), with an ideal edge at the pin and without derate, from the
 flow's clock report on the extracted layout under the views' constraints
 (``make views-clock-report``). The SRAMs' clock pins are among the earliest
 sinks.
 
-.. list-table:: Insertion delay, r45 (release 1.1's base r37 in brackets)
+.. list-table:: Insertion delay, r47 (release 1.1's base r37 in brackets)
    :header-rows: 1
    :widths: 16 10 14 14 14
 
@@ -125,51 +128,53 @@ sinks.
      - Maximum
    * - ``core_clk``
      - SS
-     - 366.9 ps (381.8)
-     - 430.1 ps (433.7)
-     - 540.4 ps (505.4)
+     - 387.0 ps (381.8)
+     - 431.4 ps (433.7)
+     - 526.5 ps (505.4)
    * - ``core_clk``
      - FF
-     - 263.5 ps (268.9)
-     - 310.6 ps (310.8)
-     - 421.1 ps (383.4)
+     - 272.9 ps (268.9)
+     - 311.4 ps (310.8)
+     - 404.1 ps (383.4)
    * - ``fab_clk``
      - SS
-     - 127.1 ps (129.5)
-     - 149.4 ps (150.7)
-     - 157.4 ps (158.3)
+     - 134.0 ps (129.5)
+     - 153.6 ps (150.7)
+     - 162.3 ps (158.3)
    * - ``fab_clk``
      - FF
-     - 95.7 ps (98.2)
-     - 110.7 ps (111.8)
-     - 117.4 ps (117.8)
+     - 102.1 ps (98.2)
+     - 114.3 ps (111.8)
+     - 121.6 ps (117.8)
 
 Every clock gate of the block stands at the centre of its loads and is an
-SLVT ICGx3, and the tree is built from SLVT buffers. r45 is a new layout of
-the base with the same tree settings as r37, so its means equal r37's
-within 2 ps, but its latest ``core_clk`` registers are 35 ps later at SS.
+SLVT ICGx3, and the tree is built from SLVT buffers. r47 is a new layout of
+the base with the same tree settings as r37, so its ``core_clk`` means equal
+r37's within 2 ps, but its latest ``core_clk`` registers are 21 ps later at
+SS and ``fab_clk`` comes about 3 ps later. r47 differs from r46 by one leaf
+buffer of bank 2's read-port tree, taken from SLVT to RVT by the trim.
 The pins, the outline and the LEF are those of release 1.0. The revisions
 of release 1.1 were made on r37, and their reports read within 5 ps of it:
 revision 2 (r41) 384.7 / 435.3 / 509.7 ps at SS and 271.8 / 312.2 /
 387.4 ps at FF (minimum / mean / maximum), revision 3 (r42) 383.8 / 435.9 /
 508.6 ps and 270.9 / 312.7 / 386.5 ps. The revisions have not yet been
-made on r45.
+made on r47.
 
 The port budgets below count from the block's mean arrival. The top must
 therefore deliver each clock to the block's pin earlier than to its own
 registers on the same interface by the block's mean insertion delay, so that
 the registers on both sides of the port are clocked together. For
-``core_clk`` this is about 434 ps at SS and 311 ps at FF on the new base
-(r37), a ratio of 0.72; release 1.0's base needed 533 and 348 ps. A
+``core_clk`` this is about 431 ps at SS and 311 ps at FF on the current
+base (r47; 434 and 311 ps on r37), a ratio of 0.72; release 1.0's base needed 533 and 348 ps. A
 top balanced at one corner keeps the budgets at the other only if its own
 tree scales alike, so both corners must be checked.
 
 OpenROAD's clock tree builder takes the ``max_clock_tree_path`` arc of the
 Liberty view as the macro's insertion delay, unless it is run with
-``-no_insertion_delay``. That arc is the latest register: 505.4 ps at SS on
-the new base (r37), 72 ps later than the mean (release 1.0's base r29:
-641.1 ps, 108 ps later). A top built that way clocks its own registers
-about 72 ps late against the block's, which its port timing must absorb, or
+``-no_insertion_delay``. That arc is the latest register: 526.5 ps at SS on
+the current base (r47), 95 ps later than the mean (r37: 505.4 ps, 72 ps
+later; release 1.0's base r29: 641.1 ps, 108 ps later). A top built that
+way clocks its own registers about 95 ps late against the block's, which its port timing must absorb, or
 the block's pin must be balanced to the mean by hand.
 
 Resets
@@ -238,9 +243,9 @@ pin gate directly, so its views are not those of the base design.
 
 The Liberty views give the arcs at the pins, relative to an ideal edge at
 the block's clock pin, so they contain the insertion delay. The tables
-below are generated from the committed views of the base (run r37, on the
-release 1.1 tree) and of revisions 2 (run r41) and 3 (run r42), both
-remade on it, by ``make port-arcs``; each range
+below are generated from the committed views of the base (run r47) and of
+release 1.1's revisions 2 (run r41) and 3 (run r42), made on release
+1.1's base r37, by ``make port-arcs``; each range
 spans the bits of a port and its rise and fall arcs, and the outputs are
 taken at 10 fF. The clock pins' rows are the views' insertion-delay arcs,
 which include the rise and fall of the clock at the pin. A setup arc below
@@ -289,9 +294,8 @@ database as it stands and does not run the flow.
 
 The LEF, both Liberty files and the pin order of the base design are
 committed under ``views/``, and sign-off checks that they equal a fresh
-build. The Liberty files committed now are those of run r37, the base on
-the release 1.1 tree; its LEF and pin order equal release 1.0's byte for
-byte, since the pins and the outline did not change. Release 1.0's copies
+build. The Liberty files committed now are those of run r47, the current
+base; its LEF and pin order equal release 1.0's byte for byte, since the pins and the outline did not change. Release 1.0's copies
 were those of run r22, r18's routed base
 after the repair stage (r20) and the threshold-voltage trim (r22). Neither
 changed the pins or the outline of r18, so the LEF and pin order are
@@ -401,7 +405,9 @@ LEF and the pin order are those of the base. The netlist, SPEF, GDS and
 Liberty views change. The new flops sit in fold and regs on ungated
 ``core_clk`` leaves, away from the port registers, so the port arcs should
 move little. The views of revision 2 (run r41) are committed under
-``views/eco1`` and those of revision 3 (run r42) under ``views/eco2``:
+``views/eco1`` and those of revision 3 (run r42) under ``views/eco2``; both
+are release 1.1's, on the registers before the mend, and are replaced
+when each revision is remade on r47:
 their LEF and pin order equal the base's, and their Liberty differs from
 the base's in the cell area and in port arcs and pin capacitances that each
 revision's route moved, by at most 6.0 ps at SS and 4.9 ps at FF in
