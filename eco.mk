@@ -138,10 +138,11 @@ ECO_GUARD_BUFFER = BUFx12f_ASAP7_75t_L
 # FF in the base to -0.61 ps in the revision's trim: the split took 33 ps
 # off its arrival.
 ECO_GUARD_HOLD = 60
-# Hold margin (ps) of the edit's hold repair, on placement parasitics. With
-# the tree stage's 10 ps, ECO1's first build on the base of the mended
-# registers (r48) left the new flop u_fold.row_low[1] at -17.2 ps of hold
-# after the route and -4.1 ps after the trim, on a path from
+# Hold margin (ps) of the D pins of the revision's new flops in the edit,
+# on placement parasitics (HOLD MARGIN OF THE NEW FLOPS in flow/eco.tcl).
+# With only the tree stage's 10 ps, ECO1's first build on the base of the
+# mended registers (r48) left the new flop u_fold.row_low[1] at -17.2 ps of
+# hold after the route and -4.1 ps after the trim, on a path from
 # g_bank[6].u_port.rd_data[218] through an AND4, the revision's AND5 and the
 # edit's one hold buffer: the route took about 27 ps off the edit's view.
 eco1_HOLD_MARGIN = 30

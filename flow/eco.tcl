@@ -626,10 +626,37 @@ if {[info exists ::env(PAE_ECO_SLEW_MARGIN)] && $::env(PAE_ECO_SLEW_MARGIN) ne "
 # stops the session (ODB-0372), so timing repair sizes and buffers only.
 set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 repair_timing -setup {*}$moves -max_passes 10 -verbose
-# The hold margin is the revision's own (PAE_ECO_HOLD_MARGIN, ps, eco.mk),
-# since the ECO route moves hold further than the tree stage's margin
-# allows for.
-repair_timing -hold {*}$moves -hold_margin $::env(PAE_ECO_HOLD_MARGIN) -max_passes 10 -verbose
+repair_timing -hold {*}$moves -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 10 -verbose
+
+# HOLD MARGIN OF THE NEW FLOPS
+# The ECO route moves hold on the paths into the revision's new flops
+# further than the tree stage's margin allows for: in ECO1's first build on
+# the base of the mended registers (r48), u_fold.row_low[1] came out of the
+# route at -17.2 ps and of the trim at -4.1 ps, about 27 ps below the
+# edit's placement view. Each new flop's D pin below the revision's own
+# margin (PAE_ECO_HOLD_MARGIN, ps, eco.mk) gets up to three RVT BUFx2
+# beside it, while its setup slack stays above 60 ps. A margin for the
+# whole design is no use here: at 30 ps the edit's repair found 26,172
+# endpoints below it and spent the revision's cell limit on 91 buffers.
+set new_flop_buffers 0
+foreach flop [dict get $patch flops] {
+  set name [pae::db_name [dict get $flop name]]
+  set location [lmap coordinate [pae::center [pae::need Inst [dict get $flop name]]] {ord::dbu_to_microns $coordinate}]
+  for {set added 0} {$added < 3} {incr added} {
+    set pin [get_pins "$name/D"]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$hold eq "" || $setup eq "" || $hold >= $::env(PAE_ECO_HOLD_MARGIN) || $setup < 60} {
+      break
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
+      -buffer_name eco_hold_$new_flop_buffers -net_name eco_hold_net_$new_flop_buffers
+    incr new_flop_buffers
+  }
+  set pin [get_pins "$name/D"]
+  utl::info FLW 976 [format "%s/D: %d hold buffers, hold %.1f ps, setup %.1f ps at the placement estimate." \
+    [dict get $flop name] $added [get_property $pin slack_min] [get_property $pin slack_max]]
+}
 foreach inst $held_insts {
   $inst setDoNotTouch 0
 }
