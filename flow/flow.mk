@@ -243,8 +243,12 @@ cts-report: $(FLOW_RESULTS)/4_cts.odb
 # PICTURE OF THE ROUTED DESIGN
 # The picture of the routed block at 1,400 pixels, and a copy at 700 pixels
 # and 128 colours (ImageMagick) small enough to commit with the run records.
-final-image: $(FLOW_RESULTS)/6_final.odb
-	PAE_ODB=$< PAE_IMAGE=$(FLOW_REPORTS)/final.png QT_QPA_PLATFORM=offscreen \
+# It draws the final database that is there and builds nothing: for an ECO
+# variant the base flow's rules would otherwise make 6_final.odb again from
+# the variant's own synthesis.
+final-image:
+	@test -s $(FLOW_RESULTS)/6_final.odb || { echo "final-image: $(FLOW_RESULTS)/6_final.odb is missing; make the level first (make final, make eco1, make eco2)" >&2; exit 1; }
+	PAE_ODB=$(FLOW_RESULTS)/6_final.odb PAE_IMAGE=$(FLOW_REPORTS)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init flow/final_image.tcl > $(FLOW_REPORTS)/final_image.log 2>&1
 	test -s $(FLOW_REPORTS)/final.png
 	convert $(FLOW_REPORTS)/final.png -resize 700x -strip -colors 128 PNG8:$(FLOW_REPORTS)/final_small.png

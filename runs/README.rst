@@ -500,6 +500,18 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - 0 router violations, 853,776 um
      - 39,018 (target check)
      - ``r47_base.rst``
+   * - r48
+     - ECO1 on r47: first build (edit, route, trim) with hold -4.1 ps at a
+       new flop and setup -0.03 ps, no sign-off; second build with a 30 ps
+       hold margin at the new flops' D pins, to GDS, views and
+       ``signoff run --record``: SIGNOFF PASS
+     - +1.0 (sign-off)
+     - 0
+     - +1.5 (sign-off)
+     - none
+     - 0 router violations, 861,397 um
+     - 39,035 (target check)
+     - ``r48_eco1.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's

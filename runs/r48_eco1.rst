@@ -57,7 +57,88 @@ change a leaf buffer's master.
 Second build (attempt 2)
 ------------------------
 
-The edit's hold repair now takes a margin of its own for each revision,
-30 ps, since the route took about 27 ps off the edit's placement view of
-this path (``9ffa863``). ``make eco1`` then ran the edit, route, trim,
-final report and GDS again; its results follow below.
+A first try at a fix gave the edit's hold repair a margin of 30 ps for the
+whole design (``9ffa863``): it found 26,172 endpoints below that margin,
+added 91 hold buffers and 313 cells in all, over the specification's 300
+cells a revision, and left the slew guard no budget. That build was
+stopped at the start of its route. The edit now keeps the tree stage's
+10 ps for the design and gives only the D pins of the revision's new flops
+a margin of 30 ps, with up to three RVT BUFx2 beside each flop while its
+setup stays above 60 ps (HOLD MARGIN OF THE NEW FLOPS in ``flow/eco.tcl``,
+``48ccb18``). ``make eco1 FLOW_CORES=8 FLOW_LOCK=/var/cache/drt.lock`` at
+``48ccb18`` ran the edit, route, trim, final report and GDS again from
+07:48 to 09:16 UTC::
+
+   [INFO FLW-0976] u_fold.copy_low\[1\]$_DFFE_PP_/D: 1 hold buffers, hold 41.8 ps, setup 637.8 ps at the placement estimate.
+   [INFO FLW-0976] u_fold.row_low\[1\]$_DFF_P_/D: 3 hold buffers, hold 27.0 ps, setup 113.5 ps at the placement estimate.
+   [INFO FLW-0989] Slew guard: 3 of 3 listed nets split; 230 cells added before it, a budget of 60.
+   [INFO FLW-0975] Cells added 233, removed 97, moved 1, resized 8; 10 spares reused; wires cleared on 298 nets.
+
+The route left 0 violations (59 min 24 s, 39.5 GB peak). The trim::
+
+   [INFO FLW-0991] Functional mode: setup WNS -33.40 ps, hold WNS 1.54 ps.
+   [INFO FLW-0991] Functional mode at the end: setup WNS 0.96 ps, hold WNS 1.54 ps.
+   [INFO FLW-0993] 139 cells took another threshold voltage.
+
+``make views FLOW_VARIANT=eco1 FLOW_CORES=4`` wrote the views; the Liberty
+files are committed in ``99a8b8b`` with the port-arc tables, and the LEF
+and pin order equal the base's.
+
+Sign-off (attempt 2)
+--------------------
+
+``signoff run signoff/pae_slice_eco1.toml --record --out
+build/signoff/eco1-record48`` ran at ``fe373fc`` in the build clone, with
+the Liberty of this build in ``views/eco1`` (the files that ``99a8b8b``
+commits), from 09:06 to 09:37 UTC::
+
+   PASS  equiv        6 of 6 items passed, 185 s
+   PASS  frozen       5 of 5 items passed, 300 s
+   PASS  slack        45 of 45 items passed, 360 s
+   PASS  rtl          7 of 7 items passed, 1856 s
+   figures: ... synth_cells=1.2007e+05 ... wire_length_um=8.614e+05 power_mw=107.62
+     period_ns=0.9375 setup_slack_ns=0.000962 hold_slack_ns=0.001538 ... eco_cells=234
+   SIGNOFF PASS pae_slice_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+Setup is +0.96 ps at SS and hold +1.54 ps at FF. The run wrote ECO1's rows of ``runs/signoff.csv``. The
+mutation check kept its five surviving mutants as notes (lane gate, lane
+normalizer, sum clock gate, lane adder, bank port write_pending), as on
+the base.
+
+Own checks, on the final database and netlist of this build:
+
+- ``scripts/check_targets.tcl``: all ten pass; utilization 48.2% of the L
+  core area, 2.5% SLVT (2,690 of 106,344 cells), 16 chains of 1,205 to
+  1,212 flops on ``core_clk``.
+- ``make -k netlist-checks``: scan shift passes on all 16 chains over
+  1,308 shift cycles, the four-state check passes, and the damaged
+  netlists of both fail as they must.
+
+The picture ``runs/r48_final.png`` was drawn by ``flow/final_image.tcl``
+on the final database and reduced to 700 pixels and 128 colours.
+
+A step that went wrong after the sign-off run had read its inputs
+-------------------------------------------------------------------
+
+``make final-image FLOW_VARIANT=eco1``, started at 09:11 while the sign-off
+run went on, ran the base flow's rules for the variant, since the base
+flow's rule for ``6_final.odb`` was a prerequisite of the picture. It
+synthesized the base RTL over ECO1's ``1_2_yosys.v``, wrote a scan chain
+list over ECO1's, and began floorplan and placement stages in the
+variant's folder before it was stopped; the final database, netlist,
+extraction and GDS of ECO1 were not touched (their dates are 08:49 to
+09:02). The sign-off run's synthesis size and equivalence steps had ended
+at 09:09, before the overwrite. The repair:
+
+- ECO1's synthesis was made again by the stage's own command; it gives
+  120,090 instances, the count that the patch search read from the
+  first synthesis. Its dates were set back before the patch so that
+  ``make`` does not take it as new.
+- The ECO edit was run again into a scratch variant; its database equals
+  ECO1's ``6_0_eco.odb`` byte for byte, and its scan chain list was put
+  back in ECO1's folder. Scan shift on the final netlist with that list
+  passed again on all 16 chains.
+- The stray stage results were removed from the variant's folder.
+
+``make final-image`` now draws the final database that is there and
+builds nothing.
