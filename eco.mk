@@ -104,7 +104,12 @@ ECO_PATCH_ARGS ?= --cec-rounds 60
 # u_regs.rsp_data[8] and [9] for 8 rounds without an end; with 16 kept it
 # ended at round 12 with 171 gates and 13 flops, proved by ABC cec.
 eco1_PATCH_EXTRA = --cec-keep 16
-eco2_PATCH_EXTRA = --rectify-register u_regs.drop_held --cec-keep 16 --join-endpoints --absorb-joins
+# ECO2's search draws its random words from seed 2: against ECO1's final
+# netlist on r47 (r48), seed 1 reached ABC cec round 7 at
+# u_regs.rsp_data[16] and did not settle within its 12 iterations, though the
+# endpoint check and ABC cec of that round both passed; seed 2 ended at round
+# 7 with 202 gates and 19 flops, proved by ABC cec.
+eco2_PATCH_EXTRA = --rectify-register u_regs.drop_held --cec-keep 16 --join-endpoints --absorb-joins --seed 2
 
 # Slew margin (percent) of the edit's design repair. Placement parasitics
 # read the net into u_regs.drop_held's D pin at 293 ps in r26's edit, and the
