@@ -142,3 +142,18 @@ at 09:09, before the overwrite. The repair:
 
 ``make final-image`` now draws the final database that is there and
 builds nothing.
+
+The build clone's copy of ``runs/signoff.csv``, into which the first run
+wrote ECO1's figures, was lost with the clone before it was committed. After
+the repair, ``signoff run signoff/pae_slice_eco1.toml --record --out
+build/signoff/eco1-record48b`` ran again at ``ef7747a`` in a new clone on
+the same build folder (14:58 to 15:46 UTC) and gave the same verdict and
+figures::
+
+   figures: ... synth_cells=1.2007e+05 ... wire_length_um=8.614e+05 power_mw=107.62
+     period_ns=0.9375 setup_slack_ns=0.000962 hold_slack_ns=0.001538 ... eco_cells=234
+   SIGNOFF PASS pae_slice_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+Its synthesis size equals the first run's, so the synthesis made again
+counts as the first did. ECO1's rows of ``runs/signoff.csv`` come from
+this second run.

@@ -16,20 +16,20 @@ pae_slice,timed_endpoints,99872
 pae_slice,wire_length_um,853776
 pae_slice_eco1,bench_fold_cycles_per_point,1
 pae_slice_eco1,bench_lane_cycles_per_point,8
-pae_slice_eco1,cell_area_um2,16122.9
+pae_slice_eco1,cell_area_um2,16236.5
 pae_slice_eco1,core_area_um2,99442.7
 pae_slice_eco1,die_area_um2,102207
-pae_slice_eco1,eco_cells,292
+pae_slice_eco1,eco_cells,234
 pae_slice_eco1,excepted_endpoints,504
 pae_slice_eco1,exceptions,12
-pae_slice_eco1,hold_slack_ns,0.001125
+pae_slice_eco1,hold_slack_ns,0.001538
 pae_slice_eco1,max_delays_ns,0.9375
 pae_slice_eco1,period_ns,0.9375
-pae_slice_eco1,power_mw,107.18
-pae_slice_eco1,setup_slack_ns,0.001756
-pae_slice_eco1,synth_cells,120839
-pae_slice_eco1,timed_endpoints,99927
-pae_slice_eco1,wire_length_um,856557
+pae_slice_eco1,power_mw,107.623
+pae_slice_eco1,setup_slack_ns,0.000962
+pae_slice_eco1,synth_cells,120074
+pae_slice_eco1,timed_endpoints,99937
+pae_slice_eco1,wire_length_um,861397
 pae_slice_eco2,bench_fold_cycles_per_point,1
 pae_slice_eco2,bench_lane_cycles_per_point,8
 pae_slice_eco2,cell_area_um2,16148
