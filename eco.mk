@@ -120,7 +120,10 @@ eco2_PATCH_EXTRA = --rectify-register u_regs.drop_held --cec-keep 16 --join-endp
 # 327.8 ps at SS (sign-off of r39's first build), so ECO1 takes the same
 # margin.
 eco1_SLEW_MARGIN = 20
-eco2_SLEW_MARGIN = 20
+# ECO2 on ECO1 of r48 has no room for that margin: its patch is 248 gates
+# and 19 flops, and the margin's 29 buffers on 13 nets took the edit to 308
+# cells added (r49); with no margin the edit adds 292 and moves 6.
+eco2_SLEW_MARGIN = 0
 
 # Slew guard (flow/eco_slew_guard.tcl, and SLEW GUARD in flow/eco.tcl). The
 # ECO route gives every signal net new wires, and between the base of r37

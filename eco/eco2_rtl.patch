@@ -69,7 +69,7 @@
  
    for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
      always_ff @(posedge clk) begin
-@@ -170,6 +174,38 @@
+@@ -170,6 +174,41 @@
      end
    end
  
@@ -78,10 +78,13 @@
 +  // is then added, so no drop is lost. The count is formed as the count with
 +  // this cycle's drop, and the clear then selects 0 or 1 in its place, which
 +  // is the same function and keeps the command decode out of the increment.
++  // The count with the drop is kept as a net through synthesis: left free,
++  // ABC folded the late command decode and the saturation test into the
++  // carry chain, 13 gates before the flop.
 +  logic        write_drops;
 +  logic        dropped;
 +  logic [15:0] drop_count;
-+  logic [15:0] drop_next;                   // count with this cycle's drop
++  (* keep *) logic [15:0] drop_next;        // count with this cycle's drop
 +
 +  assign write_drops = take_write && cmd_addr == REG_MISS_DROPS;
 +  assign drop_next = drop_held && drop_count != '1 ? drop_count + 1'b1 : drop_count;
@@ -108,7 +111,7 @@
    // READ MUX
    logic [31:0] read_value;
  
-@@ -190,6 +226,7 @@
+@@ -190,6 +229,7 @@
        REG_ISSUE_WAIT: read_value = counters[3];
        REG_ISSUED: read_value = counters[4];
        REG_REPLACED: read_value = counters[5];
