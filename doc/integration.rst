@@ -13,12 +13,11 @@ in the plan.
 Each figure below names the run that measured it. Run r47 is the current
 base design, on the registers that clear the map once after a core reset,
 laid out from an empty build folder (r46) and trimmed again (r47), and
-signed off with the committed views of ``views/``. Run r37 is release
-1.1's base, on the same clock tree settings, built stage by stage from
-r33's tree (r35's routes, r37's repair stage and trim). Revision 2 is run
-r41 and revision 3 run r42, both of release 1.1, remade on r37 in turn,
-each signed off with its committed views; they have not yet been remade
-on r47. Run r29 is release 1.0's base, built by ``make signoff-base`` from a clean
+signed off with the committed views of ``views/``. Revision 2 is run
+r48, made on r47, and revision 3 run r49, made on r48, each signed off
+with its committed views. Run r37 is release 1.1's base, on the same clock
+tree settings, built stage by stage from r33's tree (r35's routes, r37's
+repair stage and trim). Run r29 is release 1.0's base, built by ``make signoff-base`` from a clean
 checkout; its layout,
 views and sign-off figures equal those of run r22, which was made stage by
 stage (r18's layout, r20's repair stage and r22's threshold-voltage trim).
@@ -154,11 +153,10 @@ r37's within 2 ps, but its latest ``core_clk`` registers are 21 ps later at
 SS and ``fab_clk`` comes about 3 ps later. r47 differs from r46 by one leaf
 buffer of bank 2's read-port tree, taken from SLVT to RVT by the trim.
 The pins, the outline and the LEF are those of release 1.0. The revisions
-of release 1.1 were made on r37, and their reports read within 5 ps of it:
-revision 2 (r41) 384.7 / 435.3 / 509.7 ps at SS and 271.8 / 312.2 /
-387.4 ps at FF (minimum / mean / maximum), revision 3 (r42) 383.8 / 435.9 /
-508.6 ps and 270.9 / 312.7 / 386.5 ps. The revisions have not yet been
-made on r47.
+keep r47's tree, and their reports read within 2 ps of it: revision 2
+(r48) 387.3 / 432.4 / 526.9 ps at SS and 273.2 / 312.3 / 404.6 ps at FF
+(minimum / mean / maximum), revision 3 (r49) 387.4 / 432.9 / 527.6 ps
+and 273.2 / 312.5 / 405.0 ps.
 
 The port budgets below count from the block's mean arrival. The top must
 therefore deliver each clock to the block's pin earlier than to its own
@@ -244,8 +242,7 @@ pin gate directly, so its views are not those of the base design.
 The Liberty views give the arcs at the pins, relative to an ideal edge at
 the block's clock pin, so they contain the insertion delay. The tables
 below are generated from the committed views of the base (run r47) and of
-release 1.1's revisions 2 (run r41) and 3 (run r42), made on release
-1.1's base r37, by ``make port-arcs``; each range
+revisions 2 (run r48) and 3 (run r49) by ``make port-arcs``; each range
 spans the bits of a port and its rise and fall arcs, and the outputs are
 taken at 10 fF. The clock pins' rows are the views' insertion-delay arcs,
 which include the rise and fall of the clock at the pin. A setup arc below
@@ -403,18 +400,16 @@ full.
 The ECOs keep the outline, pins, macros, power grid and clock tree, so the
 LEF and the pin order are those of the base. The netlist, SPEF, GDS and
 Liberty views change. The new flops sit in fold and regs on ungated
-``core_clk`` leaves, away from the port registers, so the port arcs should
-move little. The views of revision 2 (run r41) are committed under
-``views/eco1`` and those of revision 3 (run r42) under ``views/eco2``; both
-are release 1.1's, on the registers before the mend, and are replaced
-when each revision is remade on r47:
+``core_clk`` leaves, away from the port registers, so the port arcs move
+only with the route. The views of revision 2 (run r48) are committed under
+``views/eco1`` and those of revision 3 (run r49) under ``views/eco2``:
 their LEF and pin order equal the base's, and their Liberty differs from
 the base's in the cell area and in port arcs and pin capacitances that each
-revision's route moved, by at most 6.0 ps at SS and 4.9 ps at FF in
-revision 2 and 9.1 and 5.6 ps in revision 3 (table above). Inside the
-block, hold at FF from ``res_ready`` into its pin register has +13.3 ps in
-revision 2 (run r41), against +12.5 ps in the base (run r37); release 1.0
-missed it by 3.3, 3.0 and 3.4 ps.
+revision's route moved. The ends of a port's range in the tables above
+move by at most 15.4 ps at SS and 8.1 ps at FF in revision 2 (the clock to
+output of ``res_data``) and by at most 4.4 ps at SS and FF in revision 3
+(the clock to output of ``scan_out``), since each revision's ECO route lays
+every net again.
 
 The fabric
 ==========

@@ -512,6 +512,18 @@ um2, and the area is that of the placed cells, taps and SRAMs.
      - 0 router violations, 861,397 um
      - 39,035 (target check)
      - ``r48_eco1.rst``
+   * - r49
+     - ECO2 on r48: build 1 stopped at the edit (setup -92.7 ps at the
+       placement estimate), build 2 stopped at the edit (308 cells); build 3
+       with ``drop_next`` kept and no slew margin to GDS, views and
+       ``signoff run --record``: SIGNOFF PASS
+     - +1.4 (sign-off)
+     - 0
+     - +1.5 (sign-off)
+     - none
+     - 0 router violations, 871,359 um
+     - 39,061 (target check)
+     - ``r49_eco2.rst``
 
 WNS and TNS are those of ``core_clk``. ``fab_clk`` had more than 150 ps of
 setup slack in every run up to r07. From r08 on, the figures are the flow's

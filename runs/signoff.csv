@@ -32,17 +32,17 @@ pae_slice_eco1,timed_endpoints,99937
 pae_slice_eco1,wire_length_um,861397
 pae_slice_eco2,bench_fold_cycles_per_point,1
 pae_slice_eco2,bench_lane_cycles_per_point,8
-pae_slice_eco2,cell_area_um2,16148
+pae_slice_eco2,cell_area_um2,16262.7
 pae_slice_eco2,core_area_um2,99442.7
 pae_slice_eco2,die_area_um2,102207
-pae_slice_eco2,eco_cells,275
+pae_slice_eco2,eco_cells,298
 pae_slice_eco2,excepted_endpoints,504
 pae_slice_eco2,exceptions,12
-pae_slice_eco2,hold_slack_ns,0.001278
+pae_slice_eco2,hold_slack_ns,0.001481
 pae_slice_eco2,max_delays_ns,0.9375
 pae_slice_eco2,period_ns,0.9375
-pae_slice_eco2,power_mw,107.232
-pae_slice_eco2,setup_slack_ns,0.001008
-pae_slice_eco2,synth_cells,120796
-pae_slice_eco2,timed_endpoints,100022
-pae_slice_eco2,wire_length_um,864236
+pae_slice_eco2,power_mw,107.686
+pae_slice_eco2,setup_slack_ns,0.001389
+pae_slice_eco2,synth_cells,120529
+pae_slice_eco2,timed_endpoints,100032
+pae_slice_eco2,wire_length_um,871359
