@@ -32,6 +32,14 @@ barrier rules and the fold order of points make that order exact. It holds:
 * the register map, the read answers and every counter except
   ``ISSUE_WAIT``, whose value depends on cycle timing
 
+The model takes only widths and the entry and lane job layouts from the RTL
+package (``rtl/pae_pkg.sv``). The packet kinds, the register addresses and
+the count limit of 1,023 are the model's own, from the interface document
+(sections Packets and Records), the register document (section Register
+map) and the fold document, and the bench takes them from the model. A fault
+in one of these codes in the RTL package therefore reaches the comparison at
+the ports (section Faults in the RTL package below).
+
 The eight worked cases of the lane document run through the model at the
 start of the geometry run, and the run fails if sigma2, E, L, the normal,
 the distance or the outcome differs from the table.
@@ -920,13 +928,53 @@ Verilator build did not finish under our 4 GB budget, and it was dropped,
 because a fault in the model cannot show the directed reads with fixed
 expected values failing.
 
-After the checks of the Mutants section were added to the base bench, the
-four patches still applied to a copy in the order of ``eco.mk`` without fuzz.
-The last three hunks of the revision 2 bench moved by 125 lines and the
-later bench hunks of revision 3 by 127 to 146 lines, against 2 to 21 before. The
-twelve runs of revision 3 then passed in our own Verilator build of that
-copy, with the flags of the sign-off bench check. Revision 2 and the
-sign-off checks of both revisions were not run again on that bench.
+The bench and model hunks of the four patches are made against the current
+base bench and apply in the order of ``eco.mk`` without fuzz or offset.
+Revision 2's model hunk imports ``THRESHOLD_W``, the one width that the
+revision adds to the RTL package.
+
+Faults in the RTL package
+=========================
+
+The bench used to take the packet kinds, the register addresses and the
+count limit from the RTL package. A fault in one of them then changed the
+design and the model alike, and no run could show it. The fault below moves
+EPOCH to the address of COMMAND in ``rtl/pae_pkg.sv``::
+
+    localparam logic [7:0] REG_EPOCH = 8'h08;   // 8'h09 in the register map
+
+It was put into copies of the project outside its folder: the base in a
+clone, and each revision in the patched copy that make builds in
+``build/eco``. ``signoff run --only lock,design,bench -j 4`` (``-j 3`` for
+the revisions) ran on each copy with its own output folder. The lock check
+was not applicable outside the project's folder.
+
+.. list-table:: EPOCH at 0x08 in the RTL package (``--only lock,design,bench``)
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Copy
+     - Bench items
+     - Failing runs
+   * - base, with the bench of ``f4e71ee`` (codes from the RTL package)
+     - 16 of 16 passed
+     - none
+   * - base, with the bench of the Reference model section
+     - 8 of 16 passed
+     - random seeds 1 and 2, banks, config, maint, resets seeds 3 and 4,
+       cases (48 errors)
+   * - revision 2, with its bench on the same
+     - 8 of 16 passed
+     - the same runs, with cases,threshold (103 errors)
+   * - revision 3, with its bench on the same
+     - 8 of 16 passed
+     - the same runs, with cases,threshold,drops (103 errors)
+
+With the fault a read of 0x09 answers 0 and a read of 0x08 answers the
+epoch. The first error of each failing run is one of the two after an epoch
+advance: in the config run a read of EPOCH answers 0 where the model gives
+1, and in the random run with seed 1 a read of COMMAND answers 4 where the
+model gives 0. The workload, geometry, stalls and transfer runs passed.
 
 Not checked
 ===========
@@ -940,3 +988,7 @@ Not checked
   release above, and the shift is simulated on the netlist.
 * The revision 3 faults that were built but not run (a hit or an
   associate-only point counted as a drop).
+* A fault in a width of the RTL package (for example ``STAMP_W``) or in the
+  entry and lane job layouts, which the bench still takes from the package.
+  No run was made with such a fault; where the model reads the same width it
+  changes with the design, so such a fault is not certain to show.

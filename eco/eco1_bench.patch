@@ -11,7 +11,7 @@
    "spec": "doc/plan.rst",
 --- a/tb/pae_slice_tb.sv
 +++ b/tb/pae_slice_tb.sv
-@@ -16,6 +16,9 @@
+@@ -25,6 +25,9 @@
    // An idle slice answers 8 or 9 core cycles after taking a read, far below the 256 of a map clear
    localparam int FIRST_ANSWER_CORE_CYCLES = 16;
  
@@ -21,7 +21,7 @@
    // CLOCKS
    real    core_period;
    real    fab_period;
-@@ -137,8 +140,8 @@
+@@ -146,8 +149,8 @@
        REG_ISSUE_WAIT: return observed[31:0] >= state.issued;
        REG_IDENT: begin
          if (ident_seen)
@@ -32,7 +32,7 @@
        end
        default: return observed[31:0] == expected[31:0];
      endcase
-@@ -369,6 +372,8 @@
+@@ -378,6 +381,8 @@
    bit  core_reset_seen;
    int  reset_fab_edges;                         // fab edges since a reset asserted
    int  marker_pending;                          // 2 core reset, 1 fab reset
@@ -41,7 +41,7 @@
  
    function automatic logic [PACKET_W-1:0] junk();
      return {$urandom, $urandom, $urandom};
-@@ -567,9 +572,23 @@
+@@ -576,9 +581,23 @@
      if (core) begin
        core_release_cycle = core_cycle;
        core_reset_seen = 1;
@@ -65,7 +65,7 @@
    // in_ready must rise within its bound after a release
    task automatic check_rise(bit core);
      longint start;
-@@ -932,6 +951,14 @@
+@@ -941,6 +960,14 @@
      end
    endfunction
  
@@ -80,7 +80,7 @@
    task automatic test_workload();
      logic [31:0] wait_before;
      logic [31:0] issued_before;
-@@ -971,7 +998,7 @@
+@@ -980,7 +1007,7 @@
      fold_figure = real'(last_answer[REG_ISSUE_WAIT] - wait_before) / real'(issued);
      if (issued != 600)
        fail($sformatf("%0d points issued in the fold stream of 600", issued));
@@ -89,7 +89,7 @@
  
      // LANE RATE
      make_pool(16);
-@@ -1000,7 +1027,7 @@
+@@ -1009,7 +1036,7 @@
        fail($sformatf("lane burst gave %0d records of %0d", record_cycle.size(), burst));
      end else begin
        lane_figure = real'(lanes) * real'(record_cycle[first + span] - record_cycle[first]) / real'(span);
@@ -98,7 +98,7 @@
      end
  
      // SUSTAINED MIX
-@@ -2616,10 +2643,385 @@
+@@ -2625,10 +2652,385 @@
        fail("test mode did not shorten the core reset release");
    endtask
  
@@ -484,7 +484,7 @@
  
    task automatic finish();
      if (errors == 0 && (tx_queue.size() != 0 || accepted.size() != 0 || seen.size() != 0))
-@@ -2678,6 +3080,8 @@
+@@ -2687,6 +3089,8 @@
      ready_before = 1'b1;
      capture_port = 0;
      late_transfers = 0;
@@ -493,7 +493,7 @@
  
      test_mode = 1'b0;
      scan_en = 1'b0;
-@@ -2713,25 +3117,44 @@
+@@ -2722,25 +3126,44 @@
      plan.lanes = lanes;
      $display("NOTE LANES %0d", lanes);
  

@@ -403,7 +403,15 @@
      .sweep_start    (sweep_start),
 --- a/tb/pae_ref_model.sv
 +++ b/tb/pae_ref_model.sv
-@@ -348,6 +348,7 @@
+@@ -15,6 +15,7 @@
+   import pae_pkg::COUNT_W;
+   import pae_pkg::S1_W;
+   import pae_pkg::S2_W;
++  import pae_pkg::THRESHOLD_W;
+   import pae_pkg::entry_t;
+   import pae_pkg::lane_job_t;
+ 
+@@ -402,6 +403,7 @@
      logic [15:0]        plane_gate;
      logic [23:0]        dist_gate;
      logic [STAMP_W-1:0] age_limit;
@@ -411,7 +419,7 @@
      logic [STAMP_W-1:0] epoch;
  
      logic [31:0] points_in;
-@@ -388,6 +389,7 @@
+@@ -442,6 +444,7 @@
        plane_gate = 16'h0100;
        dist_gate = 24'h000400;
        age_limit = 15'd16;
@@ -419,7 +427,7 @@
        epoch = '0;
        points_in = '0;
        slice_drops = '0;
-@@ -432,6 +434,7 @@
+@@ -486,6 +489,7 @@
          REG_PLANE_GATE: plane_gate = data[15:0];
          REG_DIST_GATE: dist_gate = data[23:0];
          REG_AGE_LIMIT: age_limit = data[14:0];
@@ -427,7 +435,7 @@
          REG_COMMAND: begin
            if (data[1]) epoch = epoch + 1'b1;
            if (data[0]) clear_map();
-@@ -449,8 +452,9 @@
+@@ -503,8 +507,9 @@
          REG_PLANE_GATE: return 32'(plane_gate);
          REG_DIST_GATE: return 32'(dist_gate);
          REG_AGE_LIMIT: return 32'(age_limit);
@@ -438,7 +446,7 @@
          REG_POINTS_IN: return points_in;
          REG_SLICE_DROPS: return slice_drops;
          REG_RESERVED_DROPS: return reserved_drops;
-@@ -495,7 +499,8 @@
+@@ -549,7 +554,8 @@
            entry.sxz = entry.sxz + S2_W'(v.ox * v.oz);
            entry.syz = entry.syz + S2_W'(v.oy * v.oz);
          end

@@ -11,7 +11,7 @@
    "spec": "doc/plan.rst",
 --- a/tb/pae_ref_model.sv
 +++ b/tb/pae_ref_model.sv
-@@ -360,6 +360,13 @@
+@@ -415,6 +415,13 @@
      logic [31:0] plane_fails;
      logic [31:0] dist_fails;
      logic [31:0] records;
@@ -25,7 +25,7 @@
      logic        dropped;
      logic [15:0] drop_count;
  
-@@ -390,6 +397,8 @@
+@@ -445,6 +452,8 @@
      endfunction
  
      function void core_reset();
@@ -34,7 +34,7 @@
        voxel_shift = 5'd10;
        slice_id = '0;
        min_points = 10'd5;
-@@ -415,6 +424,56 @@
+@@ -470,6 +479,56 @@
        clear_map();
      endfunction
  
@@ -91,7 +91,7 @@
      function logic [STAMP_W-1:0] age_of(entry_t entry);
        return epoch - entry.stamp;
      endfunction
-@@ -585,9 +644,13 @@
+@@ -640,9 +699,13 @@
            if (v.slice != slice_id)
              slice_drops = slice_drops + 1'b1;
            else
@@ -109,7 +109,7 @@
            answer[95:94] = KIND_RESPONSE;
 --- a/tb/pae_slice_tb.sv
 +++ b/tb/pae_slice_tb.sv
-@@ -17,7 +17,7 @@
+@@ -26,7 +26,7 @@
    localparam int FIRST_ANSWER_CORE_CYCLES = 16;
  
    // REVISION
@@ -118,7 +118,7 @@
  
    // CLOCKS
    real    core_period;
-@@ -138,6 +138,7 @@
+@@ -147,6 +147,7 @@
        return 0;
      case (expected[87:80])
        REG_ISSUE_WAIT: return observed[31:0] >= state.issued;
@@ -126,7 +126,7 @@
        REG_IDENT: begin
          if (ident_seen)
            return observed[31:0] == {16'h50AE, REVISION, 8'(lanes)};
-@@ -333,6 +334,9 @@
+@@ -342,6 +343,9 @@
  
    function automatic void close_segment(logic [PACKET_W-1:0] answer);
      seen = {};
@@ -136,7 +136,7 @@
      last_answer[answer[87:80]] = answer[31:0];
      answer_log[answer[87:80]].push_back(answer[31:0]);
      if (answer[87:80] == REG_IDENT && !ident_seen) begin
-@@ -2752,6 +2756,8 @@
+@@ -2761,6 +2765,8 @@
      int  early;
      int  reached;
      bit  replace;
@@ -145,7 +145,7 @@
  
      set_pair(a, b);
      v = voxel_of(a);
-@@ -2763,6 +2769,7 @@
+@@ -2772,6 +2778,7 @@
        send_point(a, ox, oy, oz, 1, 0);
      end
      read_now(REG_REPLACED, earlier);
@@ -153,7 +153,7 @@
      if (distance == 0) begin
        send_point(b, 10, 20, 30, 1, 0);
      end else begin
-@@ -2798,6 +2805,10 @@
+@@ -2807,6 +2814,10 @@
        expect_entry(b, 1, $sformatf("B at threshold %0d on count %0d", threshold, count));
      else
        expect_entry(a, count, $sformatf("B at threshold %0d on count %0d", threshold, count));
@@ -164,7 +164,7 @@
  
      // The resident voxel answers an associating point, the other gives no job
      jobs_now(jobs[0]);
-@@ -2930,12 +2941,14 @@
+@@ -2939,12 +2950,14 @@
      write_reg(REG_REPLACE_THRESHOLD, 15);
      for (int i = 0; i < 3; i++)
        send_point(a, 50 + 60 * i, 80, 120, 1, 0);
@@ -179,7 +179,7 @@
      send_point(a, 70, 70, 70, 0, 1);
      jobs_now(jobs[2]);
      if (later != earlier || jobs[1] != jobs[0] || jobs[2] - jobs[1] != 32'd1)
-@@ -2988,6 +3001,442 @@
+@@ -2997,6 +3010,442 @@
      expect_register(REG_REPLACE_THRESHOLD, 32'd0, "threshold after a core reset");
    endtask
  
@@ -622,7 +622,7 @@
    // MAIN
    string  test;
    string  tests[$];
-@@ -2996,7 +3445,7 @@
+@@ -3005,7 +3454,7 @@
    int     base_tests;
  
    function automatic bit revision_case(string name);
@@ -631,7 +631,7 @@
    endfunction
  
    task automatic run_test(string name);
-@@ -3012,6 +3461,7 @@
+@@ -3021,6 +3470,7 @@
        "transfer": test_transfer();
        "cases": test_cases();
        "threshold": test_threshold();
@@ -639,7 +639,7 @@
        default: fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -3024,6 +3474,9 @@
+@@ -3033,6 +3483,9 @@
    endtask
  
    task automatic finish();

@@ -147,7 +147,7 @@
      .evt_dist_fail  (evt_dist_fail),
 --- a/tb/pae_ref_model.sv
 +++ b/tb/pae_ref_model.sv
-@@ -360,6 +360,13 @@
+@@ -415,6 +415,13 @@
      logic [31:0] plane_fails;
      logic [31:0] dist_fails;
      logic [31:0] records;
@@ -161,7 +161,7 @@
  
      bit          last_job;               // the last packet gave a lane job
      lane_result_t last_lane;
-@@ -400,6 +407,10 @@
+@@ -455,6 +462,10 @@
        plane_fails = '0;
        dist_fails = '0;
        records = '0;
@@ -172,7 +172,7 @@
        last_job = 0;
        clear_map();
      endfunction
-@@ -435,6 +446,10 @@
+@@ -490,6 +501,10 @@
          REG_DIST_GATE: dist_gate = data[23:0];
          REG_AGE_LIMIT: age_limit = data[14:0];
          REG_REPLACE_THRESHOLD: replace_threshold = data[3:0];
@@ -183,7 +183,7 @@
          REG_COMMAND: begin
            if (data[1]) epoch = epoch + 1'b1;
            if (data[0]) clear_map();
-@@ -454,12 +469,13 @@
+@@ -509,12 +524,13 @@
          REG_AGE_LIMIT: return 32'(age_limit);
          REG_REPLACE_THRESHOLD: return 32'(replace_threshold);
          REG_EPOCH: return 32'(epoch);
@@ -198,7 +198,7 @@
          REG_COUNT_FAILS: return count_fails;
          REG_PLANE_FAILS: return plane_fails;
          REG_DIST_FAILS: return dist_fails;
-@@ -483,6 +499,10 @@
+@@ -538,6 +554,10 @@
        entry = map[v.bank][v.index];
        hit = entry.valid && entry.tag == v.tag;
        kept = hit;
@@ -209,7 +209,7 @@
  
        // Fold
        if (fold && hit) begin
-@@ -516,6 +536,9 @@
+@@ -571,6 +591,9 @@
          entry.syz = S2_W'(v.oy * v.oz);
          replaced = replaced + 1'b1;
          kept = 1;

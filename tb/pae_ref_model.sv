@@ -1,5 +1,59 @@
 package pae_ref_model;
-  import pae_pkg::*;
+  // The model takes only widths and the entry and lane job layouts from the
+  // RTL package. The packet kinds, the register addresses and the count limit
+  // are its own, below, so that a fault in the RTL package's codes shows at
+  // the ports.
+  import pae_pkg::PACKET_W;
+  import pae_pkg::PTAG_W;
+  import pae_pkg::BANKS;
+  import pae_pkg::BANK_W;
+  import pae_pkg::INDEX_W;
+  import pae_pkg::SLICE_W;
+  import pae_pkg::VTAG_W;
+  import pae_pkg::OFFSET_W;
+  import pae_pkg::STAMP_W;
+  import pae_pkg::COUNT_W;
+  import pae_pkg::S1_W;
+  import pae_pkg::S2_W;
+  import pae_pkg::entry_t;
+  import pae_pkg::lane_job_t;
+
+  // PACKET KINDS
+  // Interface document, sections Packets and Records
+  localparam logic [1:0] KIND_POINT = 2'd0;
+  localparam logic [1:0] KIND_WRITE = 2'd1;
+  localparam logic [1:0] KIND_READ = 2'd2;
+  localparam logic [1:0] KIND_RESERVED = 2'd3;
+  localparam logic [1:0] KIND_RESIDUAL = 2'd0;
+  localparam logic [1:0] KIND_RESPONSE = 2'd1;
+
+  // REGISTER MAP
+  // Registers and output document, section Register map
+  localparam logic [7:0] REG_VOXEL_SHIFT = 8'h00;
+  localparam logic [7:0] REG_SLICE_ID = 8'h01;
+  localparam logic [7:0] REG_MIN_POINTS = 8'h02;
+  localparam logic [7:0] REG_PLANE_GATE = 8'h03;
+  localparam logic [7:0] REG_DIST_GATE = 8'h04;
+  localparam logic [7:0] REG_AGE_LIMIT = 8'h05;
+  localparam logic [7:0] REG_REPLACE_THRESHOLD = 8'h06;
+  localparam logic [7:0] REG_COMMAND = 8'h08;
+  localparam logic [7:0] REG_EPOCH = 8'h09;
+  localparam logic [7:0] REG_IDENT = 8'h0A;
+  localparam logic [7:0] REG_POINTS_IN = 8'h10;
+  localparam logic [7:0] REG_SLICE_DROPS = 8'h11;
+  localparam logic [7:0] REG_RESERVED_DROPS = 8'h12;
+  localparam logic [7:0] REG_ISSUE_WAIT = 8'h13;
+  localparam logic [7:0] REG_ISSUED = 8'h14;
+  localparam logic [7:0] REG_REPLACED = 8'h15;
+  localparam logic [7:0] REG_MISS_DROPS = 8'h16;
+  localparam logic [7:0] REG_COUNT_FAILS = 8'h17;
+  localparam logic [7:0] REG_PLANE_FAILS = 8'h18;
+  localparam logic [7:0] REG_DIST_FAILS = 8'h19;
+  localparam logic [7:0] REG_RECORDS = 8'h1A;
+
+  // COUNT LIMIT
+  // Fold document: an entry's count saturates at 1,023
+  localparam logic [9:0] COUNT_MAX = 10'd1023;
 
   // HASH
   localparam logic [33:0] HASH_CX = 34'h2_2100_0001;

@@ -1,7 +1,16 @@
 `timescale 1ns/1fs
 
 module pae_slice_tb;
-  import pae_pkg::*;
+  // Widths and layouts from the RTL package; packet kinds, register
+  // addresses and the count limit from the reference model
+  import pae_pkg::PACKET_W;
+  import pae_pkg::PTAG_W;
+  import pae_pkg::BANKS;
+  import pae_pkg::COUNT_W;
+  import pae_pkg::S1_W;
+  import pae_pkg::S2_W;
+  import pae_pkg::entry_t;
+  import pae_pkg::lane_job_t;
   import pae_ref_model::*;
 
   // RESET TIMING
