@@ -936,10 +936,10 @@ revision adds to the RTL package.
 Faults in the RTL package
 =========================
 
-The bench used to take the packet kinds, the register addresses and the
-count limit from the RTL package. A fault in one of them then changed the
-design and the model alike, and no run could show it. The fault below moves
-EPOCH to the address of COMMAND in ``rtl/pae_pkg.sv``::
+The bench compares the design with the model's own packet kinds, register
+addresses and count limit (section Reference model), so a fault in one of
+these codes in the RTL package changes the design and not the model. The
+fault below moves EPOCH to the address of COMMAND in ``rtl/pae_pkg.sv``::
 
     localparam logic [7:0] REG_EPOCH = 8'h08;   // 8'h09 in the register map
 
@@ -949,24 +949,21 @@ clone, and each revision in the patched copy that make builds in
 the revisions) ran on each copy with its own output folder. The lock check
 was not applicable outside the project's folder.
 
-.. list-table:: EPOCH at 0x08 in the RTL package (``--only lock,design,bench``)
+.. list-table:: EPOCH at 0x08 in the RTL package, bench of ``377471d`` (``--only lock,design,bench``)
    :header-rows: 1
    :widths: 30 30 40
 
    * - Copy
      - Bench items
      - Failing runs
-   * - base, with the bench of ``f4e71ee`` (codes from the RTL package)
-     - 16 of 16 passed
-     - none
-   * - base, with the bench of the Reference model section
+   * - base
      - 8 of 16 passed
      - random seeds 1 and 2, banks, config, maint, resets seeds 3 and 4,
        cases (48 errors)
-   * - revision 2, with its bench on the same
+   * - revision 2
      - 8 of 16 passed
      - the same runs, with cases,threshold (103 errors)
-   * - revision 3, with its bench on the same
+   * - revision 3
      - 8 of 16 passed
      - the same runs, with cases,threshold,drops (103 errors)
 

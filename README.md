@@ -12,7 +12,7 @@
 | ECO1 | r48, on r47 | SIGNOFF PASS at `ef7747a`, 30 checks pass | pass |
 | ECO2 | r49, on r48 | SIGNOFF PASS at `12ab69f`, 30 checks pass | pass |
 
-The figures in this README and in `runs/signoff.csv` come from these three runs. The bench changed after them (`377471d`: its own packet kinds, register addresses and count limit); on that bench `signoff run --only lock,design,bench,coverage,mutants` passed on all three levels with the same coverage and mutant figures, and the full sign-off runs were not repeated, since no RTL, constraint or layout input changed (the patched RTL of both revisions is byte for byte the same). The levels were built by their stage targets (`make gds`, the trim, `make eco1`, `make eco2`) in one build clone and signed off one by one; `make signoff` from a clean checkout and `signoff run --release` were not run on them. Run records: `runs/r45_base.rst` to `runs/r49_eco2.rst`.
+The figures in this README and in `runs/signoff.csv` come from these three runs. These runs used the bench as it was before `377471d`, which gives the bench its own packet kinds, register addresses and count limit; on the current bench `signoff run --only lock,design,bench,coverage,mutants` passed on all three levels with the same coverage and mutant figures, and the full sign-off runs were not repeated, since no RTL, constraint or layout input changed (the patched RTL of both revisions is byte for byte the same). The levels were built by their stage targets (`make gds`, the trim, `make eco1`, `make eco2`) in one build clone and signed off one by one; `make signoff` from a clean checkout and `signoff run --release` were not run on them. Run records: `runs/r45_base.rst` to `runs/r49_eco2.rst`.
 
 What main holds beyond release 1.1 (`v1.1`):
 
@@ -23,7 +23,7 @@ What main holds beyond release 1.1 (`v1.1`):
 - ECO1's patch search keeps its last 16 counterexamples, as ECO2's does, and ECO2's draws its words from seed 2 (`eco.mk`); the ECO edit gives the D pins of a revision's new flops a hold margin of 30 ps (`flow/eco.tcl`, `48ccb18`).
 - ECO2's RTL patch keeps the count with the drop (`drop_next`) as a net through synthesis, so that the command decode enters two gates before the count flops, and ECO2's edit takes no slew margin, so that it fits the 300 cells (`12ab69f`).
 - `make final-image` draws the final database that is there and builds nothing.
-- The bench takes only widths and the entry and lane job layouts from the RTL package; the packet kinds, the register addresses and the count limit are the reference model's own, from the interface, register and fold documents (`377471d`). A fault that moves `EPOCH` to 0x08 in the RTL package passed all 16 bench items before and now fails 8 of 16 on the base and on both revisions (Verification, section Faults in the RTL package).
+- The bench takes only widths and the entry and lane job layouts from the RTL package; the packet kinds, the register addresses and the count limit are the reference model's own, from the interface, register and fold documents (`377471d`). A fault that moves `EPOCH` to 0x08 in the RTL package fails 8 of the 16 bench items on the base and on both revisions (Verification, section Faults in the RTL package).
 
 No script or patch of an earlier ECO or metal change is left unused by the current layouts.
 
