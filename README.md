@@ -69,7 +69,7 @@ Closed:
 - The ECO flow: patch search against the start's final netlist, proved by ABC cec; edit with the slew guard (row E12) and the new flops' hold margin; full ECO route with 0 router violations; trim; views. Each revision keeps its start's clock tree (`frozen` passes).
 - Hand-off views of the three levels: LEF, Liberty and pin order committed (`views/`), and the Integration notes.
 - Release 1.1 (`v1.1`, `0717834`), on the registers before the mend: SIGNOFF PASS on all three levels in `make signoff` from a clean checkout and in `signoff run --release`.
-- CI stops at global placement; `.ci/run` from a fresh clone of `519c04c` with an empty HOME and environment passed on this machine in 1,135 s.
+- CI stops at global placement; `.ci/run` from a fresh clone of `aa1e7e8` with an empty HOME and environment passed on this machine in 989 s.
 
 Open:
 - **Fold loop budget, a larger miss.** The plan keeps 60 ps of slack in the fold loop at SS for ECO1's term. The loop is the block's worst setup path on the base (+1.7 ps), on ECO1 (+0.96 ps) and on ECO2 (+1.39 ps), against +10.6 ps, +1.8 ps and +1.6 ps in release 1.1. Cause: the routed repair and the trim close setup to a margin of 0 ps (`repair_timing -setup_margin 0`) and stop, so the loop keeps what the last layout happens to leave; on r47, a new layout from an empty build folder of the reset-gated synthesis, the loop came out as the worst path. The fold register has no reset, so no reset gate lies on the loop, and which change of the layout cost it the slack was not isolated. In its flag form ECO1's term closed at the same clock without that margin.
